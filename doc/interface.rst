@@ -71,7 +71,11 @@ Each engine has 64 beats of rate-buffer space. ``in_ready[N]`` is high only
 while fewer than 64 data beats for engine N have transferred and not yet
 been returned. A beat is returned when the engine has read it from its
 rate buffer, or when it is dropped. PPS beats use no credit. ``in_ready``
-also needs a free entry in the input FIFO for the beat. A credit returns
+also needs a free entry in the input FIFO for the beat, counting the beat
+in the input register and the beat transferring in the same cycle, so a
+run of beats for one engine at the full link rate cannot overrun the
+FIFO, although each data beat takes two ``core_clk`` cycles to leave it.
+A credit returns
 to ``in_ready`` within 8 ``link_clk`` cycles of the engine's read when no
 other credit of that engine is waiting. Credits of one engine that fall
 due together, such as those of the beats discarded at a frame's end,
@@ -83,14 +87,21 @@ return one per ``core_clk`` cycle.
 A frame is eight PPS beats followed by data beats of every engine's slice
 column, in any interleaving between engines. The slice data format is
 given in the bitstream specification (Datolite-DSCD bitstream and
-decoding, sections 2 and 4).
+decoding, sections 2 and 4). A beat carries 16 bytes of one column, the
+first in ``in_data[127:120]``. The bytes of a column form one stream across
+its chunks, lines and slices, so a chunk that ends within a beat is
+followed in the same beat by the column's next chunk (1,720-pixel slices
+at 8 bits per pixel take 107.5 beats a chunk). Only the column's last beat
+in a frame is padded, with zeros.
 
 A frame's first beat waits at the head of the input FIFO until every
 engine has ended its previous frame and ``frm_enable`` is high. Data beats
 behind it wait with it. While it waits, an engine that has not ended its
-frame but has used every bit it has received, with no beat for it between
-the FIFO head and its rate buffer, for 16 consecutive ``core_clk``
-cycles, ends its frame early (section 5).
+frame, needs a mux word that neither its rate buffer nor its read
+prefetch holds, and has no beat for it between the FIFO head and its rate
+buffer, for 16 consecutive ``core_clk`` cycles, ends its frame early
+(section 5). A frame whose last beat has transferred is therefore never
+cut short, however closely the next frame's first beat follows it.
 
 An engine ends a frame when the last group of the frame's last line has
 transferred at its pixel port. At the end of a frame the engine discards
@@ -165,25 +176,38 @@ largest allowed prefix value and its actual length, and is not flagged.
 6. Resets
 =========
 
-Each reset pin asserts asynchronously and is released through a
-synchronizer in each domain.
+Each reset pin is synchronized into each clock domain on assertion as
+well as on release, so no register takes a reset pin's edge directly.
+Both clocks must run while a pin is low, and a pin must stay low for at
+least 8 cycles of each clock. A reset pin that falls reaches the logic in
+this order: ``in_ready`` falls first, from its own flip-flop, and only then
+do the input FIFO, the credit counters, the dispatcher and the engines
+enter reset. No beat transfers while any of them is in reset.
+
+The outcome of each reset is given in the following table. Edges are
+counted from the first rising edge of the clock after the pin falls.
 
 =====================  ========================================================================
 Event                  Outcome
 =====================  ========================================================================
-``core_rst_n`` alone   Both engines, the dispatcher, frame control and status reset. The input
-                       FIFO and the credit counters reset on both sides, so ``in_ready`` falls
-                       as the pin falls. ``pxN_valid`` falls as the pin falls. The frame in
-                       progress ends with no error pulse.
-``link_rst_n`` alone   The input FIFO, the credit counters, the dispatcher and both engines
-                       reset, and ``in_ready`` and ``pxN_valid`` fall as the pin falls. Frame
-                       control and status do not reset. A frame in progress ends as in
-                       ``sts_error[1]``, and one pulse is given.
+``core_rst_n`` alone   ``in_ready`` is low from the third ``link_clk`` edge. The input FIFO,
+                       the credit counters, the dispatcher, both engines, frame control and
+                       status then reset. ``pxN_valid`` falls at the edge at which its engine
+                       enters reset, and is low from the sixteenth ``core_clk`` edge. The
+                       frame in progress ends with no error pulse.
+``link_rst_n`` alone   As ``core_rst_n`` alone, but frame control and status do not reset. A
+                       frame in progress ends as in ``sts_error[1]``, and one pulse is given.
 Both                   As ``core_rst_n`` alone.
 =====================  ========================================================================
 
-After a reset, ``in_ready`` rises only when both domains have left reset,
-at the earliest five ``link_clk`` edges and three ``core_clk`` edges after
-the later pin rises, and the first beat that transfers is taken normally.
-The link layer must start with a frame's first beat. ``pxN_valid`` stays
-low until a frame produces groups.
+``in_ready`` and ``pxN_valid`` change only on a rising edge of their own
+clock. After a reset, ``in_ready`` rises only when both domains have left
+reset, at the earliest five ``link_clk`` edges and three ``core_clk`` edges
+after the later pin rises, and the first beat that transfers is taken
+normally. ``pxN_valid`` stays low until a frame produces groups.
+
+The link layer need not be reset with the block. Data beats that it
+goes on sending after a reset, such as the rest of a frame that the
+reset cut short, transfer under the normal credit rule, are dropped with
+their credits returned (``sts_error[2]``), and the next frame's first beat
+is taken normally.
