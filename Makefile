@@ -32,8 +32,8 @@ test-model:
 # ----------------------------------------------------------------------
 ci-signoff:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/dscd_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_slice
-	$(SIGNOFF) run signoff/dscd_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/dscd_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_slice
+	$(SIGNOFF) run signoff/dscd_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_top
 
 # ----------------------------------------------------------------------
 # Flow checks run in CI (ci-flow and ci-early come from flow/flow.mk)
