@@ -166,14 +166,24 @@ from changing the constants under the old frame's tail, and keeps a frame
 short of beats from shifting an engine's data into later frames (finding
 R9).
 
-While the first beat waits, an engine that cannot finish is ended early. A
+While the first beat waits, an engine that cannot finish is ended early.
+The engine's ``starved`` output is high while it needs a mux word and its
+input register, rate buffer and prefetch queue are empty (section 4). A
 counter per engine counts the cycles in which ``frame_active`` and
 ``starved`` (both registered on entry) are high and its slot is empty, and
-restarts on any other cycle. In the sixteenth such cycle the engine gets a
-one-cycle ``rst_n`` pulse and ``sts_error[1]`` pulses. A beat takes about
-eight cycles from the slot through the engine's input register and rate
-buffer to a low ``starved`` at frame control's input register. The count
-doubles that, and an engine that only waits for a beat in transit is not
+restarts on any other cycle. In the fourteenth such cycle, if the first
+beat waits at the FIFO head, the engine gets a one-cycle ``rst_n`` pulse
+and ``sts_error[1]`` pulses.
+
+The registered inputs are two cycles late, while the slot is seen at
+once. A beat for the engine at the FIFO head enters the empty slot in the
+next cycle, and a beat in the slot restarts the count. When it leaves the
+slot it is in the engine's input register, so the registered ``starved``
+is low two cycles later, long before the count could end. The 14 counted
+cycles are therefore exactly the last 16 cycles in which
+the engine needed a mux word that it did not hold and no beat for it lay
+between the FIFO head and its rate buffer. An engine whose last beat is
+still on its way, or whose buffers still hold the bits it needs, is not
 ended.
 
 A link reset alone is detected as a reset of the FIFO side without a core

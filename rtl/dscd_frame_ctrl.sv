@@ -37,11 +37,12 @@ module dscd_frame_ctrl
   output logic [3:0]        sts_error
 );
 
-  // Cycles without a beat before a starved engine is ended. A beat leaves
-  // the output register, enters the engine's input register, is written to
-  // the rate buffer and clears starved, which is registered here again.
-  // That takes about eight cycles, and the count doubles it for margin.
-  localparam logic [3:0] QUIET_CYCLES = 4'd15;
+  // Counted cycles before a starved engine with no beat on its way is
+  // ended, less one. starved arrives two cycles late, while the slot is
+  // seen at once. A beat in the slot restarts the count and has cleared
+  // starved long before the count can end, so 14 counted cycles are
+  // exactly the last 16 cycles of the engine's starved state.
+  localparam logic [3:0] QUIET_CYCLES = 4'd13;
 
   // Cycles after the first PPS beat in which the engine raises frame_active
   localparam logic [2:0] START_CYCLES = 3'd7;
