@@ -1,0 +1,202 @@
+# ----------------------------------------------------------------------
+# phys_faults.py
+# Bad inputs for the physical checks
+# ----------------------------------------------------------------------
+# Run as: openroad -python -no_init -exit scripts/phys_faults.py KIND IN OUT
+# for the database faults (overfill, slvt), or with python3 for the text
+# faults (lef-strap, lef-stripe, pin-edge, pin-ceded, revision-b,
+# revision-b-moved, revision-b-order).
+
+import re
+import sys
+
+M7_PITCH      = 0.064
+STRIPE_PERIOD = 60
+
+
+# ----------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------
+def load(path):
+    import odb
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return odb, db, db.getChip().getBlock()
+
+
+def overfill(source, target):
+    """Cells of the west strip moved into the east column until the
+    column holds one and a half times its row area."""
+    odb, db, block = load(source)
+    slices = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    east = max(inst.getBBox().xMax() for inst in slices)
+    west = min(inst.getBBox().xMin() for inst in slices)
+    rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows() if row.getBBox().xMin() >= east)
+    moved = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE" or inst.getBBox().xMax() > west:
+            continue
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(east, inst.getLocation()[1])
+        moved += master.getWidth() * master.getHeight()
+        if moved > 1.5 * rows:
+            break
+    odb.write_db(db, target)
+    print(f"{target}: {moved / 1e6:.1f} um2 of cells moved into {rows / 1e6:.1f} um2 of column rows")
+
+
+def slvt(source, target):
+    """Cells swapped for their SLVT twins until 40% of them are SLVT."""
+    odb, db, block = load(source)
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())
+             and inst.getMaster().getType() == "CORE"]
+    count = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    for inst in cells:
+        if count >= 0.4 * len(cells):
+            break
+        name = inst.getMaster().getName()
+        if name.endswith("_SL"):
+            continue
+        twin = db.findMaster(re.sub(r"_(L|R)$", "_SL", name))
+        if twin is not None and inst.swapMaster(twin):
+            count += 1
+    odb.write_db(db, target)
+    print(f"{target}: {count} of {len(cells)} cells SLVT")
+
+
+# ----------------------------------------------------------------------
+# Abstracts
+# ----------------------------------------------------------------------
+def obstruction_block(lines):
+    """Index of the OBS line and of its END line."""
+    start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
+    end = next(index for index in range(start, len(lines)) if lines[index].strip() == "END")
+    return start, end
+
+
+def lef_strap(source, target):
+    """M7 obstructed only over the block's own M7 supply shapes."""
+    lines = open(source).read().splitlines()
+    start, end = obstruction_block(lines)
+    straps = []
+    layer = None
+    for line in lines[:start]:
+        fields = line.split()
+        if fields[:1] == ["LAYER"]:
+            layer = fields[1]
+        elif fields[:1] == ["END"]:
+            layer = None
+        elif fields[:1] == ["RECT"] and layer == "M7":
+            straps.append(line.strip())
+    kept = []
+    layer = None
+    for line in lines[start + 1:end]:
+        fields = line.split()
+        if fields[:1] == ["LAYER"]:
+            layer = fields[1]
+        if layer != "M7":
+            kept.append(line)
+    strap_lines = ["    LAYER M7 ;"] + [f"     {rect}" for rect in sorted(set(straps))]
+    lines[start + 1:end] = kept + strap_lines
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"{target}: M7 obstructed over {len(set(straps))} supply shapes")
+
+
+def lef_stripe(source, target):
+    """One M7 obstruction across the eleventh reserved stripe."""
+    lines = open(source).read().splitlines()
+    size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", "\n".join(lines))
+    left = 10 * STRIPE_PERIOD * M7_PITCH + 0.4
+    start, end = obstruction_block(lines)
+    lines[end:end] = ["    LAYER M7 ;", f"     RECT  {left:.3f} 20 {left + 0.2:.3f} 30 ;"]
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"{target}: M7 obstruction at x {left:.3f} um of a {size.group(1)} um die")
+
+
+# ----------------------------------------------------------------------
+# Pin lists
+# ----------------------------------------------------------------------
+def read_pins(source):
+    lines = open(source).read().splitlines()
+    die = next([float(value) for value in line.split()[1:]] for line in lines if line.startswith("die "))
+    return lines, die
+
+
+def pin_line(fields, box):
+    return " ".join(fields[:4] + [f"{value:.3f}" for value in box])
+
+
+def move_pin(source, target, port, place):
+    lines, die = read_pins(source)
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[:2] == ["pin", port]:
+            box = [float(value) for value in fields[4:]]
+            lines[index] = pin_line(fields, place(box, die))
+            break
+    else:
+        sys.exit(f"no pin {port} in {source}")
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"{target}: {port} moved")
+
+
+def pin_edge(source, target):
+    """A top's in_valid taken from the west edge to the north edge, or
+    a slice's px_valid from the east edge to the west edge."""
+    block = next(line.split()[1] for line in open(source) if line.startswith("block "))
+    if block == "dscd_top":
+        move_pin(source, target, "in_valid", lambda box, die: [100.0, die[3] - 0.084, 100.024, die[3]])
+    else:
+        move_pin(source, target, "px_valid", lambda box, die: [die[0], box[1], die[0] + box[2] - box[0], box[3]])
+
+
+def pin_ceded(source, target):
+    """px1_valid moved up the east edge into the ceded north strip."""
+    def place(box, die):
+        y = die[3] - 0.02 * (die[3] - die[1])
+        return [box[0], y, box[2], y + box[3] - box[1]]
+    move_pin(source, target, "px1_valid", place)
+
+
+def revision_b(source, target, fault=None):
+    """Revision B as the plan has it: 5% off the height, north pins moved
+    south with it. A fault also moves a west pin or swaps two north pins."""
+    lines, die = read_pins(source)
+    cut = round(0.05 * (die[3] - die[1]), 3)
+    north = [index for index, line in enumerate(lines) if line.startswith("pin ")
+             and abs(float(line.split()[7]) - die[3]) < 0.0005]
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] == ["die"]:
+            lines[index] = f"die {die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3] - cut:.3f}"
+        elif index in north:
+            box = [float(value) for value in fields[4:]]
+            lines[index] = pin_line(fields, [box[0], box[1] - cut, box[2], box[3] - cut])
+        elif fault == "moved" and fields[:2] == ["pin", "in_sof"]:
+            box = [float(value) for value in fields[4:]]
+            lines[index] = pin_line(fields, [box[0], box[1] - 0.096, box[2], box[3] - 0.096])
+    if fault == "order":
+        first, second = (lines[index].split() for index in north[:2])
+        lines[north[0]] = pin_line(first, [float(value) for value in second[4:]])
+        lines[north[1]] = pin_line(second, [float(value) for value in first[4:]])
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"{target}: height cut by {cut:.3f} um, {len(north)} north pins moved" + (f", fault {fault}" if fault else ""))
+
+
+KINDS = {
+    "overfill":         overfill,
+    "slvt":             slvt,
+    "lef-strap":        lef_strap,
+    "lef-stripe":       lef_stripe,
+    "pin-edge":         pin_edge,
+    "pin-ceded":        pin_ceded,
+    "revision-b":       revision_b,
+    "revision-b-moved": lambda source, target: revision_b(source, target, "moved"),
+    "revision-b-order": lambda source, target: revision_b(source, target, "order"),
+}
+
+if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
+    sys.exit(f"usage: phys_faults.py {{{','.join(KINDS)}}} IN OUT")
+KINDS[sys.argv[1]](sys.argv[2], sys.argv[3])
