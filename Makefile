@@ -48,3 +48,4 @@ clean:
 
 include flow/flow.mk
 include flow/top.mk
+include flow/checks_phys.mk

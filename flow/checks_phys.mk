@@ -95,7 +95,7 @@ check-utilization-faults:
 	mkdir -p $(PHYS_FAULTS)
 	$(PHYS_PYTHON) scripts/phys_faults.py overfill $(FAULT_TOP) $(PHYS_FAULTS)/top_overfill.odb
 	cd $(DSCD_ROOT) && status=0; \
-	$(PHYS_FAULT) utilization-overfill $(PHYS_FAULTS)/utilization-overfill.log "east column at .* above" \
+	$(PHYS_FAULT) utilization-overfill $(PHYS_FAULTS)/utilization-overfill.log "top at .* above" \
 	  openroad -python -no_init -exit scripts/check_utilization.py --top-scan $(PHYS_TOP)/scan.odb \
 	  --top-placed $(PHYS_FAULTS)/top_overfill.odb --slice-scan $(PHYS_SLICE)/scan.odb || status=1; \
 	$(PHYS_FAULT) utilization-missing $(PHYS_FAULTS)/utilization-missing.log "FAIL utilization: no database" \

@@ -235,7 +235,12 @@ def main():
             PROBLEMS.append(f"block at {block_pct:.1f}%, target {TARGET_PCT:.0f}% within {TARGET_POINTS:.0f} point")
     else:
         print("revision B: no block target, spread only")
-    for region, area, free in table:
+    # The east column holds only the port buffers that repair adds, so
+    # the spread rule takes the top's strip and column as one region.
+    top_cells = cells["west strip"] + cells["east column"]
+    top_rows = rows["west strip"] + rows["east column"]
+    print(f"{'top':<14} {um2(top_cells):>11.1f} {um2(top_rows):>14.1f} {100.0 * top_cells / top_rows:>11.1f}%")
+    for region, area, free in [("top", top_cells, top_rows)] + table[2:]:
         pct = 100.0 * area / free
         if abs(pct - block_pct) > SPREAD_POINTS:
             side = "above" if pct > block_pct else "below"

@@ -25,25 +25,20 @@ def load(path):
 
 
 def overfill(source, target):
-    """Cells of the west strip moved into the east column until the
-    column holds one and a half times its row area."""
+    """Two of every three rows of the west strip removed, so the top's
+    cells crowd into a third of its rows."""
     odb, db, block = load(source)
     slices = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    east = max(inst.getBBox().xMax() for inst in slices)
     west = min(inst.getBBox().xMin() for inst in slices)
-    rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows() if row.getBBox().xMin() >= east)
-    moved = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or master.getType() != "CORE" or inst.getBBox().xMax() > west:
-            continue
-        inst.setPlacementStatus("PLACED")
-        inst.setLocation(east, inst.getLocation()[1])
-        moved += master.getWidth() * master.getHeight()
-        if moved > 1.5 * rows:
-            break
+    strip_rows = sorted((row for row in block.getRows() if row.getBBox().xMax() <= west),
+                        key=lambda row: row.getBBox().yMin())
+    removed = 0
+    for index, row in enumerate(strip_rows):
+        if index % 3:
+            removed += row.getBBox().dx() * row.getBBox().dy()
+            odb.dbRow_destroy(row)
     odb.write_db(db, target)
-    print(f"{target}: {moved / 1e6:.1f} um2 of cells moved into {rows / 1e6:.1f} um2 of column rows")
+    print(f"{target}: {removed / 1e6:.1f} um2 of west strip rows removed")
 
 
 def slvt(source, target):
