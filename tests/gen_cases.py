@@ -18,7 +18,7 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import Pps, encode_frame, group_word, output_groups, rc_defaults  # noqa: E402
-from model.bitstream import bits_to_beats  # noqa: E402
+from model.bitstream import BEAT_BITS, WORD_BITS, bits_to_beats  # noqa: E402
 from model.dscd_model import COLUMNS, ColumnStream, column_rows, decode_beats  # noqa: E402
 from model.encoder import ColumnEncoder  # noqa: E402
 from model.ratecontrol import FULLNESS_LIMIT  # noqa: E402
@@ -470,10 +470,19 @@ def build_cases():
     pps = rc_defaults(8, 128, 1280, 6, 6)
     cases.append(Case("odd_groups", [Frame(pps, mixed(rnd, 2560, 6, 8))]))
 
+    # Slices of five groups, then of one and two groups, whose lines are
+    # shorter than the read-ahead of the line memory
     rnd = random.Random(1004)
     pps = rc_defaults(8, 192, 13, 4, 8)
+    one = rc_defaults(8, 192, 3, 4, 8)
+    two = rc_defaults(10, 160, 6, 3, 6)
     cases.append(Case("narrow", [Frame(pps, join_columns(smooth(rnd, 13, 8, 8, noise=2.0, edges=1),
-                                                         text(rnd, 13, 8, 8)))]))
+                                                         text(rnd, 13, 8, 8))),
+                                 Frame(one, join_columns(smooth(random.Random(1014), 3, 8, 8, edges=1),
+                                                         noise(random.Random(1015), 3, 8, 8))),
+                                 Frame(two, join_columns(noise(random.Random(1016), 6, 6, 10),
+                                                         smooth(random.Random(1017), 6, 6, 10,
+                                                                noise=4.0, edges=1)))]))
 
     rnd = random.Random(1005)
     pps = rc_defaults(8, 128, 192, 8, 8)
@@ -503,6 +512,19 @@ def build_cases():
     pps = rc_defaults(8, 128, 1536, 8, 8)
     cases.append(Case("diverse", [Frame(pps, join_columns(flat(rnd, 1536, 8, 8),
                                                           noise(rnd, 1536, 8, 8)))]))
+
+    # Frames for a link paced at the stream rate, with odd group counts and
+    # chunks of 1,280, 750 and 501 bytes. Each frame ends in a flat line,
+    # whose groups an engine decodes from the bits it already holds, long
+    # after its last beat has left the rate buffer.
+    rnd = random.Random(1018)
+    cases.append(Case("paced", [Frame(rc_defaults(8, 128, 1280, 4, 4),
+                                      stack(mixed(rnd, 2560, 3, 8), flat(rnd, 2560, 1, 8))),
+                                Frame(rc_defaults(10, 160, 600, 3, 6),
+                                      stack(mixed(rnd, 1200, 5, 10), flat(rnd, 1200, 1, 10))),
+                                Frame(rc_defaults(8, 192, 334, 4, 8),
+                                      stack(smooth(rnd, 668, 7, 8, noise=3.0, edges=6),
+                                            flat(rnd, 668, 1, 8)))]))
 
     rnd = random.Random(1010)
     pps = rc_defaults(8, 192, 480, 4, 8)
@@ -547,6 +569,40 @@ def code_frame(frame):
     return columns, expected
 
 
+def check_packing(pps, column):
+    """Check a column's beats against the slice packing on the link.
+
+    The words of each slice follow the previous slice's words without a
+    gap, and only the bits after the column's last word are padding, so the
+    beat count and the zero tail follow from the word counts alone. Returns
+    the number of slices that start inside a beat.
+    """
+    slice_words = []
+    previous = 0
+    for _, group in column.code.words:
+        if group < 0 and previous >= 0:
+            slice_words.append(0)
+        slice_words[-1] += 1
+        previous = group
+    if len(slice_words) != pps.slices_per_column:
+        raise SystemExit(f"{len(slice_words)} slices of words, {pps.slices_per_column} expected")
+
+    bits = WORD_BITS * sum(slice_words)
+    beats = -(-bits // BEAT_BITS)
+    if len(column.beats) != beats:
+        raise SystemExit(f"{len(column.beats)} beats for {bits} bits of words, {beats} expected")
+    tail = beats * BEAT_BITS - bits
+    if column.beats[-1] & ((1 << tail) - 1):
+        raise SystemExit(f"the last {tail} bits of the column are not zero")
+
+    joins = 0
+    start = 0
+    for words in slice_words[:-1]:
+        start += WORD_BITS * words
+        joins += start % BEAT_BITS != 0
+    return joins
+
+
 def write_frame(folder, frame, columns, expected):
     pps = frame.pps
     os.makedirs(folder, exist_ok=True)
@@ -581,10 +637,11 @@ def write_trace(folder, columns):
                     [f"{stream} {group}" for stream, group in column.code.words])
 
 
-def summary_row(case, number, frame, columns, beats, starved):
+def summary_row(case, number, frame, columns, beats, starved, joins):
     pps = frame.pps
     row = [f"{case.name}/f{number}", str(pps.bits_per_component), f"{pps.bits_per_pixel / 16:g}",
-           str(pps.slice_width), f"{pps.pic_height}/{pps.slice_height}"]
+           str(pps.slice_width), f"{pps.pic_height}/{pps.slice_height}",
+           f"{pps.slice_width * pps.bits_per_pixel / 128:g}", str(joins)]
     for index, column in enumerate(columns):
         stats = column.code.stats
         row += [str(len(beats[index])), f"{stats.unit_bits / stats.groups:.2f}",
@@ -627,23 +684,30 @@ groups: bit 95 sof, bit 94 eol, bits 89..0 pixel data). A short frame
 lists in col0.hex every beat but the last, and its expect0.hex still lists
 every group of the full frame.
 
-The following table was written by the same run. Columns ending in 0 or
-1 belong to column 0 or 1 of the frame. Beats counts the data beats in the
-file, bits is the mean coded size of a group, unit the longest unit in
-bits, ich counts the ICH groups, i0 the ICH groups that use index 0 right
-after a P-mode group whose pixel 2 was a new history entry, mpp the units
-with midpoint prediction and flat the flatness flags that are set. For a
-short frame, the note gives the first group of column 0 (counted from 0 in
-the frame) that reads a bit of the dropped beat. Otherwise it counts the
-rate-control updates of both columns at which the buffer fullness is held
-at its lower limit (floor) or its upper limit (ceiling), and the units
-sent with a prefix longer than the syntax allows.
+The generator checks every column against the packing of slice data on
+the link: the words of each slice follow the previous slice's words
+without a gap, and only the column's last beat is padded, with zeros.
+
+The following table was written by the same run. Chunk is the nominal
+size of a slice line in bytes (slice_width x bits_per_pixel / 8), and
+joins counts the slices of both columns that start inside a beat, after
+the previous slice's last word. Columns ending in 0 or 1 belong to column
+0 or 1 of the frame. Beats counts the data beats in the file, bits is the
+mean coded size of a group, unit the longest unit in bits, ich counts the
+ICH groups, i0 the ICH groups that use index 0 right after a P-mode group
+whose pixel 2 was a new history entry, mpp the units with midpoint
+prediction and flat the flatness flags that are set. For a short frame,
+the note gives the first group of column 0 (counted from 0 in the frame)
+that reads a bit of the dropped beat. Otherwise it counts the rate-control
+updates of both columns at which the buffer fullness is held at its lower
+limit (floor) or its upper limit (ceiling), and the units sent with a
+prefix longer than the syntax allows.
 
 """
 
 
 def format_table(rows):
-    head = ["frame", "bpc", "bpp", "width", "lines", "beats0", "bits0", "unit0", "ich0", "i0_0",
+    head = ["frame", "bpc", "bpp", "width", "lines", "chunk", "joins", "beats0", "bits0", "unit0", "ich0", "i0_0",
             "mpp0", "flat0", "beats1", "bits1", "unit1", "ich1", "i0_1", "mpp1", "flat1", "note"]
     widths = [max(len(head[i]), *(len(row[i]) for row in rows)) for i in range(len(head))]
     lines = ["  ".join(head[i].ljust(widths[i]) for i in range(len(head))).rstrip()]
@@ -669,11 +733,12 @@ def main():
         write_lines(os.path.join(case_folder, "meta.hex"), [f"{len(case.frames):x}"])
         for number, frame in enumerate(case.frames):
             columns, expected = code_frame(frame)
+            joins = sum(check_packing(frame.pps, column) for column in columns)
             beats, starved = write_frame(os.path.join(case_folder, f"f{number}"),
                                          frame, columns, expected)
             if options.trace:
                 write_trace(os.path.join(options.trace, case.name, f"f{number}"), columns)
-            rows.append(summary_row(case, number, frame, columns, beats, starved))
+            rows.append(summary_row(case, number, frame, columns, beats, starved, joins))
             print("  ".join(rows[-1]), flush=True)
 
     if not options.only:
