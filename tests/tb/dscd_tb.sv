@@ -17,12 +17,19 @@ module dscd_tb;
   localparam real LINK_PHASE  = 0.37;
   localparam real DRIVE_SKEW  = 0.1;
   localparam real PIN_PROBE   = 0.001;
+  localparam int  BURST_BEATS = 48;
 
-  // Cycles beyond G that a line of the narrow run may take after the first
-  // line of its slice. The bound is the three cycles of window hold
-  // measured in this run, since "Datolite-DSCD design specification",
-  // section 7.2, gives the loss of narrow slices only as a frame total.
-  localparam int NARROW_LINE_EXTRA = 3;
+  // Reset timing of "Datolite-DSCD interface", section 6
+  localparam int READY_LOW_EDGE     = 3;
+  localparam int VALID_LOW_EDGE     = 16;
+  localparam int READY_RELEASE_LINK = 5;
+  localparam int READY_RELEASE_CORE = 3;
+
+  // Cycles beyond G that a line of a 13- to 15-pixel slice may take after
+  // the first line of its slice ("Datolite-DSCD design specification",
+  // section 7.2). Narrower slices have no stated bound.
+  localparam int NARROW_LINE_EXTRA  = 3;
+  localparam int NARROW_LINE_GROUPS = 5;
 
   // Frame meta fields
   localparam int M_BEATS0       = 0;
@@ -122,6 +129,8 @@ module dscd_tb;
   real   core_period                    = 1.176;
   int    link_mode                      = LINK_FULL;
   bit    link_gaps                      = 1'b0;
+  bit    sof_behind                     = 1'b0;
+  int    burst_beats                    = 0;
   int    ready_mode [ENGINES]           = '{READY_HIGH, READY_HIGH};
   int    expected_errors [4]            = '{0, 0, 0, 0};
   int    expected_frames_done           = 0;
@@ -145,12 +154,20 @@ module dscd_tb;
   // ====================================================================
   longint  core_cycle                    = 0;
   longint  link_edges                    = 0;
-  longint  core_edges                    = 0;
-  realtime core_edge_time                = 0.0;
-  realtime link_edge_time                = 0.0;
+  realtime core_rise_time                = 0.0;
+  realtime link_rise_time                = 0.0;
   realtime ready_change_time             = 0.0;
-  realtime valid_change_time [ENGINES]   = '{0.0, 0.0};
   bit      initial_reset_done            = 1'b0;
+
+  // Reset windows, from a pin's fall until in_ready may rise again and
+  // until the pixel valids must be low
+  bit      ready_window                  = 1'b0;
+  bit      valid_window                  = 1'b0;
+  bit      core_window                   = 1'b0;
+  int      fall_link_edges               = 0;
+  int      fall_core_edges               = 0;
+  int      release_link_edges            = 0;
+  int      release_core_edges            = 0;
 
   // ====================================================================
   // Common tasks
@@ -279,18 +296,24 @@ module dscd_tb;
     #(DRIVE_SKEW);
   endtask
 
-  // Places a pin change well clear of every edge of both clocks, so that
-  // an output that follows it in the same time step did not need a clock.
-  task automatic quiet_instant();
-    realtime core_phase;
-    realtime link_phase;
+  // Waits for the given fraction of a period after a rising edge of one
+  // clock, at an instant that also lies a fifth of a period or more from
+  // the other clock's rising edges. Reset pins change only at such times.
+  task automatic pin_instant(input bit link_reference, input real fraction);
+    realtime other_phase;
 
     forever begin
-      #0.05;
-      core_phase = $realtime - core_edge_time;
-      link_phase = $realtime - link_edge_time;
-      if (core_phase > 0.05 && core_phase < core_period / 2 - 0.05 &&
-          link_phase > 0.05 && link_phase < LINK_PERIOD / 2 - 0.05)
+      if (link_reference) begin
+        @(posedge link_clk);
+        #(fraction * LINK_PERIOD);
+        other_phase = ($realtime - core_rise_time) / core_period;
+      end
+      else begin
+        @(posedge core_clk);
+        #(fraction * core_period);
+        other_phase = ($realtime - link_rise_time) / LINK_PERIOD;
+      end
+      if (other_phase > 0.2 && other_phase < 0.8)
         break;
     end
   endtask
@@ -316,33 +339,61 @@ module dscd_tb;
     end
   end
 
-  always @(posedge core_clk) begin
-    core_edges++;
-    core_edge_time = $realtime;
-  end
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
 
-  always @(negedge core_clk)
-    core_edge_time = $realtime;
-
-  always @(negedge link_clk)
-    link_edge_time = $realtime;
-
-  // Written as event waits because Verilator takes a bare @(signal)
-  // block for combinational logic and never gives it the time.
+  // ====================================================================
+  // Output edges and reset windows
+  // ====================================================================
+  // in_ready and the pixel valids change only on a rising edge of their
+  // own clock. Written as event waits because Verilator takes a bare
+  // @(signal) block for combinational logic and never gives it the time.
   always begin
     @(in_ready);
     ready_change_time = $realtime;
+    if ($realtime > 0.0 && $realtime != link_rise_time)
+      fail($sformatf("in_ready changed to %b at %0.3f ns, %0.3f ns after a link_clk rising edge",
+                     in_ready, $realtime, $realtime - link_rise_time));
   end
 
   always begin
     @(px0_valid);
-    valid_change_time[0] = $realtime;
+    if ($realtime > 0.0 && $realtime != core_rise_time)
+      fail($sformatf("px0_valid changed to %b at %0.3f ns, %0.3f ns after a core_clk rising edge",
+                     px0_valid, $realtime, $realtime - core_rise_time));
   end
 
   always begin
     @(px1_valid);
-    valid_change_time[1] = $realtime;
+    if ($realtime > 0.0 && $realtime != core_rise_time)
+      fail($sformatf("px1_valid changed to %b at %0.3f ns, %0.3f ns after a core_clk rising edge",
+                     px1_valid, $realtime, $realtime - core_rise_time));
   end
+
+  // Edges of both clocks are counted from the first rising edge after a
+  // pin falls, and again from the first after the later pin rises.
+  always begin
+    @(negedge core_rst_n or negedge link_rst_n);
+    ready_window       = 1'b1;
+    valid_window       = 1'b1;
+    fall_link_edges    = 0;
+    fall_core_edges    = 0;
+    release_link_edges = 0;
+    release_core_edges = 0;
+    if (!core_rst_n)
+      core_window = 1'b1;
+  end
+
+  always begin
+    @(posedge core_rst_n or posedge link_rst_n);
+    release_link_edges = 0;
+    release_core_edges = 0;
+  end
+
+  function automatic bit ready_released();
+    return core_rst_n && link_rst_n &&
+           release_link_edges >= READY_RELEASE_LINK && release_core_edges >= READY_RELEASE_CORE;
+  endfunction
 
   // ====================================================================
   // Link driver
@@ -368,13 +419,42 @@ module dscd_tb;
   bit      ready_low_seen [ENGINES]      = '{1'b0, 1'b0};
   int      stray_slices [$];
   int      stray_sent                    = 0;
+  bit      restart_pending               = 1'b0;
+  int      stale_frame                   = -1;
+  bit      stale_open                    = 1'b0;
+  int      stale_beats                   = 0;
+  longint  last_data_edge                = -1;
+  longint  sof_wait_max                  = 0;
+  int      bursts_done                   = 0;
+  int      burst_room_waits              = 0;
+
+  function automatic int beats_left(input int column);
+    return meta[link_frame][M_BEATS0 + column] - column_sent[column];
+  endfunction
+
+  // A burst sends the first beats of one column, alternating by frame,
+  // before any beat of the other
+  function automatic bit in_burst();
+    int column;
+
+    column = link_frame % ENGINES;
+    return burst_beats > 0 && !link_done && pps_sent == PPS_BEATS &&
+           column_sent[column] < burst_beats && beats_left(column) > 0;
+  endfunction
 
   function automatic bit column_due(input int column);
     realtime due;
 
     if (link_done || pps_sent < PPS_BEATS || column_hold[column])
       return 1'b0;
-    if (column_sent[column] >= meta[link_frame][M_BEATS0 + column])
+    if (beats_left(column) <= 0)
+      return 1'b0;
+    if (in_burst() && column != link_frame % ENGINES)
+      return 1'b0;
+
+    // Each column's last beat waits for the other's, so that both go out
+    // together right ahead of the next frame's first beat
+    if (sof_behind && beats_left(column) == 1 && beats_left(1 - column) > 1)
       return 1'b0;
     if (link_mode == LINK_PACED) begin
       due = data_start_time + column_sent[column] * pace_cycles(link_frame) * core_period;
@@ -400,6 +480,12 @@ module dscd_tb;
     end
     if (offer_kind == OFFER_PPS) begin
       if (pps_sent == 0) begin
+        if (sof_behind && last_data_edge >= 0) begin
+          $display("frame %0d first beat taken %0d link cycles after the last data beat",
+                   link_frame, link_edges - last_data_edge);
+          if (link_edges - last_data_edge > sof_wait_max)
+            sof_wait_max = link_edges - last_data_edge;
+        end
         sof_transfers++;
         sof_frames.push_back(link_frame);
         if (meta[link_frame][M_SUPPORTED] != 0)
@@ -409,8 +495,18 @@ module dscd_tb;
       if (pps_sent == PPS_BEATS)
         data_start_time = $realtime;
     end
-    else
+    else begin
       column_sent[offer_column]++;
+      last_data_edge = link_edges;
+      if (burst_beats > 0 && offer_column == link_frame % ENGINES && column_sent[offer_column] == burst_beats)
+        bursts_done++;
+
+      // Beats of a frame that a reset cut short are dropped, one pulse each
+      if (stale_open && link_frame == stale_frame) begin
+        stale_beats++;
+        expected_errors[2]++;
+      end
+    end
 
     if (pps_sent == PPS_BEATS &&
         column_sent[0] == meta[link_frame][M_BEATS0] &&
@@ -419,6 +515,7 @@ module dscd_tb;
       pps_sent       = 0;
       column_sent[0] = 0;
       column_sent[1] = 0;
+      stale_open     = 1'b0;
       if (link_frame >= frame_count)
         link_done = 1'b1;
     end
@@ -456,6 +553,8 @@ module dscd_tb;
           credit_wait_max = $realtime - credit_wait_start[c];
       end
     end
+    if (in_burst() && due[link_frame % ENGINES] && !in_ready[link_frame % ENGINES])
+      burst_room_waits++;
 
     // A beat that has not transferred stays on the pins
     if (offer_kind != OFFER_NONE)
@@ -480,7 +579,7 @@ module dscd_tb;
       offer_idle();
       return;
     end
-    if (link_gaps && $urandom_range(0, 5) == 0) begin
+    if (link_gaps && !(sof_behind && link_frame > 0 && pps_sent < PPS_BEATS) && $urandom_range(0, 5) == 0) begin
       gap_left = $urandom_range(0, 11);
       offer_idle();
       return;
@@ -496,7 +595,10 @@ module dscd_tb;
       return;
     end
 
-    // Data beats go only to a column whose credit is up, round robin
+    // Data beats go only to a column whose credit is up, round robin. The
+    // column whose last beat goes first alternates by frame.
+    if (sof_behind && beats_left(0) == 1 && beats_left(1) == 1)
+      round_robin = link_frame % ENGINES;
     pick = -1;
     for (int step = 0; step < ENGINES; step++) begin
       column = (round_robin + step) % ENGINES;
@@ -520,7 +622,7 @@ module dscd_tb;
     bit accepted;
 
     link_edges++;
-    link_edge_time = $realtime;
+    link_rise_time = $realtime;
 
     // Transfer on this edge
     if (offer_kind == OFFER_PPS || (offer_kind == OFFER_STRAY && in_slice >= 2'(ENGINES)))
@@ -529,22 +631,48 @@ module dscd_tb;
       accepted = in_valid && in_ready[in_slice[0]];
     else
       accepted = in_valid && in_ready[offer_column];
-    if (accepted && (!core_rst_n || !link_rst_n))
-      fail("a link beat transferred while a reset pin was low");
     if (accepted)
       link_accept();
-
-    // No credit while either reset pin is low
-    if (initial_reset_done || link_edges > 1)
-      if ((!core_rst_n || !link_rst_n) && in_ready != 2'b00)
-        fail($sformatf("in_ready is %b while a reset pin is low", in_ready));
+    if (ready_window) begin
+      fall_link_edges++;
+      if (core_rst_n && link_rst_n)
+        release_link_edges++;
+    end
     for (int c = 0; c < ENGINES; c++)
       if (!in_ready[c])
         ready_low_seen[c] = 1'b1;
 
+    // in_ready is low from the third edge after a pin falls until both
+    // domains have left reset
     #(DRIVE_SKEW);
+    if (ready_window) begin
+      if (ready_released())
+        end_ready_window();
+      else if (fall_link_edges >= READY_LOW_EDGE && in_ready != 2'b00)
+        fail($sformatf("in_ready is %b after link edge %0d of a reset (pins core %b link %b, %0d link and %0d core edges since the release)",
+                       in_ready, fall_link_edges, core_rst_n, link_rst_n, release_link_edges, release_core_edges));
+    end
     link_offer();
   end
+
+  // No beat transfers after the third edge of the window, so the link may
+  // start again or go on with a frame that the reset cut short.
+  task automatic end_ready_window();
+    ready_window = 1'b0;
+    sof_frames.delete();
+    if (core_window) begin
+      if (sts_busy || sts_pps_valid)
+        fail($sformatf("status after the core reset: busy %b pps_valid %b", sts_busy, sts_pps_valid));
+      supported_sof_seen = 1'b0;
+      if (!valid_window)
+        core_window = 1'b0;
+    end
+    if (restart_pending) begin
+      restart_pending = 1'b0;
+      restart_request = 1'b1;
+    end
+    stale_open = (stale_frame >= 0 && link_frame == stale_frame);
+  endtask
 
   // ====================================================================
   // Pixel ready drivers
@@ -591,7 +719,6 @@ module dscd_tb;
   int      busy_frame              = -1;
   int      fall_check_frame        = -1;
   int      fall_check_wait         = 0;
-  int      core_reset_edges        = 0;
   bit      enable_gate             = 1'b0;
   int      early_end_wait          = -1;
   int      drop_wait [ENGINES]     = '{-1, -1};
@@ -599,6 +726,9 @@ module dscd_tb;
   longint  eol_cycle [ENGINES]     = '{-1, -1};
   int      line_extra [ENGINES]    = '{0, 0};
   int      lines_timed [ENGINES]   = '{0, 0};
+  int      short_extra [ENGINES]   = '{0, 0};
+  int      short_timed [ENGINES]   = '{0, 0};
+  longint  wait_cycles [ENGINES]   = '{0, 0};
 
   // Skips frames whose PPS is unsupported, as they give no groups
   task automatic skip_empty_frames(input int engine);
@@ -653,7 +783,7 @@ module dscd_tb;
                      engine, index, frame_groups(engine, frame), frame));
     if (!frm_enable && frame > 0)
       fail($sformatf("engine %0d gave a group of frame %0d while frm_enable was low", engine, frame));
-    if (!sts_pps_valid)
+    if (!sts_pps_valid && !core_window)
       fail($sformatf("engine %0d gave a group while sts_pps_valid was low", engine));
 
     expected = expect_word[engine][expect_base[engine][frame] + index];
@@ -681,14 +811,22 @@ module dscd_tb;
       last_eol_cycle = core_cycle;
     end
 
-    // Cycles of each line after a slice's first line, per engine
+    // Cycles of each line after a slice's first line, per engine, in
+    // slices of five groups and in narrower ones
     if (word[94]) begin
       line = index / groups_per_line(frame);
       if (eol_cycle[engine] >= 0 && line % meta[frame][M_SLICE_HEIGHT] != 0) begin
         extra = int'(core_cycle - eol_cycle[engine]) - groups_per_line(frame);
-        if (extra > line_extra[engine])
-          line_extra[engine] = extra;
-        lines_timed[engine]++;
+        if (groups_per_line(frame) == NARROW_LINE_GROUPS) begin
+          if (extra > line_extra[engine])
+            line_extra[engine] = extra;
+          lines_timed[engine]++;
+        end
+        else if (groups_per_line(frame) < NARROW_LINE_GROUPS) begin
+          if (extra > short_extra[engine])
+            short_extra[engine] = extra;
+          short_timed[engine]++;
+        end
       end
       eol_cycle[engine] = core_cycle;
     end
@@ -704,29 +842,41 @@ module dscd_tb;
     end
   endtask
 
+  // Ends the frames that a reset cut short, once no engine may offer a group
+  task automatic engines_in_reset();
+    if (initial_reset_done)
+      end_frames_early();
+    hold_pending = '{1'b0, 1'b0};
+    drop_wait    = '{-1, -1};
+  endtask
+
   always @(posedge core_clk) begin
     core_cycle++;
 
-    // Core reset: outputs held low, status cleared after one edge
-    if (!core_rst_n) begin
-      core_reset_edges++;
-      if (initial_reset_done || core_reset_edges >= 2)
-        for (int e = 0; e < ENGINES; e++)
-          if (px_valid[e])
-            fail($sformatf("px%0d_valid is high during core reset", e));
-      if (core_reset_edges >= 2 &&
-          (sts_busy || sts_frame_done || sts_pps_valid || sts_error != 4'd0))
-        fail($sformatf("status not cleared in core reset: busy %b done %b pps_valid %b error %b",
-                       sts_busy, sts_frame_done, sts_pps_valid, sts_error));
-      busy_prev        = 1'b0;
-      fall_check_frame = -1;
-      early_end_wait   = -1;
-      hold_pending     = '{1'b0, 1'b0};
-      drop_wait        = '{-1, -1};
-    end
-    else if (initial_reset_done) begin
-      core_reset_edges = 0;
+    if (ready_window && core_rst_n && link_rst_n)
+      release_core_edges++;
 
+    // Pixel valids are low from the sixteenth edge after a pin falls, and
+    // stay low while in_ready is held low. Sampled values at edge 17 are
+    // those after edge 16.
+    if (valid_window) begin
+      fall_core_edges++;
+      if (fall_core_edges > VALID_LOW_EDGE) begin
+        if (px_valid != 2'b00)
+          fail($sformatf("pixel valids are %b after core edge %0d of a reset", px_valid, fall_core_edges - 1));
+        if (fall_core_edges == VALID_LOW_EDGE + 1)
+          engines_in_reset();
+        if (!ready_window) begin
+          valid_window = 1'b0;
+          core_window  = 1'b0;
+        end
+      end
+    end
+
+    // A core reset clears the status at a time that the interface leaves
+    // open within the window, so the status checks below that relate
+    // outputs to each other wait for the window's end.
+    if (initial_reset_done) begin
       // Error pulses
       for (int b = 0; b < 4; b++)
         if (sts_error[b]) begin
@@ -740,13 +890,15 @@ module dscd_tb;
 
       // Pixel streams
       for (int e = 0; e < ENGINES; e++) begin
-        if (px_valid[e] && !sts_busy)
+        if (px_valid[e] && !sts_busy && !core_window)
           fail($sformatf("px%0d_valid is high while sts_busy is low", e));
+        if (!px_valid[e] && px_ready[e] && check_group[e] > 0)
+          wait_cycles[e]++;
         // A group stays until it transfers, unless its frame ends early
         if (hold_pending[e] && !px_valid[e]) begin
           if (!may_end_early(e))
             fail($sformatf("px%0d_valid fell before its group transferred", e));
-          if (drop_wait[e] < 0) begin
+          if (drop_wait[e] < 0 && !valid_window) begin
             drop_wait[e]  = 4;
             drop_frame[e] = check_frame[e];
           end
@@ -788,7 +940,7 @@ module dscd_tb;
         frames_done++;
         $display("sts_frame_done at core cycle %0d", core_cycle);
       end
-      if (!sts_busy && busy_prev) begin
+      if (!sts_busy && busy_prev && !core_window) begin
         if (!sts_frame_done)
           fail("sts_busy fell with no sts_frame_done");
         fall_check_frame = busy_frame;
@@ -810,7 +962,7 @@ module dscd_tb;
       end
 
       // PPS valid needs a supported PPS since the last core reset
-      if (sts_pps_valid && !supported_sof_seen)
+      if (sts_pps_valid && !supported_sof_seen && !core_window)
         fail("sts_pps_valid is high with no supported PPS sent");
 
       // Frame start held off by frm_enable
@@ -826,77 +978,50 @@ module dscd_tb;
   // ====================================================================
   // Reset pulses during a run
   // ====================================================================
-  // Drops a reset pin between clock edges and checks that in_ready and
-  // the pixel valids follow it in the same time step.
-  task automatic pulse_reset(input bit core_pin, input int restart);
+  // Drops a reset pin 0.3 of a link period after a link edge and raises it
+  // 0.7 of a core period after a core edge. The reset windows above check
+  // in_ready and the pixel valids. With restart at 0 or more the link
+  // starts again at that frame, like a link layer reset with the block,
+  // else it goes on with the frame that the reset cut short.
+  task automatic pulse_reset(input bit core_pin, input int restart, input int low_cycles);
     realtime pin_time;
-    logic [1:0] ready_before;
-    logic [1:0] valid_before;
-    longint     core_before;
-    longint     link_before;
 
-    // The check needs a credit bit, and for a core reset a valid, that is high
-    for (int attempt = 0; attempt < 400; attempt++) begin
-      @(posedge link_clk);
-      quiet_instant();
+    // The pin falls while a credit bit, and for a core reset a pixel valid, is high
+    for (int attempt = 0; ; attempt++) begin
+      if (attempt == 400)
+        fail("no credit bit or pixel valid was high in 400 link cycles before the reset");
+      pin_instant(1'b1, 0.3);
       if (in_ready != 2'b00 && (!core_pin || px_valid != 2'b00))
         break;
     end
-    ready_before = in_ready;
-    valid_before = px_valid;
-    core_before  = core_edges;
-    link_before  = link_edges;
-    if (ready_before == 2'b00)
-      fail("in_ready stayed low for 400 link cycles before the reset");
-    if (core_pin && valid_before == 2'b00)
-      fail("no pixel valid was high before the core reset");
 
     pin_time = $realtime;
     if (core_pin)
       core_rst_n = 1'b0;
     else
       link_rst_n = 1'b0;
-    restart_request = 1'b1;
-    restart_frame   = restart;
-    sof_frames.delete();
-    if (core_pin) begin
-      supported_sof_seen = 1'b0;
-      end_frames_early();
+    if (restart >= 0) begin
+      restart_pending = 1'b1;
+      restart_frame   = restart;
     end
+    else
+      stale_frame = link_frame;
     $display("%s reset pin fell at %0.3f ns, core cycle %0d, in_ready %b, valid %b",
-             core_pin ? "core" : "link", pin_time, core_cycle, ready_before, valid_before);
+             core_pin ? "core" : "link", pin_time, core_cycle, in_ready, px_valid);
 
-    #(PIN_PROBE);
-    if (core_edges != core_before || link_edges != link_before)
-      fail("a clock edge fell inside the reset probe window");
-    if (in_ready != 2'b00 || ready_change_time != pin_time)
-      fail($sformatf("in_ready did not fall with the reset pin: %b, last change at %0.3f ns",
-                     in_ready, ready_change_time));
-    if (core_pin)
-      for (int e = 0; e < ENGINES; e++)
-        if (px_valid[e] || (valid_before[e] && valid_change_time[e] != pin_time))
-          fail($sformatf("px%0d_valid did not fall with the core reset pin", e));
-
-    core_wait(12);
-    quiet_instant();
+    repeat (low_cycles) @(posedge core_clk);
+    pin_instant(1'b0, 0.7);
     pin_time = $realtime;
     if (core_pin)
       core_rst_n = 1'b1;
     else
       link_rst_n = 1'b1;
-    #(PIN_PROBE);
-    if (in_ready != 2'b00)
-      fail("in_ready rose with the reset pin's release");
 
-    // Credits return through the synchronizers of both domains, so
-    // in_ready needs at least five link edges after the release
     for (int cycles = 0; in_ready != 2'b11; cycles++) begin
       if (cycles == 200)
         fail("in_ready did not rise within 200 link cycles of the reset release");
       @(posedge link_clk);
       #(PIN_PROBE);
-      if (in_ready != 2'b00 && cycles < 4)
-        fail($sformatf("in_ready rose %0d link edges after the reset release", cycles + 1));
     end
     $display("%s reset pin rose at %0.3f ns, in_ready rose %0.3f ns later",
              core_pin ? "core" : "link", pin_time, ready_change_time - pin_time);
@@ -939,28 +1064,36 @@ module dscd_tb;
         case_name          = "pps_change";
         expected_errors[3] = 1;
       end
-      // Frame 0 short by one beat on column 0 (R9)
+      // Frame 0 short by one beat on column 0, bursts for one engine (R9)
       "short_frame": begin
         case_name          = "short_frame";
+        burst_beats        = BURST_BEATS;
         expected_errors[1] = 1;
         prefix_ok[0][0]    = 1'b1;
       end
-      // Unsupported PPS in frame 0, stray beats at the end (R9)
+      // Unsupported PPS in frame 0, bursts for one engine, stray beats at
+      // the end (R9)
       "unsupported": begin
         case_name          = "unsupported";
+        burst_beats        = BURST_BEATS;
         expected_errors[0] = 1;
         expected_errors[2] = 2;
       end
       // Flat and busy columns, px0 held off mid-frame (R11)
       "diverse":
         case_name = "diverse";
-      // Link at the stream rate with gaps (R1, R7)
+      // Link at the stream rate with gaps, each frame's first beat right
+      // behind the last beats of the frame before, back-pressure on px1
+      // (R1, R7, R9)
       "paced": begin
-        case_name = "odd_groups";
-        link_mode = LINK_PACED;
-        link_gaps = 1'b1;
+        case_name     = "paced";
+        link_mode     = LINK_PACED;
+        link_gaps     = 1'b1;
+        sof_behind    = 1'b1;
+        ready_mode[1] = READY_RANDOM;
       end
-      // Core reset while engine 1 waits on a link gap (R8, R10)
+      // Core reset while engine 1 waits on a link gap, the rest of the
+      // frame sent after it (R8, R10)
       "core_reset": begin
         case_name       = "reset_traffic";
         prefix_ok[0][0] = 1'b1;
@@ -992,18 +1125,15 @@ module dscd_tb;
              test_name, case_name, frame_count, core_period, watchdog_limit);
 
     // Power-on reset of both domains
-    #0.5;
+    pin_instant(1'b1, 0.3);
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     core_wait(24);
     initial_reset_done = 1'b1;
-    quiet_instant();
+    pin_instant(1'b0, 0.7);
     link_rst_n = 1'b1;
-    #(PIN_PROBE);
-    if (in_ready != 2'b00)
-      fail("in_ready rose while core_rst_n was low");
     core_wait(5);
-    quiet_instant();
+    pin_instant(1'b1, 0.7);
     core_rst_n = 1'b1;
 
     case (test_name)
@@ -1166,9 +1296,25 @@ module dscd_tb;
     if (!px0_valid)
       fail("px0_valid is low with px0 held off in frame 0");
 
-    pulse_reset(1'b1, 1);
+    pulse_reset(1'b1, -1, 20);
     column_hold[1] = 1'b0;
     ready_mode[0]  = READY_HIGH;
+
+    // The rest of frame 0 is dropped, then frame 1 must be taken
+    for (int cycles = 0; link_frame == 0; cycles++) begin
+      if (cycles == 5000)
+        fail($sformatf("the rest of frame 0 was not taken in 5000 link cycles after the core reset (%0d/%0d beats left, in_ready %b)",
+                       beats_left(0), beats_left(1), in_ready));
+      @(posedge link_clk);
+    end
+    for (int cycles = 0; pps_sent < PPS_BEATS && link_frame == 1; cycles++) begin
+      if (cycles == 1000)
+        fail($sformatf("frame 1's PPS was not taken in 1000 link cycles after the dropped beats (in_ready %b)", in_ready));
+      @(posedge link_clk);
+    end
+    if (stale_beats == 0)
+      fail("no beat of frame 0 was sent after the core reset");
+    $display("%0d beats of frame 0 sent after the core reset", stale_beats);
     wait_frames_checked();
   endtask
 
@@ -1177,7 +1323,7 @@ module dscd_tb;
       @(posedge core_clk);
     if (check_frame[0] != 0 || check_frame[1] != 0)
       fail("frame 0 ended before the link reset");
-    pulse_reset(1'b0, 1);
+    pulse_reset(1'b0, 1, 12);
     wait_frames_checked();
   endtask
 
@@ -1236,19 +1382,33 @@ module dscd_tb;
           fail($sformatf("%0.3f clocks per line for %0d groups",
                          real'(line_cycles_sum) / real'(line_intervals), groups_per_line(0)));
       end
-      "paced":
+      "paced": begin
         $display("FIGURE credit_wait_max_ns %0.3f", credit_wait_max);
+        $display("FIGURE sof_after_last_beat_link_cycles %0d", sof_wait_max);
+        $display("FIGURE px0_wait_cycles %0d", wait_cycles[0]);
+        $display("FIGURE px1_wait_cycles %0d", wait_cycles[1]);
+        if (sof_wait_max == 0)
+          fail("no frame's first beat followed another frame's last beat");
+      end
       "narrow":
         for (int e = 0; e < ENGINES; e++) begin
-          if (lines_timed[e] == 0)
-            fail($sformatf("no line of engine %0d was timed", e));
+          if (lines_timed[e] == 0 || short_timed[e] == 0)
+            fail($sformatf("engine %0d timed %0d lines of five groups and %0d shorter ones",
+                           e, lines_timed[e], short_timed[e]));
           $display("FIGURE px%0d_narrow_line_extra %0d", e, line_extra[e]);
+          $display("FIGURE px%0d_short_line_extra %0d", e, short_extra[e]);
           if (line_extra[e] > NARROW_LINE_EXTRA)
             fail($sformatf("engine %0d took %0d cycles more than the %0d groups of a line",
-                           e, line_extra[e], groups_per_line(0)));
+                           e, line_extra[e], NARROW_LINE_GROUPS));
         end
       default: ;
     endcase
+    if (burst_beats > 0) begin
+      $display("FIGURE bursts %0d", bursts_done);
+      $display("FIGURE burst_room_waits %0d", burst_room_waits);
+      if (bursts_done == 0)
+        fail($sformatf("no run of %0d beats for one engine was sent", burst_beats));
+    end
 
     $display("engine 0: %0d groups, engine 1: %0d groups, %0d pixels, %0d core cycles",
              groups_seen[0], groups_seen[1], pixels_out, core_cycle);
