@@ -66,43 +66,83 @@ matters there.
 2.3 Reset synchronizers
 -----------------------
 
-Three instances of ``dscd_reset_sync`` hold the only flip-flops with an
-asynchronous reset. Each has two stages, asserts asynchronously with its
-input and releases on the second clock edge after the input rises. They are
-listed in the following table.
+Each reset pin is synchronized into each clock domain on assertion as well
+as on release, so no register takes a pin's edge directly and no
+flip-flop has an asynchronous reset. Three instances of
+``dscd_reset_sync`` do this. Each has two plain flip-flop stages, so its
+output follows its input on the second clock edge in both directions. They
+are listed in the following table.
 
 ==========================  ============  ==================================  ==================================================
 Instance                    Clock         Input                               Resets
 ==========================  ============  ==================================  ==================================================
 ``u_core_rst_sync``         ``core_clk``  ``core_rst_n``                      frame control and status
-``u_fifo_rst_sync_core``    ``core_clk``  ``core_rst_n`` and ``link_rst_n``   FIFO read side, credit returns, dispatcher, engines
-``u_fifo_rst_sync_link``    ``link_clk``  ``core_rst_n`` and ``link_rst_n``   input register, FIFO write side, credit counts
+``u_fifo_rst_sync_link``    ``link_clk``  ``core_rst_n`` and ``link_rst_n``   ``in_ready``, ``link_live``
+``u_fifo_rst_sync_core``    ``core_clk``  ``link_live``                       FIFO read side, credit returns, dispatcher, engines
 ==========================  ============  ==================================  ==================================================
 
-Every other register that needs a reset takes the output of its
-synchronizer as a synchronous, active-low reset. Data registers behind a
-valid bit (FIFO entries, dispatch slots, stage data) have no reset.
+Every other register that needs a reset takes a synchronizer's output, or
+a register loaded from one, as a synchronous, active-low reset. Data
+registers behind a valid bit (FIFO entries, dispatch slots, stage data)
+have no reset.
 
-The FIFO, the credit counters and the dispatcher reset from both pins, so
-that a reset of either domain restarts both pointers together (finding
-R10). The core side stays in reset until it has seen the link side's
-release through a synchronizer, which covers pulses shorter than a
-synchronizer. ``in_ready`` in turn waits for the core side's release,
-passed back to ``link_clk``. It therefore rises at the earliest five
-``link_clk`` edges and three ``core_clk`` edges after the later pin is
-released.
+The FIFO, the credit counters, the dispatcher and the engines reset from
+both pins, so that a reset of either domain restarts both FIFO pointers
+together (finding R10). The link side's reset state is the register
+``link_live``, which crosses to ``core_clk`` through
+``u_fifo_rst_sync_core``. The core side's state comes back as
+``core_live``, a register loaded from that synchronizer's output, through
+``u_core_live_sync``. When either pin falls, the events of the following
+table take place in order. Edges are counted from the first rising edge
+of each clock after the pin falls, or after the event named.
 
-``in_ready`` and ``pxN_valid`` are gated after their flip-flops by the
-synchronizer outputs, which assert asynchronously, so both fall as either
-pin falls. Each engine's ``rst_n`` is a register loaded with the core-side
-FIFO reset and the early-end pulse (section 3.4). The engine registers it
-once more before use, and an engine therefore leaves or enters reset two
-cycles after the top decides it.
+==========================================  ====================================================================
+Edge                                        Event
+==========================================  ====================================================================
+``link_clk`` edge 2                         ``u_fifo_rst_sync_link`` output falls
+``link_clk`` edge 3                         ``in_ready`` and ``link_live`` fall, the last edge at which a beat
+                                            can transfer
+``core_clk`` edge 2 after ``link_live``     ``u_fifo_rst_sync_core`` output falls, the FIFO head turns invalid
+next ``core_clk`` edge                      FIFO read side, credit returns and dispatcher reset, ``core_live``
+                                            and both engines' ``rst_n`` registers fall
+next ``core_clk`` edge                      each engine's internal reset register falls
+next ``core_clk`` edge                      engines reset, ``pxN_valid`` falls
+``link_clk`` edge 3 after ``core_live``     input register, FIFO write side and credit counts reset
+==========================================  ====================================================================
 
-In test mode each synchronizer passes its input straight through and the
-core side's wait for the link side is forced off, which gives the tester
-control of every reset. What each reset pin alone does at the ports is
-given in "Datolite-DSCD interface", section 6.
+Link edge 3 comes at most 4,800 ps after the pin falls, within five
+``core_clk`` edges, so ``pxN_valid`` is low from the tenth ``core_clk``
+edge at the latest. A pin edge inside a stage's setup and hold window can
+be taken one clock edge late in each synchronizer, which moves this to the
+twelfth edge, and ``in_ready`` to the fourth ``link_clk`` edge. The
+link side enters reset only once the core side is seen in reset, so the
+core never reads a write pointer that jumps back to zero. ``link_live``
+rises again only after that, and ``in_ready`` is held low while it is
+low, so a pulse that reaches ``link_live`` resets both sides, however
+short.
+
+The release passes the same way. ``link_live`` rises on the link edge
+after ``u_fifo_rst_sync_link`` releases, the link side and then the core
+side leave reset, and ``in_ready`` waits for ``core_live`` passed back to
+``link_clk``. It therefore rises at the earliest six ``link_clk`` edges
+and three ``core_clk`` edges after the later pin is released. Frame
+control and status leave reset two ``core_clk`` edges after ``core_rst_n``
+rises.
+
+``in_ready`` and ``pxN_valid`` are flip-flop outputs with no gate after
+them. ``pxN_valid`` is the head register of the engine's output queue,
+which the engine's own reset clears, so no reset net runs from the top's
+strip across the slices to the pixel column. Each engine's ``rst_n`` is a
+register loaded with the core-side FIFO reset and the early-end pulse
+(section 3.4). The engine registers it once more before use, and an
+engine therefore leaves or enters reset two cycles after the top decides
+it.
+
+In test mode each synchronizer passes its input straight through and
+``link_live`` is bypassed, which gives the tester control of every reset
+from the pins. The synchronizer stages are plain flip-flops. What each
+reset pin alone does at the ports is given in "Datolite-DSCD interface",
+section 6.
 
 3. Top level
 ============
@@ -118,7 +158,10 @@ engine number) in flip-flops, written from the input register, with one
 clock gate per entry. The 4-bit Gray pointers cross through ``dscd_sync``
 in both directions. The write side counts the registered beat and the beat
 transferring now as written. ``in_ready``, which comes from a flip-flop,
-therefore admits a beat only when an entry is free. The read side selects
+therefore admits a beat only when an entry is free, and a run of data
+beats for one engine at the full link rate fills the FIFO without
+overrunning it, although the engine takes only one beat every two
+``core_clk`` cycles. The read side selects
 the head tag by the read pointer and the head data by a one-hot copy of it,
 which keeps the data multiplexer's fanout off the path to the pop decision.
 
@@ -139,7 +182,9 @@ side counts the returned credits, registered from the engines'
 ``credit_return`` pulses, and passes the count to the link side in Gray
 code. ``in_ready[N]`` is a flip-flop that is high when the core side has
 left reset, the FIFO has room, and fewer than 64 beats for engine N are
-outstanding, counting a beat that transfers in the same cycle.
+outstanding, counting a beat that transfers in the same cycle. Its reset
+holds it low from the link synchronizer's fall until ``link_live`` has
+risen again (section 2.3).
 
 3.3 Dispatcher
 --------------
@@ -150,8 +195,12 @@ when that slot is empty or transferring, and a beat waiting for one engine
 does not block the other. A PPS beat loads every slot at once, and only
 when every slot is empty and every ``beat_ready`` is high, so that every
 engine takes it in the same cycle. A data beat whose ``in_slice`` names no
-engine is popped and dropped, and pulses ``sts_error[2]``. A frame's first
-beat also needs the permission of frame control. The last PPS beat is
+engine is popped and dropped, and pulses ``sts_error[2]``. The dispatcher
+does not follow frames. A data beat for an engine with no frame in
+progress, such as the rest of a frame that a reset cut short, is passed
+on like any other, and the engine drops it, returns its credit and pulses
+``err_excess``. A frame's first beat also needs the permission of frame
+control. The last PPS beat is
 marked, and frame control is told when its last slot empties.
 
 3.4 Frame control
@@ -188,7 +237,10 @@ ended.
 
 A link reset alone is detected as a reset of the FIFO side without a core
 reset. It resets every engine and pulses ``sts_error[1]`` once if any
-engine had a frame in progress.
+engine had a frame in progress. When both pins fall together, frame
+control is in reset before the FIFO side's reset reaches it, because that
+passes the link synchronizer and ``link_live`` first, so no pulse is
+given.
 
 3.5 Status
 ----------

@@ -7,6 +7,7 @@ module dscd_credit
 (
   // Link side
   input  logic              link_clk,
+  input  logic              ready_rst_n,
   input  logic              link_rst_n,
   input  logic              core_live,
   input  logic [SLICES-1:0] link_take,
@@ -83,8 +84,10 @@ module dscd_credit
     // The beat transferring now is counted, so the next one still fits
     assign outstanding = sent_count + count_t'(link_take[e]) - from_gray(return_gray_link);
 
+    // in_ready has its own reset, which comes ahead of the counts' reset
+    // and ends after it
     always_ff @(posedge link_clk) begin
-      if (!link_rst_n) begin
+      if (!ready_rst_n) begin
         link_ready[e] <= 1'b0;
       end else begin
         link_ready[e] <= core_live && link_room && (outstanding < count_t'(BEAT_CREDITS));

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // dscd_reset_sync.sv
-// Reset synchronizer, asynchronous assertion, synchronous release
+// Reset synchronizer, synchronous assertion and release
 // ----------------------------------------------------------------------
 module dscd_reset_sync (
   input  logic clk,
@@ -12,17 +12,12 @@ module dscd_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
-  // The pin drives the reset directly in test mode, so that scan controls it
+  // The input drives the reset directly in test mode, so that scan controls it
   assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule

@@ -49,10 +49,12 @@ module dscd_top
   // ----------------------------------------------------------------------
   logic either_rst_n;
   logic core_rst_n_sync;
-  logic fifo_rst_n_core;
+  logic ready_rst_n;
+  logic link_live;
+  logic link_state_n;
+  logic in_ready_rst_n;
   logic fifo_rst_n_link;
   logic fifo_rst_n;
-  logic link_live_core;
   logic core_live;
   logic core_live_link;
 
@@ -65,31 +67,35 @@ module dscd_top
     .rst_n_out (core_rst_n_sync)
   );
 
-  dscd_reset_sync u_fifo_rst_sync_core (
-    .clk       (core_clk),
-    .rst_n_in  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fifo_rst_n_core)
-  );
-
+  // in_ready enters reset first, from its own synchronizer
   dscd_reset_sync u_fifo_rst_sync_link (
     .clk       (link_clk),
     .rst_n_in  (either_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (fifo_rst_n_link)
+    .rst_n_out (ready_rst_n)
   );
 
-  // Reset handshake. The core side stays in reset until it has seen the
-  // link side's reset end, so a pulse shorter than the synchronizers cannot
-  // release the core while it still sees old write pointers. in_ready in
-  // turn waits for the core side.
-  dscd_sync u_link_live_sync (
-    .clk (core_clk),
-    .d   (fifo_rst_n_link),
-    .q   (link_live_core)
-  );
+  // Reset handshake. link_live falls on the edge at which in_ready falls
+  // and takes the core side into reset. The input register, FIFO write
+  // side and credit counts follow once the core side is seen in reset, so
+  // the core never reads a write pointer that jumps back. link_live rises
+  // again only after that, and in_ready stays low while it is low, so a
+  // pulse that reaches link_live resets both sides, however short.
+  always_ff @(posedge link_clk) begin
+    link_live <= ready_rst_n && (link_live || !core_live_link);
+  end
 
-  assign fifo_rst_n = fifo_rst_n_core && (link_live_core || test_mode);
+  assign link_state_n    = test_mode ? ready_rst_n : link_live;
+  assign in_ready_rst_n  = ready_rst_n && link_state_n;
+  assign fifo_rst_n_link = test_mode ? ready_rst_n : (link_live || core_live_link);
+
+  // Core side: FIFO read side, credit returns, dispatcher and engines
+  dscd_reset_sync u_fifo_rst_sync_core (
+    .clk       (core_clk),
+    .rst_n_in  (link_state_n),
+    .test_mode (test_mode),
+    .rst_n_out (fifo_rst_n)
+  );
 
   always_ff @(posedge core_clk) begin
     core_live <= fifo_rst_n;
@@ -104,7 +110,6 @@ module dscd_top
   // ----------------------------------------------------------------------
   // Input FIFO and credits
   // ----------------------------------------------------------------------
-  logic [SLICES-1:0]    ready_reg;
   logic [SLICES-1:0]    link_take;
   logic                 link_room;
   logic                 head_valid;
@@ -115,9 +120,6 @@ module dscd_top
   logic                 head_pop;
   logic [SLICES-1:0]    slice_rst_n;
   logic [SLICES-1:0]    credit_return;
-
-  // in_ready falls with either reset pin, ahead of its own flip-flop
-  assign in_ready = ready_reg & {SLICES{fifo_rst_n_link}};
 
   dscd_in_fifo u_fifo (
     .link_clk   (link_clk),
@@ -142,11 +144,12 @@ module dscd_top
 
   dscd_credit u_credit (
     .link_clk      (link_clk),
+    .ready_rst_n   (in_ready_rst_n),
     .link_rst_n    (fifo_rst_n_link),
     .core_live     (core_live_link),
     .link_take     (link_take),
     .link_room     (link_room),
-    .link_ready    (ready_reg),
+    .link_ready    (in_ready),
     .core_clk      (core_clk),
     .core_rst_n    (fifo_rst_n),
     .credit_return (credit_return)
@@ -221,8 +224,6 @@ module dscd_top
   // ----------------------------------------------------------------------
   // Slice engines
   // ----------------------------------------------------------------------
-  logic [SLICES-1:0] px_valid;
-
   dscd_slice u_slice0 (
     .core_clk        (core_clk),
     .rst_n           (slice_rst_n[0]),
@@ -243,7 +244,7 @@ module dscd_top
     .err_excess      (err_excess[0]),
     .frame_end       (),
     .px_data         (px0_data),
-    .px_valid        (px_valid[0]),
+    .px_valid        (px0_valid),
     .px_sof          (px0_sof),
     .px_eol          (px0_eol),
     .px_ready        (px0_ready)
@@ -269,15 +270,11 @@ module dscd_top
     .err_excess      (err_excess[1]),
     .frame_end       (),
     .px_data         (px1_data),
-    .px_valid        (px_valid[1]),
+    .px_valid        (px1_valid),
     .px_sof          (px1_sof),
     .px_eol          (px1_eol),
     .px_ready        (px1_ready)
   );
-
-  // pxN_valid falls with the reset pins, ahead of the engine's flip-flop
-  assign px0_valid = px_valid[0] && fifo_rst_n;
-  assign px1_valid = px_valid[1] && fifo_rst_n;
 
   // ----------------------------------------------------------------------
   // Scan
