@@ -110,16 +110,19 @@ next ``core_clk`` edge                      engines reset, ``pxN_valid`` falls
 ``link_clk`` edge 3 after ``core_live``     input register, FIFO write side and credit counts reset
 ==========================================  ====================================================================
 
-Link edge 3 comes at most 4,800 ps after the pin falls, within five
-``core_clk`` edges, so ``pxN_valid`` is low from the tenth ``core_clk``
-edge at the latest. A pin edge inside a stage's setup and hold window can
-be taken one clock edge late in each synchronizer, which moves this to the
-twelfth edge, and ``in_ready`` to the fourth ``link_clk`` edge. The
-link side enters reset only once the core side is seen in reset, so the
-core never reads a write pointer that jumps back to zero. ``link_live``
-rises again only after that, and ``in_ready`` is held low while it is
-low, so a pulse that reaches ``link_live`` resets both sides, however
-short.
+A beat that transfers before ``in_ready`` falls is lost with the frame
+that the reset ends. Link edge 3 comes at most 4,800 ps after the pin
+falls, within five ``core_clk`` edges, so ``pxN_valid`` is low from the
+tenth ``core_clk`` edge at the latest. A pin edge inside a stage's setup
+and hold window can be taken one clock edge late in each synchronizer,
+which moves this to the twelfth edge, and ``in_ready`` to the fourth
+``link_clk`` edge.
+
+The link side enters reset only once the core side is seen in reset, so
+the core never reads a write pointer that jumps back to zero.
+``link_live`` rises again only after that, and ``in_ready`` is held low
+while it is low, so a pulse that reaches ``link_live`` resets both sides,
+however short.
 
 The release passes the same way. ``link_live`` rises on the link edge
 after ``u_fifo_rst_sync_link`` releases, the link side and then the core
