@@ -75,40 +75,45 @@ proc scan_flop_clocks {} {
   return $clocks
 }
 
-# Order one group of flops as a loop that starts and ends on the west
-# edge: east along the lower half of the band, back along the upper.
+# Order one group of flops as a loop that starts and ends at its west or
+# south end: out along one half of the group's long side and back along
+# the other. A wide band (the slice) runs east along its lower half and
+# back along the upper; a tall strip (the top) runs north along its west
+# half and back along the east.
 proc loop_order {insts} {
-  set by_y [lsort -integer -index 1 [lmap inst $insts {
-    list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
-  }]]
-  set half [expr {[llength $by_y] / 2}]
-  set lower [lsort -integer -increasing -index 2 [lrange $by_y 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 2 [lrange $by_y $half end]]
-  return [lmap entry [concat $lower $upper] {lindex $entry 0}]
+  set points [lmap inst $insts {concat $inst [$inst getLocation]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width >= $height} {
+    set across 2
+    set along 1
+  } else {
+    set across 1
+    set along 2
+  }
+  set sorted [lsort -integer -index $across $points]
+  set half [expr {[llength $sorted] / 2}]
+  set out [lsort -integer -increasing -index $along [lrange $sorted 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index $along [lrange $sorted $half end]]
+  return [lmap entry [concat $out $back] {lindex $entry 0}]
 }
 
-# Replace each tied scan_out with a chain from scan_in of the same index.
-# Chains are split per clock in proportion to its flops, then by height.
-# SDFH drives QN only, so each stage inverts and a chain of n flops
-# inverts n times; the chain file records that parity for the tests.
-proc stitch_scan_chains {chain_file} {
-  set ports [chain_ports]
-  set roles [synchronizer_roles]
-  set clocks [scan_flop_clocks]
+# Chain ports of each clock, as a share of the ports in proportion to its
+# flops, each clock getting at least one
+proc share_chain_ports {ports clocks} {
+  if {[llength $ports] < [dict size $clocks]} {
+    error "[llength $ports] chain ports for [dict size $clocks] clock domains"
+  }
   set total 0
   dict for {clock insts} $clocks {
     incr total [llength $insts]
   }
-  if {[llength $ports] < [dict size $clocks]} {
-    error "[llength $ports] chain ports for [dict size $clocks] clock domains"
-  }
-
-  # Chains per clock domain
   set counts {}
   set domains [lsort [dict keys $clocks]]
   foreach clock $domains {
-    set share [expr {max(1, round(double([llength $ports]) * [llength [dict get $clocks $clock]] / $total))}]
-    dict set counts $clock $share
+    dict set counts $clock [expr {max(1, round(double([llength $ports]) * [llength [dict get $clocks $clock]] / $total))}]
   }
   set assigned [tcl::mathop::+ {*}[dict values $counts]]
   set largest [lindex $domains 0]
@@ -119,20 +124,51 @@ proc stitch_scan_chains {chain_file} {
   }
   dict incr counts $largest [expr {[llength $ports] - $assigned}]
 
-  set stream [open $chain_file w]
-  set port_list $ports
+  set port_map {}
+  set remaining $ports
   foreach clock $domains {
+    set count [dict get $counts $clock]
+    dict set port_map $clock [lrange $remaining 0 [expr {$count - 1}]]
+    set remaining [lrange $remaining $count end]
+  }
+  return $port_map
+}
+
+# Replace each tied scan_out with a chain from scan_in of the same index.
+# The port map gives the chain ports of each clock ({clock {index ...}});
+# without it the ports are shared by flop count. A clock's flops are cut
+# into its chains by height. SDFH drives QN only, so each stage inverts
+# and a chain of n flops inverts n times; the chain file records that
+# parity for the tests.
+proc stitch_scan_chains {chain_file {port_map {}}} {
+  set ports [chain_ports]
+  set roles [synchronizer_roles]
+  set clocks [scan_flop_clocks]
+  if {![dict size $port_map]} {
+    set port_map [share_chain_ports $ports $clocks]
+  }
+  set mapped [lsort -integer [concat {*}[dict values $port_map]]]
+  if {$ports ne $mapped} {
+    error "tied scan_out bits {$ports} differ from the chain ports {$mapped}"
+  }
+  if {[lsort [dict keys $clocks]] ne [lsort [dict keys $port_map]]} {
+    error "scan flops on clocks {[dict keys $clocks]}, chain ports for {[dict keys $port_map]}"
+  }
+
+  set stream [open $chain_file w]
+  foreach clock [lsort [dict keys $port_map]] {
+    set indices [dict get $port_map $clock]
     set insts [lsort -integer -index 1 [lmap inst [dict get $clocks $clock] {
       list $inst [lindex [$inst getLocation] 1]
     }]]
     set insts [lmap entry $insts {lindex $entry 0}]
-    set chains [dict get $counts $clock]
+    set chains [llength $indices]
     set size [llength $insts]
     for {set chain 0} {$chain < $chains} {incr chain} {
       set first [expr {$chain * $size / $chains}]
       set last [expr {($chain + 1) * $size / $chains - 1}]
       set members [loop_order [lrange $insts $first $last]]
-      set port_list [lassign $port_list index]
+      set index [lindex $indices $chain]
 
       # A chain must not end on a synchronizer's first stage
       for {set tail [expr {[llength $members] - 1}]} {$tail >= 0} {incr tail -1} {
@@ -145,7 +181,7 @@ proc stitch_scan_chains {chain_file} {
       set ending [lindex $members $tail]
       set members [concat [lreplace $members $tail $tail] [list $ending]]
 
-      # Stitch
+      # Stitch, then free the port's tie
       set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
       foreach inst $members {
         [$inst findITerm SI] connect $net
@@ -173,7 +209,4 @@ proc stitch_scan_chains {chain_file} {
     }
   }
   close $stream
-  if {[llength $port_list]} {
-    error "chain ports left over: $port_list"
-  }
 }
