@@ -427,6 +427,7 @@ module dscd_tb;
   longint  sof_wait_max                  = 0;
   int      bursts_done                   = 0;
   int      burst_room_waits              = 0;
+  int      window_offers                 = 0;
 
   function automatic int beats_left(input int column);
     return meta[link_frame][M_BEATS0 + column] - column_sent[column];
@@ -596,13 +597,15 @@ module dscd_tb;
     end
 
     // Data beats go only to a column whose credit is up, round robin. The
-    // column whose last beat goes first alternates by frame.
+    // column whose last beat goes first alternates by frame. In a reset
+    // window a due beat waits on the pins, so that one taken while
+    // in_ready is low would arrive twice.
     if (sof_behind && beats_left(0) == 1 && beats_left(1) == 1)
       round_robin = link_frame % ENGINES;
     pick = -1;
     for (int step = 0; step < ENGINES; step++) begin
       column = (round_robin + step) % ENGINES;
-      if (pick < 0 && due[column] && in_ready[column])
+      if (pick < 0 && due[column] && (in_ready[column] || ready_window))
         pick = column;
     end
     if (pick < 0) begin
@@ -653,6 +656,8 @@ module dscd_tb;
                        in_ready, fall_link_edges, core_rst_n, link_rst_n, release_link_edges, release_core_edges));
     end
     link_offer();
+    if (ready_window && offer_kind == OFFER_DATA)
+      window_offers++;
   end
 
   // No beat transfers after the third edge of the window, so the link may
@@ -1312,9 +1317,11 @@ module dscd_tb;
         fail($sformatf("frame 1's PPS was not taken in 1000 link cycles after the dropped beats (in_ready %b)", in_ready));
       @(posedge link_clk);
     end
-    if (stale_beats == 0)
-      fail("no beat of frame 0 was sent after the core reset");
-    $display("%0d beats of frame 0 sent after the core reset", stale_beats);
+    if (stale_beats == 0 || window_offers == 0)
+      fail($sformatf("%0d beats of frame 0 were sent after the core reset, %0d link cycles with a beat waiting in it",
+                     stale_beats, window_offers));
+    $display("%0d beats of frame 0 sent after the core reset, a data beat on the pins in %0d link cycles of the reset window",
+             stale_beats, window_offers);
     wait_frames_checked();
   endtask
 
