@@ -1022,7 +1022,7 @@ module dscd_tb;
     else
       link_rst_n = 1'b1;
 
-    for (int cycles = 0; in_ready != 2'b11; cycles++) begin
+    for (int cycles = 0; ready_window || in_ready != 2'b11; cycles++) begin
       if (cycles == 200)
         fail("in_ready did not rise within 200 link cycles of the reset release");
       @(posedge link_clk);
@@ -1332,6 +1332,16 @@ module dscd_tb;
       fail("frame 0 ended before the link reset");
     pulse_reset(1'b0, 1, 12);
     wait_frames_checked();
+
+    // A pulse of about three link cycles while idle. It is shorter than the
+    // interface's minimum, but the reset handshake of "Datolite-DSCD design
+    // specification", section 2.3, takes any pulse that reaches link_live
+    // through a full reset, so the window rules still hold.
+    while (sts_busy)
+      @(posedge core_clk);
+    core_wait(20);
+    pulse_reset(1'b0, -1, 3);
+    core_wait(50);
   endtask
 
   // --------------------------------------------------------------------
