@@ -179,13 +179,17 @@ largest allowed prefix value and its actual length, and is not flagged.
 Each reset pin is synchronized into each clock domain on assertion as
 well as on release, so no register takes a reset pin's edge directly.
 Both clocks must run while a pin is low, and a pin must stay low for at
-least 8 cycles of each clock. A reset pin that falls reaches the logic in
+least two ``link_clk`` cycles (3,200 ps). A shorter pulse may be missed,
+and any pulse that is taken resets the block as in the table below. A reset pin that falls reaches the logic in
 this order: ``in_ready`` falls first, from its own flip-flop, and only then
 do the input FIFO, the credit counters, the dispatcher and the engines
 enter reset. No beat transfers while any of them is in reset.
 
 The outcome of each reset is given in the following table. Edges are
-counted from the first rising edge of the clock after the pin falls.
+counted from the first rising edge of the clock after the pin falls. A
+pin edge inside a flip-flop's setup and hold window can be taken one
+edge later in each domain, which moves the third ``link_clk`` edge below
+to the fourth and the sixteenth ``core_clk`` edge still holds.
 
 =====================  ========================================================================
 Event                  Outcome
