@@ -123,9 +123,9 @@ following table.
        stayed high into a core reset.
      - high
      - The FIFO, credits and dispatcher reset from synchronizers fed by
-       both reset pins. ``in_ready`` and ``pxN_valid`` are gated after their
-       flip-flops by the reset state, and ``in_ready`` rises only when both
-       sides have left reset.
+       both reset pins, and ``in_ready`` rises only when both sides have
+       left reset. The gates after the ``in_ready`` and ``pxN_valid`` flops
+       were later replaced by an ordered, synchronized assertion (S3).
      - ``core_reset``, ``link_reset`` (a beat offered in the first cycle
        after each reset)
    * - R11

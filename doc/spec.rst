@@ -589,8 +589,8 @@ figure that rests on them is an estimate.
 The design is full scan. Synthesis maps flops to DFFHQN cells, and the
 project's own OpenDB script (``flow/scan.tcl``) replaces each with the SDFH
 scan flop of the same drive, on the same D, CLK and QN nets, with SE on
-``scan_en``. The stages of the reset synchronizers keep their
-asynchronous-reset flops, which have no scan twin. Chains are stitched by
+``scan_en``. The stages of the reset synchronizers stay plain flops out of
+the chains, so that shift never disturbs a reset. Chains are stitched by
 location after global placement. SDFHx1 drives only QN. Every stage
 therefore inverts, and a chain of n flops inverts n times. The stitching
 script records each chain's parity.
@@ -779,13 +779,12 @@ uncertainty, as given in the following table.
      - ``link_clk``
      - 720 ps
      - 832 ps
-     - link input register, ``in_ready`` flop and its reset gate
+     - link input register, ``in_ready`` flop
    * - ``pxN_*``
      - ``core_clk``
      - 470 ps
      - 671 ps
-     - engine output head, ``pxN_valid`` reset gate, ``pxN_ready`` to the
-       queue's read side
+     - engine output head, ``pxN_ready`` to the queue's read side
    * - ``frm_vsync``, ``frm_enable``, ``sts_*``
      - ``core_clk``
      - 590 ps
