@@ -38,7 +38,13 @@ module dscd_rate_control (
 
   output logic [4:0]       qp,
   output logic [3:0]       grp_qlevel_y,
-  output logic [3:0]       grp_qlevel_c
+  output logic [3:0]       grp_qlevel_c,
+  output logic             grp_qlevel_zero_y,
+  output logic             grp_qlevel_zero_c,
+  output logic [10:0]      grp_limit_y,
+  output logic [10:0]      grp_limit_c,
+  output logic [11:0]      grp_limit_mask_y,
+  output logic [11:0]      grp_limit_mask_c
 );
 
   localparam int RANGES     = 15;
@@ -347,14 +353,36 @@ module dscd_rate_control (
   // ----------------------------------------------------------------------
   // Record stages
   // ----------------------------------------------------------------------
+  // The blend limit h = (1 << qlevel) >> 1 and its mask are decoded here
+  // from stage_qp, so that the reconstruction's blend tests start at
+  // registers. The limit is 0 from qlevel 12 on, so bit 11 is never set.
   logic [4:0] stage_qp;
+  logic [3:0] stage_qlevel_y;
+  logic [3:0] stage_qlevel_c;
+
+  function automatic logic [10:0] blend_limit(input logic [3:0] qlevel);
+    return 11'((12'd1 << qlevel) >> 1);
+  endfunction
+
+  function automatic logic [11:0] blend_mask(input logic [3:0] qlevel);
+    return (qlevel == 4'd0) ? 12'hfff : ~({1'b0, blend_limit(qlevel)} - 12'd1);
+  endfunction
+
+  assign stage_qlevel_y = 4'(stage_qp >> 1);
+  assign stage_qlevel_c = (stage_qp == 5'd0) ? 4'd0 : 4'(stage_qp >> 1) + 4'd1;
 
   always_ff @(posedge clk) begin
     if (decode)
       stage_qp <= qp;
     if (adv) begin
-      grp_qlevel_y <= 4'(stage_qp >> 1);
-      grp_qlevel_c <= (stage_qp == 5'd0) ? 4'd0 : 4'(stage_qp >> 1) + 4'd1;
+      grp_qlevel_y      <= stage_qlevel_y;
+      grp_qlevel_c      <= stage_qlevel_c;
+      grp_qlevel_zero_y <= stage_qlevel_y == 4'd0;
+      grp_qlevel_zero_c <= stage_qlevel_c == 4'd0;
+      grp_limit_y       <= blend_limit(stage_qlevel_y);
+      grp_limit_c       <= blend_limit(stage_qlevel_c);
+      grp_limit_mask_y  <= blend_mask(stage_qlevel_y);
+      grp_limit_mask_c  <= blend_mask(stage_qlevel_c);
     end
   end
 

@@ -13,6 +13,12 @@ module dscd_recon (
   input  logic [2:0]   grp_mpp,
   input  logic [3:0]   grp_qlevel_y,
   input  logic [3:0]   grp_qlevel_c,
+  input  logic         grp_qlevel_zero_y,
+  input  logic         grp_qlevel_zero_c,
+  input  logic [10:0]  grp_limit_y,
+  input  logic [10:0]  grp_limit_c,
+  input  logic [11:0]  grp_limit_mask_y,
+  input  logic [11:0]  grp_limit_mask_c,
   input  logic [107:0] grp_residual,
   input  logic [10:0]  grp_pos,
   input  logic         grp_first_line,
@@ -158,10 +164,16 @@ module dscd_recon (
     logic [10:0] half;
     logic [10:0] top;
     logic [3:0]  qlevel;
+    logic        qlevel_zero;
+    logic [10:0] limit;
+    logic [11:0] limit_mask;
 
-    assign half   = CHROMA ? (cfg_bpc10 ? 11'd1024 : 11'd256) : (cfg_bpc10 ? 11'd512 : 11'd128);
-    assign top    = CHROMA ? (cfg_bpc10 ? 11'd2047 : 11'd511) : (cfg_bpc10 ? 11'd1023 : 11'd255);
-    assign qlevel = CHROMA ? grp_qlevel_c : grp_qlevel_y;
+    assign half        = CHROMA ? (cfg_bpc10 ? 11'd1024 : 11'd256) : (cfg_bpc10 ? 11'd512 : 11'd128);
+    assign top         = CHROMA ? (cfg_bpc10 ? 11'd2047 : 11'd511) : (cfg_bpc10 ? 11'd1023 : 11'd255);
+    assign qlevel      = CHROMA ? grp_qlevel_c : grp_qlevel_y;
+    assign qlevel_zero = CHROMA ? grp_qlevel_zero_c : grp_qlevel_zero_y;
+    assign limit       = CHROMA ? grp_limit_c : grp_limit_y;
+    assign limit_mask  = CHROMA ? grp_limit_mask_c : grp_limit_mask_y;
 
     // Dequantized residuals
     logic signed [13:0] dequant [3];
@@ -176,13 +188,9 @@ module dscd_recon (
     // Blended above samples c', b', d', e'
     // The limit h is a power of two (or 0), so each offset is tested against
     // it with a bit mask instead of a comparator, and the three sums that
-    // the clamp selects from are formed in parallel with the test.
-    logic [11:0]        limit;
-    logic [11:0]        limit_mask;
+    // the clamp selects from are formed in parallel with the test. The
+    // limit and its mask come registered from the rate control.
     logic signed [13:0] blend [4];
-
-    assign limit      = (12'd1 << qlevel) >> 1;
-    assign limit_mask = (qlevel == 4'd0) ? 12'hfff : ~(limit - 12'd1);
 
     for (genvar place = 0; place < 4; place++) begin : g_blend
       logic signed [13:0] value;
@@ -193,11 +201,11 @@ module dscd_recon (
 
       assign delta = above_delta[12 * (3 * place + comp) +: 12];
       assign value = widen(11'(above_near[32 * place + LSB +: BITS]));
-      assign bound = signed'({2'b00, limit});
+      assign bound = signed'({3'b000, limit});
 
       // delta > h, and delta < -h as ~delta >= h
-      assign above_limit = ~delta[11] & (|(delta & limit_mask)) & (delta != limit);
-      assign below_limit = delta[11] & ((qlevel == 4'd0) | (|(~delta & limit_mask)));
+      assign above_limit = ~delta[11] & (|(delta & limit_mask)) & (delta != {1'b0, limit});
+      assign below_limit = delta[11] & (qlevel_zero | (|(~delta & limit_mask)));
 
       always_comb begin
         if (above_limit)

@@ -165,6 +165,12 @@ module dscd_slice (
   logic [2:0]   grp_mpp;
   logic [3:0]   grp_qlevel_y;
   logic [3:0]   grp_qlevel_c;
+  logic         grp_qlevel_zero_y;
+  logic         grp_qlevel_zero_c;
+  logic [10:0]  grp_limit_y;
+  logic [10:0]  grp_limit_c;
+  logic [11:0]  grp_limit_mask_y;
+  logic [11:0]  grp_limit_mask_c;
   logic [107:0] grp_residual;
   logic [10:0]  grp_pos;
   logic         grp_first_line;
@@ -383,7 +389,13 @@ module dscd_slice (
     .cfg_range_offset      (cfg_range_offset),
     .qp                    (qp),
     .grp_qlevel_y          (grp_qlevel_y),
-    .grp_qlevel_c          (grp_qlevel_c)
+    .grp_qlevel_c          (grp_qlevel_c),
+    .grp_qlevel_zero_y     (grp_qlevel_zero_y),
+    .grp_qlevel_zero_c     (grp_qlevel_zero_c),
+    .grp_limit_y           (grp_limit_y),
+    .grp_limit_c           (grp_limit_c),
+    .grp_limit_mask_y      (grp_limit_mask_y),
+    .grp_limit_mask_c      (grp_limit_mask_c)
   );
 
   // ----------------------------------------------------------------------
@@ -426,35 +438,41 @@ module dscd_slice (
   );
 
   dscd_recon u_recon (
-    .clk             (core_clk),
-    .rst_n           (reset_n),
-    .scan_en         (scan_en),
-    .adv             (adv),
-    .cfg_bpc10       (cfg_bpc10),
-    .grp_valid       (grp_valid),
-    .grp_ich         (grp_ich),
-    .grp_mpp         (grp_mpp),
-    .grp_qlevel_y    (grp_qlevel_y),
-    .grp_qlevel_c    (grp_qlevel_c),
-    .grp_residual    (grp_residual),
-    .grp_pos         (grp_pos),
-    .grp_first_line  (grp_first_line),
-    .grp_line_first  (grp_line_first),
-    .grp_line_last   (grp_line_last),
-    .grp_frame_first (grp_frame_first),
-    .grp_frame_last  (grp_frame_last),
-    .above_near      (above_px[159:32]),
-    .above_delta     (above_delta),
-    .ich_px          (ich_px),
-    .s1_valid        (s1_valid),
-    .s1_first_line   (s1_first_line),
-    .s1_line_first   (s1_line_first),
-    .rec_valid       (rec_valid),
-    .rec_px          (rec_px),
-    .rec_pos         (rec_pos),
-    .rec_line_last   (rec_line_last),
-    .rec_frame_first (rec_frame_first),
-    .rec_frame_last  (rec_frame_last)
+    .clk               (core_clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .adv               (adv),
+    .cfg_bpc10         (cfg_bpc10),
+    .grp_valid         (grp_valid),
+    .grp_ich           (grp_ich),
+    .grp_mpp           (grp_mpp),
+    .grp_qlevel_y      (grp_qlevel_y),
+    .grp_qlevel_c      (grp_qlevel_c),
+    .grp_qlevel_zero_y (grp_qlevel_zero_y),
+    .grp_qlevel_zero_c (grp_qlevel_zero_c),
+    .grp_limit_y       (grp_limit_y),
+    .grp_limit_c       (grp_limit_c),
+    .grp_limit_mask_y  (grp_limit_mask_y),
+    .grp_limit_mask_c  (grp_limit_mask_c),
+    .grp_residual      (grp_residual),
+    .grp_pos           (grp_pos),
+    .grp_first_line    (grp_first_line),
+    .grp_line_first    (grp_line_first),
+    .grp_line_last     (grp_line_last),
+    .grp_frame_first   (grp_frame_first),
+    .grp_frame_last    (grp_frame_last),
+    .above_near        (above_px[159:32]),
+    .above_delta       (above_delta),
+    .ich_px            (ich_px),
+    .s1_valid          (s1_valid),
+    .s1_first_line     (s1_first_line),
+    .s1_line_first     (s1_line_first),
+    .rec_valid         (rec_valid),
+    .rec_px            (rec_px),
+    .rec_pos           (rec_pos),
+    .rec_line_last     (rec_line_last),
+    .rec_frame_first   (rec_frame_first),
+    .rec_frame_last    (rec_frame_last)
   );
 
   dscd_ich u_ich (

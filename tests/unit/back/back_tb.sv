@@ -107,6 +107,12 @@ module back_tb;
   logic [2:0]   grp_mpp;
   logic [3:0]   grp_qlevel_y;
   logic [3:0]   grp_qlevel_c;
+  logic         grp_qlevel_zero_y;
+  logic         grp_qlevel_zero_c;
+  logic [10:0]  grp_limit_y;
+  logic [10:0]  grp_limit_c;
+  logic [11:0]  grp_limit_mask_y;
+  logic [11:0]  grp_limit_mask_c;
   logic [107:0] grp_residual;
   logic [10:0]  grp_pos;
   logic         grp_first_line;
@@ -128,33 +134,39 @@ module back_tb;
   always #0.5 clk = ~clk;
 
   back_top dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (1'b0),
-    .adv             (adv),
-    .cfg_bpc10       (bits_per_component[cfg_frame] == 10),
-    .cfg_slice_width (12'(slice_width[cfg_frame])),
-    .cfg_groups      (11'(groups_per_line[cfg_frame])),
-    .grp_valid       (grp_valid),
-    .grp_ich         (grp_ich),
-    .grp_index       (grp_index),
-    .grp_mpp         (grp_mpp),
-    .grp_qlevel_y    (grp_qlevel_y),
-    .grp_qlevel_c    (grp_qlevel_c),
-    .grp_residual    (grp_residual),
-    .grp_pos         (grp_pos),
-    .grp_first_line  (grp_first_line),
-    .grp_line_first  (grp_line_first),
-    .grp_line_last   (grp_line_last),
-    .grp_frame_first (grp_frame_first),
-    .grp_frame_last  (grp_frame_last),
-    .back_go         (back_go),
-    .frame_last_out  (frame_last_out),
-    .px_data         (px_data),
-    .px_valid        (px_valid),
-    .px_sof          (px_sof),
-    .px_eol          (px_eol),
-    .px_ready        (px_ready)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .adv               (adv),
+    .cfg_bpc10         (bits_per_component[cfg_frame] == 10),
+    .cfg_slice_width   (12'(slice_width[cfg_frame])),
+    .cfg_groups        (11'(groups_per_line[cfg_frame])),
+    .grp_valid         (grp_valid),
+    .grp_ich           (grp_ich),
+    .grp_index         (grp_index),
+    .grp_mpp           (grp_mpp),
+    .grp_qlevel_y      (grp_qlevel_y),
+    .grp_qlevel_c      (grp_qlevel_c),
+    .grp_qlevel_zero_y (grp_qlevel_zero_y),
+    .grp_qlevel_zero_c (grp_qlevel_zero_c),
+    .grp_limit_y       (grp_limit_y),
+    .grp_limit_c       (grp_limit_c),
+    .grp_limit_mask_y  (grp_limit_mask_y),
+    .grp_limit_mask_c  (grp_limit_mask_c),
+    .grp_residual      (grp_residual),
+    .grp_pos           (grp_pos),
+    .grp_first_line    (grp_first_line),
+    .grp_line_first    (grp_line_first),
+    .grp_line_last     (grp_line_last),
+    .grp_frame_first   (grp_frame_first),
+    .grp_frame_last    (grp_frame_last),
+    .back_go           (back_go),
+    .frame_last_out    (frame_last_out),
+    .px_data           (px_data),
+    .px_valid          (px_valid),
+    .px_sof            (px_sof),
+    .px_eol            (px_eol),
+    .px_ready          (px_ready)
   );
 
   // ----------------------------------------------------------------------
@@ -207,18 +219,40 @@ module back_tb;
     return value;
   endfunction
 
-  assign grp_ich         = record.ich;
-  assign grp_index       = record.index;
-  assign grp_mpp         = record.mpp;
-  assign grp_qlevel_y    = record.qlevel_y;
-  assign grp_qlevel_c    = record.qlevel_c;
-  assign grp_residual    = record.residual;
-  assign grp_pos         = record.pos;
-  assign grp_first_line  = record.first_line;
-  assign grp_line_first  = record.line_first;
-  assign grp_line_last   = record.line_last;
-  assign grp_frame_first = record.frame_first;
-  assign grp_frame_last  = record.frame_last;
+  // Blend limit h and its mask, registered beside the qlevel in the
+  // design's record stage
+  function automatic logic [10:0] limit_of(input logic [3:0] qlevel);
+    if (qlevel == 4'd0 || qlevel > 4'd11)
+      return '0;
+    return 11'd1 << (qlevel - 4'd1);
+  endfunction
+
+  function automatic logic [11:0] limit_mask_of(input logic [3:0] qlevel);
+    if (qlevel <= 4'd1)
+      return 12'hfff;
+    if (qlevel > 4'd11)
+      return '0;
+    return 12'hfff << (qlevel - 4'd1);
+  endfunction
+
+  assign grp_ich           = record.ich;
+  assign grp_index         = record.index;
+  assign grp_mpp           = record.mpp;
+  assign grp_qlevel_y      = record.qlevel_y;
+  assign grp_qlevel_c      = record.qlevel_c;
+  assign grp_qlevel_zero_y = record.qlevel_y == 4'd0;
+  assign grp_qlevel_zero_c = record.qlevel_c == 4'd0;
+  assign grp_limit_y       = limit_of(record.qlevel_y);
+  assign grp_limit_c       = limit_of(record.qlevel_c);
+  assign grp_limit_mask_y  = limit_mask_of(record.qlevel_y);
+  assign grp_limit_mask_c  = limit_mask_of(record.qlevel_c);
+  assign grp_residual      = record.residual;
+  assign grp_pos           = record.pos;
+  assign grp_first_line    = record.first_line;
+  assign grp_line_first    = record.line_first;
+  assign grp_line_last     = record.line_last;
+  assign grp_frame_first   = record.frame_first;
+  assign grp_frame_last    = record.frame_last;
 
   // The next frame starts after the engine has ended the last one. With
   // +line_gap=N the model loads N bubbles after each line's last group.

@@ -67,7 +67,7 @@ MUTANTS = [
      "equal   = {5'h1f, ~(value ^ limit)};",
      "equal   = {5'h00, ~(value ^ limit)};"),
     ("recon_blend_q0", "dscd_recon.sv",
-     "delta[11] & ((qlevel == 4'd0) | (|(~delta & limit_mask)));",
+     "delta[11] & (qlevel_zero | (|(~delta & limit_mask)));",
      "delta[11] & (|(~delta & limit_mask));"),
     ("recon_blend_limit", "dscd_recon.sv",
      "blend[place] = value + bound;",

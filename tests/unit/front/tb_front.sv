@@ -110,6 +110,12 @@ module tb_front;
   logic [2:0]    grp_mpp;
   logic [3:0]    grp_qlevel_y;
   logic [3:0]    grp_qlevel_c;
+  logic          grp_qlevel_zero_y;
+  logic          grp_qlevel_zero_c;
+  logic [10:0]   grp_limit_y;
+  logic [10:0]   grp_limit_c;
+  logic [11:0]   grp_limit_mask_y;
+  logic [11:0]   grp_limit_mask_c;
   logic [107:0]  grp_residual;
   logic [10:0]   grp_pos;
   logic          grp_first_line;
@@ -364,7 +370,13 @@ module tb_front;
     .cfg_range_offset      (cfg_range_offset),
     .qp                    (qp),
     .grp_qlevel_y          (grp_qlevel_y),
-    .grp_qlevel_c          (grp_qlevel_c)
+    .grp_qlevel_c          (grp_qlevel_c),
+    .grp_qlevel_zero_y     (grp_qlevel_zero_y),
+    .grp_qlevel_zero_c     (grp_qlevel_zero_c),
+    .grp_limit_y           (grp_limit_y),
+    .grp_limit_c           (grp_limit_c),
+    .grp_limit_mask_y      (grp_limit_mask_y),
+    .grp_limit_mask_c      (grp_limit_mask_c)
   );
 
   // ----------------------------------------------------------------------
@@ -444,6 +456,21 @@ module tb_front;
     return expected[group][index];
   endfunction
 
+  // Blend limit h of a qlevel and the mask of the bits at and above it
+  function automatic logic [10:0] limit_of(input int qlevel);
+    if (qlevel == 0 || qlevel > 11)
+      return '0;
+    return 11'd1 << (qlevel - 1);
+  endfunction
+
+  function automatic logic [11:0] limit_mask_of(input int qlevel);
+    if (qlevel <= 1)
+      return 12'hfff;
+    if (qlevel > 11)
+      return '0;
+    return 12'hfff << (qlevel - 1);
+  endfunction
+
   // Record check when the back end takes a record
   always @(posedge clk) begin
     if (rst_n && adv && grp_valid) begin
@@ -464,6 +491,12 @@ module tb_front;
           if (grp_mpp[c] !== 1'(field_of(g, 4 + c))) bad++;
         if (grp_qlevel_y !== 4'(field_of(g, 7))) bad++;
         if (grp_qlevel_c !== 4'(field_of(g, 8))) bad++;
+        if (grp_qlevel_zero_y !== (field_of(g, 7) == 0)) bad++;
+        if (grp_qlevel_zero_c !== (field_of(g, 8) == 0)) bad++;
+        if (grp_limit_y !== limit_of(field_of(g, 7))) bad++;
+        if (grp_limit_c !== limit_of(field_of(g, 8))) bad++;
+        if (grp_limit_mask_y !== limit_mask_of(field_of(g, 7))) bad++;
+        if (grp_limit_mask_c !== limit_mask_of(field_of(g, 8))) bad++;
         for (int p = 0; p < 3; p++)
           if (grp_index[5 * p +: 5] !== 5'(field_of(g, 9 + p))) bad++;
         for (int c = 0; c < 3; c++)
