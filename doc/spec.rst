@@ -329,23 +329,29 @@ stage needs has arrived (section 7.2).
 The front end hands each group to the back end as the following registered
 record. Its fields load when ``adv`` is high.
 
-====================  =====  =================================================================
-Field                 Width  Content
-====================  =====  =================================================================
-``grp_valid``         1      the record holds a group (0: bubble)
-``grp_ich``           1      ICH group
-``grp_index``         15     ICH indices, pixel i in [5i+4:5i], 0 in other groups
-``grp_mpp``           3      component c uses midpoint prediction, bit c (0 Y, 1 Co, 2 Cg)
-``grp_qlevel_y``      4      qlevel of Y
-``grp_qlevel_c``      4      qlevel of Co and Cg
-``grp_residual``      108    residual of component c, pixel i, signed, in [12(3c+i)+11 : 12(3c+i)]
-``grp_pos``           11     group index j within the line
-``grp_first_line``    1      the group lies on a slice's first line
-``grp_line_first``    1      j = 0
-``grp_line_last``     1      j = G - 1
-``grp_frame_first``   1      first group of the frame
-``grp_frame_last``    1      last group of the frame
-====================  =====  =================================================================
+=====================  =====  =================================================================
+Field                  Width  Content
+=====================  =====  =================================================================
+``grp_valid``          1      the record holds a group (0: bubble)
+``grp_ich``            1      ICH group
+``grp_index``          15     ICH indices, pixel i in [5i+4:5i], 0 in other groups
+``grp_mpp``            3      component c uses midpoint prediction, bit c (0 Y, 1 Co, 2 Cg)
+``grp_qlevel_y``       4      qlevel of Y
+``grp_qlevel_c``       4      qlevel of Co and Cg
+``grp_qlevel_zero_y``  1      qlevel of Y is 0
+``grp_qlevel_zero_c``  1      qlevel of Co and Cg is 0
+``grp_limit_y``        11     blend limit h = (1 << qlevel) >> 1 of Y, 0 from qlevel 12 on
+``grp_limit_c``        11     blend limit h of Co and Cg
+``grp_limit_mask_y``   12     ~(h - 1) of Y, all ones at qlevel 0
+``grp_limit_mask_c``   12     ~(h - 1) of Co and Cg, all ones at qlevel 0
+``grp_residual``       108    residual of component c, pixel i, signed, in [12(3c+i)+11 : 12(3c+i)]
+``grp_pos``            11     group index j within the line
+``grp_first_line``     1      the group lies on a slice's first line
+``grp_line_first``     1      j = 0
+``grp_line_last``      1      j = G - 1
+``grp_frame_first``    1      first group of the frame
+``grp_frame_last``     1      last group of the frame
+=====================  =====  =================================================================
 
 Residuals are 0 in an ICH group and in a unit of size 0. The static fields
 of the PPS (``cfg_bpc10``, ``cfg_slice_width``, ``cfg_groups``) come from
@@ -375,7 +381,7 @@ that hold the group during the cycle. Each step to the next row needs
    * - D + 1
      - VLD stage registers
      - The residuals are cut from the unit body, the group's QP gives its
-       qlevels, and the group record loads.
+       qlevels and blend limits, and the group record loads.
    * - D + 2
      - group record
      - The residuals are dequantized and the above samples c', b', d' and
