@@ -19,7 +19,8 @@ module dscd_tb;
   localparam real PIN_PROBE   = 0.001;
   localparam int  BURST_BEATS = 48;
 
-  // Reset timing of "Datolite-DSCD interface", section 6
+  // Reset timing of "Datolite-DSCD interface", section 6. The bench moves
+  // the pins well clear of clock edges, so no edge is taken late.
   localparam int READY_LOW_EDGE     = 3;
   localparam int VALID_LOW_EDGE     = 16;
   localparam int READY_RELEASE_LINK = 5;
@@ -984,7 +985,7 @@ module dscd_tb;
   // Reset pulses during a run
   // ====================================================================
   // Drops a reset pin 0.3 of a link period after a link edge and raises it
-  // 0.7 of a core period after a core edge. The reset windows above check
+  // 0.7 of a link period after one. The reset windows above check
   // in_ready and the pixel valids. With restart at 0 or more the link
   // starts again at that frame, like a link layer reset with the block,
   // else it goes on with the frame that the reset cut short.
@@ -1014,8 +1015,12 @@ module dscd_tb;
     $display("%s reset pin fell at %0.3f ns, core cycle %0d, in_ready %b, valid %b",
              core_pin ? "core" : "link", pin_time, core_cycle, in_ready, px_valid);
 
+    // Low for low_cycles core cycles and no less than the interface's
+    // minimum of two link cycles
     repeat (low_cycles) @(posedge core_clk);
-    pin_instant(1'b0, 0.7);
+    pin_instant(1'b1, 0.7);
+    while ($realtime - pin_time < 2 * LINK_PERIOD)
+      pin_instant(1'b1, 0.7);
     pin_time = $realtime;
     if (core_pin)
       core_rst_n = 1'b1;
@@ -1333,14 +1338,12 @@ module dscd_tb;
     pulse_reset(1'b0, 1, 12);
     wait_frames_checked();
 
-    // A pulse of about three link cycles while idle. It is shorter than the
-    // interface's minimum, but the reset handshake of "Datolite-DSCD design
-    // specification", section 2.3, takes any pulse that reaches link_live
-    // through a full reset, so the window rules still hold.
+    // A pulse little longer than the minimum of two link cycles, while idle,
+    // must go through the whole reset like a long one
     while (sts_busy)
       @(posedge core_clk);
     core_wait(20);
-    pulse_reset(1'b0, -1, 3);
+    pulse_reset(1'b0, -1, 1);
     core_wait(50);
   endtask
 
