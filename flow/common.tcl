@@ -5,8 +5,20 @@
 
 set level     $::env(DSCD_LEVEL)
 set stage     $::env(DSCD_STAGE)
-set build_dir build/$level
 set sdc_file  flow/constraints/$level.sdc
+
+# Revision B has its own outline and build folder; both revisions share
+# the synthesized netlist.
+set revision A
+if {[info exists ::env(DSCD_REVISION)] && $::env(DSCD_REVISION) ne ""} {
+  set revision $::env(DSCD_REVISION)
+}
+switch $revision {
+  A       { set build_dir build/$level }
+  B       { set build_dir build/${level}_b }
+  default { error "unknown revision $revision" }
+}
+set synth_netlist build/$level/1_synth.v
 
 source flow/$level/settings.tcl
 
@@ -69,23 +81,40 @@ proc read_slow_corner {} {
   }
 }
 
+# Slow and fast corners in one session, so that hold is repaired at both
+proc read_both_corners {} {
+  global platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib [corner_libraries SS] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [corner_libraries FF] {
+    read_liberty -corner fast $lib
+  }
+}
+
 # ----------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------
 proc load_netlist {} {
-  global tech_lef build_dir level
+  global tech_lef synth_netlist level
   read_slow_corner
   read_lef $tech_lef
   foreach lef [cell_lefs] {
     read_lef $lef
   }
-  read_verilog $build_dir/1_synth.v
+  read_verilog $synth_netlist
   link_design $level
 }
 
-proc load_stage {previous} {
+proc load_stage {previous {corners slow}} {
   global build_dir
-  read_slow_corner
+  if {$corners eq "both"} {
+    read_both_corners
+  } else {
+    read_slow_corner
+  }
   read_db $build_dir/$previous.odb
 }
 
@@ -109,10 +138,12 @@ proc write_stage {} {
 # ----------------------------------------------------------------------
 # OpenSTA only warns about a pattern that matches nothing, so every
 # STA warning while the SDC is read stops the stage.
-proc read_constraints {} {
+proc read_constraints {{mode ""}} {
   global sdc_file platform_dir
   set ::MODE flow
-  if {[info exists ::env(DSCD_MODE)]} {
+  if {$mode ne ""} {
+    set ::MODE $mode
+  } elseif {[info exists ::env(DSCD_MODE)]} {
     set ::MODE $::env(DSCD_MODE)
   }
   utl::teeStringBegin
@@ -286,8 +317,8 @@ proc check_legal {} {
 # Instance paths of dscd_sync and dscd_reset_sync, found by walking the
 # module instances of the hierarchical netlist from the level's top.
 proc synchronizer_paths {} {
-  global build_dir level
-  set stream [open $build_dir/1_synth.v]
+  global synth_netlist level
+  set stream [open $synth_netlist]
   set text [read $stream]
   close $stream
 

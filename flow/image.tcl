@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # image.tcl
-# Picture of a stage's placement
+# Picture of a stage's placement or layout
 # ----------------------------------------------------------------------
 # Run with openroad -gui under QT_QPA_PLATFORM=offscreen, where the view
 # has no size, so the area is given.
@@ -24,6 +24,12 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/*" visible false
+
+# Routed stages show their signal and clock wires too
+if {$stage in {route 6_final}} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 
 save_image -width 1400 \
   -area [list 0 0 [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]] \

@@ -38,6 +38,16 @@ buffer_ports -inputs -outputs
 repair_design
 global_connect
 report_step "repair"
+
+# Setup repair runs in func mode. In the flow mode the scan enable's own
+# paths, which no sign-off mode times, would take most of its effort.
+if {$::env(DSCD_REPAIR_TIMING)} {
+  read_constraints func
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns
+  global_connect
+  report_step "setup repair"
+}
 detailed_placement
 check_legal
 check_macros
@@ -58,6 +68,7 @@ set stream [open $build_dir/$stage.area.txt w]
 puts $stream [format "standard cells %d, area %.1f um2" $cells [cell_area]]
 close $stream
 
+read_constraints func
 estimate_parasitics -placement
 report_timing_summary $build_dir/$stage
 

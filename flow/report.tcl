@@ -6,8 +6,42 @@
 source flow/common.tcl
 
 set mode $::env(DSCD_MODE)
-load_stage $stage
+set corner SS
+if {[info exists ::env(DSCD_CORNER)]} {
+  set corner $::env(DSCD_CORNER)
+}
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+read_db $build_dir/$stage.odb
+
+# Port budgets follow the tree from the clock tree stage on
+if {$stage ni {place}} {
+  set ::clock_tree_built 1
+}
 read_constraints
 check_constraints $build_dir/$stage.$mode.check_setup.rpt
-estimate_parasitics -placement
-report_timing_summary $build_dir/$stage.$mode
+
+# ----------------------------------------------------------------------
+# Parasitics by stage
+# ----------------------------------------------------------------------
+switch -glob $stage {
+  place -
+  cts {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+}
+if {$corner eq "SS"} {
+  report_timing_summary $build_dir/$stage.$mode
+} else {
+  report_timing_summary $build_dir/$stage.$mode.$corner
+}

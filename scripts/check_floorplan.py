@@ -3,7 +3,8 @@
 # Placed design and flow settings against the floorplan plan
 # ----------------------------------------------------------------------
 # Run as: openroad -python -no_init -exit scripts/check_floorplan.py
-# with CHECK_LEVEL, CHECK_ODB and CHECK_NETLIST in the environment.
+# with CHECK_LEVEL, CHECK_ODB and CHECK_NETLIST in the environment, and
+# CHECK_REVISION (A or B, default A).
 
 import os
 import re
@@ -17,7 +18,7 @@ import odb
 TARGETS = {
     "dscd_slice": {
         "top_aspect":        1.6,
-        "ceded_share":       0.05,
+        "ceded_share":       {"A": 0.0, "B": 0.05},
         "aspect_tolerance":  0.02,
         "top_side_um":       14.0,
         "macros":            ["fakeregfile_128x64"] + ["fakeram_256x64"] * 9,
@@ -98,21 +99,21 @@ def signal_pin_edges(inst):
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-def check_outline(block, target, unit):
+def check_outline(block, target, unit, revision):
     """The top's outline (slice plus west strip and east column, two
-    slices high) keeps its aspect ratio before the ceded north strip,
-    unless the slice is held at its least width by the macro row and the
-    east cell area."""
+    slices high) keeps its aspect ratio before revision B's ceded north
+    strip, unless the slice is held at its least width by the macro row
+    and the east cell area."""
     die = block.getDieArea()
     width, height = um(die.dx(), unit), um(die.dy(), unit)
     aspect = (width + target["top_side_um"]) / (2 * height)
-    want = target["top_aspect"] / (1 - target["ceded_share"])
+    want = target["top_aspect"] / (1 - target["ceded_share"][revision])
     row_end = max((inst.getBBox().xMax() for inst in macros(block)), default=0)
     east = um(die.xMax() - row_end, unit)
     problems = []
     if abs(aspect - want) > target["aspect_tolerance"] and east > target["east_cells_min_um"] + 1:
         problems.append(f"top outline aspect {aspect:.3f}, plan {want:.3f}")
-    report("outline", problems, f"slice {width:.3f} x {height:.3f} um, top aspect {aspect:.3f}")
+    report("outline", problems, f"revision {revision}, slice {width:.3f} x {height:.3f} um, top aspect {aspect:.3f}")
 
 
 def check_macro_row(block, target, unit):
@@ -414,11 +415,14 @@ def check_layers(block, target, settings):
 def main():
     level = os.environ["CHECK_LEVEL"]
     target = TARGETS[level]
+    revision = os.environ.get("CHECK_REVISION") or "A"
+    if revision not in target["ceded_share"]:
+        sys.exit(f"unknown revision {revision}")
     db, block = load(os.environ["CHECK_ODB"])
     unit = db.getTech().getDbUnitsPerMicron()
     print(f"checking {os.environ['CHECK_ODB']} against the {level} floorplan plan")
 
-    check_outline(block, target, unit)
+    check_outline(block, target, unit, revision)
     row = check_macro_row(block, target, unit)
     if [inst.getMaster().getName() for inst in row] == target["macros"]:
         check_keepouts(block, row, target, unit)

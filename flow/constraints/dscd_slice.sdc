@@ -57,12 +57,26 @@ set_load 10 $data_outputs
 # ----------------------------------------------------------------------
 # Every slice port is registered on both sides, so 40% of the period is
 # given to the top's side of each port and 60% stays inside the slice.
-set outside [at_mean_arrival core_clk]
 set boundary_delay [expr {0.4 * $core_period}]
-set_input_delay {*}$outside -max $boundary_delay $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max $boundary_delay $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+if {[info exists ::flow_clock_arrival]} {
+  # Flow repair sessions only: with a reference pin, every repair move
+  # recomputed all arrivals (no pass finished in 12 minutes), so the
+  # flow gives the mean arrivals that it measured at the slow and fast
+  # corners ({late early}) as numbers. Late ones go into the -max
+  # delays and early ones into the -min delays, which is pessimistic
+  # at the other corner.
+  lassign $::flow_clock_arrival late early
+  set_input_delay -clock core_clk -max [expr {$boundary_delay + $late}] $data_inputs
+  set_input_delay -clock core_clk -min $early $data_inputs
+  set_output_delay -clock core_clk -max [expr {$boundary_delay - $late}] $data_outputs
+  set_output_delay -clock core_clk -min [expr {-$early}] $data_outputs
+} else {
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max $boundary_delay $data_inputs
+  set_input_delay {*}$outside -min 0 $data_inputs
+  set_output_delay {*}$outside -max $boundary_delay $data_outputs
+  set_output_delay {*}$outside -min 0 $data_outputs
+}
 
 # ----------------------------------------------------------------------
 # On-chip variation

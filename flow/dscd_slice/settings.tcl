@@ -16,11 +16,15 @@ set top_side_width     14.0
 set east_cells_width   32.0
 
 # Revision B cedes a full-width strip of 5% of the top's height at its
-# north edge, half of it from each slice, after the sizing above.
-set ceded_share        0.05
+# north edge, half of it from each slice, after the sizing above. That
+# half is 5% of the slice's height. Revision A keeps the full slice.
+switch $revision {
+  A { set ceded_share 0.0 }
+  B { set ceded_share 0.05 }
+}
 
 # ----------------------------------------------------------------------
-# Routing
+# Routing layers
 # ----------------------------------------------------------------------
 # M7 belongs to the top, so slice signals stay on M2 to M6.
 set signal_layers     M2-M6
@@ -30,3 +34,27 @@ set layer_adjustment  0.25
 # Placement
 # ----------------------------------------------------------------------
 set place_density     0.60
+
+# Setup repair after repair_design, in func mode, where timing-driven
+# placement leaves the rate-control to reconstruction paths short
+set place_setup_margin 15
+set place_repair_tns   100
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# A BUFx12 tree with clock wires estimated on M5 (about 19 ohm/um, where
+# the platform's default estimate is 51)
+set cts_root_buffer   BUFx12_ASAP7_75t_L
+set cts_buffers       {BUFx12_ASAP7_75t_L}
+set clock_wire_layer  M5
+set clock_layers      M4-M6
+set cts_setup_margin  5
+set hold_margin       10
+
+# ----------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------
+set route_setup_margin 0
+set filler_masters    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                       DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -42,6 +42,13 @@ def tall_outline(db, block):
     block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + die.dy() * 4 // 3))
 
 
+def ceded_outline(db, block):
+    """Revision B's ceded share taken off a revision A die (5% of the
+    slice's height), which counts the strip twice."""
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + die.dy() * 95 // 100))
+
+
 def macro_orientation(db, block):
     """Second macro turned so its pins leave the channel."""
     inst = sram_row(block)[1]
@@ -139,6 +146,7 @@ def crowded_east(db, block):
 
 FAULTS = [
     (tall_outline, "outline"),
+    (ceded_outline, "outline"),
     (macro_orientation, "macro row"),
     (halo_cell, "keep-outs"),
     (open_channel, "keep-outs"),

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# final.tcl
+# Fill, final database, DEF and netlist of the routed slice
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+
+set source_stage route
+if {[info exists ::env(DSCD_FINAL_SOURCE)]} {
+  set source_stage $::env(DSCD_FINAL_SOURCE)
+}
+load_stage $source_stage
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+filler_placement $filler_masters
+global_connect
+check_legal
+check_macros
+check_supplies
+report_step "fill"
+
+# ----------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------
+# The DEF feeds the GDS stream, and the netlist leaves out taps and fill
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match DECAP* [$master getName]]
+        || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_db $build_dir/6_final.partial.odb
+file rename -force $build_dir/6_final.partial.odb $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/6_final.v
+
+set stream [open $build_dir/6_final.area.txt w]
+puts $stream [format "standard cells area %.1f um2" [cell_area]]
+close $stream
