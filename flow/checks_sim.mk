@@ -155,13 +155,15 @@ check-xprop: $(XPROP_DIR)/dscd_slice_rtl.v $(SYNTH_FILES) $(CELL_MODELS)
 check-xprop-final: $(NETLISTS) $(CELL_MODELS)
 	$(XPROP) $(XPROP_FINAL) --mode func --out $(STAGE_DIR)/xprop
 
-# The faults make in_ready unknown, which the clean runs never show
+# The faults make in_ready unknown. The pins are held low for 8 link_clk
+# cycles here, where the clean run leaves in_ready known, so that the
+# fault and not the short reset is what the run finds.
 check-xprop-faults: $(XPROP_DIR)/dscd_slice_rtl.v $(SYNTH_FILES) $(CELL_MODELS)
 	mkdir -p $(FAULT_DIR)
 	rm -f $(FAULT_DIR)/xprop.txt
-	$(call expect_failure,xprop_no_reset,XPROP UNKNOWN in_ready,$(XPROP) $(XPROP_RTL) --fault no_reset \
+	$(call expect_failure,xprop_no_reset,XPROP UNKNOWN in_ready,$(XPROP) $(XPROP_RTL) --fault no_reset --reset-cycles 8 \
 	  --out $(FAULT_DIR)/xprop_rtl,xprop)
-	$(call expect_failure,xprop_x_pulse,XPROP UNKNOWN in_ready,$(XPROP) $(XPROP_RTL) --fault x_pulse \
+	$(call expect_failure,xprop_x_pulse,XPROP UNKNOWN in_ready,$(XPROP) $(XPROP_RTL) --fault x_pulse --reset-cycles 8 \
 	  --out $(FAULT_DIR)/xprop_rtl,xprop)
 	$(call expect_failure,xprop_no_slice,Unknown module type: dscd_slice,$(XPROP) \
 	  --source $(call checks_synth,dscd_top) --source $(CELL_MODELS) --out $(FAULT_DIR)/xprop_no_slice,xprop)

@@ -20,12 +20,13 @@ def main():
     parser.add_argument("--mode", default="func", choices=("func", "test"))
     parser.add_argument("--fault", default="none", choices=("none", "no_reset", "x_pulse"))
     parser.add_argument("--check-scan", action="store_true")
+    parser.add_argument("--reset-cycles", type=int, default=2, help="link_clk cycles with the pins low")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    name = f"{os.path.basename(os.path.normpath(args.out))}_{args.mode}_{args.fault}"
+    name = f"{os.path.basename(os.path.normpath(args.out))}_{args.mode}_{args.fault}_{args.reset_cycles}"
     errors = []
 
     missing = [path for path in [args.bench] + args.source if not os.path.isfile(path)]
@@ -56,7 +57,8 @@ def main():
             stream.write(identity)
     built = time.time()
 
-    plusargs = [f"+mode={args.mode}", f"+fault={args.fault}"] + (["+check_scan"] if args.check_scan else [])
+    plusargs = [f"+mode={args.mode}", f"+fault={args.fault}", f"+reset_cycles={args.reset_cycles}"]
+    plusargs += ["+check_scan"] if args.check_scan else []
     log_file = os.path.join(args.out, f"{name}.log")
     with open(log_file, "w") as log:
         try:

@@ -8,7 +8,6 @@ module dscd_xprop_tb;
 
   localparam real CORE_HALF    = 0.588;
   localparam real LINK_HALF    = 0.8;
-  localparam      RESET_CYCLES = 8;
   localparam      CHECK_CYCLES = 64;
 
   reg          core_clk;
@@ -76,15 +75,20 @@ module dscd_xprop_tb;
   // ----------------------------------------------------------------------
   // Options
   // ----------------------------------------------------------------------
-  // +mode=func or test, +fault=none, no_reset or x_pulse, +check_scan
+  // +mode=func or test, +fault=none, no_reset or x_pulse, +check_scan,
+  // +reset_cycles=N (link_clk cycles with the pins low, default the
+  // interface's minimum of 2)
   reg [8*16-1:0] mode;
   reg [8*16-1:0] fault;
   reg            check_scan;
   reg            test_run;
+  integer        reset_cycles;
 
   initial begin
     if (!$value$plusargs("mode=%s", mode))
       mode = "func";
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles))
+      reset_cycles = 2;
     if (!$value$plusargs("fault=%s", fault))
       fault = "none";
     check_scan = $test$plusargs("check_scan");
@@ -203,7 +207,7 @@ module dscd_xprop_tb;
     in_slice = 2'bxx;
     scan_in = {20{1'bx}};
 
-    // Both pins low for the interface's minimum of 8 cycles of each clock
+    // Both pins low for whole link_clk periods
     #3;
     in_valid = 1'b0;
     px0_ready = 1'b1;
@@ -216,12 +220,11 @@ module dscd_xprop_tb;
       core_rst_n = 1'b0;
       link_rst_n = 1'b0;
     end
-    for (cycle = 0; cycle < RESET_CYCLES; cycle = cycle + 1)
-      @(posedge link_clk);
-    @(negedge link_clk);
+    #(reset_cycles * 2 * LINK_HALF);
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
-    $display("XPROP RELEASE at %0.3f ns, mode %0s, fault %0s", $realtime, mode, fault);
+    $display("XPROP RELEASE at %0.3f ns after %0d link_clk cycles, mode %0s, fault %0s", $realtime, reset_cycles,
+             mode, fault);
 
     // Every control output known from the release on
     checking = 1'b1;
