@@ -150,3 +150,83 @@ following table.
 A further point was taken into the interface specification without a
 plan change: a pixel stream held off for long stalls the other stream once
 the link layer's queue for that slice is full.
+
+3. Second review of the plan
+============================
+
+A second reading of the plan against the requirements found the six
+cases below. Each held for the plan as written. The table gives how the
+design answers each, and the bench check that shows it. Checks are named
+by the run that hosts them, and the reset-edge assertions hold in every
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 6 33 18
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Answer in the design
+     - Covered by
+   * - S1
+     - On a link paced at the stream rate, a frame's last beat leaves the
+       FIFO and the next frame's first beat reaches the head one cycle
+       later. An engine still working on the last beat counts as waiting
+       for data, so the short-frame rule would cut off a good frame.
+     - high
+     - An engine is ended early only when it needs a mux word that neither
+       its rate buffer nor its read prefetch holds, with no beat for it
+       between the FIFO head and its rate buffer, for 16 consecutive
+       cycles. The count was two cycles long and now ends the engine in
+       exactly the sixteenth cycle.
+     - ``paced`` (three frames back to back on a paced link, each next
+       first beat offered right behind the last data beat), ``short_frame``
+   * - S2
+     - Credits counted rate-buffer room only. A run of beats for one
+       engine at the full link rate fills the 8-entry FIFO, which drains
+       one beat per two core cycles, and later beats are lost.
+     - high
+     - ``in_ready`` also needs a FIFO entry, counting the beat in the input
+       register and the beat transferring in the same cycle.
+     - ``short_frame`` and ``unsupported`` (bursts of 48 beats for one
+       engine at each frame start, both rate buffers empty)
+   * - S3
+     - Reset synchronizers asserted asynchronously, and ``in_ready`` was
+       gated after its flop, so it could fall at any point of a
+       ``link_clk`` cycle. ``link_rst_n`` reached core flops' D inputs
+       unsynchronized.
+     - high
+     - Every reset is synchronized on assertion and release. ``in_ready``
+       falls first from its own flop, and the FIFO, credits, dispatcher and
+       engines reset only after a handshake from the link side.
+       ``pxN_valid`` is the engine's own flop.
+     - every run (port edges only at clock edges), ``core_reset``,
+       ``link_reset`` (pins moved off the clock edges, short pulse)
+   * - S4
+     - After a core reset alone, the link layer goes on with the old
+       frame's data beats. Steered as usual they fill the rate buffers and
+       the next frame's first beat never arrives.
+     - high
+     - An engine with no frame in progress takes each beat, drops it,
+       returns its credit and pulses ``sts_error[2]``. The interface states
+       this.
+     - ``core_reset`` (old frame continued, then a new frame)
+   * - S5
+     - The packing of chunks into 128-bit beats was open. A slice whose
+       chunk is not a multiple of 16 bytes decodes padding as data if the
+       link layer and the engine read it differently.
+     - medium
+     - The bytes of a column form one stream across chunks, lines and
+       slices, first byte in ``in_data[127:120]``. Only the column's last
+       beat in a frame is padded.
+     - the case generator (packing checked per column of every case),
+       ``pps_change`` (600 pixels at 10 bpp, 750-byte chunks), ``narrow``
+       (19.5-byte chunks)
+   * - S6
+     - A slice narrower than the distance from line-memory read to write
+       stalls on a word that stages frozen by the same stall must write.
+     - high
+     - Lines of one or two groups load one empty record after their last
+       group, so the word is written before the next line reads it.
+     - ``narrow`` (3- and 6-pixel slices)

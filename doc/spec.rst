@@ -578,8 +578,9 @@ Lines of one or two groups need a bubble after each line's last group,
 because the next line's first group needs a word that a group still in the
 loop stage has yet to write. ``dscd_slice_ctrl`` loads one empty record
 after the last group of every such line (commit bb19248), and the front-end
-unit testbench covers widths of 3 to 6 pixels with it. No run of the
-top-level testbench uses these widths.
+unit testbench covers widths of 3 to 6 pixels with it. The ``narrow``
+run of the top-level testbench decodes 3- and 6-pixel slices over several
+lines, where a line takes at most G + 6 cycles.
 
 7.3 Macro timing
 ----------------
