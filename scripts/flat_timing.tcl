@@ -123,15 +123,18 @@ puts "parasitics on every loaded net; $unloaded drivers of nets without a load"
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
-set ::MODE $mode
-read_sdc $sdc_file
-
-# Clocks propagate through the built trees. Before the tree is built the
-# run may ask for ideal clocks, and then its summary says so.
+# Clocks propagate through the built trees, and the port delays then
+# count from the registers' mean clock arrival. Before the trees are
+# built the run may ask for ideal clocks, and its summary says so.
 set clock_timing propagated
 if {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) eq "1"} {
   set clock_timing ideal
 } else {
+  set ::clock_tree_built 1
+}
+set ::MODE $mode
+read_sdc $sdc_file
+if {$clock_timing eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
