@@ -49,3 +49,4 @@ clean:
 include flow/flow.mk
 include flow/top.mk
 include flow/checks_phys.mk
+include flow/checks_sim.mk

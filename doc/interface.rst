@@ -117,7 +117,9 @@ and B in 9 to 0 of that field. At 8 bits per component the value is
 shifted left by two and the low two bits are 0. In the last group of a
 line whose width is not a multiple of three, the pixels past the line's
 end are all zero. ``pxN_sof`` is high with the first group of the frame, and
-``pxN_eol`` with the last group of every line. The groups of a frame come
+``pxN_eol`` with the last group of every line. ``pxN_data``, ``pxN_sof`` and
+``pxN_eol`` are defined only while ``pxN_valid`` is high, and are unknown
+after a reset until the first group. The groups of a frame come
 in line order and, within a line, from left to right.
 
 While ``pxN_ready`` is low the engine keeps decoding until its output queue
@@ -180,7 +182,9 @@ Each reset pin is synchronized into each clock domain on assertion as
 well as on release, so no register takes a reset pin's edge directly.
 Both clocks must run while a pin is low, and a pin must stay low for at
 least two ``link_clk`` cycles (3,200 ps). A shorter pulse may be missed,
-and any pulse that is taken resets the block as in the table below. A reset pin that falls reaches the logic in
+and any pulse that is taken resets the block as in the table below. At
+power-up the pins must stay low for at least eight ``link_clk`` cycles,
+because the reset handshake itself starts from an unknown state. A reset pin that falls reaches the logic in
 this order: ``in_ready`` falls first, from its own flip-flop, and only then
 do the input FIFO, the credit counters, the dispatcher and the engines
 enter reset. No beat transfers while any of them is in reset.

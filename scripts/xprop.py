@@ -10,7 +10,7 @@ import subprocess
 import sys
 import time
 
-LINE_RE = re.compile(r"XPROP (RELEASE|UNKNOWN|KNOWN|IDLE WRONG|CHECKED|PASS|FAIL|ERROR)\b.*")
+LINE_RE = re.compile(r"XPROP (RELEASE|UNKNOWN|KNOWN|QUALIFIED|IDLE WRONG|CHECKED|PASS|FAIL|ERROR)\b.*")
 
 
 def main():
@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--mode", default="func", choices=("func", "test"))
     parser.add_argument("--fault", default="none", choices=("none", "no_reset", "x_pulse"))
     parser.add_argument("--check-scan", action="store_true")
-    parser.add_argument("--reset-cycles", type=int, default=2, help="link_clk cycles with the pins low")
+    parser.add_argument("--reset-cycles", type=int, default=8, help="link_clk cycles with the pins low")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()

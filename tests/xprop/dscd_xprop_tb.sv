@@ -77,7 +77,7 @@ module dscd_xprop_tb;
   // ----------------------------------------------------------------------
   // +mode=func or test, +fault=none, no_reset or x_pulse, +check_scan,
   // +reset_cycles=N (link_clk cycles with the pins low, default the
-  // interface's minimum of 2)
+  // interface's power-on minimum of 8)
   reg [8*16-1:0] mode;
   reg [8*16-1:0] fault;
   reg            check_scan;
@@ -88,7 +88,7 @@ module dscd_xprop_tb;
     if (!$value$plusargs("mode=%s", mode))
       mode = "func";
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
-      reset_cycles = 2;
+      reset_cycles = 8;
     if (!$value$plusargs("fault=%s", fault))
       fault = "none";
     check_scan = $test$plusargs("check_scan");
@@ -196,6 +196,7 @@ module dscd_xprop_tb;
   integer idle_errors;
   integer failed;
   integer samples;
+  reg     marker;
 
   initial begin
     idle_errors = 0;
@@ -252,7 +253,12 @@ module dscd_xprop_tb;
     samples = 0;
     for (index = 0; index < OUTPUTS; index = index + 1) begin
       samples = samples + sample_count[index];
-      if (unknown_count[index] != 0) begin
+      // pxN_sof and pxN_eol are defined only while pxN_valid is high
+      marker = (index == 2) || (index == 3) || (index == 5) || (index == 6);
+      if (unknown_count[index] != 0 && marker && valid_count[index] == 0) begin
+        $display("XPROP QUALIFIED %0s unknown in %0d of %0d samples, each with its valid low",
+                 output_name[index], unknown_count[index], sample_count[index]);
+      end else if (unknown_count[index] != 0) begin
         $display("XPROP UNKNOWN %0s in %0d of %0d samples from %0.3f ns, %0d of them with valid not low",
                  output_name[index], unknown_count[index], sample_count[index], first_unknown[index],
                  valid_count[index]);
