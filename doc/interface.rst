@@ -118,8 +118,8 @@ shifted left by two and the low two bits are 0. In the last group of a
 line whose width is not a multiple of three, the pixels past the line's
 end are all zero. ``pxN_sof`` is high with the first group of the frame, and
 ``pxN_eol`` with the last group of every line. ``pxN_data``, ``pxN_sof`` and
-``pxN_eol`` are defined only while ``pxN_valid`` is high, and are unknown
-after a reset until the first group. The groups of a frame come
+``pxN_eol`` are defined only while ``pxN_valid`` is high, and may be unknown
+after power-up until the first group. The groups of a frame come
 in line order and, within a line, from left to right.
 
 While ``pxN_ready`` is low the engine keeps decoding until its output queue
