@@ -149,7 +149,7 @@ $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.inputs
 
 $(SLICE_DIR)/grt.inputs: $(SLICE_DIR)/cts.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
                          $(DSCD_ROOT)/flow/grt.tcl FORCE
-	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Routing_and_finish,)
+	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route,)
 
 $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.inputs
 	$(call slice_stage,grt,flow/grt.tcl)
@@ -160,8 +160,17 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 	$(call slice_stage,route,flow/route.tcl)
 
+# Repair on the extracted routed database, where that is cheaper than a
+# rerun; make final-slice SLICE_FINAL_FROM=eco then fills its output
+$(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
+                         $(DSCD_ROOT)/flow/eco.tcl FORCE
+	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route,)
+
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs
+	$(call slice_stage,eco,flow/eco.tcl)
+
 $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/final.tcl FORCE
-	$(call content_stamp,$(SLICE_SET),Routing_and_finish,from=$(SLICE_FINAL_FROM))
+	$(call content_stamp,$(SLICE_SET),Fill,from=$(SLICE_FINAL_FROM))
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/final.inputs
 	$(call slice_stage,final,flow/final.tcl,DSCD_FINAL_SOURCE=$(SLICE_FINAL_FROM))
@@ -187,7 +196,7 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/klayout.lyt
 	  -rd in_def=6_final.def -rd in_files="$(SLICE_GDS_IN)" -rd seal_file="" \
 	  -rd out_file=6_final.partial.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -30 gds.log; exit 1; }
-	! grep -q "ERROR\|WARNING.*\(via\|VIA\|not found\)" $(SLICE_DIR)/gds.log || { grep "ERROR\|WARNING" $(SLICE_DIR)/gds.log | head; exit 1; }
+	! grep -qi "error\|warning.*\(via\|not found\)" $(SLICE_DIR)/gds.log || { grep -i "error\|warning" $(SLICE_DIR)/gds.log | head; exit 1; }
 	mv $(SLICE_DIR)/6_final.partial.gds $@
 
 # ----------------------------------------------------------------------
@@ -216,8 +225,8 @@ $(SLICE_DIR)/place.congestion.txt: $(SLICE_DIR)/place.odb $(DSCD_ROOT)/flow/cong
 	  || { tail -40 $(SLICE_DIR)/place.congestion.log; exit 1; }
 	cat $@
 
-.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice grt-slice route-slice final-slice \
-        image-slice congestion-slice
+.PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
+        final-slice image-slice congestion-slice
 synth-slice: $(SLICE_SYNTH)
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 scan-slice: $(SLICE_DIR)/scan.odb
@@ -226,6 +235,7 @@ place-slice: $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.func.timing.txt
 cts-slice: $(SLICE_DIR)/cts.odb $(SLICE_DIR)/cts.func.timing.txt $(SLICE_DIR)/cts.flow.FF.timing.txt
 grt-slice: $(SLICE_DIR)/grt.odb $(SLICE_DIR)/grt.func.timing.txt $(SLICE_DIR)/grt.flow.FF.timing.txt
 route-slice: $(SLICE_DIR)/route.odb
+eco-slice: $(SLICE_DIR)/eco.odb
 final-slice: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.func.timing.txt \
              $(SLICE_DIR)/6_final.func.FF.timing.txt $(SLICE_DIR)/6_final.png
 image-slice: $(SLICE_DIR)/place.png

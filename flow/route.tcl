@@ -15,12 +15,8 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------
 # The thread count comes from openroad -threads, so a rerun repeats.
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
 utl::teeStringBegin
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -output_drc $build_dir/$stage.drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -53,8 +53,17 @@ set cts_setup_margin  5
 set hold_margin       10
 
 # ----------------------------------------------------------------------
-# Routing and finish
+# Global route
 # ----------------------------------------------------------------------
 set route_setup_margin 0
-set filler_masters    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                       DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+# Fill matches each row segment's implant, so every flavor is given
+set filler_masters {}
+foreach flavor {L R SL} {
+  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${size}_ASAP7_75t_$flavor
+  }
+}
