@@ -6,6 +6,7 @@
 source flow/common.tcl
 
 set view     $::env(DSCD_VIEW)
+set source   $::env(DSCD_VIEW_SOURCE)
 set view_dir $build_dir/views
 set view_sdc flow/dscd_top/slice_view.sdc
 file mkdir $view_dir
@@ -33,7 +34,7 @@ proc check_abstract {text} {
 # Every layer that the slice uses is obstructed over its whole outline,
 # because the slice routes later on M2 to M6 wherever it needs.
 if {$view eq "lef"} {
-  read_db $build_dir/$stage.odb
+  read_db $source
   set lef $view_dir/dscd_slice.lef
   write_abstract_lef -bloat_occupied_layers $lef.partial
   set stream [open $lef.partial]
@@ -58,10 +59,33 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [corner_libraries [dict get $corners $view]] {
   read_liberty $lib
 }
-read_db $build_dir/$stage.odb
+read_db $source
 read_sdc $view_sdc
+
+# Every arc then holds the slice's own clock tree, which the top's tree
+# is balanced against.
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# Extracted parasitics once the slice is routed, placement estimates before
+set routed 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $view_dir/dscd_slice_$view.spef
+  write_spef $spef
+  read_spef $spef
+  puts "parasitics extracted from the routing"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from the placement"
+}
 
 set lib $view_dir/dscd_slice_$view.lib
 write_timing_model -library_name dscd_slice_$view -cell_name dscd_slice $lib.partial

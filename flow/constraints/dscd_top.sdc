@@ -109,6 +109,10 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_outside -min 0 $test_inputs
   set_input_delay {*}$link_outside -max $link_scan_delay -add_delay $test_inputs
   set_input_delay {*}$link_outside -min 0 -add_delay $test_inputs
+  # Both pins are static in function and switch only in test, where the
+  # shift mode times them at its own period. Here they are left to hold
+  # repair and buffering, and kept from setup repair at the func period.
+  set_false_path -setup -from $test_inputs
 }
 
 # ----------------------------------------------------------------------

@@ -27,10 +27,61 @@ if {$master eq "NULL"} {
 }
 set slice_width  [expr {double([$master getWidth]) / $unit}]
 set slice_height [expr {double([$master getHeight]) / $unit}]
-set die_width    [expr {$west_strip_width + $slice_width + $east_column_width}]
-set die_height   [expr {2 * $slice_height}]
+
+# The mirrored slice sits the least distance above the south one that
+# puts its M4 pins on the M4 tracks, as the south one's are.
+set pin_y ""
+foreach term [$master getMTerms] {
+  foreach pin [$term getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {$pin_y eq "" && [[$shape getTechLayer] getName] eq "M4"} {
+        set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+    }
+  }
+}
+if {$pin_y eq ""} {
+  error "$slice_master has no M4 pin"
+}
+set slice_gap [expr {(round($m4_offset * $unit) + $pin_y - 2 * [$master getHeight]) % round($m4_pitch * $unit)}]
+set north_y    [expr {double([$master getHeight] + $slice_gap) / $unit}]
+
+# The core snaps to whole rows, and it must hold both slices.
+set row_height [expr {double([[[ord::get_db] findMaster $tap_master] getHeight]) / $unit}]
+set die_height [format %.3f [expr {$row_height * ceil(($north_y + $slice_height) / $row_height - 1e-9)}]]
+
+# The strip is the narrowest on its grid at which the rows of the strip
+# and the column together hold the top's cells, scan flops included, at
+# the starting utilization. The column holds only the pixel port
+# buffers, and its grid reaches the block's supply pins only through a
+# VDD and a VSS strap on M7 that both cross it, so it reaches east to
+# the first such pair. Of the strip widths up to one M7 period wider,
+# the one that gives the narrowest die is taken, the widest strip of it
+# on a tie.
+set strip_cells  [scan_cell_area]
+set row_span     [expr {$die_height - 2 * $margin_y}]
+set strip_rows   [expr {$strip_cells / $top_utilization / $row_span - ($east_column_width - $margin_x)}]
+set first_step   [expr {int(ceil(($margin_x + $strip_rows) / $strip_grid - 1e-9))}]
+set period_width [expr {$reserve_period * $m7_pitch}]
+set pair_west    [expr {$m7_offset + [lindex $strap_tracks 0] * $m7_pitch - $strap_width / 2}]
+set pair_east    [expr {$m7_offset + [lindex $strap_tracks 1] * $m7_pitch + $strap_width / 2}]
+set die_width    ""
+for {set step $first_step} {($step - $first_step) * $strip_grid < $period_width} {incr step} {
+  set strip  [expr {$step * $strip_grid}]
+  set east   [expr {$strip + $slice_width}]
+  set pair   [expr {ceil(($east - $pair_west) / $period_width - 1e-9)}]
+  set column [expr {max($east_column_width, $pair_east + $pair * $period_width - $east)}]
+  set column [expr {$strip_grid * ceil($column / $strip_grid - 1e-9)}]
+  if {$die_width eq "" || $east + $column < $die_width + 1e-6} {
+    set west_strip_width [format %.3f $strip]
+    set column_width [format %.3f $column]
+    set die_width [expr {$east + $column}]
+  }
+}
 set slice_x      $west_strip_width
 set column_x     [expr {$slice_x + $slice_width}]
+puts [format "west strip %.3f um and east column %.3f um wide for %.1f um2 of cells at %.0f%%" \
+  $west_strip_width $column_width $strip_cells [expr {100 * $top_utilization}]]
 set pin_top      [expr {(1 - $ceded_fraction) * $die_height}]
 
 # place_macro accepts a macro only inside the core, and the slices
@@ -54,7 +105,7 @@ if {[llength $slices] != 2} {
 }
 set slice_plan [list \
   [lindex $slices 0] R0 [list $slice_x 0] \
-  [lindex $slices 1] MX [list $slice_x $slice_height]]
+  [lindex $slices 1] MX [list $slice_x $north_y]]
 foreach {name orient location} $slice_plan {
   place_macro -macro_name $name -location $location -orientation $orient
   set inst [[block] findInst $name]
@@ -111,7 +162,7 @@ set south_pins [port_names {core_clk link_clk core_rst_n link_rst_n scan_en test
 set edges [dict create \
   west  [list $west_pins  [format "left:%.3f-%.3f"   $margin_y $pin_top]] \
   east0 [list $east0_pins [format "right:%.3f-%.3f"  $margin_y $slice_height]] \
-  east1 [list $east1_pins [format "right:%.3f-%.3f"  $slice_height $pin_top]] \
+  east1 [list $east1_pins [format "right:%.3f-%.3f"  $north_y $pin_top]] \
   north [list $north_pins [format "top:%.3f-%.3f"    $margin_x $slice_x]] \
   south [list $south_pins [format "bottom:%.3f-%.3f" $margin_x $slice_x]]]
 
@@ -161,7 +212,7 @@ proc pin_errors {edges unit die_width die_height spans} {
 set spans [dict create \
   west  [list left   0 $pin_top] \
   east0 [list right  0 $slice_height] \
-  east1 [list right  $slice_height $pin_top] \
+  east1 [list right  $north_y $pin_top] \
   north [list top    0 $slice_x] \
   south [list bottom 0 $slice_x]]
 set errors [pin_errors $edges $unit $die_width $die_height $spans]
@@ -186,7 +237,8 @@ foreach row [[block] getRows] {
     error "row [$row getName] lies over a slice"
   }
 }
-puts [format "die %.3f x %.3f um, slices %.3f x %.3f um, rows: west strip %.1f um2, east column %.1f um2, cells %.1f um2" \
-  $die_width $die_height $slice_width $slice_height $strip_area $column_area [cell_area]]
+puts [format "die %.3f x %.3f um, slices %.3f x %.3f um, rows: west strip %.1f um2, east column %.1f um2, cells %.1f um2, with scan flops %.1f um2 (%.1f%% of the rows)" \
+  $die_width $die_height $slice_width $slice_height $strip_area $column_area [cell_area] $strip_cells \
+  [expr {100 * $strip_cells / ($strip_area + $column_area)}]]
 
 write_stage

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # image.tcl
-# Picture of the placed top
+# Picture of a placed or routed top
 # ----------------------------------------------------------------------
 # Run with openroad -gui under QT_QPA_PLATFORM=offscreen. save_image
 # needs an explicit area there, since the offscreen view has no size.

@@ -22,12 +22,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 # Rails follow the rows of the strip and the column. The M5 pairs are
-# placed so that one falls in the column (core origin plus 3.568 um,
-# then every 5.4 um), and M6 straps tie them to the M7 straps, which
-# are the block's supply pins and run over the whole die. pdngen takes
-# a strap's offset to its centre, and the pair starts with VDD.
+# placed so that one is centred on the column's rows, then every 5.4 um
+# west of it, and M6 straps tie them to the M7 straps, which are the
+# block's supply pins and run over the whole die. The pair starts with
+# VDD, and its offset is taken 0.126 um west of its centre.
 set core       [[block] getCoreArea]
 set core_x     [expr {double([$core xMin]) / $unit}]
+set column_x   [expr {double([lindex [lsort -integer [lmap inst [macro_insts] {[$inst getBBox] xMax}]] end]) / $unit}]
+set column_mid [expr {($column_x + double([$die xMax]) / $unit - $margin_x) / 2}]
+set m5_offset  [expr {fmod($column_mid - 0.126 - $core_x, 5.4)}]
 set strap_x    [expr {$m7_offset + [lindex $strap_tracks 0] * $m7_pitch}]
 set strap_gap  [expr {([lindex $strap_tracks 1] - [lindex $strap_tracks 0]) * $m7_pitch - $strap_width}]
 set period_width [expr {$reserve_period * $m7_pitch}]
@@ -35,7 +38,7 @@ set period_width [expr {$reserve_period * $m7_pitch}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 3.568
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_gap -pitch $period_width \
   -offset [expr {$strap_x - $core_x}] -starts_with POWER -extend_to_boundary
@@ -72,10 +75,76 @@ for {set left 0.0} {$left + $stripe_width <= double([$die xMax]) / $unit} {set l
 puts [format "M7 reservation: %d stripes of %.2f um every %.2f um" [llength $stripes] $stripe_width $period_width]
 
 # ----------------------------------------------------------------------
+# Ties across the slices
+# ----------------------------------------------------------------------
+# Otherwise the strip, the column and the straps over each slice meet
+# only in the SoC's M8. One M6 strap of each net runs the die's width in
+# the band that the slices' obstructions leave at the die's south (VDD)
+# and north (VSS) edge, with a via to every M7 strap of its net.
+proc obstruction_boxes {inst} {
+  set box [$inst getBBox]
+  set boxes {}
+  foreach shape [[$inst getMaster] getObstructions] {
+    if {[$shape isVia]} continue
+    switch [$inst getOrient] {
+      R0 { set y1 [expr {[$box yMin] + [$shape yMin]}]; set y2 [expr {[$box yMin] + [$shape yMax]}] }
+      MX { set y1 [expr {[$box yMax] - [$shape yMax]}]; set y2 [expr {[$box yMax] - [$shape yMin]}] }
+      default { error "[$inst getName] in [$inst getOrient]: only R0 and MX are handled" }
+    }
+    lappend boxes [list [[$shape getTechLayer] getName] [expr {[$box xMin] + [$shape xMin]}] $y1 \
+                        [expr {[$box xMin] + [$shape xMax]}] $y2]
+  }
+  return $boxes
+}
+
+set m6         [[ord::get_db_tech] findLayer M6]
+set tie_height [expr {round($tie_width * $unit)}]
+set band_low   [$die yMax]
+set band_high  [$die yMin]
+foreach inst [macro_insts] {
+  foreach box [obstruction_boxes $inst] {
+    lassign $box layer x1 y1 x2 y2
+    if {$layer ne "M6"} continue
+    set band_low [expr {min($band_low, $y1)}]
+    set band_high [expr {max($band_high, $y2)}]
+  }
+}
+set tie_via ""
+foreach via [[block] getVias] {
+  if {[string match via6_7_* [$via getName]] && [[$via getBBox] getDY] == $tie_height} {
+    set tie_via $via
+    break
+  }
+}
+if {$tie_via eq ""} {
+  error "no M6 to M7 via of the tie's height among the grid's vias"
+}
+foreach {net y1 y2} [list VDD [$die yMin] $band_low VSS $band_high [$die yMax]] {
+  if {$y2 - $y1 < $tie_height + 2 * round($tie_spacing * $unit)} {
+    error [format "the band for the %s tie, %.3f to %.3f um, is too narrow" $net [expr {double($y1) / $unit}] [expr {double($y2) / $unit}]]
+  }
+  set centre [expr {($y1 + $y2) / 2}]
+  set wire [odb::dbSWire_create [[block] findNet $net] ROUTED]
+  odb::dbSBox_create $wire $m6 [$die xMin] [expr {$centre - $tie_height / 2}] [$die xMax] \
+    [expr {$centre - $tie_height / 2 + $tie_height}] STRIPE
+  set vias 0
+  foreach strap [[[block] findNet $net] getSWires] {
+    foreach box [$strap getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      if {[$box yMin] > $centre || [$box yMax] < $centre} continue
+      odb::dbSBox_create $wire $tie_via [expr {([$box xMin] + [$box xMax]) / 2}] $centre STRIPE
+      incr vias
+    }
+  }
+  puts [format "%s tie on M6 at %.3f um with %d vias to M7" $net [expr {double($centre) / $unit}] $vias]
+}
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 # Every M7 supply shape lies between the stripes, with its centre on an
-# M7 track, and no M6 supply shape of the top lies over a slice.
+# M7 track, and no M1 to M6 supply shape of the top lies over a slice's
+# obstruction.
 proc grid_errors {stripes slices} {
   global m7_pitch m7_offset unit
   set track_pitch [expr {round($m7_pitch * $unit)}]
@@ -117,15 +186,17 @@ proc grid_errors {stripes slices} {
   return $errors
 }
 
-set slice_boxes [lmap inst [macro_insts] {
-  set box [$inst getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
+set slice_boxes {}
+foreach inst [macro_insts] {
+  foreach box [obstruction_boxes $inst] {
+    lappend slice_boxes [lrange $box 1 end]
+  }
+}
 set errors [grid_errors $stripes $slice_boxes]
 if {[llength $errors]} {
   error "grid check failed:\n[join [lrange $errors 0 19] \n]"
 }
-puts "M7 straps clear of the reservation and on track, no top supply shape over a slice"
+puts "M7 straps clear of the reservation and on track, no top supply shape over a slice's obstruction"
 
 # check_power_grid walks the grid from a single source and joins no two
 # shapes of a macro pin, so through the slice abstract every M7 strap

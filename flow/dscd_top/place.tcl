@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/scan_chains.tcl
+source flow/dscd_top/stage.tcl
 
 read_liberty $slice_view_dir/dscd_slice_slow.lib
 load_stage pdn
@@ -42,33 +43,9 @@ check_constraints
 report_step "detailed placement"
 
 # ----------------------------------------------------------------------
-# Utilization by region
+# Utilization, and timing at the slow corner in flow mode
 # ----------------------------------------------------------------------
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set column_x [lindex [lsort -integer [lmap inst [macro_insts] {[$inst getBBox] xMax}]] end]
-set regions {strip {0 0} column {0 0}}
-foreach row [[block] getRows] {
-  set box [$row getBBox]
-  set region [expr {[$box xMin] >= $column_x ? "column" : "strip"}]
-  lassign [dict get $regions $region] rows cells
-  dict set regions $region [list [expr {$rows + double([$box dx]) * [$box dy]}] $cells]
-}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
-  set region [expr {[[$inst getBBox] xMin] >= $column_x ? "column" : "strip"}]
-  lassign [dict get $regions $region] rows cells
-  dict set regions $region [list $rows [expr {$cells + double([$master getWidth]) * [$master getHeight]}]]
-}
-dict for {region entry} $regions {
-  lassign $entry rows cells
-  puts [format "%-6s rows %7.1f um2, cells %6.1f um2, utilization %4.1f%%" $region \
-    [expr {$rows / $unit / $unit}] [expr {$cells / $unit / $unit}] [expr {100 * $cells / $rows}]]
-}
-
-# ----------------------------------------------------------------------
-# Timing at the slow corner, flow mode
-# ----------------------------------------------------------------------
+report_region_utilization
 estimate_parasitics -placement
 report_timing_summary $build_dir/$stage
 

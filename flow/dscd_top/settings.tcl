@@ -14,13 +14,24 @@ set slice_lef      $slice_view_dir/dscd_slice.lef
 # Floorplan (um)
 # ----------------------------------------------------------------------
 # The die is two slices high and the slice plus both strips wide. The
-# margins match the slice's, so rails and rows share one grid.
-set west_strip_width  12.0
-set east_column_width 2.0
+# margins match the slice's, so rails and rows share one grid. The strip
+# width is a multiple of the site and the M4 and M5 pitch, and the
+# column is at least the narrowest that holds a port buffer between its
+# end caps. The die's width moves in steps of one M7 period (3.84 um),
+# as the column must hold an M7 supply pair, and the strip's vertical
+# tracks set the step: with a 9.072 um strip (41.8% starting
+# utilization of the top's rows) global route ended at an overflow of
+# 647 after the clock tree and hold repair, so the die is one period
+# wider and the strip takes the period.
+set top_utilization   0.40
+set strip_grid        0.432
+set east_column_width 1.296
 set margin_x          0.432
 set margin_y          0.54
 set tap_distance      25
 set ceded_fraction    0.05
+set m4_pitch          0.048
+set m4_offset         0.012
 
 # ----------------------------------------------------------------------
 # Power grid (um)
@@ -38,14 +49,19 @@ set reserve_tracks    20
 set strap_width       0.544
 set strap_tracks      {25 35}
 set m6_m7_cut_pitch   {0.078 0.078}
+set tie_width         0.288
+set tie_spacing       0.096
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 # The slices obstruct M1 to M6, so nets between the strip and the
-# column cross them on M7.
+# column cross them on M7. The strip's vertical tracks bind: at the
+# stock derating of 0.25 a 9.9 um strip overflowed on M3 and M5 (718
+# after five iterations of global route), and at 0.10 it did not. The
+# 12.96 um strip of the present die routes at 0.15.
 set signal_layers     M2-M7
-set layer_adjustment  0.25
+set layer_adjustment  0.15
 
 # ----------------------------------------------------------------------
 # Placement and scan
@@ -55,3 +71,44 @@ set layer_adjustment  0.25
 set place_density     0.70
 set max_fanout        32
 set chain_ports       {core_clk {0 1} link_clk {2 3}}
+
+# ----------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------
+# Clock nets are estimated on M5, where they run, and the leaf clusters
+# are kept small so that the clock pins' slew stays low in the narrow
+# strip.
+set clock_layers           M4-M7
+set clock_rc_layer         M5
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_cluster_size     16
+set clock_cluster_diameter 30
+set setup_margin           10
+set hold_margin            5
+
+# Global-route parasitics read hold about 6 ps better than the final
+# extraction did on the scan shift paths, and slews up to 9% lower on
+# the FIFO's select nets, so the route stage repairs to wider margins.
+# A hold margin of 10 ps there took 700 more delay cells, 7 ps is used.
+set route_hold_margin      7
+set slew_margin            15
+set cap_margin             15
+
+# Hold is repaired after setup, with the kit's delay cells freed from
+# the platform's list of cells not to use. Most misses are scan shift
+# paths between neighbouring flops, and hold repair after the tree then
+# took one cell per endpoint (575 for 573) where it took 1.5 buffers
+# (1,064 for 730) without them, for fewer nets in the strip.
+set hold_buffers           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+# Each threshold flavour draws its own implant, so every gap is filled
+# by the flavour that the filler placer finds beside it.
+set fill_masters {}
+foreach flavor {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Top clock trees, post-tree timing repair
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/dscd_top/stage.tcl
+
+load_corners place
+read_constraints
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# The platform's clock wire estimate (51 ohm/um) is far above the M5
+# that clock nets take. The slices are sinks whose insertion delay comes
+# from the clock-tree arcs of their views, so the strip's registers are
+# delayed to meet the slices' own registers. The clock nets get no wider
+# spacing, which the strip's vertical tracks cannot spare.
+set_wire_rc -clock -layer $clock_rc_layer
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr none \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+report_step "clock trees"
+
+# Port budgets count from the mean arrival at the registers once the
+# tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_rc_layer
+estimate_parasitics -placement
+detailed_placement
+report_clock_summary $build_dir/$stage.clock.txt
+report_step "legalization"
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_buffers]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_connect
+detailed_placement
+check_legal
+check_macros
+check_supplies
+check_constraints
+report_step "repair"
+
+estimate_parasitics -placement
+report_clock_summary $build_dir/$stage.clock.txt
+report_region_utilization
+report_timing_summary $build_dir/$stage
+
+write_stage

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Top global route, repair and detailed route
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/dscd_top/stage.tcl
+
+load_corners cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+# Without -allow_congestion, global_route stops the stage on any
+# overflow that it cannot resolve.
+proc route_globally {report} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $report -verbose
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+(\S+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $text -> resource demand usage max_h max_v overflow]} {
+    error "no congestion report from global_route"
+  }
+  if {$overflow != 0} {
+    error "global route overflow $overflow"
+  }
+  puts "global route: usage $usage%, overflow $overflow"
+  return [list $usage $overflow]
+}
+
+pin_access
+report_step "pin access"
+lassign [route_globally $build_dir/$stage.congestion.rpt] usage overflow
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/$stage.global
+report_step "global route"
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_buffers]
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/$stage.congestion.repair.rpt
+check_legal
+check_supplies
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/$stage.repaired
+report_step "repair"
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+set drc_report $build_dir/$stage.drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $stream]]]
+  close $stream
+}
+if {$violations} {
+  error "detailed route left $violations violations (see $drc_report)"
+}
+report_step "detailed route"
+
+set stream [open $build_dir/$stage.route.txt w]
+puts $stream "global route usage $usage%, overflow $overflow, detailed route violations $violations"
+close $stream
+write_stage
