@@ -43,6 +43,21 @@ ci-early-top: synth-top
 
 ci: test-model check-cases ci-signoff ci-flow ci-early ci-early-top
 
+# ----------------------------------------------------------------------
+# Hand-off views and sign-off (hours, outside CI)
+# ----------------------------------------------------------------------
+# Every check runs even when an earlier one fails, so that one run lists
+# all the misses. signoff exits 0 when every failure is in signoff/pending.
+.PHONY: views signoff
+views: final-slice views-slice final-top views-top
+
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/dscd_slice.toml -j $(THREADS) --out build/signoff/dscd_slice || status=1; \
+	$(SIGNOFF) run signoff/dscd_top.toml -j $(THREADS) --out build/signoff/dscd_top || status=1; \
+	$(MAKE) -k check-phys check-scan check-xprop-final flat-timing || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
 
