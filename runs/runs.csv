@@ -8,3 +8,4 @@ r02,2026-12-20,dscd_slice,place,-336.2,-52414.7,7.1,,,8968.1,8d32e66
 f03,2026-12-20,dscd_slice,check,,,,,,,ccf7ebc
 f04,2026-12-20,dscd_slice,place,-60.8,-1924.4,7.5,184,,9410.7,522bb31
 f05,2026-12-20,dscd_slice,place,-280.4,-100255.4,7.7,,,9544.3,522bb31
+s10,2026-12-20,dscd_slice,grt,-18.3,-36.9,14.0,0,,10266.6,1141e22
