@@ -85,6 +85,12 @@ flow mode, took the rate-control to reconstruction paths back to
 
    -23.8   1483.1     31  u_rate_control/grp_qlevel_y[0]$_DFFE_PP_ -> u_recon/g_comp[0].s1_k1b[9]$_DFF_P_/D
 
+The placement after the stage is drawn in s02_slice_cts.png (drawn by
+the image rule at 1,400 pixels, then reduced to 1,000 pixels and eight
+colors). The band north of the macro row and the area east of it are
+filled evenly, apart from thinner corners at the north-west and
+south-east.
+
 3. What failed or went unchecked
 ================================
 
