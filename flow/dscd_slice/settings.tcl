@@ -33,7 +33,11 @@ set layer_adjustment  0.25
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-set place_density     0.60
+# A target density near the starting utilization spreads the cells
+# evenly. At 0.60 on the revision A outline, placement by wire length
+# left the area east of the macro row at 43.8% against the block's
+# 50.0%, which the floorplan check fails; 0.55 gave 49.0% against 50.1%.
+set place_density     0.55
 
 # Setup repair after repair_design, in func mode, where timing-driven
 # placement leaves the rate-control to reconstruction paths short
