@@ -12,10 +12,14 @@ module dscd_line_mem (
   // verilator lint_on UNUSEDSIGNAL
   input  logic [10:0]  cfg_groups,
   input  logic         grp_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [10:0]  grp_pos,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         grp_first_line,
   input  logic         grp_line_first,
   input  logic         grp_line_last,
+  input  logic         grp_beyond,
+  input  logic         grp_at_edge,
   input  logic         rec_valid,
   input  logic [95:0]  rec_px,
   input  logic [10:0]  rec_pos,
@@ -32,8 +36,6 @@ module dscd_line_mem (
   // Line geometry
   // ----------------------------------------------------------------------
   logic [9:0]  word_last;
-  logic [10:0] pos_beyond;
-  logic [10:0] pos_edge;
   logic [1:0]  edge_pixel;
   logic        one_group;
   logic        two_groups;
@@ -46,8 +48,6 @@ module dscd_line_mem (
   always_ff @(posedge clk) begin
     edge_held  <= cfg_groups[0] & (cfg_groups >= 11'd5);
     word_last  <= 10'((cfg_groups - (cfg_groups[0] & (cfg_groups >= 11'd5) ? 11'd3 : 11'd1)) >> 1);
-    pos_beyond <= cfg_groups - 11'd2;
-    pos_edge   <= cfg_groups - 11'd3;
     edge_pixel <= cfg_slice_width[1:0] - 2'(3 * cfg_groups[1:0]) + 2'd2;
     one_group  <= cfg_groups == 11'd1;
     two_groups <= cfg_groups == 11'd2;
@@ -77,8 +77,8 @@ module dscd_line_mem (
   assign resync  = shift & grp_first_line & grp_line_first;
   assign reload  = shift & grp_line_last & ~resync;
   assign step    = shift & ~grp_line_last & ~grp_first_line;
-  assign beyond  = grp_pos == pos_beyond;
-  assign at_edge = grp_pos == pos_edge;
+  assign beyond  = grp_beyond;
+  assign at_edge = grp_at_edge;
 
   // ----------------------------------------------------------------------
   // Read buffer of two words

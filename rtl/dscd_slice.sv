@@ -176,6 +176,8 @@ module dscd_slice (
   logic         grp_first_line;
   logic         grp_line_first;
   logic         grp_line_last;
+  logic         grp_beyond;
+  logic         grp_at_edge;
   logic         grp_frame_first;
   logic         grp_frame_last;
 
@@ -220,6 +222,8 @@ module dscd_slice (
     .grp_first_line   (grp_first_line),
     .grp_line_first   (grp_line_first),
     .grp_line_last    (grp_line_last),
+    .grp_beyond       (grp_beyond),
+    .grp_at_edge      (grp_at_edge),
     .grp_frame_first  (grp_frame_first),
     .grp_frame_last   (grp_frame_last)
   );
@@ -428,6 +432,8 @@ module dscd_slice (
     .grp_first_line  (grp_first_line),
     .grp_line_first  (grp_line_first),
     .grp_line_last   (grp_line_last),
+    .grp_beyond      (grp_beyond),
+    .grp_at_edge     (grp_at_edge),
     .rec_valid       (rec_valid),
     .rec_px          (rec_px),
     .rec_pos         (rec_pos),

@@ -50,6 +50,8 @@ module dscd_slice_ctrl (
   output logic        grp_first_line,
   output logic        grp_line_first,
   output logic        grp_line_last,
+  output logic        grp_beyond,
+  output logic        grp_at_edge,
   output logic        grp_frame_first,
   output logic        grp_frame_last
 );
@@ -236,6 +238,14 @@ module dscd_slice_ctrl (
   logic        stage_line_last;
   logic        stage_frame_first;
   logic        stage_frame_last;
+  logic [10:0] pos_beyond;
+  logic [10:0] pos_edge;
+
+  // The line memory's window steps at j = G - 2 and G - 3 are compared a
+  // stage early, because its read request and window select have no time
+  // left for an 11-bit compare.
+  assign pos_beyond = cfg_groups - 11'd2;
+  assign pos_edge   = cfg_groups - 11'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,6 +270,8 @@ module dscd_slice_ctrl (
       grp_first_line  <= stage_first_line;
       grp_line_first  <= stage_pos == 11'd0;
       grp_line_last   <= stage_line_last;
+      grp_beyond      <= stage_pos == pos_beyond;
+      grp_at_edge     <= stage_pos == pos_edge;
       grp_frame_first <= stage_frame_first;
       grp_frame_last  <= stage_frame_last;
     end

@@ -118,6 +118,8 @@ module back_tb;
   logic         grp_first_line;
   logic         grp_line_first;
   logic         grp_line_last;
+  logic         grp_beyond;
+  logic         grp_at_edge;
   logic         grp_frame_first;
   logic         grp_frame_last;
   logic         back_go;
@@ -158,6 +160,8 @@ module back_tb;
     .grp_first_line    (grp_first_line),
     .grp_line_first    (grp_line_first),
     .grp_line_last     (grp_line_last),
+    .grp_beyond        (grp_beyond),
+    .grp_at_edge       (grp_at_edge),
     .grp_frame_first   (grp_frame_first),
     .grp_frame_last    (grp_frame_last),
     .back_go           (back_go),
@@ -183,6 +187,8 @@ module back_tb;
     logic         first_line;
     logic         line_first;
     logic         line_last;
+    logic         beyond;
+    logic         at_edge;
     logic         frame_first;
     logic         frame_last;
   } record_t;
@@ -214,6 +220,8 @@ module back_tb;
     value.first_line  = (line % slice_height[frame]) == 0;
     value.line_first  = pos == 0;
     value.line_last   = pos == groups_per_line[frame] - 1;
+    value.beyond      = pos == groups_per_line[frame] - 2;
+    value.at_edge     = pos == groups_per_line[frame] - 3;
     value.frame_first = group == frame_start[frame];
     value.frame_last  = group == frame_start[frame + 1] - 1;
     return value;
@@ -251,6 +259,8 @@ module back_tb;
   assign grp_first_line    = record.first_line;
   assign grp_line_first    = record.line_first;
   assign grp_line_last     = record.line_last;
+  assign grp_beyond        = record.beyond;
+  assign grp_at_edge       = record.at_edge;
   assign grp_frame_first   = record.frame_first;
   assign grp_frame_last    = record.frame_last;
 

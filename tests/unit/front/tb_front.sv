@@ -121,6 +121,8 @@ module tb_front;
   logic          grp_first_line;
   logic          grp_line_first;
   logic          grp_line_last;
+  logic          grp_beyond;
+  logic          grp_at_edge;
   logic          grp_frame_first;
   logic          grp_frame_last;
 
@@ -220,6 +222,8 @@ module tb_front;
     .grp_first_line  (grp_first_line),
     .grp_line_first  (grp_line_first),
     .grp_line_last   (grp_line_last),
+    .grp_beyond      (grp_beyond),
+    .grp_at_edge     (grp_at_edge),
     .grp_frame_first (grp_frame_first),
     .grp_frame_last  (grp_frame_last)
   );
@@ -507,6 +511,8 @@ module tb_front;
         if (grp_first_line !== ((line % frame_slice_height) == 0)) bad++;
         if (grp_line_first !== (pos == 0)) bad++;
         if (grp_line_last !== (pos == frame_width_groups - 1)) bad++;
+        if (grp_beyond !== (pos == frame_width_groups - 2)) bad++;
+        if (grp_at_edge !== (pos == frame_width_groups - 3)) bad++;
         if (grp_frame_first !== (g == frame_trace_start)) bad++;
         if (grp_frame_last !== (g == frame_trace_start + frame_groups - 1)) bad++;
         if (bad != 0) begin
