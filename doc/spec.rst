@@ -349,6 +349,8 @@ Field                  Width  Content
 ``grp_first_line``     1      the group lies on a slice's first line
 ``grp_line_first``     1      j = 0
 ``grp_line_last``      1      j = G - 1
+``grp_beyond``         1      j = G - 2
+``grp_at_edge``        1      j = G - 3
 ``grp_frame_first``    1      first group of the frame
 ``grp_frame_last``     1      last group of the frame
 =====================  =====  =================================================================
@@ -545,7 +547,12 @@ A word of the line above is read at least two cycles before it is needed,
 into a buffer of two words. It can be read once it has been written and
 before the current line overwrites it. The window of above pixels x - 2 to
 x + 4 moves on by one group as a group leaves the record stage, and the
-filter offsets of c, b, d and e are formed as it loads. When the window's
+filter offsets of c, b, d and e are formed as it loads. Its new right group
+is the padded last group when the group leaving has j = G - 3
+(``grp_at_edge``), and pixel W - 1 repeated when it has j = G - 2
+(``grp_beyond``). Both flags load with the group record from a compare on
+the position of the stage before, so that no position compare lies on the
+line memory's read request or window select. When the window's
 new right group has not yet arrived, ``lm_go`` holds the group in the
 record stage. In the sweep below this hold costs cycles only in slices
 narrower than 22 pixels.
