@@ -80,8 +80,16 @@ and M6 (76), the layers of the pins and of the horizontal straps.
 
      FAIL utilization: block 49.2%, band 50.9%, east 43.4%
 
+  The cause is the placement density of 0.60 against a starting
+  utilization of 48.7%, which leaves room unused at the outline's far
+  end. A placement by wire length at 0.60 (the CI path) failed the same
+  way (east 43.8% against 50.0%), and one at 0.55 passed all seven
+  checks (block 50.1%, band 49.6%, east 49.0%), so the density is now
+  0.55. The stages of s02 and s03 still build on the placement at 0.60.
 * All nine bad databases were caught, the new one among them (revision
   B's share taken off a revision A die, aspect 1.685 against 1.600).
-  The placement itself already fails utilization, so the crowded_east
-  case proves less than it did on f04.
+  On s01 the placement itself already fails utilization, so the
+  crowded_east case proves little there. On the placement at 0.55,
+  which passes, all nine were caught again (crowded_east: band at 39.7%
+  against the block's 50.0%).
 * Revision B was not built.
