@@ -86,7 +86,31 @@ Detailed route ended with no violation after three optimization
 iterations. The final stage then read a hold miss of 0.9 ps on two scan
 shift paths in the ``link_clk`` domain, where the route stage had read
 4.7 ps of slack on global-route parasitics. The route stage now repairs
-hold to a margin of 10 ps, against 5 ps after the tree.
+hold to a wider margin than the tree stage (5 ps). A margin of 10 ps took
+700 delay cells, and one of 7 ps took 327 and left 0.2 ps of hold slack
+after extraction, so 8 ps is used.
 
-Not checked in these runs: sign-off, IR drop, DRC and LVS of a merged
+4. Sign-off on run D
+====================
+
+``signoff run --only timing,layout`` on run D's final database first
+failed grid, macros and electrical. Grid and macros read every supply
+pin of the slices and the column as cut off from the rest of its net.
+That was true inside the block: the strip, the column and the M7 straps
+over each slice met only in the SoC's M8. The power-grid stage now adds
+one M6 strap per net across the die, VDD in the band at the south edge
+and VSS in the band at the north edge that the slices' obstructions
+leave free, with a via to every M7 strap of its net. Electrical read 86
+pins over the 320 ps slew limit at the slow corner (worst 348 ps, on the
+FIFO's select nets and a pixel output buffer), which repair on
+global-route parasitics had missed. The route stage now repairs slew
+and capacitance with a margin of 15%.
+
+With the ties, the slew margin and a hold margin of 7 ps, the same
+command passed placement, grid, routing, macros, parasitics,
+electrical, slack, corners, clocks, constrained, exceptions and sdc.
+Setup slack was 121 ps and hold slack 0.16 ps. Power and IR drop could
+not run, as the slice had no GDS.
+
+Not checked in these runs: the rest of sign-off, DRC and LVS of a merged
 GDS, since the slice had no routed database or GDS yet.

@@ -90,8 +90,9 @@ set hold_margin            5
 # Global-route parasitics read hold about 6 ps better than the final
 # extraction did on the scan shift paths, and slews up to 9% lower on
 # the FIFO's select nets, so the route stage repairs to wider margins.
-# A hold margin of 10 ps there took 700 more delay cells, 7 ps is used.
-set route_hold_margin      7
+# A hold margin of 10 ps there took 700 delay cells, and one of 7 ps
+# (327 cells) left 0.2 ps of hold slack after extraction.
+set route_hold_margin      8
 set slew_margin            15
 set cap_margin             15
 
