@@ -83,7 +83,7 @@ Stage        Time       Figures
 ===========  =========  ================================================================
 synthesis    28.8 s     3,562 cells and 2 slices
 floorplan    13.7 s     die 302.400 x 188.730 um
-scan         11.0 s     all flops swapped
+scan         11.0 s     1,618 flops swapped to SDFH, 6 synchronizer stages kept
 pdn          18.4 s     one connected grid per net, M6 ties with 78 (VDD) and 79 (VSS) vias
 place        39.8 s     setup 263.8 ps, hold 11.0 ps
 cts          82.4 s     515 delay cells for 518 hold endpoints, setup 23.1 ps, hold 4.9 ps
