@@ -117,9 +117,10 @@ levels      no file ``build/dscd_slice/6_final.gds``
 record      ``runs/signoff.csv`` has no row for dscd_top
 ==========  ========================================================================
 
-Not run here: the GDS stream (``make gds-top``), the hand-off views by
-their make rules, DRC, LVS, IR drop and power. The views were written by
-``flow/dscd_top/views.tcl`` in sessions of their own, and the hand-off
-LEF passed ``scripts/check_m7.py`` with 3,040 of 4,725 M7 tracks free
-and no stripe taken. The stream itself was tried once outside make with
-the slice's cell left empty, and wrote the top's cells and wiring.
+Not run here: the GDS stream (``make gds-top``), DRC, LVS, IR drop and
+power. The hand-off views other than the GDS were then built by their
+make rules into ``build/dscd_top/views``, and the hand-off LEF passed
+``scripts/check_m7.py`` with 3,038 of 4,725 M7 tracks free and no stripe
+taken. The pin list of the final database passed ``scripts/check_pins.py
+edges`` for revision A. The stream itself was tried once outside make
+with the slice's cell left empty, and wrote the top's cells and wiring.
