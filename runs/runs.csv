@@ -9,3 +9,6 @@ f03,2026-12-20,dscd_slice,check,,,,,,,ccf7ebc
 f04,2026-12-20,dscd_slice,place,-60.8,-1924.4,7.5,184,,9410.7,522bb31
 f05,2026-12-20,dscd_slice,place,-280.4,-100255.4,7.7,,,9544.3,522bb31
 s10,2026-12-20,dscd_slice,grt,-18.3,-36.9,14.0,0,,10266.6,1141e22
+t02,2026-12-20,dscd_top,route,,,,647,,,fc57fb3
+t02,2026-12-20,dscd_top,final,13.7,0.0,-0.9,0,0,961.3,fc57fb3
+t03,2026-12-20,dscd_top,final,121.2,0.0,1.6,0,0,1006.7,006ea1c
