@@ -632,66 +632,74 @@ keeps every gated clock running during shift. In the build of commit
 
 The slice engine is hardened once and placed twice, ``u_slice0`` in the
 south half as drawn (R0) and ``u_slice1`` in the north half mirrored (MX).
-The top's cells lie in a strip 12 um wide along the west edge and a column
-2 um wide along the east edge for the pixel port buffers. The block is
-1.6:1.
+The top's cells lie in a strip along the west edge and a column along the
+east edge for the pixel port buffers. The block is 1.6:1.
 
 The starting utilization is the standard-cell area of the scan-inserted
 netlist over the placeable core. The placeable core is the core less the
-SRAMs, the rows cut by their north halo and the pin channels. The floorplan
-stage takes the slice height as the smallest multiple of the row height
-(0.27 um) at which the placeable core holds the cell area at 49%, with the
-width set by the block's aspect ratio (the slice plus 14 um of top strips
-wide, two slices high). The width is at least the macro row plus 32 um of
-cells east of it. The outline is a multiple of the site and of the M4 and
-M5 pitch, with a margin of 0.432 um by 0.54 um that keeps the outer rails
-inside the die.
+SRAMs, the rows cut by their north halo and the pin channels. The slice's
+floorplan stage takes the slice height as the smallest multiple of the row
+height (0.27 um) at which the placeable core holds the cell area at 49%,
+with the width set by the block's aspect ratio (the slice plus 14 um of
+top strips wide, two slices high). The width is at least the macro row
+plus 32 um of cells east of it. The outline is a multiple of the site and
+of the M4 and M5 pitch, with a margin of 0.432 um by 0.54 um that keeps
+the outer rails inside the die.
+
+The top's floorplan stage sizes the strip for 40% of the top's rows and
+then widens the die to the next step of 3.84 um (one M7 period), because
+the east column must hold a VDD and a VSS strap on M7. The column keeps
+its least width of 1.728 um and the strip takes the rest of the step.
 
 9.2 Measured area and outline
 -----------------------------
 
-The figures in the following table come from the slice flow's build of
-commit 8b34750 (synthesis, floorplan and scan stages). Measured figures are
-read from its logs, and derived figures follow from them by section 9.1.
+The figures in the following table come from the floorplan and scan
+stages of run s10 (slice, RTL of commit 4346cdc) and run t03 (top).
+Measured figures are read from their logs, and derived figures follow by
+section 9.1.
 
 ======================================  ==============================  ========
 Figure                                  Value                           Kind
 ======================================  ==============================  ========
-standard cells after synthesis          74,737, of which 5,733 flops    measured
-standard-cell area after synthesis      8,975.8 um2                     measured
-standard-cell area after the scan swap  9,393.8 um2                     measured
-placeable area needed at 49%            19,170.9 um2                    derived
-slice outline                           288.576 x 94.500 um             derived
-placeable area of that outline          19,242.5 um2 (48.8%)            measured
-block outline                           302.576 x 189.000 um            derived
+slice cells after synthesis             66,779 (buffers and ties aside)  measured
+slice cell area after the scan swap     9,311.3 um2                     measured
+placeable area needed at 49%            19,002.6 um2                    derived
+slice outline                           287.712 x 94.230 um             derived
+placeable area of that outline          19,086.2 um2 (48.8%)            measured
+top cell area after the scan swap       780.1 um2                       measured
+top strip and column                    12.960 um and 1.728 um          derived
+block outline                           302.400 x 188.730 um (1.60:1)   derived
+block die area                          57,072 um2                      derived
+block starting utilization              47.5%                           measured
+top rows' starting utilization          30.1%                           measured
 ======================================  ==============================  ========
 
-The measured cell area is about twice the plan's estimate, and the cell
-count is more than three times the 22,000 cells that the plan counted for a
-slice (finding R3). The outline grows with it, from the planned 211 x 70 um
-slice and 225 x 140 um block to the figures above, 1.8 times the block
-area. The macro row keeps its length, and the cells east of it widen from
-32 um to 109.3 um and the band north of it from about 27 um to 50.4 um.
-
-The color history, the line memory and the front end have changed since
-commit 8b34750 (commits aa0b5f5 to 534a89e), so these figures are estimates
-for the current RTL, and the outline is derived again when the RTL is
-frozen (finding R5). Note that the slice's sign-off limits set 46,000 cells
-and allow 1.5 times that (69,000) after synthesis. The 74,737 cells of
-commit 8b34750 are above that bound.
+The cell count is about three times the 22,000 cells that the plan
+counted for a slice (finding R5), and the outline grows with it, from the
+planned 225 x 140 um block to 1.8 times that area. The floorplan of the
+plan still holds at this size: the macro row keeps its length along the
+south edge of each slice, 109 um of cells lie east of it and a band of
+about 50 um north of it, and the top keeps its west strip and east
+column. One rule of the plan is missed. The top's rows start at 30.1%,
+17.4 points below the block, because a strip one step narrower (9.072 um)
+overflowed global route by 647 (run t02). The cell count of the
+slice's synthesis stays under the limit of 1.5 times the 46,000 cells of
+the slice's sign-off limits (69,000).
 
 9.3 Revision B
 --------------
 
 Revision B cedes a full-width strip of 5% of the block's height along the
-north edge, so the block becomes 302.576 x 179.55 um on the same west,
-south and east edges. Each slice loses half the strip (4.725 um) and
-becomes 288.576 x 89.775 um, and the north slice and the west strip's
-north end move south by the strip's height. With the macro row unchanged
-(about 7,700 um2 of each slice with its channels and halo), each slice's
-placeable area falls from about 19,570 to about 18,210 um2, which raises
-its starting utilization from 48.8% to about 52% (estimate, from the same
-build). The top's floorplan, which applies it, has not been built yet.
+north edge. Each slice loses half the strip, rounded down to the row
+grid, and becomes 287.712 x 89.370 um, so the block becomes 302.400 x
+179.010 um (about 1.69:1) on the same west, south and east edges. The
+north slice and the west strip's north end move south by the strip's
+height. With the macro row unchanged (7,634 um2 of each slice with its
+channels and halo), each slice's placeable area falls from 19,086 to
+about 17,692 um2, which raises its starting utilization from 48.8% to
+about 52.6% (derived from run s10's figures). Revision B has not been
+built.
 
 9.4 Macro row, logic band and pins
 ----------------------------------
