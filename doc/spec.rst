@@ -662,7 +662,7 @@ section 9.1.
 ======================================  ==============================  ========
 Figure                                  Value                           Kind
 ======================================  ==============================  ========
-slice cells after synthesis             66,779 (buffers and ties aside)  measured
+slice cells, run s03's synthesis       66,779 (buffers, ties aside)    measured
 slice cell area after the scan swap     9,311.3 um2                     measured
 placeable area needed at 49%            19,002.6 um2                    derived
 slice outline                           287.712 x 94.230 um             derived
