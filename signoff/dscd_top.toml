@@ -66,3 +66,40 @@ input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+# Synthesis shares the top bit of each Gray code with its binary count,
+# so the synchronizers' top stage1 bit is fed from the binary register.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray", "u_fifo.write_pointer[3]", "u_fifo.read_gray", "u_fifo.read_pointer[3]"]
+reason = "input FIFO pointers cross as Gray codes through two-flop synchronizers (dscd_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_credit.g_engine[*].return_gray", "u_credit.g_engine[*].return_count[6]"]
+reason = "returned credit counts cross to link_clk as Gray codes through two-flop synchronizers (dscd_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["link_live", "core_live"]
+reason = "reset handshake: link_live enters core_clk through u_fifo_rst_sync_core, core_live returns to link_clk through u_core_live_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "link_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken only by two-flop reset synchronizers (u_core_rst_sync, u_fifo_rst_sync_link) in function"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].data", "u_fifo.g_entry[*].tag"]
+reason = "FIFO words are written on link_clk and read on core_clk only while the head is valid, which follows from the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "link_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so that the pins drive the resets directly under scan control"
