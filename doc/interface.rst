@@ -184,7 +184,11 @@ Both clocks must run while a pin is low, and a pin must stay low for at
 least two ``link_clk`` cycles (3,200 ps). A shorter pulse may be missed,
 and any pulse that is taken resets the block as in the table below. At
 power-up the pins must stay low for at least eight ``link_clk`` cycles,
-because the reset handshake itself starts from an unknown state. A reset pin that falls reaches the logic in
+because the reset handshake itself starts from an unknown state. Until
+that reset reaches it, ``in_ready`` holds its power-up value, so the link
+layer must not offer a beat before it has seen ``in_ready`` low in the
+power-up reset. A beat taken earlier is lost with the reset, and the rest
+of its frame is dropped as above. A reset pin that falls reaches the logic in
 this order: ``in_ready`` falls first, from its own flip-flop, and only then
 do the input FIFO, the credit counters, the dispatcher and the engines
 enter reset. No beat transfers while any of them is in reset.

@@ -356,7 +356,8 @@ proc synchronizer_roles {} {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
     dict for {path kind} $paths {
-      if {![string match $path/* $name]} continue
+      # Literal prefix: a path such as g_engine[0] is no glob pattern
+      if {![string equal -length [string length $path/] $path/ $name]} continue
       set register [string range $name [string length $path/] end]
       if {$kind eq "dscd_reset_sync"} {
         dict set roles [$inst getName] reset

@@ -656,7 +656,12 @@ module dscd_tb;
         fail($sformatf("in_ready is %b after link edge %0d of a reset (pins core %b link %b, %0d link and %0d core edges since the release)",
                        in_ready, fall_link_edges, core_rst_n, link_rst_n, release_link_edges, release_core_edges));
     end
-    link_offer();
+
+    // The link stays idle until the power-up reset has brought in_ready low
+    if (initial_reset_done)
+      link_offer();
+    else
+      offer_idle();
     if (ready_window && offer_kind == OFFER_DATA)
       window_offers++;
   end
