@@ -59,9 +59,11 @@ minutes and its second about 55, on a machine shared with other runs
    [INFO DRT-0199]   Number of violations = 37601.
    [INFO DRT-0199]   Number of violations = 9937.
 
-The third pass was at 20% after 9 minutes when this record was
-written. The fill, the final database, the GDS and the sign-off run
-follow once the route stage ends, and are not part of this record.
+The third pass had reached 70% with 9,048 markers after 36 minutes
+when the stage's make was terminated from outside (make: Terminated)
+at 09:59, 2 hours 25 minutes into the stage. No route database was
+written, so the fill, the final database, the GDS and the sign-off run
+were not reached.
 
 3. What failed or went unchecked
 ================================
@@ -69,8 +71,10 @@ follow once the route stage ends, and are not part of this record.
 * Setup misses by 15.4 ps at global route, on the rate-control to
   reconstruction paths.
 * The register skew grew to 139.8 ps on global-route parasitics.
-* Detailed routing had not converged when this record was written, so
-  there are no router, extraction or sign-off figures here.
+* Detailed routing did not finish, so there are no router, extraction
+  or sign-off figures. At its pace here (40, 55 and over 45 minutes for
+  the first three passes) the stage needs well over three hours on a
+  shared machine.
 * The GDS rule and the fill were tried only on the global-route
   database (93,592 fill cells, a GDS with vias on V1 to V5 and the two
   SRAMs as empty cells, since the kit ships no GDS for either).
