@@ -12,3 +12,7 @@ s10,2026-12-20,dscd_slice,grt,-18.3,-36.9,14.0,0,,10266.6,1141e22
 t02,2026-12-20,dscd_top,route,,,,647,,,fc57fb3
 t02,2026-12-20,dscd_top,final,13.7,0.0,-0.9,0,0,961.3,fc57fb3
 t03,2026-12-20,dscd_top,final,121.2,0.0,1.6,0,0,1006.7,006ea1c
+s01,2026-12-20,dscd_slice,place,9.5,0.0,8.4,225,,9390.9,522bb31
+s02,2026-12-20,dscd_slice,cts,-23.8,-164.5,13.1,,,10331.5,522bb31
+s03,2026-12-20,dscd_slice,grt,-15.4,-121.2,14.0,0,,10386.9,522bb31
+s03,2026-12-20,dscd_slice,route,,,,,9048,,522bb31
