@@ -60,10 +60,15 @@ minutes and its second about 55, on a machine shared with other runs
    [INFO DRT-0199]   Number of violations = 9937.
 
 The third pass had reached 70% with 9,048 markers after 36 minutes
-when the stage's make was terminated from outside (make: Terminated)
-at 09:59, 2 hours 25 minutes into the stage. No route database was
+when the stage was stopped at 09:59, 2 hours 25 minutes in, because the
+marker count had nearly levelled off (9,937 to 9,048 in most of a pass)
+and the route could not end within the session. No route database was
 written, so the fill, the final database, the GDS and the sign-off run
-were not reached.
+were not reached. M2 carried 59.5% of its capacity in global route, and
+most markers were shorts and spacing on M2 and M3, so the next run needs
+less demand on M2 (a larger M2 adjustment in global route, or a lower
+placement density, which commit 1d6af5c sets to 0.55) rather than more
+router time.
 
 3. What failed or went unchecked
 ================================
