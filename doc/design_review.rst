@@ -230,3 +230,44 @@ run.
      - Lines of one or two groups load one empty record after their last
        group, so the word is written before the next line reads it.
      - ``narrow`` (3- and 6-pixel slices)
+
+4. Faults found later
+=====================
+
+The following faults were found by sign-off and flow runs after the
+reviews. Each is fixed at its cause, and the table names the run or check
+that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 6 33 18
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Found by
+   * - L1
+     - From an all-ones power-up state ``in_ready`` is high until the
+       power-up reset reaches it at the third ``link_clk`` edge. A link
+       layer that offers beats from time zero has some taken and then
+       lost, and the rest of that frame pulses ``sts_error[2]``.
+     - medium
+     - The interface requires the link layer to wait until it has seen
+       ``in_ready`` low in the power-up reset, and the testbench does.
+     - gate-level runs of the top from all ones (run t03)
+   * - L2
+     - The flow found synchronizer stages by a glob on instance paths, so
+       ``g_engine[0]`` in a path was read as a character class. The
+       credit synchronizers' first stages were not known, and scan chain
+       2 ended on one.
+     - medium
+     - Paths are compared as literal prefixes.
+     - crossings check of the top (run t03)
+   * - L3
+     - The tree builder's latency balancing put about 100 ps of delay
+       buffers above the ungated registers, so rate control launched late
+       against the gated first stage of reconstruction (-106.6 ps).
+     - high
+     - The clock-tree stage removes the balancer's delay buffers.
+     - run s02
