@@ -78,10 +78,9 @@ Open, each with its figure in `signoff/pending` or below:
 - The top's sign-off run of t03 failed gatesim, because the bench
   offered beats before the power-up reset had brought `in_ready` low, and
   crossings, because no scheme was listed and scan chain 2 ended on a
-  credit synchronizer's first stage. The interface, the bench, the
-  crossing entries and the chain rule have been fixed since (commits
-  ded9ba6 and 20f1562). The bench passes from an all-ones start in RTL,
-  but the top's full sign-off has not been run again.
+  credit synchronizer's first stage. After the fixes (commits ded9ba6 and
+  20f1562) both checks pass on the rebuilt top (run t04), but the top's
+  full sign-off has not been run again.
 - Revision B, the IR-drop analysis and the comparison of the two
   revisions' pins have not been run.
 - The unit benches under `tests/unit/` are development benches outside
