@@ -17,3 +17,4 @@ s02,2026-12-20,dscd_slice,cts,-23.8,-164.5,13.1,,,10331.5,522bb31
 s03,2026-12-20,dscd_slice,grt,-15.4,-121.2,14.0,0,,10386.9,522bb31
 s03,2026-12-20,dscd_slice,route,,,,,9048,,522bb31
 t04,2026-12-20,dscd_top,final,38.9,0.0,1.3,0,0,,20f1562
+s11,2026-12-20,dscd_slice,cts,-36.6,-145.4,-26.8,,,,d8dad8e

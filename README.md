@@ -15,8 +15,8 @@ The table compares the targets with what has been measured. Bench,
 coverage and mutant figures come from commit d8dad8e. The slice was
 routed in run s03 on the RTL of commit 522bb31, before the two timing
 changes of commits 4346cdc and d8dad8e. Run s10 took the RTL of commit
-4346cdc to global route, and the RTL of commit d8dad8e has only been
-synthesized. The top's final database (run t03) rests on slice views
+4346cdc to global route, and run s11 took the current RTL (commit
+d8dad8e) through the clock tree. The top's final database (run t03) rests on slice views
 written from the slice's clock-tree database, so every top figure that
 crosses the slice boundary is an estimate. The runs are recorded in
 `runs/`. Nothing here is signed off.
@@ -29,7 +29,7 @@ crosses the slice boundary is an estimate. The runs are recorded in
 | Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff --only coverage` |
 | Mutants, slice / top | 26 of 30 and 14 of 20 | 30 and 18 / 26 and 20 | `signoff --only mutants` |
 | Cells, slice / top | at most 1.5 times the plan | 66,779 of 69,000 / 3,376 of 12,000 | `signoff --only size`, run s03's netlist |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, WNS at least 0 | +9.5 ps placed, -15.4 ps at global route (s03); +3.1 ps after the tree, -18.3 ps at global route (s10) | runs s01, s03, s10 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, WNS at least 0 | +9.5 ps placed, -15.4 ps at global route (s03); +3.1 ps after the tree, -18.3 ps at global route (s10); current RTL +11.5 ps placed, -36.6 ps after the tree (s11) | runs s01, s03, s10, s11 |
 | Core and link clock, top | 1176 and 1600 ps | sign-off setup slack +121.2 ps, hold +1.6 ps | run t03 (estimate) |
 | Flat timing, both levels | as above | slow func setup -27.9 ps, hold -20.1 ps; fast func hold -16.7 ps (clock-tree databases of RTL 522bb31, placement parasitics) | `make flat-timing` |
 | Scan shift | 100 MHz | top: sign-off slack passes in shift mode | run t03 |
@@ -67,9 +67,10 @@ Open, each with its figure in `signoff/pending` or below:
   drop and level checks have nothing to read. Its ECO stage has never
   run.
 - Slice setup at global route misses by 15.4 ps (s03) and 18.3 ps (s10).
-  The last misses start at the slice controller's position register,
-  whose line-edge compares commit d8dad8e moves a cycle earlier. That RTL
-  has not been placed yet.
+  On the current RTL (s11) the position paths are gone, but after the
+  tree the qlevel paths into reconstruction miss by 36.6 ps again, with
+  131 ps of register skew between the gated and ungated trees, and hold
+  misses by 26.8 ps at the slow corner.
 - The detailed router left 37,601 markers after its first pass on the
   slice and 9,937 after its second, mostly on M2 and M3 (M2 at 59.5% in
   global route).
