@@ -71,6 +71,6 @@ QP into the Cg VLD (24 levels)::
 3. What went unchecked
 ======================
 
-* The CI timing is not the placement milestone; f04 is.
-* The lead Makefile's other CI targets (model, cases, sign-off groups,
+* The CI timing is not the placement target of -59 ps; f04 is.
+* The top Makefile's other CI targets (model, cases, sign-off groups,
   the top) were not part of this run.

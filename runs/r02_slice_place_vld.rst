@@ -49,7 +49,7 @@ Slice outline                   289 x 95    288.576 x 94.5 um
 Cell area after synthesis       9,032 um2   8,968 um2
 ==============================  ==========  ==========
 
-The milestone of WNS no worse than -59 ps is not met. Routing overflow was
+The placement target of WNS no worse than -59 ps is not met. Routing overflow was
 not measured in this run. The picture ``r02_slice_place.png`` shows the
 placed slice (openroad save_image of its placed database, reduced to 900
 pixels wide): the rate buffer and the nine line-memory macros in one row
