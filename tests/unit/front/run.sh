@@ -12,7 +12,9 @@ jobs=${THREADS:-2}
 mkdir -p "$build"
 
 # Runs: name, case, column, back_go %, beat_valid %, extra beats, seed, and the
-# cycles that may be lost between the first and last decode (- unchecked)
+# cycles that each frame may lose between its first and last decode (- unchecked).
+# The bench adds one cycle for each line but the last of a frame with one or two
+# groups per line, the empty record of the specification's line memory section.
 runs=(
   "narrow_c0        narrow        0 100 100 0 1  2"
   "narrow_c1_slow   narrow        1  60  50 2 2  -"

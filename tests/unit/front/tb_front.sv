@@ -661,6 +661,11 @@ module tb_front;
   int rc_holds;
   int first_decode = -1;
   int last_decode;
+  // Decode span per frame
+  int frame_index = -1;
+  int frame_first_decode [];
+  int frame_last_decode [];
+  int frame_decodes [];
   int queue_peak;
   always @(posedge clk) begin
     cycles++;
@@ -676,6 +681,12 @@ module tb_front;
         if (first_decode < 0)
           first_decode = cycles;
         last_decode = cycles;
+        if (frame_index >= 0 && frame_index < frame_decodes.size()) begin
+          if (frame_first_decode[frame_index] < 0)
+            frame_first_decode[frame_index] = cycles;
+          frame_last_decode[frame_index] = cycles;
+          frame_decodes[frame_index]++;
+        end
       end
       if (int'(u_demux.count) > queue_peak)
         queue_peak = int'(u_demux.count);
@@ -753,6 +764,14 @@ module tb_front;
     void'($value$plusargs("stall_limit=%d", stall_limit));
     void'($urandom(seed));
     read_manifest();
+    frame_first_decode = new[frames.size()];
+    frame_last_decode  = new[frames.size()];
+    frame_decodes      = new[frames.size()];
+    foreach (frames[f]) begin
+      frame_first_decode[f] = -1;
+      frame_last_decode[f]  = -1;
+      frame_decodes[f]      = 0;
+    end
 
     beat_valid = 1'b0;
     beat_pps   = 1'b0;
@@ -769,6 +788,7 @@ module tb_front;
 
     foreach (frames[f]) begin
       int ends_before;
+      frame_index        = f;
       frame_groups       = frames[f].supported ? frames[f].groups : 0;
       frame_width_groups = (frames[f].slice_width + 2) / 3;
       frame_slice_height = frames[f].slice_height;
@@ -898,12 +918,35 @@ module tb_front;
       mismatches++;
     end
 
-    // Cycles lost between the first and the last decode at full rate
-    if (stall_limit >= 0 && last_decode - first_decode + 1 - decode_cycles > stall_limit) begin
-      $display("FAIL %0d cycles lost between decodes, at most %0d allowed",
-               last_decode - first_decode + 1 - decode_cycles, stall_limit);
-      mismatches++;
-    end
+    // Cycles lost within each frame at full rate. A frame of one or two
+    // groups per line may lose one more cycle for each line but the last,
+    // for the empty record after that line (specification, section 7.2).
+    if (stall_limit >= 0)
+      foreach (frames[f]) begin
+        int width_groups;
+        int lines;
+        int allowed;
+        int lost;
+        if (!frames[f].supported || frames[f].starving >= 0)
+          continue;
+        width_groups = (frames[f].slice_width + 2) / 3;
+        lines        = frames[f].groups / width_groups;
+        allowed      = stall_limit + ((width_groups <= 2) ? lines - 1 : 0);
+        if (frame_decodes[f] != frames[f].groups) begin
+          $display("FAIL frame %0d: %0d decodes counted for %0d groups", f, frame_decodes[f],
+                   frames[f].groups);
+          mismatches++;
+          continue;
+        end
+        lost = frame_last_decode[f] - frame_first_decode[f] + 1 - frame_decodes[f];
+        $display("NOTE frame %0d: %0d groups per line, %0d lines, %0d cycles lost between decodes, at most %0d allowed",
+                 f, width_groups, lines, lost, allowed);
+        if (lost > allowed) begin
+          $display("FAIL frame %0d: %0d cycles lost between decodes, at most %0d allowed", f, lost,
+                   allowed);
+          mismatches++;
+        end
+      end
 
     $display("RESULT frames %0d groups %0d compared %0d mismatches %0d bounds %0d cycles %0d decodes %0d starved %0d rc_holds %0d span %0d queue_peak %0d bubbles %0d",
              frames.size(), expected.size(), record_count, mismatches, bound_errors, cycles,
