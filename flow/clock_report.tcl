@@ -49,4 +49,12 @@ proc read_tree_constraints {mode} {
     puts [format "mean clock arrival %.1f ps slow, %.1f ps fast" {*}$::flow_clock_arrival]
   }
   read_constraints $mode
+
+  # Both sign-off modes hold scan_en by case analysis, so its paths to
+  # the scan enables are never timed there. In the flow mode they miss
+  # setup at the port budget, and hold repair then stops on them
+  # (RSZ-0064) with the shift paths still unrepaired (run s12).
+  if {$mode eq "flow"} {
+    set_false_path -from [get_ports scan_en]
+  }
 }

@@ -11,6 +11,9 @@ read_constraints func
 set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ----------------------------------------------------------------------
 # Extracted parasitics at both corners
@@ -95,6 +98,7 @@ if {![design_is_routed -verbose]} {
 }
 check_legal
 check_supplies
+read_tree_constraints func
 check_constraints
 
 set stream [open $build_dir/$stage.area.txt w]

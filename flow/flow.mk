@@ -155,7 +155,7 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.inputs
 	$(call slice_stage,grt,flow/grt.tcl)
 
 $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/route.tcl FORCE
-	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree,)
+	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Detailed_route,)
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 	$(call slice_stage,route,flow/route.tcl)

@@ -11,6 +11,9 @@ read_constraints func
 set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ----------------------------------------------------------------------
 # Global route
@@ -78,7 +81,6 @@ report_step "hold repair"
 check_legal
 check_macros
 check_supplies
-check_constraints
 
 set stream [open $build_dir/$stage.area.txt w]
 puts $stream [format "standard cells area %.1f um2, first routing usage %s%%, overflow %d" [cell_area] $usage $overflow]
@@ -86,6 +88,7 @@ close $stream
 
 sta::set_crpr_enabled 1
 read_tree_constraints func
+check_constraints
 estimate_parasitics -global_routing
 write_clock_report $build_dir/$stage.clock.txt
 report_timing_summary $build_dir/$stage

@@ -18,6 +18,7 @@ if {![grt::have_routes]} {
 utl::teeStringBegin
 detailed_route \
   -output_drc $build_dir/$stage.drc.rpt \
+  -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 \
   -verbose 1
 set text [utl::teeStringEnd]

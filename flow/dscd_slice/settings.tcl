@@ -54,12 +54,40 @@ set cts_buffers       {BUFx12_ASAP7_75t_L}
 set clock_wire_layer  M5
 set clock_layers      M4-M6
 set cts_setup_margin  5
+
+# Buffers ahead of early clock gates, one per gate and round, until each
+# gate's registers are within the step of the ungated mean
+set clock_balance_buffer BUFx2_ASAP7_75t_L
+set clock_balance_step   12.0
+set clock_balance_rounds 8
 set hold_margin       10
 
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 set route_setup_margin 0
+
+# Per-layer capacity cuts for global route, over the flat figure above.
+# With 0.25 on every layer, M2 carried 59.5% of its capacity against
+# 17.9% on M5, and the detailed route levelled off at about 9,000
+# markers, mostly on M2 and M3 (run s03). M2 also carries the rails and
+# most pin access, so global route leaves it more room. Placement keeps
+# the flat figure, so that its cell inflation does not change.
+set route_layer_adjustments {
+  M2  0.45
+  M3  0.35
+  M4  0.25
+  M5  0.15
+  M6  0.15
+}
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+# The router's passes are bounded, so that a route that stops converging
+# still ends with its markers in the database for the ECO stage and the
+# sign-off reports.
+set route_end_iteration 30
 
 # ----------------------------------------------------------------------
 # Fill
