@@ -41,7 +41,15 @@ ci-signoff:
 ci-early-top: synth-top
 	$(SIGNOFF) run signoff/dscd_top.toml -j $(THREADS) --early build/dscd_top/1_synth.v --out build/signoff/early_top
 
-ci: test-model check-cases ci-signoff ci-flow ci-early ci-early-top
+# The sign-off groups and the flow path share no file, so they run side
+# by side with six threads each. The flow's switches are set on the
+# command line, since ci-early would otherwise place the slice with the
+# defaults when it reaches place.odb first.
+CI_THREADS ?= 6
+
+ci: test-model check-cases
+	$(MAKE) --no-print-directory --output-sync=target -j 3 THREADS=$(CI_THREADS) FLOW_THREADS=$(CI_THREADS) \
+	  TOP_THREADS=2 FLOW_TIMING_DRIVEN=0 FLOW_REPAIR_TIMING=0 ci-signoff ci-flow ci-early ci-early-top
 
 # ----------------------------------------------------------------------
 # Hand-off views and sign-off (hours, outside CI)
