@@ -84,6 +84,7 @@ report_step "placement and global route"
 utl::teeStringBegin
 detailed_route \
   -output_drc $build_dir/$stage.drc.rpt \
+  -droute_end_iter $route_end_iteration \
   -verbose 1
 set text [utl::teeStringEnd]
 report_step "detailed route"

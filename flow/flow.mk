@@ -164,7 +164,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 # rerun; make final-slice SLICE_FINAL_FROM=eco then fills its output
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
                          $(DSCD_ROOT)/flow/eco.tcl FORCE
-	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route,)
+	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route,)
 
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs
 	$(call slice_stage,eco,flow/eco.tcl)
