@@ -650,6 +650,12 @@ The top's floorplan stage sizes the strip for 40% of the top's rows and
 then widens the die to the next step of 3.84 um (one M7 period), because
 the east column must hold a VDD and a VSS strap on M7. The column keeps
 its least width of 1.728 um and the strip takes the rest of the step.
+The strip's width is set by its vertical routing tracks rather than by
+its cells, so two bands of the strip get no rows, one in each half. They
+start 8.64 um from the north and south rows, which stay free for the
+frame, status and reset registers by those pins, and they are as tall as
+it takes to bring the top's remaining rows to 48%. Wires cross the bands
+on every layer.
 
 9.2 Measured area and outline
 -----------------------------

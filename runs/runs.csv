@@ -19,3 +19,4 @@ s03,2026-12-20,dscd_slice,route,,,,,9048,,522bb31
 t04,2026-12-20,dscd_top,final,38.9,0.0,1.3,0,0,,20f1562
 s11,2026-12-20,dscd_slice,cts,-36.6,-145.4,-26.8,,,,d8dad8e
 s12,2026-12-20,dscd_slice,cts,12.8,0.0,13.8,,,10305.8,0b79640
+t05,2026-12-20,dscd_top,final,8.4,0.0,4.8,0,0,,9c3a66a

@@ -29,6 +29,50 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none \
   -repair_clock_nets
+
+# The tree builder places some buffers over the slices or in the strip's
+# row-less bands, and legalization then carries them along their row
+# into the east column: one link-clock branch buffer and its dummy load
+# ended 297 um from the eight strip registers that they serve, and its
+# wire crossed the die on M7 with a 625 ps slew at the registers (run
+# t05). Every tree cell off the strip's rows therefore moves to the
+# nearest strip row first, since no register lies in the east column.
+set slice_edges {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_edges [[$inst getBBox] xMin]
+  }
+}
+set strip_east [tcl::mathfunc::min {*}$slice_edges]
+set strip_rows {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $strip_east} {
+    lappend strip_rows [$box yMin]
+  }
+}
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set moved 0
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set new_x [expr {min($x, $strip_east - [[$inst getMaster] getWidth])}]
+  set new_y ""
+  foreach row_y $strip_rows {
+    if {$y >= $row_y && $y < $row_y + $row_height} {
+      set new_y $y
+      break
+    }
+    if {$new_y eq "" || abs($row_y - $y) < abs($new_y - $y)} {
+      set new_y $row_y
+    }
+  }
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+}
+puts "$moved tree cells moved onto the strip's rows"
 set_propagated_clock [all_clocks]
 report_step "clock trees"
 

@@ -127,6 +127,7 @@ foreach {name orient location} $slice_plan {
 make_rows \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
   -site $site_name
+
 tapcell \
   -distance $tap_distance \
   -tapcell_master $tap_master \
@@ -138,6 +139,52 @@ foreach name $slices {
   set box [[[block] findInst $name] getBBox]
   odb::dbBlockage_create [block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# The strip is as wide as its vertical tracks need (run t02), which
+# leaves its rows far emptier than the slices' (30.1% against 47.5% in
+# run t03), and its cells gather by the slices' west pins near the
+# centre line. Two bands of the strip, one in each half and short of the
+# rows by the north and south pins, therefore get no rows, which brings
+# the top's rows to their target. The wires that cross the bands are
+# unaffected.
+set column_span  [expr {$die_width - $margin_x - $column_x}]
+set free_span    [expr {$strip_cells / $strip_target_utilization / ($slice_x - $margin_x + $column_span)}]
+set blocked_half [expr {$row_height * floor(($row_span - $free_span) / 2 / $row_height)}]
+set bands {}
+if {$blocked_half > 0} {
+  set pin_rows   [expr {$row_height * ceil($pin_zone_height / $row_height - 1e-9)}]
+  set south_low  [expr {$margin_y + $pin_rows}]
+  set north_high [expr {$die_height - $margin_y - $pin_rows}]
+  set bands [list $south_low [expr {$south_low + $blocked_half}] [expr {$north_high - $blocked_half}] $north_high]
+}
+set removed_rows 0
+set removed_cells 0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > round($slice_x * $unit)} continue
+  foreach {low high} $bands {
+    if {[$box yMin] >= round($low * $unit) - 1 && [$box yMax] <= round($high * $unit) + 1} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > round($slice_x * $unit)} continue
+  foreach {low high} $bands {
+    if {[$box yMin] >= round($low * $unit) - 1 && [$box yMax] <= round($high * $unit) + 1} {
+      odb::dbInst_destroy $inst
+      incr removed_cells
+      break
+    }
+  }
+}
+puts [format "strip rows removed for %.3f um in each half (%d rows, %d tap and end cells), %.3f um of rows left" \
+  $blocked_half $removed_rows $removed_cells [expr {$row_span - 2 * $blocked_half}]]
+
 
 # ----------------------------------------------------------------------
 # Pins
@@ -237,7 +284,7 @@ foreach row [[block] getRows] {
     error "row [$row getName] lies over a slice"
   }
 }
-puts [format "die %.3f x %.3f um, slices %.3f x %.3f um, rows: west strip %.1f um2, east column %.1f um2, cells %.1f um2, with scan flops %.1f um2 (%.1f%% of the rows)" \
+puts [format "die %.3f x %.3f um, slices %.3f x %.3f um, free rows: west strip %.1f um2, east column %.1f um2, cells %.1f um2, with scan flops %.1f um2 (%.1f%% of the free rows)" \
   $die_width $die_height $slice_width $slice_height $strip_area $column_area [cell_area] $strip_cells \
   [expr {100 * $strip_cells / ($strip_area + $column_area)}]]
 

@@ -33,6 +33,12 @@ set ceded_fraction    0.05
 set m4_pitch          0.048
 set m4_offset         0.012
 
+# Starting utilization that the strip's blockages give the top's rows,
+# and the free rows kept by the north and south pins for the frame,
+# status and reset registers
+set strip_target_utilization 0.48
+set pin_zone_height   8.64
+
 # ----------------------------------------------------------------------
 # Power grid (um)
 # ----------------------------------------------------------------------
