@@ -19,4 +19,8 @@ s03,2026-12-20,dscd_slice,route,,,,,9048,,522bb31
 t04,2026-12-20,dscd_top,final,38.9,0.0,1.3,0,0,,20f1562
 s11,2026-12-20,dscd_slice,cts,-36.6,-145.4,-26.8,,,,d8dad8e
 s12,2026-12-20,dscd_slice,cts,12.8,0.0,13.8,,,10305.8,0b79640
-t05,2026-12-20,dscd_top,final,8.4,0.0,4.8,0,0,,9c3a66a
+t05,2026-12-20,dscd_top,final,8.4,0.0,4.8,0,0,,3e84756
+s13,2026-12-20,dscd_slice_b,place,14.3,0.0,7.3,,,9284.9,0b79640
+s13,2026-12-20,dscd_slice_b,cts,12.1,0.0,13.8,,,10226.2,0b79640
+s13,2026-12-20,dscd_slice_b,grt,6.2,0.0,14.0,0,,10293.5,9c3a66a
+s12,2026-12-20,dscd_slice,grt,-27.8,-88.3,5.1,0,,10439.3,9c3a66a

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 include = "signoff/dscd_slice.limits.toml"
 design  = "designs/dscd_slice.json"
+patience = 3
 
 [files]
 synth = "build/dscd_slice/1_synth.v"

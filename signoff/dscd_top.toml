@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 include = "signoff/dscd_top.limits.toml"
 design  = "designs/dscd_top.json"
+patience = 3
 
 [files]
 synth = "build/dscd_top/1_synth.v"
