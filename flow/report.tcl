@@ -36,8 +36,12 @@ switch -glob $stage {
     estimate_parasitics -global_routing
   }
   default {
+    # The extraction reaches the timer only through a SPEF
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $build_dir/$stage.$mode.$corner.spef
+    write_spef $spef
+    read_spef $spef
   }
 }
 if {$corner eq "SS"} {

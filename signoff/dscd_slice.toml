@@ -29,6 +29,14 @@ model = ["sim/fakeram_256x64.v"]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The slice keeps the scan port set of every level. Its clock gates
+# take their test enable from scan_en, and no slice register has an
+# asynchronous reset to bypass, so test_mode has no load in the slice.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "scan port kept for a common port set; the slice's clock gates use scan_en and it has no asynchronous reset to bypass"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

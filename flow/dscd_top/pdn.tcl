@@ -119,9 +119,14 @@ foreach via [[block] getVias] {
 if {$tie_via eq ""} {
   error "no M6 to M7 via of the tie's height among the grid's vias"
 }
+# A routed slice whose M6 wires reach its south edge leaves no band, and
+# the tie of that net is then left out: the strip and the column join the
+# slices' grid only through the SoC's M8 (run t06).
 foreach {net y1 y2} [list VDD [$die yMin] $band_low VSS $band_high [$die yMax]] {
   if {$y2 - $y1 < $tie_height + 2 * round($tie_spacing * $unit)} {
-    error [format "the band for the %s tie, %.3f to %.3f um, is too narrow" $net [expr {double($y1) / $unit}] [expr {double($y2) / $unit}]]
+    puts [format "no %s tie: the band that the slices leave, %.3f to %.3f um, is too narrow" $net \
+      [expr {double($y1) / $unit}] [expr {double($y2) / $unit}]]
+    continue
   }
   set centre [expr {($y1 + $y2) / 2}]
   set wire [odb::dbSWire_create [[block] findNet $net] ROUTED]
