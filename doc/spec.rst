@@ -661,7 +661,8 @@ on every layer.
 -----------------------------
 
 The figures in the following table come from the floorplan and scan
-stages of run s10 (slice, RTL of commit 4346cdc) and run t03 (top).
+stages of run s10 (slice, RTL of commit 4346cdc), run t03 (top) and,
+for the starting utilization, run t05.
 Measured figures are read from their logs, and derived figures follow by
 section 9.1.
 
@@ -677,8 +678,8 @@ top cell area after the scan swap       780.1 um2                       measured
 top strip and column                    12.960 um and 1.728 um          derived
 block outline                           302.400 x 188.730 um (1.60:1)   derived
 block die area                          57,072 um2                      derived
-block starting utilization              47.5%                           measured
-top rows' starting utilization          30.1%                           measured
+block starting utilization              48.6%                           measured
+top rows' starting utilization          45.3%                           measured
 ======================================  ==============================  ========
 
 The cell count is about three times the 22,000 cells that the plan
@@ -687,9 +688,10 @@ planned 225 x 140 um block to 1.8 times that area. The floorplan of the
 plan still holds at this size: the macro row keeps its length along the
 south edge of each slice, 109 um of cells lie east of it and a band of
 about 50 um north of it, and the top keeps its west strip and east
-column. One rule of the plan is missed. The top's rows start at 30.1%,
-17.4 points below the block, because a strip one step narrower (9.072 um)
-overflowed global route by 647 (run t02). The cell count of the
+column. A strip one step narrower (9.072 um) overflowed global route by
+647 (run t02), so the strip keeps its width and loses the rows of two
+bands instead (section 9.1), which brings the top's rows from 30.1% to
+45.3%, within 5 points of the block's 48.6%. The cell count of the
 slice's synthesis stays under the limit of 1.5 times the 46,000 cells of
 the slice's sign-off limits (69,000).
 
@@ -704,8 +706,9 @@ north slice and the west strip's north end move south by the strip's
 height. With the macro row unchanged (7,634 um2 of each slice with its
 channels and halo), each slice's placeable area falls from 19,086 to
 about 17,692 um2, which raises its starting utilization from 48.8% to
-about 52.6% (derived from run s10's figures). Revision B has not been
-built.
+about 52.6% (derived from run s10's figures). The placed revision B
+slice of run s13 measures 52.5% (band 52.3%, east of the macro row
+52.8%). Revision B has been taken to global route only.
 
 9.4 Macro row, logic band and pins
 ----------------------------------

@@ -184,7 +184,7 @@ ifeq ($(FLAT_SPEF),estimate)
 flat_spef = $(STAGE_DIR)/$(1).estimate.spef
 FLAT_ESTIMATES := $(STAGE_DIR)/dscd_slice.estimate.spef $(STAGE_DIR)/dscd_top.estimate.spef
 else ifeq ($(FLAT_SPEF),signoff)
-flat_spef = $(DSCD_BUILD)/signoff/$(1)/parasitics/$(2).spef
+flat_spef = $(DSCD_BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 else ifeq ($(FLAT_SPEF),final)
 flat_spef = $(DSCD_BUILD)/$(1)/$(CHECKS_STAGE).spef
 else

@@ -159,6 +159,12 @@ $(TOP_DIR)/place.%.timing.txt: $(TOP_DIR)/place.odb $(VIEW_DIR)/dscd_slice_slow.
 
 # Picture of a stage for the run records; save_image only warns
 # when it cannot write, so the file is tested.
+# The merged GDS with the slices' routing, M3 to M5 (layers 30, 40, 50)
+$(TOP_DIR)/6_final.gds.png: $(TOP_DIR)/6_final.gds $(DSCD_ROOT)/flow/gds_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$< -rd out=$@ -rd width=1000 -rd height=625 \
+	  -rd layers=30,40,50 -r $(DSCD_ROOT)/flow/gds_image.py
+	test -s $@
+
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb $(DSCD_ROOT)/flow/dscd_top/image.tcl
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_top DSCD_STAGE=$* DSCD_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/dscd_top/image.tcl > $(TOP_DIR)/$*.image.log 2>&1 \
@@ -174,7 +180,7 @@ scan-top: $(TOP_DIR)/scan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.func.timing.txt $(TOP_DIR)/place.shift.timing.txt
 image-top: $(TOP_DIR)/place.png
-image-final-top: $(TOP_DIR)/6_final.png
+image-final-top: $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final.gds.png
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_DIR)/6_final.odb

@@ -24,3 +24,6 @@ s13,2026-12-20,dscd_slice_b,place,14.3,0.0,7.3,,,9284.9,0b79640
 s13,2026-12-20,dscd_slice_b,cts,12.1,0.0,13.8,,,10226.2,0b79640
 s13,2026-12-20,dscd_slice_b,grt,6.2,0.0,14.0,0,,10293.5,9c3a66a
 s12,2026-12-20,dscd_slice,grt,-27.8,-88.3,5.1,0,,10439.3,9c3a66a
+s12,2026-12-20,dscd_slice,route,,,,,0,10439.3,9c3a66a
+s12,2026-12-20,dscd_slice,final,-34.8,-111.7,11.3,,0,10439.3,8f4c827
+t06,2026-12-20,dscd_top,final,112.6,0.0,4.1,0,0,1008.8,8f4c827

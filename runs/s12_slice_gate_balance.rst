@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. s12_slice_gate_balance.rst
-.. Slice clock tree with the stage gates balanced
+.. Slice with balanced stage gates, tree to final GDS
 .. ----------------------------------------------------------------------
 
-=====================================================
-s12: slice clock tree with the stage gates balanced
-=====================================================
+========================================================
+s12: slice with balanced stage gates, to its final GDS
+========================================================
 
 The slice of commit 0b79640 (RTL of commit d8dad8e, as in run s11) was
 built from synthesis at eight threads. Placement repeated run s11
@@ -90,7 +90,56 @@ register arrival spread, slow      131.0 ps        120.7 ps
 The worst setup path is now a PPS constant into the rate control's
 candidates (+12.8 ps), and the qlevel paths have +18.2 ps.
 
-4. Not run or still open
+4. Global route
+===============
+
+Global route used the per-layer capacity cuts of commit 0b79640 (M2
+0.45, M3 0.35, M4 0.25, M5 and M6 0.15). M2's demand fell from 313,001
+(run s03) to 249,865 and the difference went mostly to M4 to M6::
+
+   Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2         378378   249865      66.04%       0 /  0 /  0
+   M3         585885   305438      52.13%       0 /  0 /  0
+   M4         542728   263247      48.50%       0 /  0 /  0
+   M5         665203   131844      19.82%       0 /  0 /  0
+   M6         498473   168880      33.88%       0 /  0 /  0
+
+On global-route parasitics setup read -107.2 ps before repair and
+-27.8 ps after it (TNS -88.3 ps), on line-memory window registers into
+the reconstruction's first stage, with hold at +5.1 ps.
+
+5. Detailed route and final database
+====================================
+
+The detailed route at eight threads converged in 22 passes and 6,636 s,
+against run s03, which was stopped at about 9,000 markers after 2 hours
+25 minutes::
+
+   pass   0      1     2     3    4    5    6   7   8   9  10  11 ... 21
+   marks  26541  5073  4571  423  217  162  150 77  76  56  52  30 ... 0
+
+The last markers sat in one spot by the slice's west pins (x 5 to 8 um,
+y 73 to 76 um), where the PPS registers meet the beat data pins. The
+final stage added fill and streamed a GDS with no warning.
+
+The final database was first reported at +160.1 ps of setup, which was
+wrong: the stage report extracted the parasitics but never read them
+into the timer. With the SPEF read back (commit 8f4c827) the slow corner
+gives -34.8 ps of setup (TNS -111.7 ps, the same paths as at global
+route) and +25.8 ps of hold, and the fast corner +11.3 ps of hold.
+
+6. ECO stage
+============
+
+The ECO stage on the routed database repaired 15 slew violations, brought
+setup from -46.8 ps to +0.1 ps (without clock reconvergence pessimism
+removal) with five resized cells and one clone, and added 67 hold
+buffers for +10.0 ps of hold, touching 186 nets. Its detailed route was
+killed by the kernel for memory (31 GB) while both levels' sign-off runs
+were running beside it, so no ECO database exists and the final
+database is the routed one.
+
+7. Not run or still open
 ========================
 
 * The spread of the ungated registers alone is still 120.7 ps at the
@@ -99,3 +148,5 @@ candidates (+12.8 ps), and the qlevel paths have +18.2 ps.
 * The flow-mode report at the fast corner reads -16.3 ps of hold on the
   scan_en paths, which that report still times.
 * Shift mode was not reported at this stage.
+* The ECO stage has to run again on a machine without other large jobs,
+  and the final database, views and sign-off runs after it.

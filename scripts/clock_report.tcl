@@ -65,7 +65,10 @@ if {$parasitics eq "extract"} {
   if {!$routed} {
     error "$odb_file is not routed"
   }
+  # The extraction reaches the timer only through a SPEF
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $report.spef
+  read_spef $report.spef
   set parasitics_text "extracted from the routing"
 } else {
   estimate_parasitics -placement
