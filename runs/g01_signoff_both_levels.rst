@@ -79,8 +79,29 @@ carries no power.
 3. Flat timing
 ==============
 
-The project's flat timing script read both levels' final netlists and
-the sign-off runs' parasitics; its figures are in the README's table.
+The project's flat timing script (``make flat-timing FLAT_SPEF=signoff``)
+read both levels' final netlists and the second sign-off runs' SPEF of
+each corner into one sta session per corner and mode. Its figures are
+given in the following table.
+
+=================  ==============  ==============
+Corner and mode    Setup WNS       Hold WNS
+=================  ==============  ==============
+slow, func         -34.8 ps        -14.0 ps
+slow, shift        +2,281.4 ps     -68.1 ps
+fast, func         +369.4 ps       -8.4 ps
+fast, shift        +3,742.3 ps     -77.3 ps
+=================  ==============  ==============
+
+The setup miss is the slice's own. Every hold miss starts at a scan
+port (``scan_in[1]`` into a dispatcher slot's scan input, ``scan_en``
+into a slice's clock gate). A port's budget is referenced to the
+register clock pin nearest the mean arrival of all registers. Flat, that
+pin lies inside a slice and arrives about 150 ps before the top's strip
+registers (398.2 ps at the reference against 548.8 ps at the capture
+flop in the worst slow func path), while the top's own run takes the
+mean over the top's registers alone and passes. These paths were not
+repaired.
 
 4. Not run
 ==========
