@@ -25,7 +25,14 @@ slice register reads, and which is now listed with its reason. The top's
 ``power``, ``drc`` and ``lvs`` failures were pending rows from run t03
 under which nothing failed any more, and were removed. Both ``record``
 failures asked for the figures to be written, so the second pair of runs
-took ``--record``.
+took ``--record`` and wrote ``runs/signoff.csv``. With the pending list
+of commit 97115f0 they gave::
+
+   SIGNOFF OPEN dscd_slice (not signed off): 24 passed; open: slack, clocks, electrical
+   SIGNOFF OPEN dscd_top (not signed off): 25 passed; open: macros, grid, ir, levels
+
+The figures below come from the first pair, on the same databases; the
+second pair repeated them.
 
 1. Slice
 ========
@@ -64,7 +71,8 @@ The top passed timing in both modes at every corner (setup +112.6 ps
 at SS, hold +4.1 ps at FF), port register skew (core_clk 18.5 ps, link
 clock 24.1 ps at SS), clock slew, DRC on the merged GDS (no violation
 beyond 74,509 stock-class markers), LVS, crossings, equivalence, the
-bench and every gate-level run. Its misses come from the missing supply
+bench and every gate-level run, with 3,375 cells (12,000 allowed) and
+26 of 30 and 20 of 20 mutants caught. Its misses come from the missing supply
 ties of run t06::
 
    macros   supply/dscd_slice: u_slice0/VSS does not reach the grid of VSS, u_slice0/VDD does not reach the grid of VDD, ...

@@ -7,41 +7,43 @@ band, and delivers one three-pixel group per core clock from each of its
 two slice engines, 5.1 Gpixel/s in all. Each engine holds a 128x64 rate
 buffer and nine 256x64 line-memory macros.
 
-![Routed top level with the two slice engines as abstracts, run t03](runs/t03_top_final.png)
+![Merged GDS of the top with both routed slices, M3 to M5 shown, run t06](runs/t06_top_gds.png)
 
 ## Targets and measured results
 
-The table compares the targets with what has been measured. Bench,
-coverage and mutant figures come from commit d8dad8e. The slice was
-routed in run s03 on the RTL of commit 522bb31, before the two timing
-changes of commits 4346cdc and d8dad8e. Run s10 took the RTL of commit
-4346cdc to global route, and run s11 took the current RTL (commit
-d8dad8e) through the clock tree. The top's final database (run t03) rests on slice views
-written from the slice's clock-tree database, so every top figure that
-crosses the slice boundary is an estimate. The runs are recorded in
-`runs/`. Nothing here is signed off.
+The table compares the targets with what has been measured. Both levels
+were carried to GDS with the flow of commit 8f4c827 (RTL of commit
+d8dad8e): the
+slice in run s12, from its routed database without the ECO stage, and
+the top in run t06 on the slice's views from that database. The `signoff`
+figures come from the full runs of both levels recorded in run g01,
+whose verdicts are SIGNOFF OPEN for both levels: every failure stands in
+`signoff/pending`. The runs are recorded in `runs/`. Nothing here is
+signed off.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | bench `+test=workload` |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | bench `+test=workload`, g01 |
 | Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
-| Decoded pixels | equal to the reference model | 12 of 12 runs pass | bench, `signoff --only bench` |
-| Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff --only coverage` |
-| Mutants, slice / top | 26 of 30 and 14 of 20 | 30 and 18 / 26 and 20 | `signoff --only mutants` |
-| Cells, slice / top | at most 1.5 times the plan | 66,779 of 69,000 / 3,376 of 12,000 | `signoff --only size`, run s03's netlist |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, WNS at least 0 | +9.5 ps placed, -15.4 ps at global route (s03); +3.1 ps after the tree, -18.3 ps at global route (s10); current RTL +11.5 ps placed, -36.6 ps after the tree (s11) | runs s01, s03, s10, s11 |
-| Core and link clock, top | 1176 and 1600 ps | sign-off setup slack +121.2 ps, hold +1.6 ps | run t03 (estimate) |
-| Flat timing, both levels | as above | slow func setup -27.9 ps, hold -20.1 ps; fast func hold -16.7 ps (clock-tree databases of RTL 522bb31, placement parasitics) | `make flat-timing` |
-| Scan shift | 100 MHz | top: sign-off slack passes in shift mode | run t03 |
-| Port budgets west / east / north | 720 / 470 / 590 ps | in the SDC, met in the top's sign-off slack | run t03 |
-| Port register skew, top | within 30 ps | core_clk 2.6 ps, link_clk 18.9 ps (slow) | run t03 |
-| SLVT share of cells | at most 28% | 23.7% (placed databases) | `make check-vt` |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,040 of 4,725, no stripe taken | run t03, `make check-m7` |
-| Starting utilization | 49%, each region within 5 points | block 47.5%, slices 48.7%, top 30.1% | run t03, `make check-utilization` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not measured: no routed slice | |
-| DRC, LVS, GDS | clean | top routed with no violation; slice detailed route not finished | runs t03, s03 |
+| Decoded pixels | equal to the reference model | every bench run passes on RTL and on both final netlists | `signoff` bench and gatesim, g01 |
+| Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff --only coverage` (in CI) |
+| Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 26 of 30 and 20 of 20 | g01 |
+| Cells, slice / top | at most 1.5 times the plan | 66,930 of 69,000 / 3,375 of 12,000 | `signoff` size, g01 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup -34.8 ps (7 endpoints), hold +11.3 ps (FF) | g01 on run s12 |
+| Core and link clock, top | 1176 and 1600 ps | setup +112.6 ps (SS), hold +4.1 ps (FF), shift mode setup +5.46 ns | g01 on run t06 |
+| Flat timing, both levels | as above | slow func setup -34.8 ps (the slice's own paths), hold -14.0 ps; fast func hold -8.4 ps; shift hold -68.1 ps (slow) and -77.3 ps (fast), all hold misses on scan_in and scan_en port paths | `make flat-timing FLAT_SPEF=signoff`, g01 |
+| Scan shift | 100 MHz | shift mode setup +5.47 ns, hold +25.8 ps (slice, SS); every chain flushes at both levels | g01, `make check-scan` |
+| Port skew at port registers | 5% of the period | slice 65.3 ps at SS (58.8 allowed, 4 of 254 registers over); top core_clk 18.5 ps, link_clk 24.1 ps (80 allowed) | g01 |
+| Clock slew | 60 ps at TT | slice 152.4 ps at 53 of 5,801 clock pins | g01 |
+| SLVT share of cells | at most 28% | 22.7% (final databases) | `make check-vt` |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7` |
+| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.3% | run t05, `make check-utilization` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.80% VDD, 0.76% VSS; top not judged, its VDD and VSS each in three pieces | g01 |
+| DRC, LVS, GDS | clean | slice: DRC 0, LVS traced clean; top (merged GDS): DRC 0, LVS traced clean | g01 |
+| Power, workload run at TT | (no limit) | slice 65.5 mW | g01 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1) | doc/spec.rst section 9 |
-| Revision B | 5% of the height ceded | outline derived, not built | doc/spec.rst section 9.3 |
+| Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); no top, no route | run s13 |
+| CI time | about 20 minutes | 9.3 minutes from a clean clone of commit 0d08ae5 | `.ci/run` |
 
 ## Status
 
@@ -49,45 +51,39 @@ Closed: the specification, bitstream definition and interface, with the
 second review's six cases answered (doc/design_review.rst section 3); the
 Python reference model and its generated cases; the RTL of every unit at
 full size, with reset assertion synchronized and ordered; the
-self-checking testbench, whose twelve runs pass; coverage in CI; the
-constraints of both levels in both modes; the flow of both levels from
-synthesis to the final database, with scan insertion, power grids, clock
-trees, global and detailed routing, fill, extraction, GDS rules, an ECO
-stage and the hand-off views, run through to the end on the top and
-through global route on the slice; the project's own checks (starting
-utilization by region, SLVT share, free M7 tracks, pin edges, clock
-arrival at port registers, scan flush through every chain, four-state
-reset, flat timing across the hierarchy), each with its bad-input runs.
+self-checking testbench, whose twelve runs pass on RTL and on both
+levels' final netlists; coverage in CI; the constraints of both levels in
+both modes; the flow of both levels from synthesis to GDS, with scan
+insertion, power grids, clock trees with balanced stage gates, global
+and detailed routing, fill and the hand-off views; full `signoff` runs
+of both levels; the project's own checks (starting utilization by region,
+SLVT share, free M7 tracks, pin edges, clock arrival at port registers,
+scan flush through every chain, four-state reset, flat timing across the
+hierarchy), each with its bad-input runs.
 
 Open, each with its figure in `signoff/pending` or below:
 
-- The slice's detailed route (run s03, RTL of commit 522bb31) was
-  stopped when its markers levelled off near 9,000, so the slice has no
-  final database, GDS or sign-off run, and the top's DRC, LVS, power, IR
-  drop and level checks have nothing to read. Its ECO stage has never
-  run.
-- Slice setup at global route misses by 15.4 ps (s03) and 18.3 ps (s10).
-  On the current RTL (s11) the position paths are gone, but after the
-  tree the qlevel paths into reconstruction miss by 36.6 ps again, with
-  131 ps of register skew between the gated and ungated trees, and hold
-  misses by 26.8 ps at the slow corner.
-- The detailed router left 37,601 markers after its first pass on the
-  slice and 9,937 after its second, mostly on M2 and M3 (M2 at 59.5% in
-  global route).
-- The top's rows start at 30.1%, 17.4 points below the block, because a
-  narrower strip does not route (run t02).
-- The top's sign-off run of t03 failed gatesim, because the bench
-  offered beats before the power-up reset had brought `in_ready` low, and
-  crossings, because no scheme was listed and scan chain 2 ended on a
-  credit synchronizer's first stage. After the fixes (commits ded9ba6 and
-  20f1562) both checks pass on the rebuilt top (run t04), but the top's
-  full sign-off has not been run again.
-- Revision B, the IR-drop analysis and the comparison of the two
-  revisions' pins have not been run.
-- The unit benches under `tests/unit/` are development benches outside
-  CI. The top's needs an engine model that the repository does not hold,
-  and the front end's `narrow_c0` run fails since the 3- and 6-pixel
-  frames were added to the `narrow` case.
+- Slice setup misses by 34.8 ps at the slow corner on 7 of 12,391
+  endpoints (line-memory window registers into the reconstruction's
+  first stage), and 14 data pins and 53 clock pins break their slew
+  limits. The ECO stage's repair cleared the setup miss (+0.1 ps without
+  clock reconvergence pessimism removal) and the data slews, but its
+  detailed route was stopped when the kernel ran out of memory beside two
+  sign-off runs, so the final database is the routed one (run s12).
+- The slice's port registers spread by 65.3 ps at the slow corner, over
+  the 58.8 ps allowed, and its ungated registers alone by 120.7 ps.
+- The top's M6 supply ties across the slices no longer fit, because the
+  routed slice has M6 wires down to its south edge. VDD and VSS are then
+  each in three pieces that meet only in the SoC's M8, so the top's grid,
+  macro supply and IR checks fail or stay open (run t06). The fix is an M6
+  routing blockage along the slice's south edge, which needs a new slice
+  route.
+- The top's `levels` check stays open while the slice's own run fails.
+- Revision B was taken to global route only (run s13), so neither level
+  of revision B has a GDS or a sign-off run, and the comparison of the
+  two revisions' pins has not been run.
+- The top's unit bench under `tests/unit/top` needs an engine model that
+  the repository does not hold. The unit benches are outside CI.
 
 ## Building and testing
 
@@ -105,7 +101,8 @@ netlist.
 
 `make signoff` rebuilds both levels from a clean checkout to their final
 databases and GDS, runs every `signoff` check on both, and then the
-project's own checks. It takes hours. `make views` builds revision A's
+project's own checks. It takes hours (the slice's detailed route alone
+took 1 hour 51 minutes at eight threads in run s12). `make views` builds revision A's
 hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
@@ -114,7 +111,8 @@ followed by `slice` or `top`, and `views-slice`, `views-top`, `gds-top`.
 The project's own checks: `check-utilization`, `check-vt`, `check-m7`,
 `check-pins`, `clock-report`, `check-scan`, `check-xprop`, `flat-timing`,
 each with a `-faults` target that runs it on broken inputs. `bash
-tests/tb/run.sh` runs the twelve testbench runs on their own.
+tests/tb/run.sh` runs the twelve testbench runs on their own, and
+`make image-final-top` draws the top's final database and its merged GDS.
 
 ## Tools
 
