@@ -157,29 +157,31 @@ if {$blocked_half > 0} {
   set north_high [expr {$die_height - $margin_y - $pin_rows}]
   set bands [list $south_low [expr {$south_low + $blocked_half}] [expr {$north_high - $blocked_half}] $north_high]
 }
-set removed_rows 0
-set removed_cells 0
-foreach row [[block] getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] > round($slice_x * $unit)} continue
+proc in_band {box bands strip_east unit} {
+  if {[$box xMax] > $strip_east} {
+    return 0
+  }
   foreach {low high} $bands {
     if {[$box yMin] >= round($low * $unit) - 1 && [$box yMax] <= round($high * $unit) + 1} {
-      odb::dbRow_destroy $row
-      incr removed_rows
-      break
+      return 1
     }
+  }
+  return 0
+}
+
+set strip_east    [expr {round($slice_x * $unit)}]
+set removed_rows  0
+set removed_cells 0
+foreach row [[block] getRows] {
+  if {[in_band [$row getBBox] $bands $strip_east $unit]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
   }
 }
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] > round($slice_x * $unit)} continue
-  foreach {low high} $bands {
-    if {[$box yMin] >= round($low * $unit) - 1 && [$box yMax] <= round($high * $unit) + 1} {
-      odb::dbInst_destroy $inst
-      incr removed_cells
-      break
-    }
+  if {![[$inst getMaster] isBlock] && [in_band [$inst getBBox] $bands $strip_east $unit]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
   }
 }
 puts [format "strip rows removed for %.3f um in each half (%d rows, %d tap and end cells), %.3f um of rows left" \
