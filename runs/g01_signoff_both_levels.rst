@@ -111,7 +111,28 @@ flop in the worst slow func path), while the top's own run takes the
 mean over the top's registers alone and passes. These paths were not
 repaired.
 
-4. Not run
+4. Clock arrival at the port registers
+======================================
+
+The project's clock report (``make clock-report``) read each final
+database with its extracted parasitics and gave the late arrival of the
+active edge at the port registers, in the following table (func mode).
+
+===========  ========  ======  ==========  ==========  ==========
+Level        Clock     Corner  Mean        Max - min   All regs
+===========  ========  ======  ==========  ==========  ==========
+dscd_slice   core_clk  slow    321.1 ps    101.8 ps    151.0 ps
+dscd_slice   core_clk  fast    204.6 ps    63.2 ps     103.3 ps
+dscd_top     core_clk  slow    520.9 ps    31.8 ps     36.7 ps
+dscd_top     core_clk  fast    308.9 ps    22.3 ps     24.9 ps
+dscd_top     link_clk  slow    218.5 ps    31.7 ps     35.3 ps
+dscd_top     link_clk  fast    130.8 ps    24.1 ps     26.1 ps
+===========  ========  ======  ==========  ==========  ==========
+
+The slice's clock pins sit 126.9 ps (slow) into the top's tree, so a
+slice register's arrival at the top is that plus its slice figure.
+
+5. Not run
 ==========
 
 Revision B has no routed database, so neither level of revision B was
