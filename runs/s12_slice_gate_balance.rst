@@ -136,8 +136,18 @@ setup from -46.8 ps to +0.1 ps (without clock reconvergence pessimism
 removal) with five resized cells and one clone, and added 67 hold
 buffers for +10.0 ps of hold, touching 186 nets. Its detailed route was
 killed by the kernel for memory (31 GB) while both levels' sign-off runs
-were running beside it, so no ECO database exists and the final
-database is the routed one.
+were running beside it. A second attempt, run alone at eight threads,
+made the same repairs (the same 186 nets), but its detailed route went
+from no marker at 20% of the first pass to 3,339,657 markers at its
+end, with warnings around new nets such as net1182::
+
+   Completing 20% with 0 violations.
+   Warning: marker bloat 4x width but could not find two grids to add marker cost
+   Completing 30% with 1298782 violations.
+   Completing 100% with 3339657 violations.
+
+It was stopped there and its cause was not found. No ECO database
+exists, and the final database is the routed one.
 
 7. Not run or still open
 ========================
@@ -148,5 +158,6 @@ database is the routed one.
 * The flow-mode report at the fast corner reads -16.3 ps of hold on the
   scan_en paths, which that report still times.
 * Shift mode was not reported at this stage.
-* The ECO stage has to run again on a machine without other large jobs,
-  and the final database, views and sign-off runs after it.
+* The ECO stage's detailed route has to be made to work (second
+  attempt above), and the final database, views and sign-off runs
+  rebuilt after it.

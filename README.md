@@ -68,8 +68,10 @@ Open, each with its figure in `signoff/pending` or below:
   first stage), and 14 data pins and 53 clock pins break their slew
   limits. The ECO stage's repair cleared the setup miss (+0.1 ps without
   clock reconvergence pessimism removal) and the data slews, but its
-  detailed route was stopped when the kernel ran out of memory beside two
-  sign-off runs, so the final database is the routed one (run s12).
+  detailed route did not finish: the first attempt ran out of memory
+  beside two sign-off runs, and the second, alone, ended its first pass
+  with 3,339,657 markers for a cause not yet found. The final database is
+  therefore the routed one (run s12).
 - The slice's port registers spread by 65.3 ps at the slow corner, over
   the 58.8 ps allowed, and its ungated registers alone by 120.7 ps.
 - The top's M6 supply ties across the slices no longer fit, because the
