@@ -110,50 +110,37 @@ proc record {inst kind} {
   dict set found [get_full_name $inst] [list $kind $inst]
 }
 
-# Forward from an input port to the D pins it reaches
-proc search_forward {net} {
+# From a port's net through logic to the registers at its ends: forward
+# to the flops' D pins and the macros' data pins that an input reaches,
+# backward to the flops and macros that drive an output
+proc search {net direction} {
   global visited
+  if {$direction eq "forward"} {
+    set ends {input}
+    set onward output
+  } else {
+    set ends {output bidirect}
+    set onward input
+  }
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     if {$net eq "NULL" || [dict exists $visited [get_full_name $net]]} continue
     dict set visited [get_full_name $net] 1
     foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin direction] ni $ends} continue
       set inst [$pin instance]
       set kind [cell_kind $inst]
-      set name [get_property $pin lib_pin_name]
-      if {$kind eq "flop" && $name eq "D"} {
+      if {$kind eq "logic"} {
+        foreach next [get_pins -of_objects $inst -filter "direction == $onward"] {
+          lappend pending [$next net]
+        }
+      } elseif {$direction eq "backward" && $kind in {flop macro}} {
+        record $inst $kind
+      } elseif {$kind eq "flop" && [get_property $pin lib_pin_name] eq "D"} {
         record $inst flop
       } elseif {$kind eq "macro" && ![get_property $pin is_register_clock]} {
         record $inst macro
-      } elseif {$kind eq "logic"} {
-        foreach out [get_pins -of_objects $inst -filter "direction == output"] {
-          lappend pending [$out net]
-        }
-      }
-    }
-  }
-}
-
-# Backward from an output port to the registers that drive it
-proc search_backward {net} {
-  global visited
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $visited [get_full_name $net]]} continue
-    dict set visited [get_full_name $net] 1
-    foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] ni {output bidirect}} continue
-      set inst [$pin instance]
-      set kind [cell_kind $inst]
-      if {$kind in {flop macro}} {
-        record $inst $kind
-      } elseif {$kind eq "logic"} {
-        foreach in [get_pins -of_objects $inst -filter "direction == input"] {
-          lappend pending [$in net]
-        }
       }
     }
   }
@@ -178,9 +165,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
   incr searched
   set visited {}
   if {[get_property $port direction] eq "input"} {
-    search_forward [port_net $port]
+    search [port_net $port] forward
   } else {
-    search_backward [port_net $port]
+    search [port_net $port] backward
   }
 }
 if {![dict size $found]} {
