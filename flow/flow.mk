@@ -12,6 +12,14 @@ FLOW_THREADS ?= 8
 FLOW_TIMING_DRIVEN ?= 1
 FLOW_REPAIR_TIMING ?= 1
 
+# One make run at a time writes in a level's folder. Sub-makes inherit
+# the first make's process number and so count as the same run.
+ifndef DSCD_MAKE_PID
+DSCD_MAKE_PID := $(shell echo $$PPID)
+endif
+export DSCD_MAKE_PID
+level_lock = $(DSCD_ROOT)/flow/level_lock.sh $(patsubst %/,%,$(1)) $(DSCD_MAKE_PID)
+
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
 # sets DONT_USE_CELLS with '=', so the full list goes on make's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -25,6 +33,7 @@ SLICE_RTL ?= $(call flow_sources,dscd_slice)
 # ----------------------------------------------------------------------
 # $(1) level, $(2) sources
 define flow_synth
+	@$(call level_lock,$(DSCD_BUILD)/$(1))
 	rm -rf $(DSCD_BUILD)/$(1)/orfs
 	mkdir -p $(DSCD_BUILD)/$(1)
 	/usr/bin/time -f "$(1) synth %e s" -o $(DSCD_BUILD)/$(1)/synth.time \
@@ -46,7 +55,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) build folder (default
 # build/LEVEL), $(5) more environment
 define flow_stage
-	mkdir -p $(or $(4),$(DSCD_BUILD)/$(1))
+	@$(call level_lock,$(or $(4),$(DSCD_BUILD)/$(1)))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=$(1) DSCD_STAGE=$(2) DSCD_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) \
 	  DSCD_REPAIR_TIMING=$(FLOW_REPAIR_TIMING) $(5) \
 	  /usr/bin/time -f "$(1) $(2) %e s" -o $(or $(4),$(DSCD_BUILD)/$(1))/$(2).time \
@@ -59,6 +68,7 @@ endef
 # $(1) level, $(2) stage, $(3) mode, $(4) build folder, $(5) more environment;
 # the target is the timing summary, and its log takes the same name
 define flow_report
+	@$(call level_lock,$(4))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=$(1) DSCD_STAGE=$(2) DSCD_MODE=$(3) $(5) \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/report.tcl \
 	  > $(@:.timing.txt=.log) 2>&1 \
@@ -79,7 +89,7 @@ settings_section = awk -v title='\# $(subst _, ,$(1))' '/^\# -+$$/ { rules++; ne
 
 # $(1) settings file, $(2) its sections (spaces in a title as '_'), $(3) switches
 define content_stamp
-	@mkdir -p $(dir $@)
+	@$(call level_lock,$(dir $@))
 	@{ md5sum $(sort $(filter-out FORCE,$^)); \
 	   $(foreach section,$(2),printf '%s  ' '$(subst _, ,$(section))'; $(call settings_section,$(section),$(1)) | md5sum;) \
 	   echo 'switches $(strip $(3))'; } > $@.new
@@ -188,10 +198,12 @@ SLICE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 SLICE_GDS_IN := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(SLICE_DIR)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	@$(call level_lock,$(SLICE_DIR))
 	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_DIR)
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/klayout.lyt
+	@$(call level_lock,$(SLICE_DIR))
 	cd $(SLICE_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dscd_slice \
 	  -rd in_def=6_final.def -rd in_files="$(SLICE_GDS_IN)" -rd seal_file="" \
 	  -rd out_file=6_final.partial.gds -rd tech_file=klayout.lyt -rd layer_map="" \
@@ -212,6 +224,7 @@ $(SLICE_DIR)/%.timing.txt: $(DSCD_ROOT)/flow/report.tcl $(SLICE_DIR)/$$(firstwor
 # Picture of a stage; save_image only warns when it cannot write, so the
 # file is tested.
 $(SLICE_DIR)/%.png: $(SLICE_DIR)/%.odb $(DSCD_ROOT)/flow/image.tcl
+	@$(call level_lock,$(SLICE_DIR))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_slice DSCD_STAGE=$* DSCD_IMAGE=$@ $(SLICE_ENV) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/image.tcl > $(SLICE_DIR)/$*.image.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/$*.image.log; exit 1; }
@@ -219,6 +232,7 @@ $(SLICE_DIR)/%.png: $(SLICE_DIR)/%.odb $(DSCD_ROOT)/flow/image.tcl
 
 # Congestion estimate, outside CI
 $(SLICE_DIR)/place.congestion.txt: $(SLICE_DIR)/place.odb $(DSCD_ROOT)/flow/congestion.tcl
+	@$(call level_lock,$(SLICE_DIR))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_slice DSCD_STAGE=place $(SLICE_ENV) \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/congestion.tcl \
 	  > $(SLICE_DIR)/place.congestion.log 2>&1 \
@@ -253,6 +267,7 @@ define flow_check
 endef
 
 define flow_faults
+	@$(call level_lock,$(2))
 	rm -rf $(2)/faults
 	cd $(DSCD_ROOT) && CHECK_REVISION=$(DSCD_REVISION) \
 	  flow/tests/floorplan_faults.sh $(1) $(2)/place.odb $(DSCD_BUILD)/$(1)/1_synth.v $(2)/faults
@@ -260,6 +275,7 @@ endef
 
 # The stages' own hard checks, each on a database or SDC broken on purpose
 define flow_stage_faults
+	@$(call level_lock,$(2))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=$(1) DSCD_STAGE=place $(SLICE_ENV) \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/tests/stage_faults.tcl \
 	  > $(2)/stage_faults.log 2>&1; \

@@ -30,6 +30,7 @@ VIEW_INPUTS  := $(VIEW_SOURCE) $(FLOW_COMMON) $(DSCD_ROOT)/flow/abstract.tcl \
 
 # $(1) view (lef, slow, fast or typical)
 define slice_view
+	@$(call level_lock,$(DSCD_BUILD)/dscd_slice)
 	mkdir -p $(VIEW_DIR)
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_slice DSCD_STAGE=views DSCD_VIEW=$(1) DSCD_VIEW_SOURCE=$(VIEW_SOURCE) \
 	  /usr/bin/time -f "dscd_slice view $(1) %e s" -o $(VIEW_DIR)/$(1).time \
@@ -96,6 +97,7 @@ TOP_LEFS       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 PYTHON_EXE     ?= python3
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_GDS_INPUTS)
+	@$(call level_lock,$(TOP_DIR))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/klayout.lyt \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
@@ -117,6 +119,7 @@ TOP_VIEW_INPUTS := $(TOP_DIR)/6_final.odb $(FLOW_COMMON) $(TOP_SET) $(DSCD_ROOT)
 
 # $(1) view (lef, sdc, slow, fast or typical)
 define top_view
+	@$(call level_lock,$(TOP_DIR))
 	mkdir -p $(TOP_VIEW_DIR)
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_top DSCD_STAGE=views DSCD_VIEW=$(1) \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/dscd_top/views.tcl \
@@ -135,14 +138,17 @@ $(TOP_VIEW_DIR)/dscd_top_%.lib: $(TOP_VIEW_INPUTS) $(DSCD_ROOT)/flow/dscd_top/to
 	$(call top_view,$*)
 
 $(TOP_VIEW_DIR)/dscd_top.gds: $(TOP_DIR)/6_final.gds
+	@$(call level_lock,$(TOP_DIR))
 	mkdir -p $(TOP_VIEW_DIR)
 	cp $< $@
 
 $(TOP_VIEW_DIR)/dscd_top.v: $(TOP_DIR)/6_final.odb
+	@$(call level_lock,$(TOP_DIR))
 	mkdir -p $(TOP_VIEW_DIR)
 	cp $(TOP_DIR)/6_final.v $@
 
 $(TOP_VIEW_DIR)/dscd_top_%.spef: $(TOP_DIR)/6_final.odb
+	@$(call level_lock,$(TOP_DIR))
 	mkdir -p $(TOP_VIEW_DIR)
 	cp $(TOP_DIR)/6_final.spef $@
 
@@ -151,6 +157,7 @@ TOP_HANDOFF := $(addprefix $(TOP_VIEW_DIR)/,dscd_top.gds dscd_top.lef dscd_top.v
 
 # Sign-off modes at the slow corner, each in its own session
 $(TOP_DIR)/place.%.timing.txt: $(TOP_DIR)/place.odb $(VIEW_DIR)/dscd_slice_slow.lib $(TOP_SDC) $(DSCD_ROOT)/flow/dscd_top/report.tcl
+	@$(call level_lock,$(TOP_DIR))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_top DSCD_STAGE=place DSCD_MODE=$* \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/dscd_top/report.tcl \
 	  > $(TOP_DIR)/place.$*.log 2>&1 \
@@ -161,11 +168,13 @@ $(TOP_DIR)/place.%.timing.txt: $(TOP_DIR)/place.odb $(VIEW_DIR)/dscd_slice_slow.
 # when it cannot write, so the file is tested.
 # The merged GDS with the slices' routing, M3 to M5 (layers 30, 40, 50)
 $(TOP_DIR)/6_final.gds.png: $(TOP_DIR)/6_final.gds $(DSCD_ROOT)/flow/gds_image.py
+	@$(call level_lock,$(TOP_DIR))
 	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$< -rd out=$@ -rd width=1000 -rd height=625 \
 	  -rd layers=30,40,50 -r $(DSCD_ROOT)/flow/gds_image.py
 	test -s $@
 
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb $(DSCD_ROOT)/flow/dscd_top/image.tcl
+	@$(call level_lock,$(TOP_DIR))
 	cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_top DSCD_STAGE=$* DSCD_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/dscd_top/image.tcl > $(TOP_DIR)/$*.image.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/$*.image.log; exit 1; }

@@ -116,6 +116,11 @@ each with a `-faults` target that runs it on broken inputs. `bash
 tests/tb/run.sh` runs the twelve testbench runs on their own, and
 `make image-final-top` draws the top's final database and its merged GDS.
 
+One make run at a time writes in a level's build folder. The first
+recipe of a run that writes there claims the folder for as long as that
+run lasts, and a second run stops at once with a message that names the
+first. Two runs on one level would otherwise race on the stage stamps.
+
 ## Tools
 
 The flow needs, as installed on the build machine: `signoff` (the
