@@ -230,6 +230,16 @@ $(SLICE_DIR)/%.png: $(SLICE_DIR)/%.odb $(DSCD_ROOT)/flow/image.tcl
 	  || { tail -20 $(SLICE_DIR)/$*.image.log; exit 1; }
 	test -s $@
 
+# The final GDS: cells, fill and the SRAMs, which have no GDS of their
+# own and are drawn from their LEF
+PICTURE_LEFS := $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+
+$(SLICE_DIR)/6_final.gds.png: $(SLICE_DIR)/6_final.gds $(DSCD_ROOT)/flow/gds_image.py
+	@$(call level_lock,$(SLICE_DIR))
+	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$< -rd out=$@ -rd width=1600 -rd height=560 \
+	  -rd lefs="$(PICTURE_LEFS)" -r $(DSCD_ROOT)/flow/gds_image.py
+	test -s $@
+
 # Congestion estimate, outside CI
 $(SLICE_DIR)/place.congestion.txt: $(SLICE_DIR)/place.odb $(DSCD_ROOT)/flow/congestion.tcl
 	@$(call level_lock,$(SLICE_DIR))
@@ -240,7 +250,7 @@ $(SLICE_DIR)/place.congestion.txt: $(SLICE_DIR)/place.odb $(DSCD_ROOT)/flow/cong
 	cat $@
 
 .PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
-        final-slice image-slice congestion-slice
+        final-slice image-slice image-final-slice congestion-slice
 synth-slice: $(SLICE_SYNTH)
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 scan-slice: $(SLICE_DIR)/scan.odb
@@ -253,6 +263,7 @@ eco-slice: $(SLICE_DIR)/eco.odb
 final-slice: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.func.timing.txt \
              $(SLICE_DIR)/6_final.func.FF.timing.txt $(SLICE_DIR)/6_final.png
 image-slice: $(SLICE_DIR)/place.png
+image-final-slice: $(SLICE_DIR)/6_final.gds.png
 congestion-slice: $(SLICE_DIR)/place.congestion.txt
 
 # ----------------------------------------------------------------------

@@ -166,11 +166,16 @@ $(TOP_DIR)/place.%.timing.txt: $(TOP_DIR)/place.odb $(VIEW_DIR)/dscd_slice_slow.
 
 # Picture of a stage for the run records; save_image only warns
 # when it cannot write, so the file is tested.
-# The merged GDS with the slices' routing, M3 to M5 (layers 30, 40, 50)
-$(TOP_DIR)/6_final.gds.png: $(TOP_DIR)/6_final.gds $(DSCD_ROOT)/flow/gds_image.py
+# The merged GDS by region: the strip's and the column's cells, the
+# slices with their SRAMs, and the M7 stripes reserved for the SoC
+top_setting  = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' $(TOP_SET))
+TOP_STRIPES  = $(call top_setting,m7_offset),$(call top_setting,m7_pitch),$(call top_setting,reserve_period),$(call top_setting,reserve_tracks)
+
+$(TOP_DIR)/6_final.gds.png: $(TOP_DIR)/6_final.gds $(DSCD_ROOT)/flow/gds_image.py $(TOP_SET)
 	@$(call level_lock,$(TOP_DIR))
-	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$< -rd out=$@ -rd width=1000 -rd height=625 \
-	  -rd layers=30,40,50 -r $(DSCD_ROOT)/flow/gds_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd gds=$< -rd out=$@ -rd width=1600 -rd height=1000 \
+	  -rd lefs="$(PICTURE_LEFS)" -rd blocks=dscd_slice -rd stripes=$(TOP_STRIPES) \
+	  -r $(DSCD_ROOT)/flow/gds_image.py
 	test -s $@
 
 $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb $(DSCD_ROOT)/flow/dscd_top/image.tcl

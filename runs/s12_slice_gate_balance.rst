@@ -149,7 +149,20 @@ end, with warnings around new nets such as net1182::
 It was stopped there and its cause was not found. No ECO database
 exists, and the final database is the routed one.
 
-7. Not run or still open
+7. Picture
+==========
+
+``s12_slice_final.png`` shows the slice's final GDS in the colours of
+the top's picture (run t06), as ``make image-final-slice`` draws it with
+``flow/gds_image.py`` from the same GDS that run g01 signed off. Logic
+cells are dark grey and fill, decap and tap cells light grey. The orange
+boxes along the south edge are the macro row, the rate buffer at the
+west end and then the nine line memories, drawn from their LEF sizes
+since the kit's SRAM models have no GDS. The white edge above each macro
+is its halo, where no row was made. The logic is densest by the west
+pins.
+
+8. Not run or still open
 ========================
 
 * The spread of the ungated registers alone is still 120.7 ps at the

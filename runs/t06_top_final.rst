@@ -57,10 +57,26 @@ link_clk skew at port registers    16.6 ps
 =================================  ==============
 
 The final stage wrote the hand-off views (LEF, Liberty per corner, SDC,
-netlist, SPEF) and the merged GDS, whose picture with M3 to M5 shown is
-``t06_top_gds.png``.
+netlist, SPEF) and the merged GDS.
 
-3. Not run
+3. Picture
+==========
+
+``t06_top_final.png`` shows the merged GDS at full die, as ``make
+image-final-top`` draws it with ``flow/gds_image.py`` from the same GDS
+that run g01 signed off. Cells are drawn as their placement boxes. The
+two black frames are the slices, whose cells are flat grey, and the
+orange boxes along the north and south edges are their macro rows, each
+a rate buffer and nine line memories drawn from their LEF sizes, since
+the kit's SRAM models have no GDS. The west strip is green and the east
+column blue, each framed in its colour, with logic cells dark and fill,
+decap and tap cells light. The white bands in the strip are its two
+row-less bands, and the dark blue marks in the column are the pixel port
+buffers beside each slice. The magenta hatched bands are the M7 stripes
+reserved for the SoC, 20 tracks in every 60 from the die's origin as the
+top's settings give them. M7 wiring itself is not drawn.
+
+4. Not run
 ==========
 
 The top was not rebuilt on views of an ECO database, since the slice's

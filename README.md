@@ -7,7 +7,7 @@ band, and delivers one three-pixel group per core clock from each of its
 two slice engines, 5.1 Gpixel/s in all. Each engine holds a 128x64 rate
 buffer and nine 256x64 line-memory macros.
 
-![Merged GDS of the top with both routed slices, M3 to M5 shown, run t06](runs/t06_top_gds.png)
+![Final top of run t06: slices in grey with their SRAM rows in orange, west strip green, east column blue, reserved M7 stripes hatched in magenta](runs/t06_top_final.png)
 
 ## Targets and measured results
 
@@ -114,7 +114,8 @@ The project's own checks: `check-utilization`, `check-vt`, `check-m7`,
 `check-pins`, `clock-report`, `check-scan`, `check-xprop`, `flat-timing`,
 each with a `-faults` target that runs it on broken inputs. `bash
 tests/tb/run.sh` runs the twelve testbench runs on their own, and
-`make image-final-top` draws the top's final database and its merged GDS.
+`make image-final-top` draws the top's final database and its merged GDS,
+and `make image-final-slice` the slice's final GDS.
 
 One make run at a time writes in a level's build folder. The first
 recipe of a run that writes there claims the folder for as long as that
