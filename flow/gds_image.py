@@ -103,6 +103,8 @@ for block in blocks:
 
 logic, fill, macros = cell_regions(top)
 insert(top, "macros", macros)
+if all(cell.shapes(drawn["macros"]).is_empty() for cell in blocks + [top]):
+    raise RuntimeError(f"{gds} places none of the macros {sorted(sizes)}")
 die = top.bbox()
 if blocks:
     block_indexes = [block.cell_index() for block in blocks]
