@@ -104,8 +104,10 @@ netlist.
 `make signoff` rebuilds both levels from a clean checkout to their final
 databases and GDS, runs every `signoff` check on both, and then the
 project's own checks. It takes hours (the slice's detailed route alone
-took 1 hour 51 minutes at eight threads in run s12). `make views` builds revision A's
-hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC).
+took 1 hour 51 minutes at eight threads in run s12), and run w01 gives
+the time of every stage with a plan for both revisions in one session.
+`make views` builds revision A's hand-off views (GDS, LEF, Liberty per
+corner, netlist, SPEF, SDC).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
 `place-`, `cts-`, `grt-` (slice), `route-`, `eco-` (slice) and `final-`
