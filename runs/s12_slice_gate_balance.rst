@@ -154,7 +154,7 @@ exists, and the final database is the routed one.
 
 ``s12_slice_final.png`` shows the slice's final GDS in the colours of
 the top's picture (run t06), as ``make image-final-slice`` draws it with
-``flow/gds_image.py`` from the same GDS that run g01 signed off. Logic
+``flow/gds_image.py`` from the same GDS that run g01 read. Logic
 cells are dark grey and fill, decap and tap cells light grey. The orange
 boxes along the south edge are the macro row, the rate buffer at the
 west end and then the nine line memories, drawn from their LEF sizes

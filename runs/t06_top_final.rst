@@ -64,7 +64,7 @@ netlist, SPEF) and the merged GDS.
 
 ``t06_top_final.png`` shows the merged GDS at full die, as ``make
 image-final-top`` draws it with ``flow/gds_image.py`` from the same GDS
-that run g01 signed off. Cells are drawn as their placement boxes. The
+that run g01 read. Cells are drawn as their placement boxes. The
 two black frames are the slices, whose cells are flat grey, and the
 orange boxes along the north and south edges are their macro rows, each
 a rate buffer and nine line memories drawn from their LEF sizes, since
