@@ -40,37 +40,120 @@ foreach term $sram_clock_pins {
 puts "[llength $sram_clock_pins] SRAM clock pins taken off [$clock_net getName]"
 
 # ----------------------------------------------------------------------
+# Stage clock gates at their registers
+# ----------------------------------------------------------------------
+# A stage gate drives its registers directly, so it sits at the leaf
+# level of the register tree like a leaf buffer. A gate with more
+# registers than a leaf cluster, or spread wider, is split into parts
+# with the same enables, by halving its registers along the longer side
+# of their spread, and every part is placed at the centre of its
+# registers. The enable nets are then buffered for their new fanout.
+proc split_sinks {terms max_count max_span} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $terms] < 2 || ([llength $terms] <= $max_count && max($width, $height) <= $max_span)} {
+    return [list $terms]
+  }
+  set keyed {}
+  foreach term $terms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $term]
+  }
+  set sorted [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $terms] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend low [lindex $item 1]
+  }
+  foreach item [lrange $sorted $half end] {
+    lappend high [lindex $item 1]
+  }
+  return [concat [split_sinks $low $max_count $max_span] [split_sinks $high $max_count $max_span]]
+}
+
+set gates {}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set micron      [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_parts 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$output getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      lappend sinks $term
+    }
+  }
+  set index 0
+  foreach group [split_sinks $sinks $clock_gate_sinks [expr {round($clock_gate_span * $micron)}]] {
+    if {$index == 0} {
+      set part $gate
+      $part swapMaster $gate_master
+    } else {
+      set name "[$gate getName]_part$index"
+      set part [odb::dbInst_create [block] $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        [$part findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create [block] ${name}_gclk]
+      $net setSigType CLOCK
+      [$part findITerm GCLK] connect $net
+      foreach term $group {
+        $term disconnect
+        $term connect $net
+      }
+      incr gate_parts
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach term $group {
+      set box [[$term getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $part setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $part setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+puts "[llength $gates] stage clock gates, $gate_parts parts added"
+report_step "clock gates"
+
+# ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------
+# The tree is built on the root net alone, so the gates' nets get no
+# tree of their own and every gate counts as one sink.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
+  -clk_nets [$clock_net getName] \
   -sink_clustering_enable \
   -repair_clock_nets
 report_step "clock tree"
 
-# The tree builder's latency balancing put about 100 ps of delay buffers
-# above the ungated registers, which then clocked rate control after the
-# gated first stage of reconstruction (setup WNS -106.6 ps, and -23.6 ps
-# once they were removed), so they are removed.
-set delay_buffers {}
-foreach inst [[block] getInsts] {
-  if {[string match delaybuf_* [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
-  }
-}
-if {[llength $delay_buffers]} {
-  remove_buffers {*}$delay_buffers
-}
-puts "[llength $delay_buffers] delay buffers removed from the tree"
-
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------
-# Each goes on the nearest leaf of the ungated tree, found by following
-# the clock net through buffers only, since the gated branches stop
-# while their enables are low.
+# Each goes on the nearest leaf buffer that drives registers, found by
+# following the clock net through buffers only, since the gates' nets
+# stop while their enables are low.
 set tree_nets [dict create $clock_net 1]
 set pending [list $clock_net]
 while {[llength $pending]} {
@@ -89,8 +172,12 @@ set leaf_drivers {}
 foreach inst [[block] getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
   set output [[$inst findITerm Y] getNet]
-  if {$output ne "NULL" && [dict exists $tree_nets $output]} {
-    lappend leaf_drivers $inst
+  if {$output eq "NULL" || ![dict exists $tree_nets $output]} continue
+  foreach term [$output getITerms] {
+    if {[$term getIoType] eq "INPUT" && [[[$term getInst] getMaster] isSequential]} {
+      lappend leaf_drivers $inst
+      break
+    }
   }
 }
 if {![llength $leaf_drivers]} {
@@ -130,75 +217,82 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
-# Gated branches against the ungated tree
+# Leaf balance
 # ----------------------------------------------------------------------
-# The tree builder hangs the stage clock gates three levels down the
-# tree and gives each gated net a subtree of its own, so a large gated
-# stage arrives up to 94 ps after the ungated registers (run s12), and
-# hold repair then buffers the launch side of long paths into it. Each
-# gate whose registers arrive late by more than the step below moves its
-# clock pin up the tree to the net whose arrival best removes the offset,
-# and each gate early by more than the step gets a buffer ahead of its
-# clock pin, in rounds, against the ungated mean at the slow corner.
-proc clock_sink_groups {clock_net} {
-  set groups [dict create]
-  set pending [list [list $clock_net ""]]
+# Every register and SRAM clock pin hangs on a leaf net, driven by a
+# leaf buffer or a gate part, and the sinks of one leaf arrive within a
+# few picoseconds. The leaves themselves differ by up to 90 ps at the
+# slow corner, because the gates' tree and the registers' tree are built
+# apart and a gate adds its own delay. Each leaf whose sinks arrive off
+# the mean of all sinks by more than the step below is shifted, in
+# rounds: a late leaf moves its clock input up the tree to the net whose
+# arrival best removes the offset, and an early one gets a buffer ahead
+# of its clock input.
+proc clock_leaves {clock_net} {
+  set leaves [dict create]
+  set pending [list $clock_net]
   while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net gate
+    set pending [lassign $pending net]
+    set driver [$net getFirstOutput]
+    set leaf [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
     foreach term [$net getITerms] {
       if {[$term getIoType] ne "INPUT"} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
         set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending [list $output $gate]
-        }
-      } elseif {[string match ICG* $master]} {
-        if {[[$term getMTerm] getName] ne "CLK"} continue
+      } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
         set output [[$inst findITerm GCLK] getNet]
-        if {$output ne "NULL"} {
-          lappend pending [list $output [$inst getName]]
-        }
       } else {
-        dict lappend groups $gate "[$inst getName]/[[$term getMTerm] getName]"
+        dict lappend leaves $leaf "[$inst getName]/[[$term getMTerm] getName]"
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
       }
     }
   }
-  return $groups
+  return $leaves
 }
 
-proc gate_arrivals {clock_net} {
+proc leaf_arrivals {clock_net} {
   set slow {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       if {[dict exists $corners slow]} {
-        dict set slow [get_full_name $pin] [dict get $corners slow]
+        set term [sta::sta_to_db_pin $pin]
+        dict set slow "[[$term getInst] getName]/[[$term getMTerm] getName]" [dict get $corners slow]
       }
     }
   }
   set means {}
-  dict for {gate sinks} [clock_sink_groups $clock_net] {
+  set all {}
+  dict for {leaf sinks} [clock_leaves $clock_net] {
     set times {}
     foreach sink $sinks {
       if {[dict exists $slow $sink]} {
-        lappend times [dict get $slow $sink]
+        lappend times [expr {[dict get $slow $sink] * 1e12}]
       }
     }
     if {[llength $times]} {
-      dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+      dict set means $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend all {*}$times
     }
   }
-  if {![dict exists $means ""]} {
-    error "no ungated register found on [$clock_net getName]"
+  if {![llength $all]} {
+    error "no register arrival found on [$clock_net getName]"
   }
-  return $means
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
 }
 
+# A buffer added in the same round has no arrival until the next one
 proc clock_pin_arrival {name} {
   set vertex [lindex [[get_pins $name] vertices] 0]
-  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow] * 1e12}]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals core_clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals core_clk slow] * 1e12}]
 }
 
 # Nets above a clock pin, each with the arrival at its driver's output,
@@ -211,30 +305,32 @@ proc clock_ancestors {term} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
-    lappend found [list $net [clock_pin_arrival "[$inst getName]/Y"]]
+    set arrival [clock_pin_arrival "[$inst getName]/Y"]
+    if {$arrival eq ""} break
+    lappend found [list $net $arrival]
     set net [[$inst findITerm A] getNet]
   }
   return $found
 }
 
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set balance_buffers 0
 set balance_moves   0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  set means [gate_arrivals $clock_net]
-  set reference [dict get $means ""]
+  lassign [leaf_arrivals $clock_net] reference means
   if {$round == 1} {
+    set first_reference $reference
     set first_means $means
   }
   set changed 0
-  dict for {gate mean} $means {
-    if {$gate eq ""} continue
+  dict for {leaf mean} $means {
+    if {$leaf eq ""} continue
     set offset [expr {$mean - $reference}]
-    set inst [[block] findInst $gate]
-    set term [$inst findITerm CLK]
+    set inst [[block] findInst $leaf]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set term [$inst findITerm $input]
     if {$offset < -$clock_balance_step} {
       lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $gate/CLK] \
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $leaf/$input] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
         -buffer_name clock_balance -net_name clock_balance
       incr balance_buffers
@@ -252,13 +348,11 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
       if {[lindex $best 0] eq [$term getNet]} continue
       $term disconnect
       $term connect [lindex $best 0]
-      puts [format "%s: %.1f ps late, clock pin moved to %s (%.1f ps earlier)" $gate $offset \
-        [[lindex $best 0] getName] [expr {$now - [lindex $best 1]}]]
       incr balance_moves
       incr changed
     }
   }
-  puts [format "balance round %d: ungated mean %.1f ps, %d gates changed" $round $reference $changed]
+  puts [format "balance round %d: mean %.1f ps, %d leaves changed" $round $reference $changed]
   if {!$changed} break
   estimate_parasitics -placement
 }
@@ -278,16 +372,15 @@ while {$unloaded} {
 }
 
 set stream [open $build_dir/$stage.balance.txt w]
-puts $stream [format "%-60s %10s %10s %10s" gate mean_ps offset_ps before_ps]
-set means [gate_arrivals $clock_net]
-set reference [dict get $means ""]
-set first_reference [dict get $first_means ""]
-dict for {gate mean} $means {
-  puts $stream [format "%-60s %10.1f %10.1f %10.1f" [expr {$gate eq "" ? "(ungated)" : $gate}] $mean \
-    [expr {$mean - $reference}] [expr {[dict get $first_means $gate] - $first_reference}]]
+puts $stream [format "%-60s %10s %10s %10s" leaf mean_ps offset_ps before_ps]
+lassign [leaf_arrivals $clock_net] reference means
+dict for {leaf mean} $means {
+  set before [expr {[dict exists $first_means $leaf] ? [format %.1f [expr {[dict get $first_means $leaf] - $first_reference}]] : "new"}]
+  puts $stream [format "%-60s %10.1f %10.1f %10s" [expr {$leaf eq "" ? "(root)" : $leaf}] $mean \
+    [expr {$mean - $reference}] $before]
 }
 close $stream
-puts "$balance_buffers balance buffers ahead of clock gates, $balance_moves clock pins moved up the tree"
+puts "$balance_buffers balance buffers ahead of leaves, $balance_moves leaf inputs moved up the tree"
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,6 +11,16 @@ if {[info exists ::env(DSCD_FINAL_SOURCE)]} {
 }
 load_stage $source_stage
 
+# Supply tie band of the global route stage off again
+set die [[block] getDieArea]
+foreach blockage [[block] getObstructions] {
+  set box [$blockage getBBox]
+  if {[[$box getTechLayer] getName] eq "M6" && [$box yMin] == [$die yMin]} {
+    odb::dbObstruction_destroy $blockage
+    puts "M6 tie band blockage removed"
+  }
+}
+
 # ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------

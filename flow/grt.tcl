@@ -41,6 +41,30 @@ proc route_incrementally {} {
   global_route -end_incremental -congestion_report_file $::build_dir/$::stage.incremental.rpt
 }
 
+# ----------------------------------------------------------------------
+# Supply tie band
+# ----------------------------------------------------------------------
+# The top ties each net's slice straps together with one M6 strap along
+# the slice's south edge, below the slice's first M6 strap. Signal M6 is
+# kept out of that band by a blockage, which the final stage removes so
+# that the abstract shows the band free.
+set m6        [[ord::get_db_tech] findLayer M6]
+set die       [[block] getDieArea]
+set micron    [[ord::get_db_tech] getDbUnitsPerMicron]
+set band_high [$die yMax]
+foreach net {VDD VSS} {
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        set band_high [expr {min($band_high, [$box yMin])}]
+      }
+    }
+  }
+}
+odb::dbObstruction_create [block] $m6 [$die xMin] [$die yMin] [$die xMax] $band_high
+puts [format "M6 blocked from %.3f to %.3f um for the top's supply tie" \
+  [expr {double([$die yMin]) / $micron}] [expr {double($band_high) / $micron}]]
+
 pin_access
 lassign [route_globally] usage overflow
 if {$overflow > 0} {
@@ -60,7 +84,7 @@ report_timing_summary $build_dir/$stage.before_repair
 # Setup in func mode, then hold in the flow mode, and without clock
 # reconvergence pessimism removal, as at the tree
 sta::set_crpr_enabled 0
-repair_design
+repair_design -slew_margin $route_slew_margin
 route_incrementally
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100

@@ -55,8 +55,14 @@ set clock_wire_layer  M5
 set clock_layers      M4-M6
 set cts_setup_margin  5
 
-# Buffers ahead of early clock gates, one per gate and round, until each
-# gate's registers are within the step of the ungated mean
+# Stage clock gate parts, each driving at most one leaf cluster. A part
+# of 23 registers over 112 um had 95 ps of clock slew at TT.
+set clock_gate_sinks  24
+set clock_gate_span   16.0
+set clock_gate_master ICGx4_ASAP7_75t_L
+
+# Leaves off the mean arrival by more than the step are shifted, one
+# buffer or one move per leaf and round
 set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step   12.0
 set clock_balance_rounds 8
@@ -65,7 +71,11 @@ set hold_margin       10
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
-set route_setup_margin 0
+# The extracted slice read 7 ps worse than global route (run s12), so
+# repair at global route aims above zero. Slews get a margin too, since
+# 14 pins that met the limit at global route broke it once extracted.
+set route_setup_margin 20
+set route_slew_margin  20
 
 # Per-layer capacity cuts for global route, over the flat figure above.
 # With 0.25 on every layer, M2 carried 59.5% of its capacity against
