@@ -147,6 +147,38 @@ from the pins. The synchronizer stages are plain flip-flops. What each
 reset pin alone does at the ports is given in "Datolite-DSCD interface",
 section 6.
 
+2.4 Slice clock tree
+--------------------
+
+Every register and every SRAM clock pin of the slice hangs on a leaf net,
+driven by a leaf buffer of the register tree or by a part of a stage clock
+gate (section 5.5). The clock-tree stage splits each stage gate whose
+registers number more than 24, or spread over more than 16 um in either
+direction, into parts with the same enable and test enable, by halving
+the registers along the longer side of their spread. Each part is an
+ICGx4 placed at the centre of its registers. The tree is then built on the
+root net alone, so each part is one sink of it and drives its registers
+without a subtree. The SRAM clock pins are taken off the net while the
+tree is built and then joined to the nearest leaf buffer that drives
+registers, because the tree builder would give the macros a tree of their
+own that clocks them ahead of the registers.
+
+The gates and the registers get subtrees of their own, and a part adds
+its own delay, so the leaves arrive at different times. The stage
+therefore compares each leaf's mean arrival with the mean of all sinks at
+the slow corner, in rounds. A leaf that is early by more than 12 ps gets a
+BUFx2 ahead of its clock input, and one that is late by more than 12 ps
+moves its clock input up the tree to the net that best removes the
+offset. The targets of the tree are given in the following table.
+
+===========================================  ============  ======
+Figure                                       Target        Corner
+===========================================  ============  ======
+clock slew at every clock pin                60 ps         TT
+skew between the port registers              58.8 ps       SS
+spread of all register arrivals              about 50 ps   SS
+===========================================  ============  ======
+
 3. Top level
 ============
 
@@ -420,12 +452,13 @@ entries.
 ---------------------
 
 Registers that hold while ``adv`` is low are clocked through
-``dscd_clock_gate``, an ICGx2 cell. Each gate's enable is the stage's load
+``dscd_clock_gate``, an ICG cell. Each gate's enable is the stage's load
 condition (``adv``, qualified by the stage's valid bit where it has one) OR
 the engine's reset, and its test enable is ``scan_en``. The reset term is
 needed because the reset is synchronous. Without it, an engine stalled on a
-link gap would keep its loop state through a reset (finding R8). The build
-of commit 8b34750 holds 43 clock gates in the slice.
+link gap would keep its loop state through a reset (finding R8). The
+netlist holds 44 clock gates in the slice. The clock-tree stage splits them
+into parts at the registers, as section 2.4 states.
 
 6. Loops at one group per cycle
 ===============================
@@ -620,7 +653,7 @@ engine N (N = 0, 1)      8       bits 4 + 8N to 11 + 8N               ``core_clk
 =======================  ======  ===================================  ============
 
 No chain mixes clock domains, and no chain ends on a synchronizer's first
-stage. Every clock gate is an ICGx2 whose SE pin is ``scan_en``, which
+stage. Every clock gate is an ICG cell whose SE pin is ``scan_en``, which
 keeps every gated clock running during shift. In the build of commit
 8b34750 the slice has 5,733 scan flops in eight chains of 716 or 717 flops.
 
@@ -761,10 +794,16 @@ M7       straps between the reserved stripes   (top)     (top)     top
 The M5 straps cross the macros, which obstruct only M1 to M4, and connect
 to the macros' M4 supply bars. The slice's supply pins are its M6 straps,
 which the top joins from M7. The block's supply pins are its M7 straps, fed
-from the SoC's M8. The power-grid stage of commit 8b34750 reports every
-supply pin connected. The static IR-drop budget of 3% per rail is split
-into 1% inside each slice and 2% at the top, because the drops add. No
-IR-drop analysis has been run yet.
+from the SoC's M8. The static IR-drop budget of 3% per rail is split into
+1% inside each slice and 2% at the top, because the drops add.
+
+The top ties each net's M7 straps together with one M6 strap across the
+die, VDD along the south edge and VSS along the north edge. Each tie runs
+over a slice's south edge (the north edge of ``u_slice1``, which is
+mirrored), below the slice's first M6 strap. The slice therefore keeps
+signal M6 out of that band, from its south edge up to its first M6 strap
+(0.909 um), by a routing blockage from global route to the final stage,
+so that its abstract shows the band free.
 
 10. Timing budget
 =================
