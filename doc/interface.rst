@@ -141,6 +141,12 @@ Output                Behaviour
                       than 8 cycles after its last beat transfers into the engines
                       and before the frame's first group is offered, until the next
                       frame's first beat leaves the FIFO, and low after a core reset
+``sts_error[1]``      for a frame that an engine ends early (section 2.3), high at
+                      the twelfth ``core_clk`` edge after the edge on which the
+                      engine's last group of the frame transfers. The count holds
+                      while ``pxN_ready`` stays high after that group and while the
+                      next frame's first beat already waits at the head of the
+                      input FIFO.
 ====================  ==============================================================
 
 ``frm_enable`` is sampled on ``core_clk``. While it is low, no frame's first
