@@ -32,6 +32,11 @@ module dscd_tb;
   localparam int NARROW_LINE_EXTRA  = 3;
   localparam int NARROW_LINE_GROUPS = 5;
 
+  // Core clock edges from the transfer of the last group of a frame that
+  // ends early to the edge that samples its sts_error[1] pulse
+  // ("Datolite-DSCD interface", section 4)
+  localparam int EARLY_END_EDGES = 12;
+
   // Frame meta fields
   localparam int M_BEATS0       = 0;
   localparam int M_GROUPS0      = 2;
@@ -429,6 +434,7 @@ module dscd_tb;
   int      bursts_done                   = 0;
   int      burst_room_waits              = 0;
   int      window_offers                 = 0;
+  longint  sof_cycle [MAX_FRAMES]        = '{default: -1};
 
   function automatic int beats_left(input int column);
     return meta[link_frame][M_BEATS0 + column] - column_sent[column];
@@ -489,6 +495,7 @@ module dscd_tb;
             sof_wait_max = link_edges - last_data_edge;
         end
         sof_transfers++;
+        sof_cycle[link_frame] = core_cycle;
         sof_frames.push_back(link_frame);
         if (meta[link_frame][M_SUPPORTED] != 0)
           supported_sof_seen = 1'b1;
@@ -740,6 +747,31 @@ module dscd_tb;
   int      short_extra [ENGINES]   = '{0, 0};
   int      short_timed [ENGINES]   = '{0, 0};
   longint  wait_cycles [ENGINES]   = '{0, 0};
+  longint  ready_low_cycle [ENGINES] = '{-1, -1};
+  int      early_ends_timed        = 0;
+
+  // Times the pulse of an engine that ends its frame early, where the
+  // interface gives the count: pxN_ready high since the engine's last group
+  // and the next frame's first beat sent before that group
+  task automatic time_early_end();
+    int frame;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      frame = check_frame[e];
+      if (!may_end_early(e) || check_group[e] == 0 || frame + 1 >= frame_count || valid_window)
+        continue;
+      if (ready_low_cycle[e] >= last_cycle[e] || sof_cycle[frame + 1] < 0 || sof_cycle[frame + 1] >= last_cycle[e]) begin
+        $display("engine %0d early end not timed: px%0d_ready last low at core cycle %0d, next first beat at %0d, last group at %0d",
+                 e, e, ready_low_cycle[e], sof_cycle[frame + 1], last_cycle[e]);
+        continue;
+      end
+      $display("engine %0d early end pulse %0d core edges after its last group", e, core_cycle - last_cycle[e]);
+      if (core_cycle - last_cycle[e] != EARLY_END_EDGES)
+        fail($sformatf("engine %0d: sts_error[1] pulse %0d core edges after the last group of frame %0d, %0d expected",
+                       e, core_cycle - last_cycle[e], frame, EARLY_END_EDGES));
+      early_ends_timed++;
+    end
+  endtask
 
   // Skips frames whose PPS is unsupported, as they give no groups
   task automatic skip_empty_frames(input int engine);
@@ -896,11 +928,15 @@ module dscd_tb;
           if (error_count[b] > expected_errors[b])
             fail($sformatf("sts_error[%0d] pulsed %0d times, %0d expected", b, error_count[b], expected_errors[b]));
         end
-      if (sts_error[1] && early_end_wait < 0)
+      if (sts_error[1] && early_end_wait < 0) begin
+        time_early_end();
         early_end_wait = 2;
+      end
 
       // Pixel streams
       for (int e = 0; e < ENGINES; e++) begin
+        if (!px_ready[e])
+          ready_low_cycle[e] = core_cycle;
         if (px_valid[e] && !sts_busy && !core_window)
           fail($sformatf("px%0d_valid is high while sts_busy is low", e));
         if (!px_valid[e] && px_ready[e] && check_group[e] > 0)
@@ -1428,6 +1464,11 @@ module dscd_tb;
         end
       default: ;
     endcase
+    if (test_name == "short_frame") begin
+      $display("%0d early ends timed", early_ends_timed);
+      if (early_ends_timed != expected_errors[1])
+        fail($sformatf("%0d of %0d early ends were timed", early_ends_timed, expected_errors[1]));
+    end
     if (burst_beats > 0) begin
       $display("FIGURE bursts %0d", bursts_done);
       $display("FIGURE burst_room_waits %0d", burst_room_waits);
