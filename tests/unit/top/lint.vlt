@@ -14,5 +14,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dscd_top.sv" -match "*scan_in*"
 // The engines' frame_end is not needed, frame_active marks the end
 lint_off -rule PINCONNECTEMPTY -file "*rtl/dscd_top.sv" -match "*frame_end*"
 
-// The engine is linted with its own level
+// The engine is linted with its own level, and its stand-in is a model
 lint_off -file "*dscd_slice.sv"
+lint_off -file "*slice_standin.sv"

@@ -3,18 +3,17 @@
 # run.sh
 # Lint, synthesis and benches of the top level
 # ----------------------------------------------------------------------
-# Usage: SLICE_STANDIN=FILE tests/unit/top/run.sh [lint|synth|sim|mutants|all]
+# Usage: tests/unit/top/run.sh [lint|synth|sim|mutants|all]
 #        MUTANTS="name ..." limits the mutant step to those named
 #
-# The benches run the top around a behavioural dscd_slice stand-in that is
-# kept outside the repository and named by SLICE_STANDIN. Without it the
-# simulation steps fail.
+# The benches run the top around slice_standin.sv, a behavioural model of
+# the engines' ports. SLICE_STANDIN names another.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/top"
 build=${BUILD_DIR:-$root/build/unit/top}
-standin=${SLICE_STANDIN:-}
+standin=${SLICE_STANDIN:-$here/slice_standin.sv}
 jobs=${THREADS:-2}
 step=${1:-all}
 
@@ -174,7 +173,7 @@ run_cases() {
       echo "PASS $name $args"
     else
       echo "FAIL $name $args"
-      grep -E "ERROR|FAIL" "$log" | head -5
+      grep -E "ERROR|FAIL" "$log" | head -5 | sed 's/^/  /'
       failed=1
     fi
   done
@@ -207,14 +206,14 @@ mutants=(
   "fifo_room@dscd_in_fifo.sv@(write_committed < (POINTER_BITS+1)'(DEPTH))@(write_committed <= (POINTER_BITS+1)'(DEPTH))@stall basic"
   "no_first_hold@dscd_frame_ctrl.sv@enable_sample && !(|pending) && !(|active_sample)@enable_sample@basic abort"
   "no_enable_hold@dscd_frame_ctrl.sv@enable_sample && !(|pending)@!(|pending)@enable"
-  "ready_ungated@dscd_top.sv@ready_reg & {SLICES{fifo_rst_n_link}}@ready_reg@core_reset link_reset"
-  "valid_ungated@dscd_top.sv@px_valid[0] && fifo_rst_n@px_valid[0]@core_reset link_reset"
+  "ready_early@dscd_top.sv@in_ready_rst_n  = ready_rst_n && link_state_n@in_ready_rst_n  = ready_rst_n@core_reset link_reset short_reset"
+  "engines_unreset@dscd_frame_ctrl.sv@{SLICES{fifo_rst_n}} & ~abort@~abort@core_reset link_reset"
   "pps_not_idle@dscd_dispatch.sv@~|beat_valid && &beat_ready@&slot_free@basic stall pps_gap"
   "binary_pointer@dscd_in_fifo.sv@return value ^ (value >> 1);@return value;@basic clocks"
   "abort_anytime@dscd_frame_ctrl.sv@(quiet == QUIET_CYCLES) && first_waiting@(quiet == QUIET_CYCLES)@abort"
-  "abort_early@dscd_frame_ctrl.sv@4'd15;@4'd2;@abort"
+  "abort_early@dscd_frame_ctrl.sv@QUIET_CYCLES = 4'd13@QUIET_CYCLES = 4'd2@abort"
   "link_reset_silent@dscd_frame_ctrl.sv@|abort || (link_reset && |active_sample)@|abort@link_reset"
-  "no_handshake@dscd_top.sv@fifo_rst_n_core && (link_live_core || test_mode)@fifo_rst_n_core@short_reset"
+  "no_handshake@dscd_top.sv@ready_rst_n && (link_live || !core_live_link)@ready_rst_n@short_reset"
   "no_core_live@dscd_credit.sv@core_live && link_room@link_room@short_reset core_reset"
   "vsync_any@dscd_frame_ctrl.sv@vsync_sample && !vsync_last && busy_last@vsync_sample && !vsync_last@vsync"
   "busy_early@dscd_frame_ctrl.sv@sts_busy       <= |pending_next;@sts_busy       <= |pending_next || first_waiting;@basic"

@@ -540,8 +540,16 @@ module tb_top;
   // ----------------------------------------------------------------------
   // Reset tasks
   // ----------------------------------------------------------------------
+  // in_ready rises no earlier than these edges after the later pin rises
+  // ("Datolite-DSCD interface", section 6)
+  localparam int READY_RELEASE_LINK = 5;
+  localparam int READY_RELEASE_CORE = 3;
+
   int ready_wait_cycles = -1;
+  int release_core_edges = 0;
   int done_base [SLICES];
+
+  always @(posedge core_clk) release_core_edges++;
 
   task automatic wait_link_cycles(int count);
     repeat (count) @(posedge link_clk);
@@ -551,10 +559,15 @@ module tb_top;
     repeat (count) @(posedge core_clk);
   endtask
 
-  // Drop a reset pin between clock edges while in_ready and a pixel valid
-  // are high, and check both in the same instant. The next epoch's frames
-  // are planned at once, so that the link offers a first beat throughout
-  // the reset, then count link cycles from release to in_ready.
+  // Drop the reset pins while in_ready and px0_valid are high. in_ready
+  // must be low from the fourth link_clk edge after the fall and the pixel
+  // valids from the sixteenth core_clk edge: the interface gives the third
+  // link edge, one later for a pin edge inside a setup window, which a
+  // pin that moves at random instants may meet. The next epoch's frames
+  // are planned only once in_ready is low, so that none of their beats
+  // transfers ahead of the reset, and the link then offers a first beat
+  // throughout. A pin is held for hold_cycles link edges, at least three,
+  // which keeps it low for the interface's minimum of two link cycles.
   task automatic pulse_reset(bit core, bit link, int hold_cycles);
     int transfers_before;
     int waited;
@@ -567,33 +580,48 @@ module tb_top;
     if (core) core_rst_n = 1'b0;
     if (link) link_rst_n = 1'b0;
     for (int e = 0; e < SLICES; e++) done_base[e] = px_frames_done[e];
-    #1ps;
-    if (in_ready != '0) fail("in_ready did not fall with the reset pin");
-    if (px_valid != '0) fail("pxN_valid did not fall with the reset pin");
-    plan.delete();
-    for (int i = 0; i < 4; i++) plan_random_frame(0);
-    restart_plan = 1'b1;
     credit_check = 1'b0;
-    if (hold_cycles > 0) wait_link_cycles(hold_cycles);
-    wait_ps(int'($urandom_range(700, 100)));
-    core_rst_n = 1'b1;
-    link_rst_n = 1'b1;
-    ready_wait_cycles = 0;
-    while (in_ready == '0) begin
-      @(posedge link_clk);
-      #1ps;
-      ready_wait_cycles++;
-      if (ready_wait_cycles > 100) begin
-        fail("in_ready did not rise after reset");
-        break;
+    fork
+      begin
+        repeat (4) @(posedge link_clk);
+        #1ps;
+        if (in_ready != '0) fail($sformatf("in_ready is %b at the fourth link_clk edge of the reset", in_ready));
+        plan.delete();
+        for (int i = 0; i < 4; i++) plan_random_frame(0);
+        restart_plan = 1'b1;
       end
-    end
-    if (!in_valid || !in_sof) fail("the link was not offering a first beat when in_ready rose");
-    transfers_before = link_transfers;
-    @(posedge link_clk);
-    #1ps;
-    if (link_transfers != transfers_before + 1) fail("the first beat offered did not transfer in the first cycle of in_ready");
-    $display("%0t reset released, in_ready high after %0d link cycles", $time, ready_wait_cycles);
+      begin
+        repeat (16) @(posedge core_clk);
+        #1ps;
+        if (px_valid != '0) fail($sformatf("pixel valids are %b at the sixteenth core_clk edge of the reset", px_valid));
+      end
+      begin
+        repeat ((hold_cycles < 3) ? 3 : hold_cycles) @(posedge link_clk);
+        wait_ps(int'($urandom_range(700, 100)));
+        core_rst_n = 1'b1;
+        link_rst_n = 1'b1;
+        release_core_edges = 0;
+        ready_wait_cycles = 0;
+        while (in_ready == '0) begin
+          @(posedge link_clk);
+          #1ps;
+          ready_wait_cycles++;
+          if (ready_wait_cycles > 100) begin
+            fail("in_ready did not rise after reset");
+            break;
+          end
+        end
+        if (ready_wait_cycles < READY_RELEASE_LINK || release_core_edges < READY_RELEASE_CORE)
+          fail($sformatf("in_ready rose %0d link_clk and %0d core_clk edges after the release, at least %0d and %0d expected",
+                         ready_wait_cycles, release_core_edges, READY_RELEASE_LINK, READY_RELEASE_CORE));
+        if (!in_valid || !in_sof) fail("the link was not offering a first beat when in_ready rose");
+        transfers_before = link_transfers;
+        @(posedge link_clk);
+        #1ps;
+        if (link_transfers != transfers_before + 1) fail("the first beat offered did not transfer in the first cycle of in_ready");
+        $display("%0t reset released, in_ready high after %0d link cycles", $time, ready_wait_cycles);
+      end
+    join
   endtask
 
   // ----------------------------------------------------------------------
@@ -704,7 +732,7 @@ module tb_top;
           wait_core_cycles(1);
         error1_base = error_cycles[1];
         status_check = 1'b0;
-        pulse_reset(core, link, short_pulse ? 0 : int'($urandom_range(12, 3)));
+        pulse_reset(core, link, short_pulse ? 3 : int'($urandom_range(12, 4)));
         // a core reset ends the frame silently, a link reset alone flags it
         if (sts_pps_valid && core) fail("sts_pps_valid high after a core reset");
         if (!core && error_cycles[1] - error1_base != 1)
