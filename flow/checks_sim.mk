@@ -155,10 +155,24 @@ check-xprop: $(XPROP_DIR)/dscd_slice_rtl.v $(SYNTH_FILES) $(CELL_MODELS)
 check-xprop-final: $(NETLISTS) $(CELL_MODELS)
 	$(XPROP) $(XPROP_FINAL) --mode func --out $(STAGE_DIR)/xprop
 
-# The faults make in_ready unknown. The pins are held low for 8 link_clk
-# cycles here, where the clean run leaves in_ready known, so that the
-# fault and not the short reset is what the run finds.
-check-xprop-faults: $(XPROP_DIR)/dscd_slice_rtl.v $(SYNTH_FILES) $(CELL_MODELS)
+# A slice whose port register never loads px_sof, so that pxN_sof is
+# unknown while pxN_valid is high
+SOF_FAULT_OUT := $(FAULT_DIR)/dscd_out_sof.sv
+
+$(FAULT_DIR)/dscd_slice_sof.v: $(SLICE_FILES) $(SIM_MODELS)
+	mkdir -p $(FAULT_DIR)
+	sed 's/{head_last, px_eol, px_sof, px_data} <= head_next;/{head_last, px_eol, px_data} <= {head_next[92:91], head_next[89:0]};/' \
+	  $(DSCD_ROOT)/rtl/dscd_out.sv > $(SOF_FAULT_OUT)
+	! cmp -s $(DSCD_ROOT)/rtl/dscd_out.sv $(SOF_FAULT_OUT)
+	cd $(DSCD_ROOT) && yosys -q -l $@.log -p "read_verilog -lib $(SIM_MODELS); \
+	  read_slang $(filter-out %/dscd_out.sv,$(SLICE_FILES)) $(SOF_FAULT_OUT) --top dscd_slice; hierarchy -top dscd_slice; \
+	  proc; opt_clean; write_verilog -noattr $@.partial"
+	mv $@.partial $@
+
+# The first two faults make in_ready unknown. The pins are held low for
+# 8 link_clk cycles here, where the clean run leaves in_ready known, so
+# that the fault and not the short reset is what the run finds.
+check-xprop-faults: $(XPROP_DIR)/dscd_slice_rtl.v $(FAULT_DIR)/dscd_slice_sof.v $(SYNTH_FILES) $(CELL_MODELS)
 	mkdir -p $(FAULT_DIR)
 	rm -f $(FAULT_DIR)/xprop.txt
 	$(call expect_failure,xprop_no_reset,XPROP UNKNOWN in_ready,$(XPROP) $(XPROP_RTL) --fault no_reset --reset-cycles 8 \
@@ -167,7 +181,9 @@ check-xprop-faults: $(XPROP_DIR)/dscd_slice_rtl.v $(SYNTH_FILES) $(CELL_MODELS)
 	  --out $(FAULT_DIR)/xprop_rtl,xprop)
 	$(call expect_failure,xprop_no_slice,Unknown module type: dscd_slice,$(XPROP) \
 	  --source $(call checks_synth,dscd_top) --source $(CELL_MODELS) --out $(FAULT_DIR)/xprop_no_slice,xprop)
-	test "$$(grep -c '^caught' $(FAULT_DIR)/xprop.txt)" -eq 3
+	$(call expect_failure,xprop_sof_unloaded,XPROP UNKNOWN px0_sof,$(XPROP) \
+	  $(addprefix --source ,$(TOP_FILES) $(FAULT_DIR)/dscd_slice_sof.v $(SIM_MODELS)) --out $(FAULT_DIR)/xprop_sof,xprop)
+	test "$$(grep -c '^caught' $(FAULT_DIR)/xprop.txt)" -eq 4
 
 # ----------------------------------------------------------------------
 # Flat timing

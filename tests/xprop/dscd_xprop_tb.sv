@@ -9,6 +9,9 @@ module dscd_xprop_tb;
   localparam real CORE_HALF    = 0.588;
   localparam real LINK_HALF    = 0.8;
   localparam      CHECK_CYCLES = 64;
+  localparam      READY_WAIT   = 400;
+  localparam      FRAME_WAIT   = 4000;
+  localparam      CASE_BEATS   = 64;
 
   reg          core_clk;
   reg          link_clk;
@@ -120,18 +123,22 @@ module dscd_xprop_tb;
   end
 
   // ----------------------------------------------------------------------
-  // Control outputs
+  // Outputs
   // ----------------------------------------------------------------------
   // Each output keeps its count of samples with an unknown bit, the time
-  // of the first, and how many of those came while its stream's valid
-  // was high (for pxN_sof and pxN_eol).
-  localparam OUTPUTS = 12;
+  // of the first, how many of those came while its stream's valid was
+  // not low, and how many samples it had with that valid high. pxN_sof,
+  // pxN_eol and pxN_data are judged only while pxN_valid is high, and
+  // must have been sampled so at least once.
+  localparam OUTPUTS = 14;
 
   reg [8*16-1:0] output_name   [0:OUTPUTS-1];
   integer        sample_count  [0:OUTPUTS-1];
   integer        unknown_count [0:OUTPUTS-1];
   integer        valid_count   [0:OUTPUTS-1];
+  integer        active_count  [0:OUTPUTS-1];
   real           first_unknown [0:OUTPUTS-1];
+  reg            qualified     [0:OUTPUTS-1];
   reg            checking;
   integer        index;
 
@@ -148,16 +155,22 @@ module dscd_xprop_tb;
     output_name[9]  = "sts_frame_done";
     output_name[10] = "sts_error";
     output_name[11] = "scan_out";
+    output_name[12] = "px0_data";
+    output_name[13] = "px1_data";
     for (index = 0; index < OUTPUTS; index = index + 1) begin
       sample_count[index] = 0;
       unknown_count[index] = 0;
       valid_count[index] = 0;
+      active_count[index] = 0;
+      qualified[index] = (index == 2) || (index == 3) || (index == 5) || (index == 6) || (index >= 12);
     end
   end
 
   task check_output(input integer id, input [19:0] value, input integer width, input valid);
     begin
       sample_count[id] = sample_count[id] + 1;
+      if (valid === 1'b1)
+        active_count[id] = active_count[id] + 1;
       if ((^(value & ((20'd1 << width) - 1))) === 1'bx) begin
         if (unknown_count[id] == 0)
           first_unknown[id] = $realtime;
@@ -183,6 +196,8 @@ module dscd_xprop_tb;
       check_output(10, sts_error, 4, 1'b1);
       if (check_scan)
         check_output(11, scan_out, 20, 1'b1);
+      check_output(12, ^px0_data, 1, px0_valid);
+      check_output(13, ^px1_data, 1, px1_valid);
     end
 
   always @(negedge link_clk)
@@ -190,19 +205,92 @@ module dscd_xprop_tb;
       check_output(0, in_ready, 2, 1'b1);
 
   // ----------------------------------------------------------------------
-  // Reset sequence
+  // Frame of the narrow case
   // ----------------------------------------------------------------------
-  integer cycle;
-  integer idle_errors;
-  integer failed;
-  integer samples;
-  reg     marker;
+  // One frame after the idle check, so that the pixel valids rise and the
+  // qualified outputs are sampled with them high
+  integer     cycle;
+  integer     idle_errors;
+  integer     failed;
+  integer     samples;
+  reg [31:0]  case_meta [0:10];
+  reg [127:0] case_pps  [0:7];
+  reg [127:0] case_col0 [0:CASE_BEATS-1];
+  reg [127:0] case_col1 [0:CASE_BEATS-1];
+  integer     beats_sent;
+  integer     done_seen;
+  integer     column_sent [0:1];
 
   initial begin
+    $readmemh("tests/cases/narrow/f0/meta.hex", case_meta);
+    $readmemh("tests/cases/narrow/f0/pps.hex", case_pps);
+    $readmemh("tests/cases/narrow/f0/col0.hex", case_col0);
+    $readmemh("tests/cases/narrow/f0/col1.hex", case_col1);
+  end
+
+  always @(posedge core_clk)
+    if (sts_frame_done === 1'b1)
+      done_seen = done_seen + 1;
+
+  // Offers a beat from a falling link_clk edge until a rising edge takes
+  // it, then returns the pins to idle with unknown data
+  task send_beat(input [127:0] data, input sof, input [1:0] slice, input pps);
+    integer wait_cycles;
+    begin
+      @(negedge link_clk);
+      in_valid = 1'b1;
+      in_data = data;
+      in_sof = sof;
+      in_slice = slice;
+      wait_cycles = 0;
+      while ((pps ? (in_ready !== 2'b11) : (in_ready[slice] !== 1'b1)) && wait_cycles < READY_WAIT) begin
+        @(negedge link_clk);
+        wait_cycles = wait_cycles + 1;
+      end
+      if (wait_cycles == READY_WAIT) begin
+        $display("XPROP ERROR in_ready %b held a beat for %0d link_clk cycles", in_ready, READY_WAIT);
+        idle_errors = idle_errors + 1;
+      end else begin
+        beats_sent = beats_sent + 1;
+      end
+      @(posedge link_clk);
+      #0.1;
+      in_valid = 1'b0;
+      in_data = {128{1'bx}};
+      in_sof = 1'bx;
+      in_slice = 2'bxx;
+    end
+  endtask
+
+  task send_frame;
+    integer beat;
+    integer column;
+    begin
+      for (beat = 0; beat < 8 && idle_errors == 0; beat = beat + 1)
+        send_beat(case_pps[beat], beat == 0, 2'd0, 1'b1);
+      column_sent[0] = 0;
+      column_sent[1] = 0;
+      column = 0;
+      while ((column_sent[0] < case_meta[0] || column_sent[1] < case_meta[1]) && idle_errors == 0) begin
+        if (column_sent[column] < case_meta[column]) begin
+          send_beat(column == 0 ? case_col0[column_sent[0]] : case_col1[column_sent[1]], 1'b0, column, 1'b0);
+          column_sent[column] = column_sent[column] + 1;
+        end
+        column = 1 - column;
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Reset sequence
+  // ----------------------------------------------------------------------
+  initial begin
     idle_errors = 0;
+    beats_sent = 0;
+    done_seen = 0;
     checking = 1'b0;
 
-    // Data and scan inputs stay unknown throughout
+    // Data and scan inputs stay unknown except in a beat
     in_data = {128{1'bx}};
     in_sof = 1'bx;
     in_slice = 2'bxx;
@@ -239,7 +327,6 @@ module dscd_xprop_tb;
       end
     end
     @(negedge core_clk);
-    checking = 1'b0;
 
     // Idle values once both domains have left reset
     if (in_ready !== 2'b11 || px0_valid !== 1'b0 || px1_valid !== 1'b0 || sts_busy !== 1'b0
@@ -249,15 +336,33 @@ module dscd_xprop_tb;
       idle_errors = idle_errors + 1;
     end
 
+    // One frame, still checked, then the outputs at rest. A wrong idle
+    // state or a beat that does not transfer ends the traffic.
+    send_frame;
+    cycle = 0;
+    while (done_seen == 0 && idle_errors == 0 && cycle < FRAME_WAIT) begin
+      @(posedge core_clk);
+      cycle = cycle + 1;
+    end
+    if (done_seen == 0 && idle_errors == 0) begin
+      $display("XPROP ERROR no sts_frame_done within %0d core_clk cycles of the frame's last beat", FRAME_WAIT);
+      idle_errors = idle_errors + 1;
+    end
+    $display("frame of %0d beats sent, sts_frame_done after %0d more core_clk cycles", beats_sent, cycle);
+    repeat (CHECK_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    checking = 1'b0;
+
     failed = idle_errors;
     samples = 0;
     for (index = 0; index < OUTPUTS; index = index + 1) begin
       samples = samples + sample_count[index];
-      // pxN_sof and pxN_eol are defined only while pxN_valid is high
-      marker = (index == 2) || (index == 3) || (index == 5) || (index == 6);
-      if (unknown_count[index] != 0 && marker && valid_count[index] == 0) begin
-        $display("XPROP QUALIFIED %0s unknown in %0d of %0d samples, each with its valid low",
-                 output_name[index], unknown_count[index], sample_count[index]);
+      if (qualified[index] && active_count[index] == 0) begin
+        $display("XPROP ERROR %0s was never sampled with its valid high", output_name[index]);
+        failed = failed + 1;
+      end else if (unknown_count[index] != 0 && qualified[index] && valid_count[index] == 0) begin
+        $display("XPROP QUALIFIED %0s unknown in %0d of %0d samples, each with its valid low, and known in all %0d with it high",
+                 output_name[index], unknown_count[index], sample_count[index], active_count[index]);
       end else if (unknown_count[index] != 0) begin
         $display("XPROP UNKNOWN %0s in %0d of %0d samples from %0.3f ns, %0d of them with valid not low",
                  output_name[index], unknown_count[index], sample_count[index], first_unknown[index],
