@@ -295,8 +295,10 @@ proc clock_pin_arrival {name} {
   return [expr {[dict get $arrivals core_clk slow] * 1e12}]
 }
 
-# Nets above a clock pin, each with the arrival at its driver's output,
-# up to the first net that a buffer drives
+# Tree nets above a clock pin, each with the arrival at its driver's
+# output, up to the first net that a buffer drives. Nets between two
+# balance buffers are left out, because a leaf moved onto one drags a
+# BUFx2 across the slice (75 ps of slew at TT).
 proc clock_ancestors {term} {
   set found {}
   set net [$term getNet]
@@ -307,7 +309,9 @@ proc clock_ancestors {term} {
     if {![string match BUF* [[$inst getMaster] getName]]} break
     set arrival [clock_pin_arrival "[$inst getName]/Y"]
     if {$arrival eq ""} break
-    lappend found [list $net $arrival]
+    if {$net eq [$term getNet] || ![string match clock_balance* [$inst getName]]} {
+      lappend found [list $net $arrival]
+    }
     set net [[$inst findITerm A] getNet]
   }
   return $found
