@@ -410,10 +410,14 @@ report_step "setup repair"
 # ----------------------------------------------------------------------
 # Hold repair, flow mode
 # ----------------------------------------------------------------------
+# Hold is repaired with clock reconvergence pessimism removal on. Without
+# it the 5% derate of the whole clock path found 5,701 endpoints and
+# added 9,391 buffers (run s14), against 1,306 and 2,292 with it.
 unset_case_analysis [get_ports scan_en]
 read_tree_constraints flow
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 report_step "hold repair"

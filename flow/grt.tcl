@@ -81,8 +81,8 @@ report_timing_summary $build_dir/$stage.before_repair
 # ----------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------
-# Setup in func mode, then hold in the flow mode, and without clock
-# reconvergence pessimism removal, as at the tree
+# Setup in func mode without clock reconvergence pessimism removal, then
+# hold in the flow mode with it, as at the tree
 sta::set_crpr_enabled 0
 repair_design -slew_margin $route_slew_margin
 route_incrementally
@@ -94,6 +94,7 @@ report_step "setup repair"
 unset_case_analysis [get_ports scan_en]
 read_tree_constraints flow
 estimate_parasitics -global_routing
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin
 route_incrementally
 global_connect
