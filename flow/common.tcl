@@ -127,6 +127,41 @@ proc report_step {name} {
   set step_start $now
 }
 
+# Detailed route of the stage's database with the level's pass bound,
+# then the checks that the route and ECO stages share: the router's last
+# violation count, every net routed (else STAGE.failed.odb), legal
+# placement and supplies. The script after_route runs at global level
+# between the route and the checks. STAGE.area.txt gets the cell area,
+# the count and the note; the count is returned. Further arguments go
+# to detailed_route.
+proc route_in_detail {note after_route args} {
+  global build_dir stage route_end_iteration
+  utl::teeStringBegin
+  detailed_route \
+    -output_drc $build_dir/$stage.drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1 {*}$args
+  set text [utl::teeStringEnd]
+  report_step "detailed route"
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    error "detailed_route reported no violation count"
+  }
+  set violations [lindex $counts end]
+  uplevel #0 $after_route
+  if {![design_is_routed -verbose]} {
+    write_db $build_dir/$stage.failed.odb
+    error "nets left unrouted"
+  }
+  check_legal
+  check_supplies
+  set stream [open $build_dir/$stage.area.txt w]
+  puts $stream [format "standard cells area %.1f um2, router violations %d%s" [cell_area] $violations $note]
+  close $stream
+  puts "router violations $violations"
+  return $violations
+}
+
 proc write_stage {} {
   global build_dir stage
   write_db $build_dir/$stage.partial.odb
