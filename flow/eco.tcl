@@ -1,12 +1,43 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Slew and hold repair on the routed slice
+# Slew, setup and hold repair on the routed slice, and a detailed route
+# of the nets that the repair touched
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/clock_report.tcl
+source flow/eco_fence.tcl
 
+# Setup and hold at each corner, one line each, after the summary that
+# report_timing_summary writes over both
+proc report_corner_slacks {file} {
+  set stream [open $file w]
+  foreach corner {slow fast} {
+    puts $stream [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min]]
+  }
+  close $stream
+}
+
+proc extract_and_read {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ----------------------------------------------------------------------
+# Load
+# ----------------------------------------------------------------------
 load_stage route both
+# global_route -start_incremental starts from the routes that the
+# database keeps (the global router's guides of the routed stage)
+if {![grt::have_routes]} {
+  error "[file tail $build_dir]/route.odb holds no global routes"
+}
 read_constraints func
 set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,22 +50,24 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Extracted parasitics at both corners
 # ----------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$stage.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$stage.spef
-}
+extract_and_read $build_dir/$stage.before_repair.spef
 read_tree_constraints func
 report_timing_summary $build_dir/$stage.before_repair
+report_corner_slacks $build_dir/$stage.before_repair.corners.txt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/$stage.electrical_before.rpt
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-# Cells keep their places; only new and resized ones are legalized.
-set origins {}
+# Cells keep their places; only new and resized ones are legalized. An
+# instance whose master, place or pin connections change touches the
+# nets on its pins (pin swaps change connections alone).
+proc instance_state {inst} {
+  list [$inst getMaster] {*}[$inst getOrigin] [$inst getOrient] [lmap term [$inst getITerms] {$term getNet}]
+}
+set states {}
 foreach inst [[block] getInsts] {
-  dict set origins [$inst getName] [list [$inst getMaster] {*}[$inst getOrigin]]
+  dict set states [$inst getName] [instance_state $inst]
 }
 
 global_route -start_incremental
@@ -49,17 +82,27 @@ global_connect
 report_step "repair"
 
 foreach inst [[block] getInsts] {
-  if {[dict exists $origins [$inst getName]]} {
+  if {[dict exists $states [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 set touched {}
+set changed_cells {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $origins $name]} {
+  if {[dict exists $states $name]} {
     $inst setPlacementStatus PLACED
-    if {[list [$inst getMaster] {*}[$inst getOrigin]] eq [dict get $origins $name]} continue
+    set state [instance_state $inst]
+    set before [dict get $states $name]
+    if {$state eq $before} continue
+    if {[lrange $state 0 3] ne [lrange $before 0 3]} {
+      set box [$inst getBBox]
+      lappend changed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  } else {
+    set box [$inst getBBox]
+    lappend changed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -68,43 +111,78 @@ foreach inst [[block] getInsts] {
     }
   }
 }
+# The repair also drops the wires of some nets it reconnects
+set unwired 0
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+    incr unwired
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "[dict size $touched] nets rerouted"
+puts "[dict size $touched] nets touched by the repair ($unwired of them left without wires by it), [llength $changed_cells] cells new, moved or resized"
 global_route -end_incremental -congestion_report_file $build_dir/$stage.congestion.rpt
 report_step "placement and global route"
 
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-utl::teeStringBegin
-detailed_route \
-  -output_drc $build_dir/$stage.drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
-set text [utl::teeStringEnd]
-report_step "detailed route"
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
-if {![llength $counts]} {
-  error "detailed_route reported no violation count"
+set entries {}
+foreach net [[block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set entries [$net getName] [[$net getWire] length]
+  }
 }
-set violations [lindex $counts end]
-if {![design_is_routed -verbose]} {
+lassign [fence_untouched_nets $touched $eco_fence_margin $changed_cells] detached keepouts freed
+foreach net $freed {
+  dict set touched [$net getName] $net
+}
+report_step "fence"
+
+# The special nets go and the untouched wires come back before the
+# shared checks, which then see the whole slice
+proc restore_untouched_nets {} {
+  global keepouts detached entries
+  foreach keepout $keepouts {
+    odb::dbNet_destroy $keepout
+  }
+  set changed 0
+  foreach {net wire} $detached {
+    set other [$net getWire]
+    if {$other ne "NULL"} {
+      odb::dbWire_destroy $other
+    }
+    $wire attach $net
+    if {[$wire length] != [dict get $entries [$net getName]]} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "$changed untouched wires changed during the route"
+  }
+  puts "[expr {[llength $detached] / 2}] untouched wires attached again unchanged"
+}
+set violations [route_in_detail ", nets rerouted [dict size $touched]" restore_untouched_nets]
+if {$violations} {
   write_db $build_dir/$stage.failed.odb
-  error "nets left unrouted"
+  error "the route of the touched nets ends with $violations violations"
 }
-check_legal
-check_supplies
+
+# ----------------------------------------------------------------------
+# Timing of the routed result
+# ----------------------------------------------------------------------
 read_tree_constraints func
 check_constraints
-
-set stream [open $build_dir/$stage.area.txt w]
-puts $stream [format "standard cells area %.1f um2, router violations %d, nets rerouted %d" [cell_area] $violations [dict size $touched]]
-close $stream
-puts "router violations $violations"
+extract_and_read $build_dir/$stage.spef
+report_timing_summary $build_dir/$stage
+report_corner_slacks $build_dir/$stage.corners.txt
+write_clock_report $build_dir/$stage.clock.txt
+report_step "timing"
 
 write_stage

@@ -163,7 +163,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 # Repair on the extracted routed database, where that is cheaper than a
 # rerun; make final-slice SLICE_FINAL_FROM=eco then fills its output
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
-                         $(DSCD_ROOT)/flow/eco.tcl FORCE
+                         $(DSCD_ROOT)/flow/eco.tcl $(DSCD_ROOT)/flow/eco_fence.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route,)
 
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs

@@ -89,6 +89,12 @@ set route_layer_adjustments {
 # sign-off reports.
 set route_end_iteration 30
 
+# The ECO stage routes only the nets that its repair touched. The other
+# routed nets reach the router as fixed shapes where their guides come
+# within this distance (um) of a touched net's guides, and not at all
+# farther away.
+set eco_fence_margin 6.0
+
 # ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
