@@ -59,15 +59,33 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_di
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-# Cells keep their places; only new and resized ones are legalized. An
-# instance whose master, place or pin connections change touches the
-# nets on its pins (pin swaps change connections alone).
+# Cells keep their places; only new and resized ones are legalized. A
+# new cell, or one whose master or place changes, touches every net on
+# its pins; a pin that the repair connects elsewhere (a pin swap, a load
+# moved behind a new buffer) touches its old and its new net.
 proc instance_state {inst} {
-  list [$inst getMaster] {*}[$inst getOrigin] [$inst getOrient] [lmap term [$inst getITerms] {$term getNet}]
+  list [$inst getMaster] {*}[$inst getOrigin] [$inst getOrient]
+}
+proc pin_nets {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    dict set pins [[$term getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
 }
 set states {}
+set connections {}
 foreach inst [[block] getInsts] {
   dict set states [$inst getName] [instance_state $inst]
+  dict set connections [$inst getName] [pin_nets $inst]
+}
+proc touch_net {name} {
+  global touched
+  set net [[block] findNet $name]
+  if {$name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
+  }
 }
 
 global_route -start_incremental
@@ -91,24 +109,26 @@ set touched {}
 set changed_cells {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
+  set pins [pin_nets $inst]
   if {[dict exists $states $name]} {
     $inst setPlacementStatus PLACED
-    set state [instance_state $inst]
-    set before [dict get $states $name]
-    if {$state eq $before} continue
-    if {[lrange $state 0 3] ne [lrange $before 0 3]} {
-      set box [$inst getBBox]
-      lappend changed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[instance_state $inst] eq [dict get $states $name]} {
+      set before [dict get $connections $name]
+      dict for {pin net} $pins {
+        if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
+          touch_net $net
+          if {[dict exists $before $pin]} {
+            touch_net [dict get $before $pin]
+          }
+        }
+      }
+      continue
     }
-  } else {
-    set box [$inst getBBox]
-    lappend changed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  set box [$inst getBBox]
+  lappend changed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict for {pin net} $pins {
+    touch_net $net
   }
 }
 # The repair also drops the wires of some nets it reconnects
