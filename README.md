@@ -67,11 +67,14 @@ Open, each with its figure in `signoff/pending` or below:
   endpoints (line-memory window registers into the reconstruction's
   first stage), and 14 data pins and 53 clock pins break their slew
   limits. The ECO stage's repair cleared the setup miss (+0.1 ps without
-  clock reconvergence pessimism removal) and the data slews, but its
-  detailed route did not finish: the first attempt ran out of memory
-  beside two sign-off runs, and the second, alone, ended its first pass
-  with 3,339,657 markers for a cause not yet found. The final database is
-  therefore the routed one (run s12).
+  clock reconvergence pessimism removal, on unextracted wires) and the
+  data slews, but its detailed route has not finished. In run s12 it
+  broke because the router reads routed nets as initial routing and
+  fails on them (3,339,657 markers, then a crash); since run e01 the
+  stage routes only the touched nets and gives the router the other wires
+  as fixed shapes. Its first run came down to 13 markers on M2 and was
+  killed for memory beside another job (36 GB); the next run is still to
+  come. The final database is therefore the routed one (run s12).
 - The slice's port registers spread by 65.3 ps at the slow corner, over
   the 58.8 ps allowed, and its ungated registers alone by 120.7 ps.
 - The top's M6 supply ties across the slices no longer fit, because the
