@@ -133,10 +133,38 @@ if {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) eq "1"} 
   set ::clock_tree_built 1
 }
 set ::MODE $mode
-read_sdc $sdc_file
-if {$clock_timing eq "propagated"} {
-  set_propagated_clock [all_clocks]
+
+# Sign-off times the top with the slices as blocks, whose registers its
+# port budgets leave out of the mean arrival, and it clocks the gated
+# registers in shift mode too. While the reference pins are picked, the
+# cells on the slices' clock ports are therefore disabled, and in shift
+# mode the clock gates' SE pins are held low, since OpenSTA passes no
+# clock edge through a clock gate whose SE is held at 1.
+set slice_entries {}
+foreach inst $slice_insts {
+  set loads [get_pins -of_objects [get_nets $inst/core_clk] -filter "direction == input"]
+  set loads [lsearch -all -inline -not -exact [lmap pin $loads {get_full_name $pin}] $inst/core_clk]
+  if {[llength $loads] != 1} {
+    error "$inst/core_clk has [llength $loads] cell inputs, not one clock entry"
+  }
+  dict set slice_entries $inst [lindex $loads 0]
 }
+set entry_cells [get_cells -of_objects [get_pins [dict values $slice_entries]]]
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend gate_enables [get_pins [get_full_name $gate]/SE]
+}
+if {![llength $gate_enables]} {
+  error "no clock gate found"
+}
+if {$clock_timing eq "propagated"} {
+  set_disable_timing $entry_cells
+}
+if {$mode eq "shift"} {
+  set_case_analysis 0 $gate_enables
+}
+
+read_sdc $sdc_file
 
 # The slice constraints derate the SRAMs' typical view by 10%, which the
 # top's SDC does not repeat
@@ -144,10 +172,11 @@ set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-# shift mode holds SE high at the scan flops and leaves scan_en free with
-# a scan port's input delays, as the top's own shift report does.
+# Shift mode holds SE high at the scan flops and leaves scan_en free, as
+# the top's own shift report does. scan_en then gets a scan port's
+# budget, which counts like the others from the mean register arrival.
 if {$mode eq "shift"} {
+  unset_case_analysis $gate_enables
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
   set held {}
@@ -157,10 +186,18 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $held
   foreach clock {core_clk link_clk} {
     set scan_delay [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay -clock $clock -max $scan_delay -add_delay $scan_enable
-    set_input_delay -clock $clock -min 0 -add_delay $scan_enable
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $scan_delay -add_delay $scan_enable
+    set_input_delay {*}$outside -min 0 -add_delay $scan_enable
   }
   puts "shift mode: SE held high at [llength $held] pins"
+}
+
+# OpenSTA keeps the slices' registers unclocked after their entries are
+# enabled again, until the clocks are set anew.
+if {$clock_timing eq "propagated"} {
+  unset_disable_timing $entry_cells
+  set_propagated_clock [all_clocks]
 }
 
 set check_report $report_prefix.check_setup.rpt
@@ -168,6 +205,41 @@ check_setup -verbose > $check_report
 set stream [open $check_report]
 set check_text [string trim [read $stream]]
 close $stream
+
+# ----------------------------------------------------------------------
+# Clock arrival by level
+# ----------------------------------------------------------------------
+# Mean arrival at the registers of the top and of each slice, midway
+# between early and late as the port budgets take it, with the arrival
+# at the first cell of each slice's clock tree. The top's tree is built
+# to meet the slices' mean, so the means should agree.
+set arrival_rows {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  set groups {}
+  dict for {pin corners} $pins {
+    set level top
+    foreach inst $slice_insts {
+      if {[string match $inst/* [get_full_name $pin]]} {
+        set level $inst
+      }
+    }
+    dict lappend groups $level [expr {[lindex [dict values $corners] 0] * 1e12}]
+  }
+  foreach level [lsort [dict keys $groups]] {
+    set values [dict get $groups $level]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set entry "-"
+    set latency "-"
+    if {$level in $slice_insts} {
+      set entry_pin [get_pins [dict get $slice_entries $level]]
+      set times [::clock_arrival::at_vertex [lindex [$entry_pin vertices] 0] rise 1]
+      set entry [format %.1f [expr {[lindex [dict values [dict get $times $clock]] 0] * 1e12}]]
+      set latency [format %.1f [expr {$mean - $entry}]]
+    }
+    lappend arrival_rows [format "%-10s %-9s %9d %9.1f %9s %9s" $clock $level [llength $values] $mean $entry $latency]
+  }
+}
+set reference_pins [lmap key [lsort [array names ::clock_arrival::chosen]] {split $key ,}]
 
 # ----------------------------------------------------------------------
 # Slack per clock
@@ -213,6 +285,13 @@ foreach clock [lsort -unique [concat [dict keys $setup_worst] [dict keys $hold_w
 puts $summary [format "overall setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 puts $summary "check_setup: [expr {$check_text eq "" ? "clean" : "not clean, see $check_report"}]"
+puts $summary [format "%-10s %-9s %9s %9s %9s %9s" clock registers count "mean ps" "entry ps" "tree ps"]
+foreach row $arrival_rows {
+  puts $summary $row
+}
+foreach pair $reference_pins {
+  puts $summary "port budget reference of [lindex $pair 0]: [lindex $pair 1]"
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report_prefix.setup.rpt
