@@ -80,7 +80,17 @@ if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef $view_dir/dscd_slice_$view.spef
   write_spef $spef
+
+  # A name that the SPEF reader cannot match leaves its net without
+  # parasitics and gives only a warning, as a database whose escaped
+  # slashes were renamed did (run t07), so any warning stops the view.
+  utl::teeStringBegin
   read_spef $spef
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^.*\[WARNING STA-[0-9]+\].*$} $text]
+  if {[llength $warnings]} {
+    error "reading $spef gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
   puts "parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement
@@ -89,5 +99,39 @@ if {$routed} {
 
 set lib $view_dir/dscd_slice_$view.lib
 write_timing_model -library_name dscd_slice_$view -cell_name dscd_slice $lib.partial
+
+# ----------------------------------------------------------------------
+# Clock insertion delay
+# ----------------------------------------------------------------------
+# The top's tree builder balances its registers to the mean of the rise
+# and fall max_clock_tree_path arcs, which write_timing_model fills with
+# the latest sink of each edge. Both clock-tree arcs are rewritten to the
+# mean rising arrival at the slice's registers, from which the port
+# budgets count, so that the top's registers meet the slices' mean. With
+# the latest sinks the top's registers came 79 ps after the slices' at
+# the slow corner (run t07). The data and clock-to-output arcs stay.
+source /opt/signoff/sdc.tcl
+set insertion [mean_clock_arrival core_clk]
+if {$insertion <= 0} {
+  error "no propagated core_clk arrival at the slice's registers"
+}
+set stream [open $lib.partial]
+set text [read $stream]
+close $stream
+set tree_arc {(timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([^"]*)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([^"]*)(")}
+set written [regexp -all -inline $tree_arc $text]
+if {[llength $written] != 2 * 7} {
+  error "expected one min and one max clock-tree arc in $lib.partial"
+}
+foreach {- - side rise - fall -} $written {
+  puts [format "core_clk %s_clock_tree_path as written: rise %.1f ps, fall %.1f ps" $side $rise $fall]
+}
+set value [format %.5f $insertion]
+regsub -all $tree_arc $text "\\1$value\\4$value\\6" text
+set stream [open $lib.partial w]
+puts -nonewline $stream $text
+close $stream
+puts [format "core_clk clock-tree arcs set to the registers' mean rising arrival, %.1f ps" $insertion]
+
 file rename -force $lib.partial $lib
 puts "wrote $lib"
