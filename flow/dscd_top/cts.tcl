@@ -16,10 +16,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # Clock trees
 # ----------------------------------------------------------------------
 # The platform's clock wire estimate (51 ohm/um) is far above the M5
-# that clock nets take. The slices are sinks whose insertion delay comes
-# from the clock-tree arcs of their views, so the strip's registers are
-# delayed to meet the slices' own registers. The clock nets get no wider
-# spacing, which the strip's vertical tracks cannot spare.
+# that clock nets take. The slices are sinks whose insertion delay the
+# builder takes from the clock-tree arcs of their views, which hold the
+# mean arrival at the slices' registers, so the strip's registers are
+# delayed to meet that mean at the slow corner. The clock nets get no
+# wider spacing, which the strip's vertical tracks cannot spare.
 set_wire_rc -clock -layer $clock_rc_layer
 clock_tree_synthesis \
   -buf_list $clock_buffers \
