@@ -27,3 +27,4 @@ s12,2026-12-20,dscd_slice,grt,-27.8,-88.3,5.1,0,,10439.3,9c3a66a
 s12,2026-12-20,dscd_slice,route,,,,,0,10439.3,9c3a66a
 s12,2026-12-20,dscd_slice,final,-34.8,-111.7,11.3,,0,10439.3,8f4c827
 t06,2026-12-20,dscd_top,final,112.6,0.0,4.1,0,0,1008.8,8f4c827
+t07,2026-12-20,dscd_top,final,141.2,0.0,4.8,0,0,1004.4,c262253

@@ -31,7 +31,7 @@ signed off.
 | Cells, slice / top | at most 1.5 times the plan | 66,930 of 69,000 / 3,375 of 12,000 | `signoff` size, g01 |
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup -34.8 ps (7 endpoints), hold +11.3 ps (FF) | g01 on run s12 |
 | Core and link clock, top | 1176 and 1600 ps | setup +112.6 ps (SS), hold +4.1 ps (FF), shift mode setup +5.46 ns | g01 on run t06 |
-| Flat timing, both levels | as above | slow func setup -34.8 ps (the slice's own paths), hold -14.0 ps; fast func hold -8.4 ps; shift hold -68.1 ps (slow) and -77.3 ps (fast), all hold misses on scan_in and scan_en port paths | `make flat-timing FLAT_SPEF=signoff`, g01 |
+| Flat timing, both levels | as above | slow func setup -34.8 ps (the slice's own paths); hold +23.2 ps (slow) and +6.1 ps (fast) in both modes; the top's registers 18.7 ps (SS) and 29.0 ps (FF) before the slices' | `make flat-timing FLAT_SPEF=signoff`, run t07 (top rebuilt on the s12 views, sign-off timing group only) |
 | Scan shift | 100 MHz | shift mode setup +5.47 ns, hold +25.8 ps (slice, SS); every chain flushes at both levels | g01, `make check-scan` |
 | Port skew at port registers | 5% of the period | slice 65.3 ps at SS (58.8 allowed, 4 of 254 registers over); top core_clk 18.5 ps, link_clk 24.1 ps (80 allowed) | g01 |
 | Clock slew | 60 ps at TT | slice 152.4 ps at 53 of 5,801 clock pins | g01 |
