@@ -336,7 +336,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $leaf/$input] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name clock_balance -net_name clock_balance
+        -buffer_name clock_balance -net_name clock_balance_net
       incr balance_buffers
       incr changed
     } elseif {$offset > $clock_balance_step} {

@@ -21,6 +21,19 @@ foreach blockage [[block] getObstructions] {
   }
 }
 
+# A SPEF node name cannot tell a net from an instance of the same name,
+# and run s14's tree stage named 252 balance nets after their buffers,
+# so those nets went without parasitics in the timing views. Such nets
+# are renamed.
+set renamed 0
+foreach net [[block] getNets] {
+  if {[[block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from instances"
+
 # ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
