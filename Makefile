@@ -61,8 +61,8 @@ views: final-slice views-slice final-top views-top
 
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/dscd_slice.toml -j $(THREADS) --out build/signoff/dscd_slice || status=1; \
-	$(SIGNOFF) run signoff/dscd_top.toml -j $(THREADS) --out build/signoff/dscd_top || status=1; \
+	$(SIGNOFF) run signoff/dscd_slice.toml -j $(THREADS) --record --out build/signoff/dscd_slice || status=1; \
+	$(SIGNOFF) run signoff/dscd_top.toml -j $(THREADS) --record --out build/signoff/dscd_top || status=1; \
 	$(MAKE) -k check-phys check-scan check-xprop-final flat-timing FLAT_SPEF=signoff || status=1; \
 	exit $$status
 

@@ -38,8 +38,36 @@ if {$view eq "lef"} {
   set lef $view_dir/dscd_slice.lef
   write_abstract_lef -bloat_occupied_layers $lef.partial
   set stream [open $lef.partial]
-  set errors [check_abstract [read $stream]]
+  set text [read $stream]
   close $stream
+
+  # The bloat of the M6 obstruction reaches 0.78 um into the band below
+  # the slice's first M6 strap, which global route keeps free of signal
+  # M6 for the top's supply tie (run s14), so the obstruction starts at
+  # that strap.
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set band_high [[[block] getDieArea] yMax]
+  foreach net {VDD VSS} {
+    foreach swire [[[block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m6} {
+          set band_high [expr {min($band_high, [$box yMin])}]
+        }
+      }
+    }
+  }
+  set band_high [expr {double($band_high) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  if {![regexp {\n    LAYER M6 ;\n     RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text match x1 y1 x2 y2]} {
+    error "no M6 obstruction in the abstract"
+  }
+  if {$y1 < $band_high} {
+    set text [string map [list $match [format "\n    LAYER M6 ;\n     RECT  %s %.3f %s %s ;" $x1 $band_high $x2 $y2]] $text]
+    puts [format "M6 obstruction starts at %.3f um (was %s)" $band_high $y1]
+  }
+  set stream [open $lef.partial w]
+  puts -nonewline $stream $text
+  close $stream
+  set errors [check_abstract $text]
   if {[llength $errors]} {
     error "slice abstract refused:\n[join $errors \n]"
   }
