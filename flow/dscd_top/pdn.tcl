@@ -149,7 +149,7 @@ foreach {net y1 y2} [list VDD [$die yMin] $band_low VSS $band_high [$die yMax]] 
 # ----------------------------------------------------------------------
 # Every M7 supply shape lies between the stripes, with its centre on an
 # M7 track, and no M1 to M6 supply shape of the top lies over a slice's
-# obstruction.
+# obstruction on the same layer.
 proc grid_errors {stripes slices} {
   global m7_pitch m7_offset unit
   set track_pitch [expr {round($m7_pitch * $unit)}]
@@ -175,7 +175,8 @@ proc grid_errors {stripes slices} {
           }
         } elseif {$layer in {M1 M2 M3 M4 M5 M6}} {
           foreach box_slice $slices {
-            lassign $box_slice x1 y1 x2 y2
+            lassign $box_slice slice_layer x1 y1 x2 y2
+            if {$slice_layer ne $layer} continue
             if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
               lappend errors "$net $layer shape [$box xMin] [$box yMin] [$box xMax] [$box yMax] lies over a slice"
               break
@@ -194,7 +195,7 @@ proc grid_errors {stripes slices} {
 set slice_boxes {}
 foreach inst [macro_insts] {
   foreach box [obstruction_boxes $inst] {
-    lappend slice_boxes [lrange $box 1 end]
+    lappend slice_boxes $box
   }
 }
 set errors [grid_errors $stripes $slice_boxes]
