@@ -81,11 +81,18 @@ report_timing_summary $build_dir/$stage.before_repair
 # ----------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------
-# Setup in func mode without clock reconvergence pessimism removal, then
-# hold in the flow mode with it, as at the tree
+# Slew and capacitance first, in the flow mode, where scan_en is free.
+# In func mode its case analysis makes the scan enable nets constant,
+# and run s14 left 14 clock gate SE pins at 0.372 ns (0.32 allowed).
+# Then setup in func mode without clock reconvergence pessimism removal,
+# and hold in the flow mode with it, as at the tree.
 sta::set_crpr_enabled 0
+unset_case_analysis [get_ports scan_en]
+read_tree_constraints flow
+estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 route_incrementally
+read_tree_constraints func
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 route_incrementally
