@@ -88,14 +88,20 @@ proc touch_net {name} {
   }
 }
 
+# Slew and capacitance in the flow mode, where the scan enable nets are
+# not constant, then setup in func mode and hold in the flow mode with
+# clock reconvergence pessimism removal, as at global route
 global_route -start_incremental
 sta::set_crpr_enabled 0
+unset_case_analysis [get_ports scan_en]
+read_tree_constraints flow
 repair_design
+read_tree_constraints func
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 read_tree_constraints flow
-repair_timing -hold -hold_margin $hold_margin
 sta::set_crpr_enabled 1
+repair_timing -hold -hold_margin $hold_margin
 global_connect
 report_step "repair"
 
@@ -131,6 +137,14 @@ foreach inst [[block] getInsts] {
     touch_net $net
   }
 }
+# Nets of the markers that the route stage left are rerouted too (run
+# s14 ended its 30 passes with one M2 spacing marker)
+set stream [open $build_dir/route.drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+  touch_net $name
+}
+close $stream
+
 # The repair also drops the wires of some nets it reconnects
 set unwired 0
 foreach net [[block] getNets] {
