@@ -29,3 +29,9 @@ s12,2026-12-20,dscd_slice,final,-34.8,-111.7,11.3,,0,10439.3,8f4c827
 t06,2026-12-20,dscd_top,final,112.6,0.0,4.1,0,0,1008.8,8f4c827
 e01,2026-12-20,dscd_slice,eco,,,,,13,10445.8,f764e72
 t07,2026-12-20,dscd_top,final,141.2,0.0,4.8,0,0,1004.4,c262253
+s14,2026-12-20,dscd_slice,place,7.3,0.0,7.5,,,9424.8,8f57127
+s14,2026-12-20,dscd_slice,cts,13.7,0.0,13.3,,,10300.6,8f57127
+s14,2026-12-20,dscd_slice,grt,14.5,0.0,13.8,0,,10358.3,8f57127
+s14,2026-12-20,dscd_slice,route,,,,,1,10358.3,8f57127
+s14,2026-12-20,dscd_slice,final,10.8,0.0,2.4,,1,10358.3,2c15886
+t08,2026-12-20,dscd_top,final,122.6,0.0,0.5,0,4,1008.0,4c740d4

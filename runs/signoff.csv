@@ -14,18 +14,18 @@ dscd_slice,bench_px1_narrow_line_extra,3
 dscd_slice,bench_px1_short_line_extra,6
 dscd_slice,bench_px1_wait_cycles,6
 dscd_slice,bench_sof_after_last_beat_link_cycles,1
-dscd_slice,cell_area_um2,10439.3
+dscd_slice,cell_area_um2,10358.3
 dscd_slice,core_area_um2,26719.9
 dscd_slice,die_area_um2,27111.1
 dscd_slice,excepted_endpoints,0
 dscd_slice,exceptions,2
-dscd_slice,hold_slack_ns,0.011265
+dscd_slice,hold_slack_ns,0.002438
 dscd_slice,period_ns,1.176
-dscd_slice,power_mw,65.4727
-dscd_slice,setup_slack_ns,-0.034803
+dscd_slice,power_mw,64.9776
+dscd_slice,setup_slack_ns,0.010826
 dscd_slice,synth_cells,73791
-dscd_slice,timed_endpoints,25000
-dscd_slice,wire_length_um,651380
+dscd_slice,timed_endpoints,25628
+dscd_slice,wire_length_um,658571
 dscd_top,bench_burst_room_waits,328
 dscd_top,bench_bursts,2
 dscd_top,bench_clocks_per_line,427
@@ -41,16 +41,16 @@ dscd_top,bench_px1_narrow_line_extra,3
 dscd_top,bench_px1_short_line_extra,6
 dscd_top,bench_px1_wait_cycles,6
 dscd_top,bench_sof_after_last_beat_link_cycles,1
-dscd_top,cell_area_um2,1008.76
+dscd_top,cell_area_um2,1008
 dscd_top,core_area_um2,56583.2
 dscd_top,die_area_um2,57072
 dscd_top,excepted_endpoints,1710
 dscd_top,exceptions,8
-dscd_top,hold_slack_ns,0.004094
+dscd_top,hold_slack_ns,0.000484
 dscd_top,max_delays_ns,11.176
 dscd_top,period_ns,1.176
-dscd_top,power_mw,1.6942
-dscd_top,setup_slack_ns,0.11264
+dscd_top,power_mw,1.60837
+dscd_top,setup_slack_ns,0.122569
 dscd_top,synth_cells,3562
 dscd_top,timed_endpoints,7502
-dscd_top,wire_length_um,45617.3
+dscd_top,wire_length_um,46047.9
