@@ -23,8 +23,13 @@ The slice's ``slack`` and the top's ``macros``, ``grid`` and ``ir``
 failed only because their pending rows had nothing left under them
 ("nothing fails under the pending row ... remove the row"). Those rows
 were removed. The real misses are listed below and in
-``signoff/pending``. A second slice run with the corrected pending list
-was started, and the top was not run again.
+``signoff/pending``. A second slice run on the same databases, with the
+corrected pending list, gave::
+
+   SIGNOFF OPEN dscd_slice (not signed off): 24 passed; open: routing, clocks, electrical
+
+The top was started again with the corrected list and its own output
+folder (``build/signoff/dscd_top_g02b``).
 
 1. Top build (run t08)
 ======================
@@ -91,6 +96,23 @@ The project's checks on the final databases gave::
 The first scan flush and four-state runs stopped on the split clock
 gates, whose ICGx4 cell had no simulation model (Verilator MODMISSING).
 The model was added (commit 64b4988) and both passed.
+
+The flat timing script (``make flat-timing FLAT_SPEF=signoff``) read
+both final netlists with the sign-off runs' parasitics, with the
+reference pins of run t07. It gave the figures in the following table,
+all positive.
+
+============  ==============  ==============  ==================================
+Corner, mode  Setup WNS       Hold WNS        Mean arrival, top / slices
+============  ==============  ==============  ==================================
+slow, func    +10.8 ps        +0.4 ps         383.3 / 408.0 and 406.2 ps
+slow, shift   +1,704.4 ps     +0.4 ps         as above
+fast, func    +323.8 ps       +2.4 ps         227.8 / 255.7 and 254.4 ps
+fast, shift   +3,389.1 ps     +2.4 ps         as above
+============  ==============  ==============  ==================================
+
+The top's registers arrive 24 ps (slow) and 27 ps (fast) before the
+slices' registers, where run g01 had them 150 ps after.
 
 The clock report of the final slice (extracted) gave the registers'
 arrivals in the following table.

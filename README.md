@@ -17,8 +17,10 @@ commit d8dad8e), from its routed database without the ECO stage. Its
 final stage and views come from commits 2c15886 and 00281bd, and the top
 was built on those views in run t08 with the flow of commit 4c740d4 (run
 record g02). The `signoff` figures come from the full runs of
-both levels in run g02. Their verdicts were SIGNOFF FAIL for both levels,
-and neither level is signed off. The runs are recorded in `runs/`.
+both levels in run g02. The slice's verdict is SIGNOFF OPEN (24 passed;
+open routing, clocks and electrical), and the top's first run was SIGNOFF
+FAIL on its DRC and on pending rows since removed. Neither level is
+signed off. The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -30,7 +32,7 @@ and neither level is signed off. The runs are recorded in `runs/`.
 | Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g02 |
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +10.8 ps (SS), hold +2.4 ps (FF) | g02 on run s14 |
 | Core and link clock, top | 1176 and 1600 ps | setup +122.6 ps (SS), hold +0.5 ps (SS) and +4.2 ps (FF), shift mode setup +5.42 ns | g02 on run t08 |
-| Flat timing, both levels | as above | see run g02, section 3 | `make flat-timing FLAT_SPEF=signoff`, g02 |
+| Flat timing, both levels | as above | setup +10.8 ps (slow func), hold +0.4 ps (slow) and +2.4 ps (fast) in both modes; the top's registers 24 ps (SS) and 27 ps (FF) before the slices' | `make flat-timing FLAT_SPEF=signoff`, g02 |
 | Scan shift | 100 MHz | shift mode setup +5.42 ns, hold +20.8 ps (slice, SS); every chain flushes at both levels | g02, `make check-scan` |
 | Port skew at port registers | 5% of the period | slice 40.8 ps at SS (58.8 allowed); top core_clk 17.1 ps, link_clk 32.2 ps (80 allowed) | g02 |
 | Clock slew | 60 ps at TT | slice 62.0 ps at 5 of 5,801 clock pins; top 28.9 ps | g02 |
