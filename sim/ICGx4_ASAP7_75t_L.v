@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // ICGx4_ASAP7_75t_L.v
-// Simulation model of the kit clock gate
+// Simulation model of the stronger kit clock gate
 // ----------------------------------------------------------------------
 module ICGx4_ASAP7_75t_L (
   output GCLK,
@@ -9,13 +9,12 @@ module ICGx4_ASAP7_75t_L (
   input  CLK
 );
 
-  reg enable_latched;
-
-  // Transparent while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latched = ENA | SE;
-
-  assign GCLK = CLK & enable_latched;
+  // Same function as the x2 cell, with more drive
+  ICGx2_ASAP7_75t_L u_gate (
+    .GCLK (GCLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .CLK  (CLK)
+  );
 
 endmodule
