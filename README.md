@@ -45,7 +45,7 @@ signed off. The runs are recorded in `runs/`.
 | Power, workload run at TT | (no limit) | slice 65.0 mW, top 1.6 mW | g02 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | g02 |
 | Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); no top, no route | run s13 |
-| CI time | about 20 minutes | see the closing commit's CI | `.ci/run` |
+| CI time | about 20 minutes | 13.3 minutes from a clean clone of commit f9e6085, beside a sign-off run | `.ci/run` |
 
 ## Status
 
