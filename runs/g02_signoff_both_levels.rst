@@ -28,8 +28,10 @@ corrected pending list, gave::
 
    SIGNOFF OPEN dscd_slice (not signed off): 24 passed; open: routing, clocks, electrical
 
-The top was started again with the corrected list and its own output
-folder (``build/signoff/dscd_top_g02b``).
+The top was run again with the corrected list and its own output folder
+(``build/signoff/dscd_top_g02b``), without ``--record``, and gave::
+
+   SIGNOFF OPEN dscd_top (not signed off): 28 passed; open: drc, levels
 
 1. Top build (run t08)
 ======================

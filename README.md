@@ -17,10 +17,10 @@ commit d8dad8e), from its routed database without the ECO stage. Its
 final stage and views come from commits 2c15886 and 00281bd, and the top
 was built on those views in run t08 with the flow of commit 4c740d4 (run
 record g02). The `signoff` figures come from the full runs of
-both levels in run g02. The slice's verdict is SIGNOFF OPEN (24 passed;
-open routing, clocks and electrical), and the top's first run was SIGNOFF
-FAIL on its DRC and on pending rows since removed. Neither level is
-signed off. The runs are recorded in `runs/`.
+both levels in run g02. The verdicts are SIGNOFF OPEN for both levels:
+the slice with 24 checks passed (open routing, clocks and electrical) and
+the top with 28 (open drc and levels). Neither level is signed off. The
+runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -83,9 +83,9 @@ Open, each with its figure in `signoff/pending` or below:
 - The top's merged GDS has 4 markers of M2.S.6 (corner-to-corner
   spacing) in the east column (run t08), which its router did not report.
 - The top's `levels` check stays open while the slice's own run fails.
-- The sign-off runs of g02 also failed on pending rows that nothing
-  failed under any more (the slice's slack, the top's macros, grid and
-  ir). Those rows are removed.
+- The first sign-off runs of g02 also failed on pending rows that
+  nothing failed under any more (the slice's slack, the top's macros,
+  grid and ir). Those rows were removed, and the second runs are OPEN.
 - Revision B was taken to global route only (run s13), so neither level
   of revision B has a GDS or a sign-off run, and the comparison of the
   two revisions' pins has not been run.
