@@ -112,8 +112,9 @@ SLICE_SET   := $(DSCD_ROOT)/flow/dscd_slice/settings.tcl
 SLICE_ENV   := DSCD_REVISION=$(DSCD_REVISION)
 CLOCK_REPORT := $(DSCD_ROOT)/flow/clock_report.tcl
 
-# The final stage fills the routed database, or the ECO's once there is one
-SLICE_FINAL_FROM ?= route
+# The final stage fills the ECO stage's database; SLICE_FINAL_FROM=route
+# skips the ECO
+SLICE_FINAL_FROM ?= eco
 
 # $(1) stage, $(2) script, $(3) more environment
 slice_stage = $(call flow_stage,dscd_slice,$(1),$(2),$(SLICE_DIR),$(SLICE_ENV) $(3))
@@ -170,8 +171,8 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 	$(call slice_stage,route,flow/route.tcl)
 
-# Repair on the extracted routed database, where that is cheaper than a
-# rerun; make final-slice SLICE_FINAL_FROM=eco then fills its output
+# Repair on the extracted routed database, and a route of the nets that
+# the repair touched and of the route stage's markers
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
                          $(DSCD_ROOT)/flow/eco.tcl $(DSCD_ROOT)/flow/eco_fence.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route,)
