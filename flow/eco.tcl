@@ -138,12 +138,23 @@ foreach inst [[block] getInsts] {
   }
 }
 # Nets of the markers that the route stage left are rerouted too (run
-# s14 ended its 30 passes with one M2 spacing marker)
+# s14 ended its 30 passes with one M2 spacing marker), and so are their
+# neighbours around each marker
 set stream [open $build_dir/route.drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+set markers [read $stream]
+close $stream
+foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
   touch_net $name
 }
-close $stream
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set marker_boxes {}
+foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
+  lappend marker_boxes [lmap value [list [expr {$x1 - $eco_marker_radius}] [expr {$y1 - $eco_marker_radius}] \
+                                         [expr {$x2 + $eco_marker_radius}] [expr {$y2 + $eco_marker_radius}]] {
+    expr {round($value * $unit)}
+  }]
+}
+puts "[llength $marker_boxes] route markers, their neighbours within $eco_marker_radius um routed again"
 
 # The repair also drops the wires of some nets it reconnects
 set unwired 0
@@ -174,7 +185,7 @@ foreach net [[block] getNets] {
   }
 }
 if {[dict size $touched]} {
-  lassign [fence_untouched_nets $touched $eco_fence_margin $changed_cells] detached keepouts freed
+  lassign [fence_untouched_nets $touched $eco_fence_margin $changed_cells $marker_boxes] detached keepouts freed
   foreach net $freed {
     dict set touched [$net getName] $net
   }

@@ -113,9 +113,10 @@ proc wire_shapes {wire} {
 # A near net with a shape on M1 or M2, or a via from them, over one of
 # the boxes cells (the footprints of new, moved and resized cells) would
 # block their pins: it loses its wire instead and is routed again.
+# A near net with any shape in one of the boxes open is routed again too.
 # Returns the detached {net wire} pairs, the special nets and the nets
 # freed for the route.
-proc fence_untouched_nets {touched margin cells} {
+proc fence_untouched_nets {touched margin cells {open {}}} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set cell_bin $unit
   set cell_bins {}
@@ -189,6 +190,23 @@ proc fence_untouched_nets {touched margin cells} {
           }
         }
         if {$blocks} break
+      }
+      foreach shape $net_shapes {
+        if {$blocks} break
+        if {[llength $shape] == 3} {
+          lassign $shape via x1 y1
+          set x2 $x1
+          set y2 $y1
+        } else {
+          lassign $shape layer x1 y1 x2 y2
+        }
+        foreach box $open {
+          lassign $box bx1 by1 bx2 by2
+          if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+            set blocks 1
+            break
+          }
+        }
       }
       if {$blocks} {
         odb::dbWire_destroy $wire

@@ -106,6 +106,15 @@ set route_end_iteration 30
 set eco_fence_margin 6.0
 
 # ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+# Every net with a shape within this distance (um) of a route marker is
+# routed again with the marker's net. Run e02 rerouted the marker's net
+# alone between fixed neighbours, and the same spacing marker came back
+# 6 um away on that net.
+set eco_marker_radius 3.0
+
+# ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
 # Fill matches each row segment's implant, so every flavor is given
