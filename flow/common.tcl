@@ -7,18 +7,25 @@ set level     $::env(DSCD_LEVEL)
 set stage     $::env(DSCD_STAGE)
 set sdc_file  flow/constraints/$level.sdc
 
-# Revision B has its own outline and build folder; both revisions share
-# the synthesized netlist.
+# Revision B has its own outline and build folder, and starts from
+# revision A's scan-inserted netlist. The synthesized netlist still
+# gives the module hierarchy.
 set revision A
 if {[info exists ::env(DSCD_REVISION)] && $::env(DSCD_REVISION) ne ""} {
   set revision $::env(DSCD_REVISION)
 }
+set synth_netlist build/$level/1_synth.v
 switch $revision {
-  A       { set build_dir build/$level }
-  B       { set build_dir build/${level}_b }
+  A {
+    set build_dir     build/$level
+    set start_netlist $synth_netlist
+  }
+  B {
+    set build_dir     build/${level}_b
+    set start_netlist build/$level/scan_inserted.v
+  }
   default { error "unknown revision $revision" }
 }
-set synth_netlist build/$level/1_synth.v
 
 source flow/$level/settings.tcl
 
@@ -98,13 +105,13 @@ proc read_both_corners {} {
 # Loading
 # ----------------------------------------------------------------------
 proc load_netlist {} {
-  global tech_lef synth_netlist level
+  global tech_lef start_netlist level
   read_slow_corner
   read_lef $tech_lef
   foreach lef [cell_lefs] {
     read_lef $lef
   }
-  read_verilog $synth_netlist
+  read_verilog $start_netlist
   link_design $level
 }
 

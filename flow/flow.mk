@@ -103,10 +103,19 @@ FORCE:
 # dscd_slice
 # ----------------------------------------------------------------------
 # Revision A is the full slice. Revision B cedes a strip at the north
-# edge and builds in its own folder from the same netlist.
+# edge and builds in its own folder from revision A's scan-inserted
+# netlist and outline, with A's chains and no scan stage of its own.
 DSCD_REVISION ?= A
 SLICE_DIR   := $(DSCD_BUILD)/dscd_slice$(if $(filter B,$(DSCD_REVISION)),_b)
 SLICE_SYNTH := $(DSCD_BUILD)/dscd_slice/1_synth.v
+SLICE_SCAN_INSERTED := $(DSCD_BUILD)/dscd_slice/scan_inserted.v
+ifeq ($(DSCD_REVISION),B)
+SLICE_NETLIST   := $(SLICE_SCAN_INSERTED) $(DSCD_BUILD)/dscd_slice/floorplan.odb
+SLICE_PDN_FROM  := floorplan
+else
+SLICE_NETLIST   := $(SLICE_SYNTH)
+SLICE_PDN_FROM  := scan
+endif
 SLICE_SDC   := $(DSCD_ROOT)/flow/constraints/dscd_slice.sdc
 SLICE_SET   := $(DSCD_ROOT)/flow/dscd_slice/settings.tcl
 SLICE_ENV   := DSCD_REVISION=$(DSCD_REVISION)
@@ -124,20 +133,22 @@ $(DSCD_BUILD)/dscd_slice/synth.inputs: $(SLICE_RTL) $(DSCD_ROOT)/flow/dscd_slice
 $(SLICE_SYNTH): $(DSCD_BUILD)/dscd_slice/synth.inputs
 	$(call flow_synth,dscd_slice,$(SLICE_RTL))
 
-$(SLICE_DIR)/floorplan.inputs: $(SLICE_SYNTH) $(SLICE_SDC) $(FLOW_COMMON) \
+$(SLICE_DIR)/floorplan.inputs: $(SLICE_NETLIST) $(SLICE_SDC) $(FLOW_COMMON) \
                                $(DSCD_ROOT)/flow/dscd_slice/floorplan.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Floorplan,)
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.inputs
 	$(call slice_stage,floorplan,flow/dscd_slice/floorplan.tcl)
 
+ifneq ($(DSCD_REVISION),B)
 $(SLICE_DIR)/scan.inputs: $(SLICE_DIR)/floorplan.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/scan.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),,)
 
 $(SLICE_DIR)/scan.odb: $(SLICE_DIR)/scan.inputs
 	$(call slice_stage,scan,flow/scan.tcl)
+endif
 
-$(SLICE_DIR)/pdn.inputs: $(SLICE_DIR)/scan.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/dscd_slice/pdn.tcl FORCE
+$(SLICE_DIR)/pdn.inputs: $(SLICE_DIR)/$(SLICE_PDN_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/dscd_slice/pdn.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),,)
 
 $(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/pdn.inputs
@@ -184,6 +195,19 @@ $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(FLOW_COMMON) $
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/final.inputs
 	$(call slice_stage,final,flow/final.tcl,DSCD_FINAL_SOURCE=$(SLICE_FINAL_FROM))
+
+# ----------------------------------------------------------------------
+# Scan-inserted netlist of revision A
+# ----------------------------------------------------------------------
+# Revision A's placed database less its placement buffers, and the
+# start of revision B. Under revision B, A's databases have no rule here
+# and are taken as built.
+$(DSCD_BUILD)/dscd_slice/scan_inserted.inputs: $(DSCD_BUILD)/dscd_slice/place.odb $(DSCD_BUILD)/dscd_slice/scan.odb \
+                                               $(FLOW_COMMON) $(DSCD_ROOT)/flow/scan_inserted.tcl FORCE
+	$(call content_stamp,$(SLICE_SET),,)
+
+$(SLICE_SCAN_INSERTED): $(DSCD_BUILD)/dscd_slice/scan_inserted.inputs
+	$(call flow_stage,dscd_slice,scan_inserted,flow/scan_inserted.tcl,$(DSCD_BUILD)/dscd_slice,DSCD_REVISION=A)
 
 # ----------------------------------------------------------------------
 # GDS
@@ -250,8 +274,9 @@ $(SLICE_DIR)/place.congestion.txt: $(SLICE_DIR)/place.odb $(DSCD_ROOT)/flow/cong
 	cat $@
 
 .PHONY: synth-slice floorplan-slice scan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
-        final-slice image-slice image-final-slice congestion-slice
+        final-slice image-slice image-final-slice congestion-slice scan-inserted-slice
 synth-slice: $(SLICE_SYNTH)
+scan-inserted-slice: $(SLICE_SCAN_INSERTED)
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 scan-slice: $(SLICE_DIR)/scan.odb
 pdn-slice: $(SLICE_DIR)/pdn.odb

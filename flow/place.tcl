@@ -26,7 +26,9 @@ if {$::env(DSCD_TIMING_DRIVEN)} {
   global_placement -density $place_density
 }
 report_step "global placement"
-stitch_scan_chains $build_dir/scan_chains.txt
+if {$revision eq "A"} {
+  stitch_scan_chains $build_dir/scan_chains.txt
+}
 check_constraints
 report_step "scan stitching"
 

@@ -107,6 +107,19 @@ while 1 {
 puts [format "sizing: scan cells %.1f um2 at %.0f%% need %.1f um2 placeable; die %.3f x %.3f um gives %.1f um2" \
   $cell_area [expr {100 * $target_utilization}] $goal $die_width $die_height $placeable]
 
+# Revision B's netlist lacks the synthesis buffers that revision A's
+# sizing counted, so B takes A's outline from A's floorplan database.
+if {$revision eq "B"} {
+  set outline_db [odb::dbDatabase_create]
+  odb::read_db $outline_db build/$level/floorplan.odb
+  set outline [[[$outline_db getChip] getBlock] getDieArea]
+  set outline_unit [[$outline_db getTech] getDbUnitsPerMicron]
+  set die_width [expr {double([$outline dx]) / $outline_unit}]
+  set die_height [expr {double([$outline dy]) / $outline_unit}]
+  odb::dbDatabase_destroy $outline_db
+  puts [format "revision A outline: die %.3f x %.3f um" $die_width $die_height]
+}
+
 # The ceded share comes off the height, rounded down to the row grid
 set die_height [expr {floor($die_height * (1 - $ceded_share) / $row_height + 1e-6) * $row_height}]
 set placeable [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - $macro_loss}]

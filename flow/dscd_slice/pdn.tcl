@@ -5,7 +5,12 @@
 
 source flow/common.tcl
 
-load_stage scan
+# Revision B's netlist comes with its scan flops and chains
+if {$revision eq "B"} {
+  load_stage floorplan
+} else {
+  load_stage scan
+}
 
 # ----------------------------------------------------------------------
 # Supply nets

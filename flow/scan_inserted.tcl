@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# scan_inserted.tcl
+# Scan-inserted netlist from the placed database
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+
+# ----------------------------------------------------------------------
+# Cells of the scan stage
+# ----------------------------------------------------------------------
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $build_dir/scan.odb
+set scan_masters {}
+foreach inst [[[$scan_db getChip] getBlock] getInsts] {
+  dict set scan_masters [$inst getName] [[$inst getMaster] getName]
+}
+odb::dbDatabase_destroy $scan_db
+
+# ----------------------------------------------------------------------
+# Placed database with its chains
+# ----------------------------------------------------------------------
+# The chains are stitched after global placement, so the placed database
+# is the first that holds them. Every cell that it has and the scan stage
+# had not is a buffer of the placement stage's repair, and those are
+# named to remove_buffers, which with no match would strip every buffer.
+# They go by their timer objects, since remove_buffers reads a list of
+# names as one string and escapes the brackets of a name a second time.
+load_stage place
+
+set added {}
+set foreign {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $scan_masters $name]} continue
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend added $name
+  } else {
+    lappend foreign "$name ([[$inst getMaster] getName])"
+  }
+}
+if {[llength $foreign]} {
+  error "[llength $foreign] cells of the placed database are neither scan-stage cells nor buffers:\n[join [lrange $foreign 0 19] \n]"
+}
+if {![llength $added]} {
+  error "no placement buffers found"
+}
+set before [llength [[block] getInsts]]
+remove_buffers {*}[lmap name $added {get_cells $name}]
+set removed [expr {$before - [llength [[block] getInsts]]}]
+if {$removed != [llength $added]} {
+  error "remove_buffers took $removed cells, [llength $added] were named"
+}
+
+# Sizes and Vt go back to the scan stage's
+set db [ord::get_db]
+set restored 0
+foreach inst [[block] getInsts] {
+  set master [dict get $scan_masters [$inst getName]]
+  if {[[$inst getMaster] getName] ne $master} {
+    replace_cell [$inst getName] $master
+    incr restored
+  }
+}
+
+# Scan-stage cells that placement no longer has: synthesis buffers that
+# timing-driven placement removed, and the tie of the stitched scan_out ports
+set gone {}
+dict for {name master} $scan_masters {
+  if {[[block] findInst $name] eq "NULL"} {
+    dict incr gone [regsub {x.*} $master {}]
+  }
+}
+
+set flops 0
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+puts "removed $removed placement buffers, restored $restored cell sizes, scan flops $flops"
+puts "scan-stage cells not in the placed database: $gone"
+
+# ----------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------
+# Taps are left out; the floorplan stage places its own.
+write_verilog -remove_cells [list $tap_master] $build_dir/scan_inserted.partial.v
+file rename -force $build_dir/scan_inserted.partial.v $build_dir/scan_inserted.v
