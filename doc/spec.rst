@@ -738,10 +738,41 @@ grid, and becomes 287.712 x 89.370 um, so the block becomes 302.400 x
 north slice and the west strip's north end move south by the strip's
 height. With the macro row unchanged (7,634 um2 of each slice with its
 channels and halo), each slice's placeable area falls from 19,086 to
-about 17,692 um2, which raises its starting utilization from 48.8% to
-about 52.6% (derived from run s10's figures). The placed revision B
-slice of run s13 measures 52.5% (band 52.3%, east of the macro row
-52.8%). Revision B has been taken to global route only.
+17,692 um2.
+
+Revision B starts from revision A's scan-inserted netlist, which stays
+frozen except for buffering, sizing, Vt swaps and reordering within
+chains. That netlist is revision A's placed database with the buffers of
+its placement stage removed and the scan stage's cell sizes restored, so
+it holds A's 5,801 scan flops in A's eight chains. It lacks the 6,846
+synthesis buffers that A's timing-driven global placement had already
+removed, and the tie cell that the chains replaced. Sized by itself, it
+would give a smaller outline, so revision B takes revision A's outline
+and cedes the strip from it.
+
+By the rule of section 9.1, the starting utilization of revision B is
+the cell area of its scan-inserted netlist over the placeable core. The
+figures in the following table come from the floorplan stage and the
+floorplan check of run s16. The regions are measured, as for revision A,
+on the placed database, where placement has added its buffers.
+
+======================================  ==============================  ========
+Figure                                  Value                           Kind
+======================================  ==============================  ========
+cell area of the scan-inserted netlist  8,744.4 um2                     measured
+revision A's scan cell area, run s14    9,302.0 um2                     measured
+placeable area of the outline           17,692.2 um2                    measured
+starting utilization                    49.4% (52.6% with A's area)     derived
+placed slice, whole                     53.1%                           measured
+placed slice, logic band                52.4%                           measured
+placed slice, east of the macro row     53.7%                           measured
+======================================  ==============================  ========
+
+The regions lie within 5 points of the whole slice, as revision A's do.
+The figure of 49.4% is below the 52.6% derived for revision B before run
+s16 because the frozen netlist no longer counts the synthesis buffers,
+which placement removes in both revisions. Revision B has been taken to
+global route only.
 
 9.4 Macro row, logic band and pins
 ----------------------------------

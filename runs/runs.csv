@@ -35,3 +35,6 @@ s14,2026-12-20,dscd_slice,grt,14.5,0.0,13.8,0,,10358.3,8f57127
 s14,2026-12-20,dscd_slice,route,,,,,1,10358.3,8f57127
 s14,2026-12-20,dscd_slice,final,10.8,0.0,2.4,,1,10358.3,2c15886
 t08,2026-12-20,dscd_top,final,122.6,0.0,0.5,0,4,1008.0,4c740d4
+s16,2026-12-20,dscd_slice_b,place,8.7,0.0,7.4,,,9389.6,377f047
+s16,2026-12-20,dscd_slice_b,cts,11.2,0.0,20.3,,,9713.9,377f047
+s16,2026-12-21,dscd_slice_b,grt,19.6,0.0,19.6,0,,9760.5,377f047

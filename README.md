@@ -44,7 +44,7 @@ runs are recorded in `runs/`.
 | DRC, LVS, GDS | clean | slice: DRC 0, LVS traced clean, one router marker; top (merged GDS): 4 markers of M2.S.6, LVS traced clean | g02 |
 | Power, workload run at TT | (no limit) | slice 65.0 mW, top 1.6 mW | g02 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | g02 |
-| Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); no top, no route | run s13 |
+| Revision B | 5% of the height ceded | slice from revision A's frozen scan-inserted netlist, 49.4% starting and 53.1% placed, taken to global route (+19.6 ps) with the frozen logic check passing; no top, no route | run s16 |
 | CI time | about 20 minutes | 13.3 minutes from a clean clone of commit f9e6085, beside a sign-off run | `.ci/run` |
 
 ## Status
@@ -86,7 +86,7 @@ Open, each with its figure in `signoff/pending` or below:
 - The first sign-off runs of g02 also failed on pending rows that
   nothing failed under any more (the slice's slack, the top's macros,
   grid and ir). Those rows were removed, and the second runs are OPEN.
-- Revision B was taken to global route only (run s13), so neither level
+- Revision B was taken to global route only (run s16), so neither level
   of revision B has a GDS or a sign-off run, and the comparison of the
   two revisions' pins has not been run.
 
@@ -121,6 +121,12 @@ each with a `-faults` target that runs it on broken inputs. `bash
 tests/tb/run.sh` runs the twelve testbench runs on their own, and
 `make image-final-top` draws the top's final database and its merged GDS,
 and `make image-final-slice` the slice's final GDS.
+
+Revision B's slice starts from revision A's scan-inserted netlist, which
+`make scan-inserted-slice` writes from A's placed database. With
+`DSCD_REVISION=B` the slice targets build it in `build/dscd_slice_b`
+without a scan stage, and `signoff/dscd_slice_b.toml` holds it to that
+netlist (`-D stage=grt` judges the global-route database).
 
 One make run at a time writes in a level's build folder. The first
 recipe of a run that writes there claims the folder for as long as that
