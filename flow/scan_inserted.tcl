@@ -83,6 +83,6 @@ puts "scan-stage cells not in the placed database: $gone"
 # ----------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------
-# Taps are left out; the floorplan stage places its own.
+# Taps are left out, since the floorplan stage places its own.
 write_verilog -remove_cells [list $tap_master] $build_dir/scan_inserted.partial.v
 file rename -force $build_dir/scan_inserted.partial.v $build_dir/scan_inserted.v
