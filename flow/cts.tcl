@@ -317,6 +317,38 @@ proc clock_ancestors {term} {
   return $found
 }
 
+# A tree buffer that drives registers and also clock gates or buffers is
+# a leaf of its own registers only. An early one gets its balance buffer
+# ahead of those registers, at their centre, since a buffer ahead of its
+# input delays the gates below too: in run s15 three such buffers made the
+# rate buffer's prefetch gates 40 ps late. Returns the register pins and
+# the place, or nothing for a leaf that drives sinks alone.
+proc leaf_own_sinks {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set net [[$inst findITerm $output] getNet]
+  set shared 0
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set load [$term getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master] || ([string match ICG* $master] && [[$term getMTerm] getName] eq "CLK")} {
+      set shared 1
+      continue
+    }
+    lappend pins "[$load getName]/[[$term getMTerm] getName]"
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$shared || ![llength $pins]} {
+    return {}
+  }
+  return [list $pins [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 set balance_buffers 0
 set balance_moves   0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
@@ -326,6 +358,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set first_means $means
   }
   set changed 0
+  set moves {}
   dict for {leaf mean} $means {
     if {$leaf eq ""} continue
     set offset [expr {$mean - $reference}]
@@ -333,8 +366,13 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     set term [$inst findITerm $input]
     if {$offset < -$clock_balance_step} {
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $leaf/$input] \
+      lassign [leaf_own_sinks $inst] loads x y
+      if {![llength $loads]} {
+        set loads [list $leaf/$input]
+        lassign [$inst getLocation] x y
+      }
+      # The timer takes the names without the database's escapes
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins [string map {\\ {}} $loads]] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
         -buffer_name clock_balance -net_name clock_balance_net
       incr balance_buffers
@@ -350,11 +388,16 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         }
       }
       if {[lindex $best 0] eq [$term getNet]} continue
-      $term disconnect
-      $term connect [lindex $best 0]
-      incr balance_moves
-      incr changed
+      lappend moves $term [lindex $best 0]
     }
+  }
+  # Moves go after the round's buffers, since a buffer inserted after a
+  # move stops on the parasitics that the move left stale (EST-0104)
+  foreach {term net} $moves {
+    $term disconnect
+    $term connect $net
+    incr balance_moves
+    incr changed
   }
   puts [format "balance round %d: mean %.1f ps, %d leaves changed" $round $reference $changed]
   if {!$changed} break
