@@ -70,7 +70,7 @@ for {set step $first_step} {($step - $first_step) * $strip_grid < $period_width}
   set strip  [expr {$step * $strip_grid}]
   set east   [expr {$strip + $slice_width}]
   set pair   [expr {ceil(($east - $pair_west) / $period_width - 1e-9)}]
-  set column [expr {max($east_column_width, $pair_east + $pair * $period_width - $east)}]
+  set column [expr {max($east_column_width + $slice_halo, $pair_east + $pair * $period_width - $east)}]
   set column [expr {$strip_grid * ceil($column / $strip_grid - 1e-9)}]
   if {$die_width eq "" || $east + $column < $die_width + 1e-6} {
     set west_strip_width [format %.3f $strip]
@@ -121,9 +121,9 @@ foreach {name orient location} $slice_plan {
 # ----------------------------------------------------------------------
 # Rows, taps and blockages
 # ----------------------------------------------------------------------
-# Cutting the rows at the slices leaves rows in the west strip and the
-# east column only. The hard blockages keep repair and legalization
-# off the slices as well.
+# Cutting the rows at the slices, with the halo, leaves rows in the
+# west strip and the east column only. The hard blockages keep repair
+# and legalization off the slices as well.
 make_rows \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
   -site $site_name
@@ -132,7 +132,7 @@ tapcell \
   -distance $tap_distance \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
-  -halo_width_x 0 \
+  -halo_width_x $slice_halo \
   -halo_width_y 0
 
 foreach name $slices {

@@ -22,10 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 # Rails follow the rows of the strip and the column. The M5 pairs are
-# placed so that one is centred on the column's rows, then every 5.4 um
-# west of it, and M6 straps tie them to the M7 straps, which are the
-# block's supply pins and run over the whole die. The pair starts with
-# VDD, and its offset is taken 0.126 um west of its centre.
+# placed so that one is centred between the slices' east edge and the
+# column's margin, then every 5.4 um west of it, and M6 straps tie them
+# to the M7 straps, which are the block's supply pins and run over the
+# whole die. The pair starts with VDD, and its offset is taken 0.126 um
+# west of its centre.
 set core       [[block] getCoreArea]
 set core_x     [expr {double([$core xMin]) / $unit}]
 set column_x   [expr {double([lindex [lsort -integer [lmap inst [macro_insts] {[$inst getBBox] xMax}]] end]) / $unit}]
