@@ -23,7 +23,7 @@ The markers of run g02 lie in two pairs at x 300.66 um, y 130.66 and
 131.47 um, just west of u_slice1's east edge at x 300.672 um. The kit's
 deck, run on a flattened clip of the t08 GDS along both slice edges
 with the pin shapes merged into their metal as sign-off does, gave the
-same four markers and no other marker of a rule that stock blocks keep::
+same four markers and no marker of any other rule that sign-off judges::
 
    M2.S.6 300.659 130.656 300.665 130.663
    M2.S.6 300.666 130.664 300.672 130.671
@@ -49,10 +49,10 @@ rule asks 20 nm. The rails followed the column's rows, which the
 floorplan cut at the slices with no halo (``tapcell -halo_width_x 0``),
 so the rows of the column and of the west strip abutted the slices. The
 technology LEF carries the corner rule (``LEF58_CORNERSPACING`` 0.02 on
-M2), but the rails are the grid's fixed shapes, which the detailed
-router does not check, and the slice's abstract obstructs M2 over its
-whole outline, so no tool of the flow could see where the slice's wires
-end. The four markers were the only places where such a wire and a rail
+M2), but the rails are the grid's fixed shapes, against which the
+detailed router reported nothing, and the slice's abstract obstructs M2
+over its whole outline, so no tool of the flow could see where the
+slice's wires end. The four markers were the only places where such a wire and a rail
 corner met.
 
 2. Fix
