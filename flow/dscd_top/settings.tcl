@@ -37,8 +37,8 @@ set m4_offset         0.012
 # short of each slice. The slice's own M2 wires end 13 nm inside its
 # edge, and the column's M2 rails, which abutted that edge, came 19.8 nm
 # from two of them corner to corner (M2.S.6 asks 20 nm, run t08). The
-# router does not check the rails, and the slice's abstract obstructs
-# its whole outline, which hides where those wires end.
+# router reported nothing there, and the slice's abstract obstructs its
+# whole outline, which hides where those wires end.
 set slice_halo        0.054
 
 # Starting utilization that the strip's blockages give the top's rows,
