@@ -38,3 +38,4 @@ t08,2026-12-20,dscd_top,final,122.6,0.0,0.5,0,4,1008.0,4c740d4
 s16,2026-12-20,dscd_slice_b,place,8.7,0.0,7.4,,,9389.6,377f047
 s16,2026-12-20,dscd_slice_b,cts,11.2,0.0,20.3,,,9713.9,377f047
 s16,2026-12-21,dscd_slice_b,grt,19.6,0.0,19.6,0,,9760.5,377f047
+t10,2026-12-21,dscd_top,final,127.7,0.0,2.7,0,0,998.3,3bef863
