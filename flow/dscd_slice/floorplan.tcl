@@ -216,6 +216,29 @@ set_io_pin_constraint -group -order -pin_names $east_pins \
   -region [format "right:%.3f-%.3f" $margin_y [expr {$die_height - $margin_y}]]
 place_pins -hor_layers M4 -ver_layers M5
 
+# Revision B keeps the top's east pins where revision A has them, while
+# the north slice (MX) sits lower by twice the height each slice cedes.
+# Each east pin of B's slice therefore moves south by that height from
+# A's place, so that the pixel nets of both slices turn north by the same
+# distance in the top's east column. With A's places, u_slice1's 94 nets
+# all turned 9.72 um there, and the column overflowed.
+if {$revision eq "B"} {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db build/$level/floorplan.odb
+  set reference [[$reference_db getChip] getBlock]
+  set drop [expr {[[$reference getDieArea] dy] - [[[block] getDieArea] dy]}]
+  foreach name $east_pins {
+    set reference_box [[lindex [[$reference findBTerm $name] getBPins] 0] getBBox]
+    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+    set center_y [expr {([$reference_box yMin] + [$reference_box yMax]) / 2 - $drop}]
+    place_pin -pin_name $name -layer M4 -force_to_die_boundary \
+      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {double($center_y) / $unit}]] \
+      -pin_size [list [expr {double([$reference_box getDX]) / $unit}] [expr {double([$reference_box getDY]) / $unit}]]
+  }
+  odb::dbDatabase_destroy $reference_db
+  puts [format "east pins %.3f um south of revision A's" [expr {double($drop) / $unit}]]
+}
+
 # ----------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------
