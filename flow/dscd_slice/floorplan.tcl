@@ -233,7 +233,7 @@ if {$revision eq "B"} {
     set center_y [expr {([$reference_box yMin] + [$reference_box yMax]) / 2 - $drop}]
     place_pin -pin_name $name -layer M4 -force_to_die_boundary \
       -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {double($center_y) / $unit}]] \
-      -pin_size [list [expr {double([$reference_box getDX]) / $unit}] [expr {double([$reference_box getDY]) / $unit}]]
+      -pin_size [list [expr {double([$reference_box dx]) / $unit}] [expr {double([$reference_box dy]) / $unit}]]
   }
   odb::dbDatabase_destroy $reference_db
   puts [format "east pins %.3f um south of revision A's" [expr {double($drop) / $unit}]]
