@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------
 # Run as: python3 scripts/check_pins.py edges LIST.txt [--revision A]
 #         python3 scripts/check_pins.py compare A.txt B.txt
-# Lists come from scripts/pin_list.py.
+#         python3 scripts/check_pins.py table LIST.txt TABLE.txt
+# Lists come from scripts/pin_list.py, or are hand-off abstracts (.lef).
 
 import argparse
 import fnmatch
 import os
+import re
 import sys
 
 # ----------------------------------------------------------------------
@@ -42,6 +44,8 @@ def read_list(path):
     """Block name, die (x1, y1, x2, y2) and {port: [(layer, x1, y1, x2, y2)]}."""
     if not os.path.isfile(path):
         fail(f"no pin list {path}")
+    if path.endswith(".lef"):
+        return read_lef(path)
     block = die = None
     pins = {}
     for number, line in enumerate(open(path), 1):
@@ -63,6 +67,46 @@ def read_list(path):
             fail(f"{path}:{number}: unread line: {line.strip()}")
     if block is None or die is None or not pins:
         fail(f"{path} lacks its block, die or pins")
+    return block, die, pins
+
+
+# An abstract's origin is the die's, and its supply pins are left out as
+# pin_list.py leaves them out.
+def read_lef(path):
+    block = die = None
+    pins = {}
+    pin = layer = use = None
+    for number, line in enumerate(open(path), 1):
+        fields = line.replace(";", " ").split()
+        if not fields:
+            continue
+        try:
+            if fields[0] == "MACRO" and block is None:
+                block = fields[1]
+            elif fields[0] == "ORIGIN" and (float(fields[1]), float(fields[2])) != (0.0, 0.0):
+                fail(f"{path}:{number}: origin {fields[1]} {fields[2]} is not the die's")
+            elif fields[0] == "SIZE" and pin is None and die is None:
+                die = (0.0, 0.0, float(fields[1]), float(fields[3]))
+            elif fields[0] == "PIN":
+                pin, layer, use, boxes = fields[1], None, "SIGNAL", []
+            elif fields[0] == "USE" and pin is not None:
+                use = fields[1]
+            elif fields[0] == "LAYER" and pin is not None:
+                layer = fields[1]
+            elif fields[0] == "RECT" and pin is not None:
+                if layer is None or len(fields) != 5:
+                    raise ValueError
+                boxes.append((layer, *(float(value) for value in fields[1:])))
+            elif fields[0] == "END" and pin is not None and fields[1:] == [pin]:
+                if use not in ("POWER", "GROUND"):
+                    pins[pin] = boxes
+                pin = None
+            elif fields[0] == "OBS":
+                break
+        except (ValueError, IndexError):
+            fail(f"{path}:{number}: unread line: {line.strip()}")
+    if block is None or die is None or not pins or pin is not None:
+        fail(f"{path} lacks its macro, size or pins")
     return block, die, pins
 
 
@@ -133,23 +177,64 @@ def compare(path_a, path_b):
         problems.append(f"west, south or east edge moved: die {die_a} against {die_b}")
 
     moved = 0
-    for name in sorted(set(pins_a) & set(pins_b)):
-        boxes_a, boxes_b = sorted(pins_a[name]), sorted(pins_b[name])
-        if planned_edge(block, name) != "north":
+    print(f"{'port':<16} {'layer':<5} {'edge':<6} {'x A':>8} {'y A':>8}   {'layer':<5} {'edge':<6} {'x B':>8} {'y B':>8}  result")
+    for name in sorted(set(pins_a) | set(pins_b), key=natural):
+        boxes_a, boxes_b = sorted(pins_a.get(name, [])), sorted(pins_b.get(name, []))
+        result = "same"
+        if not boxes_a or not boxes_b:
+            result = "missing"
+        elif planned_edge(block, name) != "north":
             if boxes_a != boxes_b:
                 problems.append(f"{name} moved from {boxes_a[:1]} to {boxes_b[:1]}")
-            continue
-        keep_x = [(box[0], box[1], box[3]) for box in boxes_a] == [(box[0], box[1], box[3]) for box in boxes_b]
-        on_edge = all(edge_of(box, die_b) == "north" for box in boxes_b)
-        if not keep_x or not on_edge:
-            problems.append(f"north pin {name} moved from {boxes_a[:1]} to {boxes_b[:1]}")
-        elif boxes_a != boxes_b:
-            moved += 1
+                result = "MOVED"
+        else:
+            keep_x = [(box[0], box[1], box[3]) for box in boxes_a] == [(box[0], box[1], box[3]) for box in boxes_b]
+            on_edge = all(edge_of(box, die_b) == "north" for box in boxes_b)
+            if not keep_x or not on_edge:
+                problems.append(f"north pin {name} moved from {boxes_a[:1]} to {boxes_b[:1]}")
+                result = "MOVED"
+            elif boxes_a != boxes_b:
+                moved += 1
+                result = "moved in y"
+        for index in range(max(len(boxes_a), len(boxes_b))):
+            print(f"{name:<16} {place_text(boxes_a, index, die_a)}   {place_text(boxes_b, index, die_b)}  {result}")
     if north_order(pins_a, block) != north_order(pins_b, block):
         problems.append("the north pins changed their order")
     print(f"{path_a} against {path_b}: {len(pins_a)} and {len(pins_b)} ports, die height "
           f"{die_a[3] - die_a[1]:.3f} and {die_b[3] - die_b[1]:.3f} um, {moved} north pins moved south")
     return problems
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def place_text(boxes, index, die):
+    if index >= len(boxes):
+        return f"{'-':<5} {'-':<6} {'-':>8} {'-':>8}"
+    box = boxes[index]
+    return f"{box[0]:<5} {edge_of(box, die):<6} {(box[1] + box[3]) / 2:8.3f} {(box[2] + box[4]) / 2:8.3f}"
+
+
+# ----------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------
+def write_table(path, target):
+    block, die, pins = read_list(path)
+    lines = [f"# pin placement of {block}, written by scripts/check_pins.py from {path}",
+             f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um; x and y are the centre of each shape, in um",
+             f"{'port':<16} {'layer':<5} {'edge':<6} {'x':>8} {'y':>8} {'width':>6} {'depth':>6}"]
+    for name in sorted(pins, key=natural):
+        for box in sorted(pins[name]):
+            across, deep = (box[4] - box[2], box[3] - box[1]) if edge_of(box, die) in ("west", "east") else \
+                           (box[3] - box[1], box[4] - box[2])
+            lines.append(f"{name:<16} {box[0]:<5} {edge_of(box, die):<6} {(box[1] + box[3]) / 2:8.3f} "
+                         f"{(box[2] + box[4]) / 2:8.3f} {across:6.3f} {deep:6.3f}")
+    with open(target + ".partial", "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    os.replace(target + ".partial", target)
+    print(f"wrote {target}: {sum(len(boxes) for boxes in pins.values())} shapes of {len(pins)} ports")
+    return []
 
 
 def main():
@@ -161,7 +246,14 @@ def main():
     revisions = commands.add_parser("compare")
     revisions.add_argument("list_a")
     revisions.add_argument("list_b")
+    table = commands.add_parser("table")
+    table.add_argument("list")
+    table.add_argument("target")
     args = parser.parse_args()
+
+    if args.command == "table":
+        write_table(args.list, args.target)
+        return
 
     if args.command == "edges":
         problems = []

@@ -5,7 +5,7 @@
 # Run as: openroad -python -no_init -exit scripts/phys_faults.py KIND IN OUT
 # for the database faults (overfill, slvt), or with python3 for the text
 # faults (lef-strap, lef-stripe, pin-edge, pin-ceded, revision-b,
-# revision-b-moved, revision-b-order).
+# revision-b-moved, revision-b-order, lef-west-track, lef-north-swap).
 
 import re
 import sys
@@ -180,6 +180,40 @@ def revision_b(source, target, fault=None):
     print(f"{target}: height cut by {cut:.3f} um, {len(north)} north pins moved" + (f", fault {fault}" if fault else ""))
 
 
+def lef_pin_rects(text, port):
+    match = re.search(rf"\n  PIN {re.escape(port)}\n(.*?)\n  END {re.escape(port)}\n", text, re.S)
+    if not match:
+        sys.exit(f"no pin {port} in the abstract")
+    return match, re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(1))
+
+
+def lef_west_track(source, target):
+    """in_sof moved north by one M4 track (0.048 um) on the west edge."""
+    text = open(source).read()
+    match, rects = lef_pin_rects(text, "in_sof")
+    body = match.group(1)
+    for rect in rects:
+        x1, y1, x2, y2 = (float(value) for value in rect)
+        body = body.replace(f"RECT  {' '.join(rect)} ;", f"RECT  {x1:g} {y1 + 0.048:.3f} {x2:g} {y2 + 0.048:.3f} ;")
+    open(target, "w").write(text[:match.start(1)] + body + text[match.end(1):])
+    print(f"{target}: in_sof moved by one M4 track")
+
+
+def lef_north_swap(source, target):
+    """The two westmost north pins swapped, each at the other's x."""
+    text = open(source).read()
+    die_top = re.search(r"SIZE (\S+) BY (\S+) ;", text).group(2)
+    north = sorted((float(rects[0][0]), name) for name in re.findall(r"\n  PIN (\S+)\n", text)
+                   for rects in [lef_pin_rects(text, name)[1]] if rects and rects[0][3] == die_top)
+    if len(north) < 2:
+        sys.exit(f"fewer than two north pins in {source}")
+    (_, first), (_, second) = north[:2]
+    bodies = {name: lef_pin_rects(text, name)[0].group(1) for name in (first, second)}
+    text = text.replace(bodies[first], "\x00").replace(bodies[second], bodies[first]).replace("\x00", bodies[second])
+    open(target, "w").write(text)
+    print(f"{target}: north pins {first} and {second} swapped")
+
+
 KINDS = {
     "overfill":         overfill,
     "slvt":             slvt,
@@ -190,6 +224,8 @@ KINDS = {
     "revision-b":       revision_b,
     "revision-b-moved": lambda source, target: revision_b(source, target, "moved"),
     "revision-b-order": lambda source, target: revision_b(source, target, "order"),
+    "lef-west-track":   lef_west_track,
+    "lef-north-swap":   lef_north_swap,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
