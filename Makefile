@@ -56,14 +56,23 @@ ci: test-model check-cases
 # ----------------------------------------------------------------------
 # Every check runs even when an earlier one fails, so that one run lists
 # all the misses. signoff exits 0 when every failure is in signoff/pending.
-.PHONY: views signoff
-views: final-slice views-slice final-top views-top
+# Revision B's slice is built by its own make run (DSCD_REVISION=B), as
+# one run builds one revision of the slice.
+.PHONY: views views-b signoff
+views: final-slice views-slice final-top views-top views-top-modes views-b
+
+views-b:
+	$(MAKE) --no-print-directory DSCD_REVISION=B final-slice
+	$(MAKE) --no-print-directory views-slice-b views-top-b
 
 signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/dscd_slice.toml -j $(THREADS) --record --out build/signoff/dscd_slice || status=1; \
 	$(SIGNOFF) run signoff/dscd_top.toml -j $(THREADS) --record --out build/signoff/dscd_top || status=1; \
+	$(SIGNOFF) run signoff/dscd_slice_b.toml -j $(THREADS) --record --out build/signoff/dscd_slice_b || status=1; \
+	$(SIGNOFF) run signoff/dscd_top_b.toml -j $(THREADS) --record --out build/signoff/dscd_top_b || status=1; \
 	$(MAKE) -k check-phys check-scan check-xprop-final flat-timing FLAT_SPEF=signoff || status=1; \
+	$(MAKE) -k check-pin-revisions check-pin-revisions-faults || status=1; \
 	exit $$status
 
 clean:
@@ -71,5 +80,6 @@ clean:
 
 include flow/flow.mk
 include flow/top.mk
+include flow/top_b.mk
 include flow/checks_phys.mk
 include flow/checks_sim.mk

@@ -25,8 +25,8 @@ PHYS_PYTHON     := cd $(DSCD_ROOT) && openroad -python -no_init -exit
 PHYS_FAULT      := $(DSCD_ROOT)/scripts/fault_run.sh
 
 .PHONY: check-utilization check-vt check-m7 check-pins check-pin-revisions clock-report \
-        check-utilization-faults check-vt-faults check-m7-faults check-pins-faults clock-report-faults \
-        check-phys check-phys-faults
+        check-utilization-faults check-vt-faults check-m7-faults check-pins-faults check-pin-revisions-faults \
+        clock-report-faults check-phys check-phys-faults
 
 # ----------------------------------------------------------------------
 # Checks
@@ -54,10 +54,14 @@ check-pins:
 	cd $(DSCD_ROOT) && python3 scripts/check_pins.py edges --revision $(REVISION) \
 	  $(PHYS_BUILD)/pins/dscd_top.$(REVISION).txt $(PHYS_BUILD)/pins/dscd_slice.$(REVISION).txt
 
+# The two revisions' hand-off abstracts, every pin listed in the report
+HANDOFF_LEF_A ?= $(call phys_dir,dscd_top,A)/views/dscd_top.lef
+HANDOFF_LEF_B ?= $(call phys_dir,dscd_top,B)/views/dscd_top.lef
+
 check-pin-revisions:
-	$(call phys_pin_list,dscd_top,A)
-	$(call phys_pin_list,dscd_top,B)
-	cd $(DSCD_ROOT) && python3 scripts/check_pins.py compare $(PHYS_BUILD)/pins/dscd_top.A.txt $(PHYS_BUILD)/pins/dscd_top.B.txt
+	mkdir -p $(PHYS_BUILD)/pins
+	cd $(DSCD_ROOT) && python3 scripts/check_pins.py compare $(HANDOFF_LEF_A) $(HANDOFF_LEF_B) \
+	  > $(PHYS_BUILD)/pins/revisions.txt; status=$$?; tail -4 $(PHYS_BUILD)/pins/revisions.txt; exit $$status
 
 # Each level and corner in a session of its own, with its own Liberty
 # $(1) level, $(2) corner
@@ -160,6 +164,23 @@ check-pins-faults:
 	  python3 scripts/check_pins.py edges $(PHYS_FAULTS)/no_such.txt || status=1; \
 	exit $$status
 
+# Revision B's abstract with one west pin one M4 track off, and with
+# two north pins swapped
+check-pin-revisions-faults:
+	mkdir -p $(PHYS_FAULTS)
+	cd $(DSCD_ROOT) && python3 scripts/phys_faults.py lef-west-track $(HANDOFF_LEF_B) $(PHYS_FAULTS)/top_b.west-track.lef
+	cd $(DSCD_ROOT) && python3 scripts/phys_faults.py lef-north-swap $(HANDOFF_LEF_B) $(PHYS_FAULTS)/top_b.north-swap.lef
+	cd $(DSCD_ROOT) && status=0; \
+	$(PHYS_FAULT) pin-revisions-control $(PHYS_FAULTS)/pin-revisions-control.log PASS \
+	  python3 scripts/check_pins.py compare $(HANDOFF_LEF_A) $(HANDOFF_LEF_B) || status=1; \
+	$(PHYS_FAULT) pin-revisions-west-track $(PHYS_FAULTS)/pin-revisions-west-track.log "in_sof moved" \
+	  python3 scripts/check_pins.py compare $(HANDOFF_LEF_A) $(PHYS_FAULTS)/top_b.west-track.lef || status=1; \
+	$(PHYS_FAULT) pin-revisions-north-swap $(PHYS_FAULTS)/pin-revisions-north-swap.log "north pins changed their order" \
+	  python3 scripts/check_pins.py compare $(HANDOFF_LEF_A) $(PHYS_FAULTS)/top_b.north-swap.lef || status=1; \
+	$(PHYS_FAULT) pin-revisions-missing $(PHYS_FAULTS)/pin-revisions-missing.log "FAIL pins: no pin list" \
+	  python3 scripts/check_pins.py compare $(HANDOFF_LEF_A) $(PHYS_FAULTS)/no_such.lef || status=1; \
+	exit $$status
+
 # A missing database, and a placed one offered as routed
 clock-report-faults:
 	mkdir -p $(PHYS_FAULTS)
@@ -176,4 +197,5 @@ clock-report-faults:
 	  openroad -no_init -no_splash -threads $(PHYS_THREADS) -exit scripts/clock_report.tcl || status=1; \
 	exit $$status
 
-check-phys-faults: check-utilization-faults check-vt-faults check-m7-faults check-pins-faults clock-report-faults
+check-phys-faults: check-utilization-faults check-vt-faults check-m7-faults check-pins-faults check-pin-revisions-faults \
+                   clock-report-faults
