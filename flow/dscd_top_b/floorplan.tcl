@@ -177,6 +177,11 @@ foreach name {u_slice0 u_slice1} {
   odb::dbBlockage_create [block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# The north pins now stand over the north slice, in the row-less band
+# above it, which is blocked to the column's edge.
+set north_box [[[block] findInst u_slice1] getBBox]
+odb::dbBlockage_create [block] [$north_box xMin] [$north_box yMax] [$north_box xMax] $die_height
+
 # Row-less strip bands as in revision A, sized so that the strip keeps
 # A's row area for the same cells. The wider column's rows come on top
 # and hold only the pixel port buffers.
