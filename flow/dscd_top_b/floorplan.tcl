@@ -78,8 +78,8 @@ if {$north_y + $slice_height > $die_height} {
 # The north slice's pixel pins lie lower under B's die than under A's,
 # while the top's pixel pins stay, so every such net turns north in the
 # east column. The slices move west by whole strip steps until the
-# column's vertical tracks (M3 and M5, derated as global route derates
-# them, less one M5 supply pair) hold every net that crosses one line.
+# column's vertical tracks (M3 and M5, less one M5 supply pair) hold
+# every net that crosses one line with the margin of the settings.
 set pixel_pins {}
 foreach port [$a_block getBTerms] {
   if {![string match px1_* [$port getName]]} continue
@@ -114,9 +114,9 @@ set strip_step [expr {round($strip_grid * $unit)}]
 set supply_tracks [expr {2 * ceil((0.12 + 0.072) / 0.048)}]
 set slice_x [lindex [dict get $a_slices u_slice0] 1]
 proc column_tracks {width} {
-  global unit layer_adjustment supply_tracks
+  global unit supply_tracks
   set um [expr {double($width) / $unit}]
-  return [expr {int((floor($um / 0.036) + floor($um / 0.048)) * (1 - $layer_adjustment) - $supply_tracks)}]
+  return [expr {int(floor($um / 0.036) + floor($um / 0.048) - $supply_tracks)}]
 }
 set a_column [expr {$die_width - $slice_x - [$master getWidth]}]
 while {[column_tracks [expr {$die_width - $slice_x - [$master getWidth]}]] < $column_margin * $crossings} {

@@ -24,6 +24,15 @@ set slice_lef      $slice_view_dir/dscd_slice.lef
 set ceded_share 0.05
 
 # Vertical tracks of the east column for each pixel net that turns north
-# in it. A column of 2.592 um (99 tracks by the floorplan's count for 94
-# nets) left 20 global-route cells at the crossing line over by one.
-set column_margin 1.10
+# in it. At 1.26 (a 2.592 um column) global route left 20 cells at the
+# crossing line over by one, and at 1.48 (3.024 um) it routed.
+set column_margin 1.30
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# The strip is 1.296 um narrower than A's. At A's derating of 0.15 the
+# incremental global route after the route stage's repair was still
+# ripping up and rerouting after 16 minutes; A's strip routed at 0.10
+# when it was 9.9 um wide.
+set layer_adjustment  0.10
