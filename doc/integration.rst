@@ -14,7 +14,12 @@ Datolite-DSCD takes the compressed stream from the receiver's link layer
 on its west edge and delivers one pixel stream per slice engine to the
 scaler on its east edge. The ports and their behaviour are given in
 "Datolite-DSCD interface". This document states what the blocks around it
-must provide.
+must provide, and what the hand-off views of each revision give the chip.
+
+The block comes in two revisions with the same netlist and the same
+ports. Revision A is the full block. Revision B cedes a full-width strip
+along the north edge, at least 5% of A's height, and keeps every west,
+south and east pin where A has it. Sections 2 and 3 hold for both.
 
 2. Link layer
 =============
@@ -79,23 +84,190 @@ link layer can deliver its beats. When the held-off engine's link queue is
 full and the link layer cannot pass the other slice's chunks, both streams
 stop.
 
-4. Routing and power
+4. Outline and pins
+===================
+
+4.1 Outline
+-----------
+
+Each revision holds two copies of the hardened slice engine, the south
+one as drawn and the north one mirrored about the x axis, a west strip of
+standard cells and an east column that holds the pixel port buffers. The
+figures of the following table come from revision A's final database of
+run t08 and revision B's floorplan of run t09.
+
+======================  ========================  ========================
+Figure                  Revision A (t08)          Revision B (t09)
+======================  ========================  ========================
+Die                     302.400 x 188.730 um      302.400 x 179.280 um
+Die area                57,072 um2                54,214 um2
+Slice                   287.712 x 94.230 um       287.712 x 89.370 um
+Slices at x             12.960 um                 11.664 um
+Slices at y             0 and 94.242 um           0 and 89.406 um
+West strip              12.960 um                 11.664 um
+East column             1.728 um                  3.024 um
+======================  ========================  ========================
+
+Revision B's die is the tallest multiple of the 0.27 um row within 95% of
+A's height, so it cedes 9.450 um (5.01%). Its slices stand 1.296 um
+further west than A's. The north slice's pixel pins lie 9.7 um lower
+under B's die than under A's, while the top's pixel pins stay, so all 94
+pixel nets of the north slice turn north in the east column. With A's
+column of 1.728 um, global route of revision B overflowed 2,118 times
+there (run t09), and the column was widened until its vertical tracks
+hold those nets with a tenth to spare.
+
+4.2 Signal pins
+---------------
+
+Every signal pin is a 0.024 um wide shape at the die's edge, 0.084 um
+deep. The edges are given in the following table, for revision A's die.
+Revision B has the same pins at the same places and layers, except that
+the north pins stand on B's north edge at the same x and in the same
+order.
+
+=====  ==================================  =====  =====  ========================
+Edge   Ports                               Pins   Layer  Span
+=====  ==================================  =====  =====  ========================
+West   ``in_*``                            134    M4     y 89.676 to 102.444 um
+East   ``px0_*``, ``px1_*``                188    M4     y 48.204 to 141.612 um
+North  ``frm_*``, ``sts_*``                9      M5     x 12.108 to 12.876 um
+South  clocks, resets, ``scan_*``,         46     M5     x 5.196 to 9.516 um
+       ``test_mode``
+=====  ==================================  =====  =====  ========================
+
+Revision A's north pins lie at y 188.730 um and revision B's at y
+179.280 um. In revision B they stand above the north slice, whose edge is
+0.504 um below the die's, and their wires run west in that band. No
+west, east or south pin of revision A reaches the strip that revision B
+cedes.
+
+The hand-off of each revision holds its pin table (``dscd_top.pins.txt``),
+written from its abstract with the layer, edge and centre of every pin.
+``make check-pin-revisions`` compares the two abstracts pin by pin and
+fails on any change other than a north pin moved in y.
+
+5. Routing and power
 ====================
 
-4.1 M7 reservation
+5.1 M7 reservation
 ------------------
 
 One third of the M7 tracks over the block is left to the SoC's pixel and
 frame-buffer buses. The reservation is in stripes of 20 tracks (1.28 um)
 every 60 tracks (3.84 um), aligned to the block's origin, because M7 has a
 64 nm pitch. The block's own M7 power straps lie between the stripes, and
-the hand-off LEF obstructs M7 only over the block's own M7 shapes.
+the hand-off LEF obstructs M7 only over the block's own M7 shapes. Both
+revisions have the same 79 stripes over their full height.
 
-4.2 Power feed
+5.2 Supply pins
+---------------
+
+The block's supply pins are its M7 straps, 0.544 um wide and centred on
+tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
+0.096 um from the nearest stripe. Revision A has 78 VDD and 79 VSS straps
+over the die's full height (run t08), and revision B's grid has 79 of
+each over its height (run t09). The SoC connects them from its M8 grid.
+
+5.3 Power feed
 --------------
 
-The block's supply pins are its M7 straps. The SoC connects them from its
-M8 grid. The static IR-drop budget of 3% per rail is shared between the
-levels: 2% at the top and 1% inside each slice engine, because their drops
-add. The top's analysis feeds each rail at the crossings of its M7 straps
-with the SoC's M8 straps.
+The static IR-drop budget of 3% per rail is shared between the levels:
+2% at the top and 1% inside each slice engine, because their drops add.
+The analysis of run g02 fed each rail at every one of its pin shapes as
+an ideal supply, the top over its M7 straps (234 shapes of VDD and 237 of
+VSS) and the slice over its M6 straps (18 of each). Its figures, 0.40% at
+the top and 0.47% in the slice, therefore leave out any drop along the M7
+straps between the SoC's M8 straps. They are estimates until the SoC's
+M8 pitch is known. Revision B's drop has not been analysed.
+
+6. Timing views
+===============
+
+6.1 Clock latency
+-----------------
+
+Each Liberty view of the block is written in a session with its corner
+alone, from the final extraction, with propagated clocks and neither
+driving cell nor port delay. Its clock-tree arcs give the latency from the
+clock pins. The slice's views set their ``core_clk`` arcs to the mean
+rising arrival at the slice's registers, which the top's tree meets. The
+figures are given in the following table.
+
+======================================  ===========  ===========  ===========
+Arc (ps)                                Slow         Typical      Fast
+======================================  ===========  ===========  ===========
+Slice A, ``core_clk`` (s14)             284.6        218.3        180.4
+Top A, ``core_clk`` min / max (t08)     332.4/93.8   250.3/75.7   204.1/64.5
+Top A, ``link_clk`` min / max (t08)     156.0/207.2  117.9/159.8  96.1/132.7
+Slice B, ``core_clk`` (t09, estimate)   335.0        268.3        230.5
+======================================  ===========  ===========  ===========
+
+The top's ``core_clk`` arcs come out with the minimum above the maximum,
+as ``write_timing_model`` wrote them. Revision B's slice views come from
+its slice after the clock tree, with parasitics estimated from placement,
+and every revision B figure that rests on them is an estimate. Revision
+B's top has no timing views yet, since run t09 did not finish its route. The
+kit's SRAM models have one typical view that serves every corner, so
+every slice figure that includes a memory access is an estimate at the
+slow and fast corners.
+
+6.2 Port budgets
+----------------
+
+Each port's budget outside the block is counted from the register
+nearest the mean clock arrival of its domain, so the SoC's timing starts
+at that arrival. Every input is driven by a BUFx4 and every output loads
+10 fF. The budgets that the constraints give are listed in the following
+table. They are the same in both revisions.
+
+===========================  ==========  ==============  ==============
+Ports                        Clock       Function        Scan shift
+===========================  ==========  ==============  ==============
+``in_*``                     link_clk    0.72 ns         0.72 ns
+``px*``                      core_clk    0.47 ns         0.47 ns
+``frm_*``, ``sts_*``         core_clk    0.59 ns         0.59 ns
+``scan_*`` of core_clk       core_clk    0.4704 ns       4.0 ns
+``scan_*`` of link_clk       link_clk    0.64 ns         4.0 ns
+===========================  ==========  ==============  ==============
+
+Scan ports get 40% of their clock's period, which is 10 ns in the shift
+mode. Chains 2 and 3 shift on ``link_clk`` and the others on ``core_clk``.
+The hand-off of each revision holds the constraints of both modes,
+``dscd_top.func.sdc`` and ``dscd_top.shift.sdc``, as the block is timed.
+
+6.3 Resets
+----------
+
+The reset pins are asynchronous. Each is taken only by two-flop reset
+synchronizers in function, and drives the resets directly in test mode.
+The block's constraints bound each pin's spread over its synchronizers
+and the test bypass to the shorter clock period of the mode (1.176 ns in
+function) and time no hold against either clock. The SoC must keep both clocks running while a
+pin is low, hold a pin low for at least two ``link_clk`` cycles (3.2 ns)
+and for eight at power-up, and keep the link layer from offering a beat
+before it has seen ``in_ready`` low, as "Datolite-DSCD interface"
+section 6 states.
+
+7. Hand-off views
+=================
+
+``make views`` writes the views of both revisions, revision A's under
+``build/dscd_top/views`` and revision B's under
+``build/dscd_top_b/views``. Each holds the files of the following table.
+Revision B's GDS needs revision B's final slice stream, and its views
+need B's routed top, neither of which run t09 reached.
+
+==========================  ==============================================
+File                        Contents
+==========================  ==============================================
+``dscd_top.gds``            layout with the slices' streams
+``dscd_top.lef``            abstract, M7 obstructed only over own shapes
+``dscd_top.v``              final netlist
+``dscd_top_CORNER.lib``     timing model of one corner (slow, typical,
+                            fast), each written alone
+``dscd_top_CORNER.spef``    final extraction, one rule set for all corners
+``dscd_top.func.sdc``       constraints of the function mode
+``dscd_top.shift.sdc``      constraints of the scan shift mode
+``dscd_top.pins.txt``       pin table from the abstract
+==========================  ==============================================

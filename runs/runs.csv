@@ -35,3 +35,6 @@ s14,2026-12-20,dscd_slice,grt,14.5,0.0,13.8,0,,10358.3,8f57127
 s14,2026-12-20,dscd_slice,route,,,,,1,10358.3,8f57127
 s14,2026-12-20,dscd_slice,final,10.8,0.0,2.4,,1,10358.3,2c15886
 t08,2026-12-20,dscd_top,final,122.6,0.0,0.5,0,4,1008.0,4c740d4
+t09,2026-12-21,dscd_top_b,place,106.4,0.0,11.0,,,817.7,6b16e9b
+t09,2026-12-21,dscd_top_b,cts,63.3,0.0,4.9,,,950.1,6b16e9b
+t09,2026-12-21,dscd_top_b,grt,87.5,0.0,0.7,0,,950.1,6b16e9b

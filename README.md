@@ -44,7 +44,7 @@ runs are recorded in `runs/`.
 | DRC, LVS, GDS | clean | slice: DRC 0, LVS traced clean, one router marker; top (merged GDS): 4 markers of M2.S.6, LVS traced clean | g02 |
 | Power, workload run at TT | (no limit) | slice 65.0 mW, top 1.6 mW | g02 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | g02 |
-| Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); no top, no route | run s13 |
+| Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); top 302.400 x 179.280 um (5.01% ceded) with A's pins, built to its clock tree (+63.3 ps setup at SS, estimated), route not finished | runs s13, t09 |
 | CI time | about 20 minutes | 13.3 minutes from a clean clone of commit f9e6085, beside a sign-off run | `.ci/run` |
 
 ## Status
@@ -86,9 +86,14 @@ Open, each with its figure in `signoff/pending` or below:
 - The first sign-off runs of g02 also failed on pending rows that
   nothing failed under any more (the slice's slack, the top's macros,
   grid and ir). Those rows were removed, and the second runs are OPEN.
-- Revision B was taken to global route only (run s13), so neither level
-  of revision B has a GDS or a sign-off run, and the comparison of the
-  two revisions' pins has not been run.
+- Revision B's slice was taken to global route (run s13). Revision B's
+  top (run t09) keeps A's pins and logic, but its slices stand 1.296 um
+  further west, because the north slice's 94 pixel nets turn 9.7 um
+  north to A's pins in the east column. Its route stage did not finish:
+  the incremental global route after the stage's repair was still
+  rerouting when the run was reported. Neither level of revision B has
+  a GDS, hand-off views or a sign-off run. The pin comparison of the two
+  revisions passes on B's abstract written after its clock tree.
 
 ## Building and testing
 
@@ -109,12 +114,17 @@ databases and GDS, runs every `signoff` check on both, and then the
 project's own checks. It takes hours (the slice's detailed route alone
 took 1 hour 51 minutes at eight threads in run s12), and run w01 gives
 the time of every stage with a plan for both revisions in one session.
-`make views` builds revision A's hand-off views (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC).
+`make views` builds the hand-off views of both revisions (GDS, LEF,
+Liberty per corner, netlist, SPEF, SDC of each mode, pin table), and
+`make signoff` then runs revision B's levels after A's and compares the
+two revisions' pins (`check-pin-revisions`).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
 `place-`, `cts-`, `grt-` (slice), `route-`, `eco-` (slice) and `final-`
 followed by `slice` or `top`, and `views-slice`, `views-top`, `gds-top`.
+Revision B's top builds from revision A's scan netlist (`frozen-top`)
+with `floorplan-`, `pdn-`, `place-`, `cts-`, `route-` and `final-`
+followed by `top-b`, and `views-slice-b`, `gds-top-b`, `views-top-b`.
 The project's own checks: `check-utilization`, `check-vt`, `check-m7`,
 `check-pins`, `clock-report`, `check-scan`, `check-xprop`, `flat-timing`,
 each with a `-faults` target that runs it on broken inputs. `bash
