@@ -121,7 +121,8 @@ hold those nets with a tenth to spare.
 ---------------
 
 Every signal pin is a 0.024 um wide shape at the die's edge, 0.084 um
-deep. The edges are given in the following table, for revision A's die.
+deep. The edges are given in the following table, from revision A's
+abstract of run t08.
 Revision B has the same pins at the same places and layers, except that
 the north pins stand on B's north edge at the same x and in the same
 order.
@@ -165,7 +166,7 @@ revisions have the same 79 stripes over their full height.
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the nearest stripe. Revision A has 78 VDD and 79 VSS straps
+0.096 um from the stripe's last track. Revision A has 78 VDD and 79 VSS straps
 over the die's full height (run t08), and revision B's grid has 79 of
 each over its height (run t09). The SoC connects them from its M8 grid.
 
