@@ -114,8 +114,10 @@ further west than A's. The north slice's pixel pins lie 9.7 um lower
 under B's die than under A's, while the top's pixel pins stay, so all 94
 pixel nets of the north slice turn north in the east column. With A's
 column of 1.728 um, global route of revision B overflowed 2,118 times
-there (run t09), and the column was widened until its vertical tracks
-hold those nets with a tenth to spare.
+there (run t09). At 3.024 um the column routed, but the strip, narrowed
+to 11.664 um, overflowed 6,937 times once the route stage had repaired
+its timing. Revision B's slice position and column are therefore not
+final, and no revision B top has been routed.
 
 4.2 Signal pins
 ---------------

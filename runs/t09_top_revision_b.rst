@@ -115,9 +115,34 @@ at 0.10. Its stack was sampled in both::
    grt::GlobalRouter::updateDirtyRoutes
    grt::GlobalRouter::endIncremental
 
-The cause was not found. Where the repair put its slew buffers, and
-whether the rerouted nets crowd the east column's crossing line or the
-band above the north slice, was not read from the database.
+The second run was stopped after 9 minutes in that step, and a scratch
+session repeated the route stage up to the legalization after repair
+and then ran a full global route with congestion allowed. It ended after
+8 minutes 34 seconds with 6,937 overflows (M3 4,389, M5 1,339, M2 720),
+where the first global route of the same stage had none::
+
+   M3              126085         48545           38.50%             1 /  4 / 4389
+   Total           483695        116025           23.99%             9 / 17 / 6937
+
+Every repair cell stands in the strip (none in the column, which holds
+the 188 port buffers as in revision A). The overflow lies in the strip
+and over the slices next to it (803 at x 0 to 12 um, 2,327 at x 12 to
+40 um) and over the slices further east (3,798), at y 80 to 180 um, on
+the nets between the west pins, the input FIFO and the north slice's
+west pins (``beat_data``, ``in_data``). The strip, 1.296 um narrower than
+A's, holds A's cells on the same row area, and once the route stage's
+repair and its legalization have spread them, its vertical tracks no
+longer carry the nets, which spill onto M7 over the slices.
+
+Revision B's die width is fixed at 302.400 um, so the strip and the
+column share 14.688 um. A's strip needs its 12.960 um (run t02) and the
+column about 3 um for the north slice's turning pixel nets, which leaves
+no floorplan of the top alone that routes. A slice of revision B whose
+pixel pins stand 4.86 um lower than A's (half the ceded strip) would
+split the turn between the two slices, about half of each slice's 94
+nets crossing any one line of the column, which A's 1.728 um column
+(76 tracks) may hold. That needs the slice's pins to change and was not
+tried.
 
 4. Pins of both revisions
 =========================
@@ -177,7 +202,8 @@ run's last commit, and are the same.
 Not run or open, each for the reason given:
 
 - Revision B's route, final stage, GDS and views: the route stage did
-  not finish (section 3). B's GDS also needs B's final slice stream.
+  not finish and no floorplan of the top alone was found that routes
+  (section 3). B's GDS also needs B's final slice stream.
 - The pin comparison on B's hand-off abstract: it ran on B's abstract
   after the tree, whose pins the later stages do not move.
 - ``signoff run signoff/dscd_top_b.toml``: not run, since B has no final

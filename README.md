@@ -44,7 +44,7 @@ runs are recorded in `runs/`.
 | DRC, LVS, GDS | clean | slice: DRC 0, LVS traced clean, one router marker; top (merged GDS): 4 markers of M2.S.6, LVS traced clean | g02 |
 | Power, workload run at TT | (no limit) | slice 65.0 mW, top 1.6 mW | g02 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | g02 |
-| Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); top 302.400 x 179.280 um (5.01% ceded) with A's pins, built to its clock tree (+63.3 ps setup at SS, estimated), route not finished | runs s13, t09 |
+| Revision B | 5% of the height ceded | slice placed at 52.5% and taken to global route (+6.2 ps); top 302.400 x 179.280 um (5.01% ceded) with A's pins, built to its clock tree (+63.3 ps setup at SS, estimated), 6,937 global route overflows after the route stage's repair | runs s13, t09 |
 | CI time | about 20 minutes | 13.3 minutes from a clean clone of commit f9e6085, beside a sign-off run | `.ci/run` |
 
 ## Status
@@ -90,8 +90,9 @@ Open, each with its figure in `signoff/pending` or below:
   top (run t09) keeps A's pins and logic, but its slices stand 1.296 um
   further west, because the north slice's 94 pixel nets turn 9.7 um
   north to A's pins in the east column. Its route stage did not finish:
-  the incremental global route after the stage's repair was still
-  rerouting when the run was reported. Neither level of revision B has
+  after the stage's repair the narrower strip overflowed 6,937 times in
+  global route. With the die's width fixed, no floorplan of the top
+  alone was found that routes (run t09). Neither level of revision B has
   a GDS, hand-off views or a sign-off run. The pin comparison of the two
   revisions passes on B's abstract written after its clock tree.
 
