@@ -141,8 +141,18 @@ no floorplan of the top alone that routes. A slice of revision B whose
 pixel pins stand 4.86 um lower than A's (half the ceded strip) would
 split the turn between the two slices, about half of each slice's 94
 nets crossing any one line of the column, which A's 1.728 um column
-(76 tracks) may hold. That needs the slice's pins to change and was not
-tried.
+(76 tracks) may hold. That needs the slice's pins to change.
+
+A trial in the work build moved the 94 pixel pins of B's slice abstract
+4.848 um south (101 M4 tracks) by editing a copy of it. The floorplan
+then counted 65 crossings and moved the slices west by one strip step
+only (strip 12.528 um, column 2.160 um). Placement, the tree (setup
++70.4 ps, hold +5.0 ps) and the first global route (15.37%, no
+overflow) passed, and the route stage's repair and legalization moved
+cells by 4,955.7 um in all with 15% more wire, as in revision A. Its
+incremental global route was still running after eight minutes when the
+trial was stopped, so it gives no verdict. The abstract was restored,
+and no file of the slice was changed.
 
 4. Pins of both revisions
 =========================
