@@ -39,3 +39,6 @@ s16,2026-12-20,dscd_slice_b,place,8.7,0.0,7.4,,,9389.6,377f047
 s16,2026-12-20,dscd_slice_b,cts,11.2,0.0,20.3,,,9713.9,377f047
 s16,2026-12-21,dscd_slice_b,grt,19.6,0.0,19.6,0,,9760.5,377f047
 t10,2026-12-21,dscd_top,final,127.7,0.0,2.7,0,0,998.3,3bef863
+t09,2026-12-21,dscd_top_b,place,106.4,0.0,11.0,,,817.7,6b16e9b
+t09,2026-12-21,dscd_top_b,cts,63.3,0.0,4.9,,,950.1,6b16e9b
+t09,2026-12-21,dscd_top_b,grt,87.5,0.0,0.7,0,,950.1,6b16e9b

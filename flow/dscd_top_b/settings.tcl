@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Revision B top settings over the top's
+# ----------------------------------------------------------------------
+
+source flow/dscd_top/settings.tcl
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+# Revision B starts from A's scan-inserted netlist and A's final
+# database, and times itself with the top's constraints and B's slice.
+set sdc_file       flow/constraints/dscd_top.sdc
+set synth_netlist  build/dscd_top/scan_stitched.v
+set revision_a_db  build/dscd_top/6_final.odb
+set slice_view_dir build/dscd_slice_b/views
+set slice_lef      $slice_view_dir/dscd_slice.lef
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# Share of A's height that B cedes at the north edge; the die may cede
+# more, never less.
+set ceded_share 0.05
+
+# Vertical tracks of the east column for each pixel net that turns north
+# in it. At 1.26 (a 2.592 um column) global route left 20 cells at the
+# crossing line over by one, and at 1.48 (3.024 um) it routed.
+set column_margin 1.30
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# The strip is 1.296 um narrower than A's. At A's derating of 0.15 the
+# incremental global route after the route stage's repair was still
+# ripping up and rerouting after 16 minutes; A's strip routed at 0.10
+# when it was 9.9 um wide.
+set layer_adjustment  0.10
