@@ -75,14 +75,14 @@ if {$north_y + $slice_height > $die_height} {
     [expr {double($north_y + $slice_height) / $unit}] [expr {double($die_height) / $unit}]]
 }
 
-# The north slice's pixel pins lie lower under B's die than under A's,
-# while the top's pixel pins stay, so every such net turns north in the
-# east column. The slices move west by whole strip steps until the
-# column's vertical tracks (M3 and M5, less one M5 supply pair) hold
-# every net that crosses one line with the margin of the settings.
+# The slices' pixel pins lie lower under B's die than under A's, while
+# the top's pixel pins stay, so the pixel nets turn north in the east
+# column. The slices move west by whole strip steps until the column's
+# vertical tracks (M3 and M5, less one M5 supply pair) hold every net
+# that crosses one line with the margin of the settings.
 set pixel_pins {}
 foreach port [$a_block getBTerms] {
-  if {![string match px1_* [$port getName]]} continue
+  if {![string match px* [$port getName]]} continue
   set box [$port getBBox]
   dict set pixel_pins [$port getName] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -90,13 +90,15 @@ set crossing_y {}
 foreach term [$master getMTerms] {
   set name [$term getName]
   if {![string match px_* $name]} continue
-  set top_name px1_[string range $name 3 end]
-  if {![dict exists $pixel_pins $top_name]} {
-    error "no top port $top_name for the slice pin $name"
-  }
   set box [$term getBBox]
-  set slice_pin [expr {$north_y + $slice_height - ([$box yMin] + [$box yMax]) / 2}]
-  lappend crossing_y [list $slice_pin [dict get $pixel_pins $top_name]]
+  set local_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {engine slice_pin} [list 0 $local_y 1 [expr {$north_y + $slice_height - $local_y}]] {
+    set top_name px${engine}_[string range $name 3 end]
+    if {![dict exists $pixel_pins $top_name]} {
+      error "no top port $top_name for the slice pin $name"
+    }
+    lappend crossing_y [list $slice_pin [dict get $pixel_pins $top_name]]
+  }
 }
 set crossings 0
 foreach pair $crossing_y {
@@ -129,7 +131,7 @@ foreach port [$a_block getBTerms] {
     error "south pin [$port getName] would lie under the south slice"
   }
 }
-puts [format "%d pixel nets of the north slice cross one line in the east column: column %.3f um (%d tracks), A's %.3f um (%d tracks)" \
+puts [format "%d pixel nets cross one line in the east column: column %.3f um (%d tracks), A's %.3f um (%d tracks)" \
   $crossings [expr {double($die_width - $slice_x - [$master getWidth]) / $unit}] \
   [column_tracks [expr {$die_width - $slice_x - [$master getWidth]}]] [expr {double($a_column) / $unit}] [column_tracks $a_column]]
 
