@@ -105,12 +105,16 @@ repair_timing -hold -hold_margin $hold_margin
 global_connect
 report_step "repair"
 
+# A resized cell stays free to move, since in run s15's ECO an upsized
+# cell held in place overlapped its neighbour
 foreach inst [[block] getInsts] {
-  if {[dict exists $states [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $states $name] && [instance_state $inst] eq [dict get $states $name]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+check_legal
 set touched {}
 set changed_cells {}
 foreach inst [[block] getInsts] {
@@ -185,7 +189,17 @@ foreach net [[block] getNets] {
   }
 }
 if {[dict size $touched]} {
-  lassign [fence_untouched_nets $touched $eco_fence_margin $changed_cells $marker_boxes] detached keepouts freed
+  # Pin access of the touched nets: a fixed M1 or M2 shape over any cell
+  # that a touched net reaches shorted or crowded its pin in run s15's
+  # ECO (3 markers left), so such a shape's net is routed again too
+  set pin_cells $changed_cells
+  dict for {name net} $touched {
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $marker_boxes] detached keepouts freed
   foreach net $freed {
     dict set touched [$net getName] $net
   }

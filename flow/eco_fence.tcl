@@ -111,7 +111,7 @@ proc wire_shapes {wire} {
 # copies the shapes of those whose guides come within margin um of a
 # touched net's guides onto a special net of their own, eco_keepout_ID.
 # A near net with a shape on M1 or M2, or a via from them, over one of
-# the boxes cells (the footprints of new, moved and resized cells) would
+# the boxes cells (the footprints of cells whose pins the route reaches) would
 # block their pins: it loses its wire instead and is routed again.
 # A near net with any shape in one of the boxes open is routed again too.
 # Returns the detached {net wire} pairs, the special nets and the nets
