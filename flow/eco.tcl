@@ -57,6 +57,77 @@ report_corner_slacks $build_dir/$stage.before_repair.corners.txt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/$stage.electrical_before.rpt
 
 # ----------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------
+# A faster flavor of a cell has the same footprint and pins, so a swap
+# keeps every wire. Slew misses are met by swapping their drivers first,
+# and the stage routes only when a miss is left that swaps cannot meet:
+# run s15's routed slice had 5 slews up to 8 ps over the limit and no
+# router marker, and the ECO's route then left markers of its own.
+proc faster_master {master} {
+  foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slower $master]} {
+      set name "[string range $master 0 end-[string length $slower]]$faster"
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+proc slew_violators {file} {
+  report_check_types -violators -max_slew > $file
+  set stream [open $file]
+  set pins [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $stream]]
+  close $stream
+  return [lmap {line pin} $pins {set pin}]
+}
+sta::set_crpr_enabled 0
+unset_case_analysis [get_ports scan_en]
+read_tree_constraints flow
+set swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [slew_violators $build_dir/$stage.slew_round.rpt]
+  if {![llength $violators]} break
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [get_cells $name]
+    set faster [faster_master [get_property $inst ref_name]]
+    if {$faster ne ""} {
+      replace_cell $inst $faster
+      incr swaps
+    }
+  }
+}
+set slews_left [llength [slew_violators $build_dir/$stage.slew_swapped.rpt]]
+report_check_types -violators -max_capacitance -max_fanout > $build_dir/$stage.load_swapped.rpt
+set loads_left [regexp -all {VIOLATED} [exec cat $build_dir/$stage.load_swapped.rpt]]
+sta::set_crpr_enabled 1
+set hold_flow [worst_slack -min]
+read_tree_constraints func
+set setup_func [worst_slack -max]
+set hold_func [worst_slack -min]
+set stream [open $build_dir/route.drc.rpt]
+set route_markers [regexp -all {violation type} [read $stream]]
+close $stream
+set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers}]
+puts [format "%d drivers swapped to a faster flavor; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
+  $swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
+  [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
+report_step "swaps"
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 # Cells keep their places; only new and resized ones are legalized. A
@@ -91,19 +162,21 @@ proc touch_net {name} {
 # Slew and capacitance in the flow mode, where the scan enable nets are
 # not constant, then setup in func mode and hold in the flow mode with
 # clock reconvergence pessimism removal, as at global route
-global_route -start_incremental
-sta::set_crpr_enabled 0
-unset_case_analysis [get_ports scan_en]
-read_tree_constraints flow
-repair_design
-read_tree_constraints func
-repair_timing -setup -setup_margin $route_setup_margin
-unset_case_analysis [get_ports scan_en]
-read_tree_constraints flow
-sta::set_crpr_enabled 1
-repair_timing -hold -hold_margin $hold_margin
-global_connect
-report_step "repair"
+if {!$swap_only} {
+  global_route -start_incremental
+  sta::set_crpr_enabled 0
+  unset_case_analysis [get_ports scan_en]
+  read_tree_constraints flow
+  repair_design
+  read_tree_constraints func
+  repair_timing -setup -setup_margin $route_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  read_tree_constraints flow
+  sta::set_crpr_enabled 1
+  repair_timing -hold -hold_margin $hold_margin
+  global_connect
+  report_step "repair"
+}
 
 # A resized cell stays free to move, since in run s15's ECO an upsized
 # cell held in place overlapped its neighbour
@@ -176,7 +249,9 @@ dict for {name net} $touched {
   }
 }
 puts "[dict size $touched] nets touched by the repair ($unwired of them left without wires by it), [llength $changed_cells] cells new, moved or resized"
-global_route -end_incremental -congestion_report_file $build_dir/$stage.congestion.rpt
+if {!$swap_only} {
+  global_route -end_incremental -congestion_report_file $build_dir/$stage.congestion.rpt
+}
 report_step "placement and global route"
 
 # ----------------------------------------------------------------------
