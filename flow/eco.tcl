@@ -180,8 +180,10 @@ if {!$swap_only} {
 
 # A resized cell stays free to move, since in run s15's ECO an upsized
 # cell held in place overlapped its neighbour
+set statuses {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
+  dict set statuses $name [$inst getPlacementStatus]
   if {[dict exists $states $name] && [instance_state $inst] eq [dict get $states $name]} {
     $inst setPlacementStatus LOCKED
   }
@@ -194,7 +196,8 @@ foreach inst [[block] getInsts] {
   set name [$inst getName]
   set pins [pin_nets $inst]
   if {[dict exists $states $name]} {
-    $inst setPlacementStatus PLACED
+    # Macros, taps and the rest get their own status back
+    $inst setPlacementStatus [dict get $statuses $name]
     if {[instance_state $inst] eq [dict get $states $name]} {
       set before [dict get $connections $name]
       dict for {pin net} $pins {
@@ -339,4 +342,5 @@ report_corner_slacks $build_dir/$stage.corners.txt
 write_clock_report $build_dir/$stage.clock.txt
 report_step "timing"
 
+check_macros
 write_stage
