@@ -20,10 +20,15 @@ proc report_corner_slacks {file} {
   close $stream
 }
 
-proc extract_and_read {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+# The extractor orders every wire anew and drops its patches, so the
+# routed slice of run s15 lost 150,000 of them, and some line ends moved,
+# when the ECO stage extracted in its own session. The extraction runs
+# on the written database in a session of its own, and this one reads
+# its SPEF.
+proc extract_and_read {odb spef} {
+  set ::env(DSCD_EXTRACT_ODB) $odb
+  set ::env(DSCD_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $spef.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -49,8 +54,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # ----------------------------------------------------------------------
 # Extracted parasitics at both corners
 # ----------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_and_read $build_dir/$stage.before_repair.spef
+extract_and_read $build_dir/route.odb $build_dir/$stage.before_repair.spef
 read_tree_constraints func
 report_timing_summary $build_dir/$stage.before_repair
 report_corner_slacks $build_dir/$stage.before_repair.corners.txt
@@ -334,13 +338,15 @@ if {$violations} {
 # ----------------------------------------------------------------------
 # Timing of the routed result
 # ----------------------------------------------------------------------
+# Swaps alone leave the wires and so the parasitics as they were
+check_macros
+write_stage
 read_tree_constraints func
 check_constraints
-extract_and_read $build_dir/$stage.spef
+if {[dict size $touched]} {
+  extract_and_read $build_dir/$stage.odb $build_dir/$stage.spef
+}
 report_timing_summary $build_dir/$stage
 report_corner_slacks $build_dir/$stage.corners.txt
 write_clock_report $build_dir/$stage.clock.txt
 report_step "timing"
-
-check_macros
-write_stage
