@@ -733,8 +733,10 @@ the slice's sign-off limits (69,000).
 
 Revision B cedes a full-width strip of 5% of the block's height along the
 north edge. Each slice loses half the strip, rounded down to the row
-grid, and becomes 287.712 x 89.370 um, so the block becomes 302.400 x
-179.010 um (about 1.69:1) on the same west, south and east edges. The
+grid, and becomes 287.712 x 89.370 um. The block becomes 302.400 x
+179.280 um (about 1.69:1, 5.01% ceded), the tallest whole number of rows
+within 95% of revision A's height, on the same west, south and east
+edges. The
 north slice and the west strip's north end move south by the strip's
 height. With the macro row unchanged (7,634 um2 of each slice with its
 channels and halo), each slice's placeable area falls from 19,086 to
@@ -771,8 +773,17 @@ placed slice, east of the macro row     53.7%                           measured
 The regions lie within 5 points of the whole slice, as revision A's do.
 The figure of 49.4% is below the 52.6% derived for revision B before run
 s16 because the frozen netlist no longer counts the synthesis buffers,
-which placement removes in both revisions. Revision B has been taken to
-global route only.
+which placement removes in both revisions.
+
+The top keeps its pixel pins where revision A has them, while revision
+B's north slice (MX) stands lower by twice the height that each slice
+cedes. Each east pin of revision B's slice is therefore placed 4.86 um
+south of its place in revision A (4.848 um on the track grid), so that
+the pixel nets of both slices turn north by the same distance in the
+top's east column. With revision A's pin places, all 94 pixel nets of
+the north slice turned 9.72 um there and global route overflowed (run
+t09). West pins are placed as in revision A. The slice with these pins
+was routed with no marker in run s17.
 
 9.4 Macro row, logic band and pins
 ----------------------------------

@@ -42,3 +42,12 @@ t10,2026-12-21,dscd_top,final,127.7,0.0,2.7,0,0,998.3,3bef863
 t09,2026-12-21,dscd_top_b,place,106.4,0.0,11.0,,,817.7,6b16e9b
 t09,2026-12-21,dscd_top_b,cts,63.3,0.0,4.9,,,950.1,6b16e9b
 t09,2026-12-21,dscd_top_b,grt,87.5,0.0,0.7,0,,950.1,6b16e9b
+s15,2026-12-21,dscd_slice,cts,12.2,0.0,9.6,,,9791.4,0c4ed25
+s15,2026-12-21,dscd_slice,grt,26.8,0.0,10.0,0,,9826.7,0c4ed25
+s15,2026-12-21,dscd_slice,route,16.5,0.0,4.0,,0,9826.7,0c4ed25
+s15,2026-12-21,dscd_slice,final,16.5,0.0,4.0,,0,9826.7,968b7bb
+t11,2026-12-21,dscd_top,final,61.3,0.0,4.6,0,0,,968b7bb
+s17,2026-12-21,dscd_slice_b,place,8.7,0.0,7.6,,,9391.6,f4686a4
+s17,2026-12-21,dscd_slice_b,cts,12.6,0.0,9.6,,,9727.1,f4686a4
+s17,2026-12-21,dscd_slice_b,grt,15.3,0.0,9.7,0,,9766.3,f4686a4
+s17,2026-12-21,dscd_slice_b,route,8.1,0.0,-3.3,,0,9766.3,f4686a4

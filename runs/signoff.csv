@@ -14,18 +14,18 @@ dscd_slice,bench_px1_narrow_line_extra,3
 dscd_slice,bench_px1_short_line_extra,6
 dscd_slice,bench_px1_wait_cycles,6
 dscd_slice,bench_sof_after_last_beat_link_cycles,1
-dscd_slice,cell_area_um2,10358.3
+dscd_slice,cell_area_um2,9826.67
 dscd_slice,core_area_um2,26719.9
 dscd_slice,die_area_um2,27111.1
 dscd_slice,excepted_endpoints,0
 dscd_slice,exceptions,2
-dscd_slice,hold_slack_ns,0.002438
+dscd_slice,hold_slack_ns,0.004021
 dscd_slice,period_ns,1.176
-dscd_slice,power_mw,64.9776
-dscd_slice,setup_slack_ns,0.010826
+dscd_slice,power_mw,64.5124
+dscd_slice,setup_slack_ns,0.016488
 dscd_slice,synth_cells,73791
 dscd_slice,timed_endpoints,25628
-dscd_slice,wire_length_um,658571
+dscd_slice,wire_length_um,648507
 dscd_top,bench_burst_room_waits,328
 dscd_top,bench_bursts,2
 dscd_top,bench_clocks_per_line,427
