@@ -41,16 +41,16 @@ dscd_top,bench_px1_narrow_line_extra,3
 dscd_top,bench_px1_short_line_extra,6
 dscd_top,bench_px1_wait_cycles,6
 dscd_top,bench_sof_after_last_beat_link_cycles,1
-dscd_top,cell_area_um2,1008
+dscd_top,cell_area_um2,1005.1
 dscd_top,core_area_um2,56583.2
 dscd_top,die_area_um2,57072
 dscd_top,excepted_endpoints,1710
 dscd_top,exceptions,8
-dscd_top,hold_slack_ns,0.000484
+dscd_top,hold_slack_ns,0.00463
 dscd_top,max_delays_ns,11.176
 dscd_top,period_ns,1.176
-dscd_top,power_mw,1.60837
-dscd_top,setup_slack_ns,0.122569
+dscd_top,power_mw,1.59903
+dscd_top,setup_slack_ns,0.11695
 dscd_top,synth_cells,3562
 dscd_top,timed_endpoints,7502
-dscd_top,wire_length_um,46047.9
+dscd_top,wire_length_um,45099.1
