@@ -18,8 +18,8 @@ ECO stage, which met five slew misses by swapping three drivers to a
 faster flavor (commit 968b7bb). The top was rebuilt on that slice's views
 in run t11 (commit 968b7bb, with the row halo of run t10). The `signoff`
 figures come from run g03, whose verdicts are SIGNOFF FAIL for the
-slice (24 passed; it failed only on clock slew and on two pending rows
-that nothing failed under any more, removed afterwards) and SIGNOFF OPEN
+slice (24 passed; clock slew open, and two pending rows that nothing
+failed under any more, which were removed afterwards) and SIGNOFF OPEN
 for the top (28 passed; open: levels). Neither level is signed off: the
 slice misses clock slew on 2 of 5,801 clock pins, and the top's `levels`
 check stays open while the slice is not signed off. The runs are recorded in `runs/`.
