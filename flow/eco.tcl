@@ -86,6 +86,43 @@ proc slew_violators {file} {
   close $stream
   return [lmap {line pin} $pins {set pin}]
 }
+
+# ----------------------------------------------------------------------
+# Clock slew at the typical corner
+# ----------------------------------------------------------------------
+# Sign-off limits the slew at every clock pin at TT, which this session
+# does not load, so a session of its own reads it. The driver of a pin
+# within the margin of the limit gets a faster flavor. In run s15 a
+# BUFx12 leaf that drives two SRAM clock pins gave 62.0 ps at a register
+# 23 um from it.
+proc clock_slew_drivers {odb spef bound report} {
+  set ::env(DSCD_CLOCK_SLEW_ODB) $odb
+  set ::env(DSCD_CLOCK_SLEW_SPEF) $spef
+  set ::env(DSCD_CLOCK_SLEW_BOUND) $bound
+  set ::env(DSCD_CLOCK_SLEW_REPORT) $report
+  exec openroad -no_init -no_splash -threads 1 -exit flow/clock_slew.tcl > $report.log 2>@1
+  set stream [open $report]
+  set lines [lrange [split [string trim [read $stream]] \n] 1 end]
+  close $stream
+  set drivers {}
+  foreach line $lines {
+    dict set drivers [lindex $line 2] 1
+  }
+  puts "[llength $lines] clock pins over $bound ps at TT, [dict size $drivers] drivers"
+  return [dict keys $drivers]
+}
+set clock_swaps 0
+foreach name [clock_slew_drivers $build_dir/route.odb $build_dir/$stage.before_repair.spef \
+                [expr {$clock_slew_limit - $clock_slew_margin}] $build_dir/$stage.clock_slew_before.rpt] {
+  set inst [get_cells $name]
+  set faster [faster_master [get_property $inst ref_name]]
+  if {$faster ne ""} {
+    replace_cell $inst $faster
+    incr clock_swaps
+  }
+}
+puts "$clock_swaps clock drivers swapped to a faster flavor"
+
 sta::set_crpr_enabled 0
 unset_case_analysis [get_ports scan_en]
 read_tree_constraints flow
@@ -223,22 +260,34 @@ foreach inst [[block] getInsts] {
 }
 # Nets of the markers that the route stage left are rerouted too (run
 # s14 ended its 30 passes with one M2 spacing marker), and so are their
-# neighbours around each marker
-set stream [open $build_dir/route.drc.rpt]
-set markers [read $stream]
-close $stream
-foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-  touch_net $name
+# neighbours around each marker. A fixed shape in a marker stands for
+# its own net (eco_keepout_ID).
+proc touch_markers {report} {
+  global eco_marker_radius
+  set stream [open $report]
+  set markers [read $stream]
+  close $stream
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    if {[[block] findNet $name] eq "NULL"} {
+      set name [string map {\\ {}} $name]
+    }
+    if {[regexp {^eco_keepout_(\d+)$} $name match id]} {
+      set name [[odb::dbNet_getNet [block] $id] getName]
+    }
+    touch_net $name
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
+    lappend boxes [lmap value [list [expr {$x1 - $eco_marker_radius}] [expr {$y1 - $eco_marker_radius}] \
+                                    [expr {$x2 + $eco_marker_radius}] [expr {$y2 + $eco_marker_radius}]] {
+      expr {round($value * $unit)}
+    }]
+  }
+  puts "[llength $boxes] route markers in [file tail $report], their neighbours within $eco_marker_radius um routed again"
+  return $boxes
 }
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set marker_boxes {}
-foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
-  lappend marker_boxes [lmap value [list [expr {$x1 - $eco_marker_radius}] [expr {$y1 - $eco_marker_radius}] \
-                                         [expr {$x2 + $eco_marker_radius}] [expr {$y2 + $eco_marker_radius}]] {
-    expr {round($value * $unit)}
-  }]
-}
-puts "[llength $marker_boxes] route markers, their neighbours within $eco_marker_radius um routed again"
+set marker_boxes [touch_markers $build_dir/route.drc.rpt]
 
 # The repair also drops the wires of some nets it reconnects
 set unwired 0
@@ -264,34 +313,10 @@ report_step "placement and global route"
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-set entries {}
-foreach net [[block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    dict set entries [$net getName] [[$net getWire] length]
-  }
-}
-if {[dict size $touched]} {
-  # Pin access of the touched nets: a fixed M1 or M2 shape over any cell
-  # that a touched net reaches shorted or crowded its pin in run s15's
-  # ECO (3 markers left), so such a shape's net is routed again too
-  set pin_cells $changed_cells
-  dict for {name net} $touched {
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $marker_boxes] detached keepouts freed
-  foreach net $freed {
-    dict set touched [$net getName] $net
-  }
-  report_step "fence"
-}
-
-# The special nets go and the untouched wires come back before the
-# shared checks, which then see the whole slice
+# The special nets go, and the untouched wires and their guides come
+# back, before the shared checks, which then see the whole slice
 proc restore_untouched_nets {} {
-  global keepouts detached entries
+  global keepouts detached entries saved_guides
   foreach keepout $keepouts {
     odb::dbNet_destroy $keepout
   }
@@ -309,13 +334,64 @@ proc restore_untouched_nets {} {
   if {$changed} {
     error "$changed untouched wires changed during the route"
   }
+  foreach {net guides} $saved_guides {
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+  }
   puts "[expr {[llength $detached] / 2}] untouched wires attached again unchanged"
 }
+
+# A route that leaves markers is followed by another of the markers'
+# nets and their neighbours, the nets of the pass before now fixed. In
+# revision B's ECO (run s17) the one pass left two M3 shorts between a
+# rerouted port net and fixed wires of nets that it could not move.
+set route_pass 1
+set rerouted 0
+while {1} {
+  set entries {}
+  foreach net [[block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set entries [$net getName] [[$net getWire] length]
+    }
+  }
+  if {![dict size $touched]} break
+
+  # Pin access of the touched nets: a fixed M1 or M2 shape over any cell
+  # that a touched net reaches shorted or crowded its pin in run s15's
+  # ECO (3 markers left), so such a shape's net is routed again too
+  set pin_cells $changed_cells
+  dict for {name net} $touched {
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $marker_boxes] detached keepouts freed saved_guides
+  foreach net $freed {
+    dict set touched [$net getName] $net
+  }
+  report_step "fence, pass $route_pass"
+  set violations [route_in_detail ", nets rerouted [dict size $touched] in pass $route_pass" restore_untouched_nets]
+  set rerouted 1
+  if {!$violations || $route_pass >= $eco_route_passes} break
+
+  incr route_pass
+  set touched {}
+  set changed_cells {}
+  set marker_boxes [touch_markers $build_dir/$stage.drc.rpt]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # With nothing touched the routed wiring stands as it is, and only the
 # route stage's own checks are repeated
-if {[dict size $touched]} {
-  set violations [route_in_detail ", nets rerouted [dict size $touched]" restore_untouched_nets]
-} else {
+if {!$rerouted} {
   set violations [lindex [regexp -inline {router violations (\d+)} [exec cat $build_dir/route.area.txt]] 1]
   if {$violations eq ""} {
     error "route.area.txt gives no violation count"
@@ -332,7 +408,7 @@ if {[dict size $touched]} {
 # Markers that the router leaves go on to sign-off's routing and DRC
 # checks, which judge them in the final layout
 if {$violations} {
-  puts "WARNING: the route of the touched nets ends with $violations violations (see $stage.drc.rpt)"
+  puts "WARNING: the route of the touched nets ends with $violations violations after $route_pass passes (see $stage.drc.rpt)"
 }
 
 # ----------------------------------------------------------------------
@@ -343,10 +419,19 @@ check_macros
 write_stage
 read_tree_constraints func
 check_constraints
-if {[dict size $touched]} {
+if {$rerouted} {
   extract_and_read $build_dir/$stage.odb $build_dir/$stage.spef
 }
 report_timing_summary $build_dir/$stage
 report_corner_slacks $build_dir/$stage.corners.txt
+if {$rerouted} {
+  set final_spef $build_dir/$stage.spef
+} else {
+  set final_spef $build_dir/$stage.before_repair.spef
+}
+set clock_slews_left [llength [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]]
+if {$clock_slews_left} {
+  puts "WARNING: $clock_slews_left clock drivers leave pins over $clock_slew_limit ps at TT (see $stage.clock_slew.rpt)"
+}
 write_clock_report $build_dir/$stage.clock.txt
 report_step "timing"

@@ -114,6 +114,15 @@ set eco_fence_margin 6.0
 # 6 um away on that net.
 set eco_marker_radius 3.0
 
+# Routes of the ECO stage, each after the first taking the markers of
+# the one before and their neighbours
+set eco_route_passes  3
+
+# Sign-off's clock slew limit (ps, at TT), and the margin under it from
+# which the ECO gives a clock pin's driver a faster flavor
+set clock_slew_limit  60.0
+set clock_slew_margin 3.0
+
 # ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
