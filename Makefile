@@ -65,14 +65,26 @@ views-b:
 	$(MAKE) --no-print-directory DSCD_REVISION=B final-slice
 	$(MAKE) --no-print-directory views-slice-b views-top-b
 
+# The last lines give one verdict for each level and revision, and one
+# for the project's checks of each revision.
+SIGNOFF_RUNS := dscd_slice:A dscd_top:A dscd_slice_b:B dscd_top_b:B
+verdict = $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
+
 signoff: views
-	status=0; \
-	$(SIGNOFF) run signoff/dscd_slice.toml -j $(THREADS) --record --out build/signoff/dscd_slice || status=1; \
-	$(SIGNOFF) run signoff/dscd_top.toml -j $(THREADS) --record --out build/signoff/dscd_top || status=1; \
-	$(SIGNOFF) run signoff/dscd_slice_b.toml -j $(THREADS) --record --out build/signoff/dscd_slice_b || status=1; \
-	$(SIGNOFF) run signoff/dscd_top_b.toml -j $(THREADS) --record --out build/signoff/dscd_top_b || status=1; \
-	$(MAKE) -k check-phys check-scan check-xprop-final flat-timing FLAT_SPEF=signoff || status=1; \
-	$(MAKE) -k check-pin-revisions check-pin-revisions-faults || status=1; \
+	status=0; lines=""; \
+	for run in $(SIGNOFF_RUNS); do \
+	  level=$${run%:*}; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record --out build/signoff/$$level || status=1; \
+	  verdict=$$($(verdict) build/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
+	  lines="$$lines$${run#*:} $${level%_b} SIGNOFF $$verdict\n"; \
+	done; \
+	for revision in A B; do \
+	  if $(MAKE) -k REVISION=$$revision check-phys check-scan check-xprop-final flat-timing FLAT_SPEF=signoff; then \
+	    lines="$$lines$$revision checks PASS\n"; else status=1; lines="$$lines$$revision checks FAIL\n"; fi; \
+	done; \
+	if $(MAKE) -k check-pin-revisions check-pin-revisions-faults; then \
+	  lines="$${lines}A-B pin comparison PASS\n"; else status=1; lines="$${lines}A-B pin comparison FAIL\n"; fi; \
+	printf "$$lines"; \
 	exit $$status
 
 clean:

@@ -7,7 +7,9 @@
 # netlists are named through their parent folder, so that no flow rule
 # rebuilds them from here.
 
-CHECKS_DIR        ?= $(DSCD_BUILD)/checks
+# REVISION (checks_phys.mk) picks revision A's levels or B's (LEVEL_b)
+checks_level       = $(1)$(if $(filter B,$(REVISION)),_b)
+CHECKS_DIR        ?= $(DSCD_BUILD)/$(call checks_level,checks)
 CHECKS_STAGE      ?= 6_final
 CHECKS_THREADS    ?= 3
 FLAT_SPEF         ?= final
@@ -23,7 +25,7 @@ CHECK_LIBS  := $(foreach vt,L R SL,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/
                  SEQ_$(vt)VT_SS_nldm_220123.lib))
 SRAM_LIBS   := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeregfile_128x64.lib)
 
-checks_db    = $(DSCD_BUILD)/$(1)/../$(1)/$(CHECKS_STAGE).odb
+checks_db    = $(DSCD_BUILD)/$(call checks_level,$(1))/../$(call checks_level,$(1))/$(CHECKS_STAGE).odb
 checks_synth = $(DSCD_BUILD)/$(1)/../$(1)/1_synth.v
 
 # ----------------------------------------------------------------------
@@ -55,7 +57,7 @@ $(STAGE_DIR)/dscd_slice.estimate.spef: $(call checks_db,dscd_slice) $(DSCD_ROOT)
 	$(call checks_netlist,dscd_slice,NETLIST_SPEF=$@ NETLIST_LIBS="$(CHECK_LIBS) $(SRAM_LIBS)")
 
 $(STAGE_DIR)/dscd_top.estimate.spef: $(call checks_db,dscd_top) $(DSCD_ROOT)/scripts/write_netlist.tcl
-	$(call checks_netlist,dscd_top,NETLIST_SPEF=$@ NETLIST_LIBS="$(CHECK_LIBS) $(SRAM_LIBS) $(VIEW_DIR)/dscd_slice_slow.lib")
+	$(call checks_netlist,dscd_top,NETLIST_SPEF=$@ NETLIST_LIBS="$(CHECK_LIBS) $(SRAM_LIBS) $(DSCD_BUILD)/$(call checks_level,dscd_slice)/views/dscd_slice_slow.lib")
 
 NETLISTS := $(STAGE_DIR)/dscd_slice.v $(STAGE_DIR)/dscd_top.v
 
@@ -200,9 +202,9 @@ ifeq ($(FLAT_SPEF),estimate)
 flat_spef = $(STAGE_DIR)/$(1).estimate.spef
 FLAT_ESTIMATES := $(STAGE_DIR)/dscd_slice.estimate.spef $(STAGE_DIR)/dscd_top.estimate.spef
 else ifeq ($(FLAT_SPEF),signoff)
-flat_spef = $(DSCD_BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_spef = $(DSCD_BUILD)/signoff/$(call checks_level,$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 else ifeq ($(FLAT_SPEF),final)
-flat_spef = $(DSCD_BUILD)/$(1)/$(CHECKS_STAGE).spef
+flat_spef = $(DSCD_BUILD)/$(call checks_level,$(1))/$(CHECKS_STAGE).spef
 else
 $(error FLAT_SPEF is final, signoff or estimate, not $(FLAT_SPEF))
 endif
