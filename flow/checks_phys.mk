@@ -32,10 +32,12 @@ PHYS_FAULT      := $(DSCD_ROOT)/scripts/fault_run.sh
 # Checks
 # ----------------------------------------------------------------------
 # Starting utilization: the scan-inserted netlists, the top's cells
-# where placement put them
+# where placement put them. Revision B's slice starts from A's scan
+# netlist, which its floorplan database holds, and has no scan stage.
+SLICE_SCAN_ODB := $(PHYS_SLICE)/$(if $(filter B,$(REVISION)),floorplan,scan).odb
 check-utilization:
 	$(PHYS_PYTHON) scripts/check_utilization.py --revision $(REVISION) \
-	  --top-scan $(PHYS_TOP)/scan.odb --top-placed $(PHYS_TOP)/place.odb --slice-scan $(PHYS_SLICE)/scan.odb
+	  --top-scan $(PHYS_TOP)/scan.odb --top-placed $(PHYS_TOP)/place.odb --slice-scan $(SLICE_SCAN_ODB)
 
 check-vt:
 	$(PHYS_PYTHON) scripts/check_vt.py --top $(PHYS_TOP)/$(PHYS_STAGE).odb --slice $(PHYS_SLICE)/$(PHYS_STAGE).odb
