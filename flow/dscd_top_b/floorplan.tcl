@@ -18,6 +18,22 @@ read_verilog $synth_netlist
 link_design dscd_top
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Port nets take their ports' names, as in revision A. A's scan netlist
+# drives four scan outputs through assigns, so their nets came in with
+# internal names, and port buffering then left an internal net named
+# scan_out[0], which the written Verilog joined to the port itself.
+set renamed 0
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getName] eq [$port getName]} continue
+  if {[llength [$net getBTerms]] != 1 || [[block] findNet [$port getName]] ne "NULL"} {
+    error "the net of port [$port getName] cannot take its name"
+  }
+  $net rename [$port getName]
+  incr renamed
+}
+puts "$renamed port nets renamed after their ports"
+
 # ----------------------------------------------------------------------
 # Revision A
 # ----------------------------------------------------------------------
