@@ -18,9 +18,9 @@ read_verilog $synth_netlist
 link_design dscd_top
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Port nets take their ports' names, as in revision A. A's scan netlist
-# drives four scan outputs through assigns, so their nets came in with
-# internal names, and port buffering then left an internal net named
+# Port nets take their ports' names, as in revision A. Four scan
+# outputs' nets come in from A's scan netlist with internal names, three
+# through assigns, and port buffering then left an internal net named
 # scan_out[0], which the written Verilog joined to the port itself.
 set renamed 0
 foreach port [[block] getBTerms] {
