@@ -94,30 +94,29 @@ Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
 figures of the following table come from revision A's final database of
-run t08 and revision B's floorplan of run t09.
+run t08 and revision B's final database of run t12.
 
 ======================  ========================  ========================
-Figure                  Revision A (t08)          Revision B (t09)
+Figure                  Revision A (t08)          Revision B (t12)
 ======================  ========================  ========================
 Die                     302.400 x 188.730 um      302.400 x 179.280 um
 Die area                57,072 um2                54,214 um2
 Slice                   287.712 x 94.230 um       287.712 x 89.370 um
-Slices at x             12.960 um                 11.664 um
+Slices at x             12.960 um                 12.528 um
 Slices at y             0 and 94.242 um           0 and 89.406 um
-West strip              12.960 um                 11.664 um
-East column             1.728 um                  3.024 um
+West strip              12.960 um                 12.528 um
+East column             1.728 um                  2.160 um
 ======================  ========================  ========================
 
 Revision B's die is the tallest multiple of the 0.27 um row within 95% of
-A's height, so it cedes 9.450 um (5.01%). Its slices stand 1.296 um
-further west than A's. The north slice's pixel pins lie 9.7 um lower
-under B's die than under A's, while the top's pixel pins stay, so all 94
-pixel nets of the north slice turn north in the east column. With A's
-column of 1.728 um, global route of revision B overflowed 2,118 times
-there (run t09). At 3.024 um the column routed, but the strip, narrowed
-to 11.664 um, overflowed 6,937 times once the route stage had repaired
-its timing. Revision B's slice position and column are therefore not
-final, and no revision B top has been routed.
+A's height, so it cedes 9.450 um (5.01%). Revision B's slice moves its
+east pins 4.848 um south of revision A's, while the top's pixel pins
+stay, so every pixel net of both slices turns north by that distance in
+the east column, and at most 65 of them cross any one line there. The
+slices therefore stand one strip step (0.432 um) further west than A's,
+which gives the column 97 vertical tracks. Revision B's top was routed
+with no marker in run t12, with its strip's cells placed at a lower
+target density than revision A's.
 
 4.2 Signal pins
 ---------------
@@ -148,7 +147,9 @@ cedes.
 The hand-off of each revision holds its pin table (``dscd_top.pins.txt``),
 written from its abstract with the layer, edge and centre of every pin.
 ``make check-pin-revisions`` compares the two abstracts pin by pin and
-fails on any change other than a north pin moved in y.
+fails on any change other than a north pin moved in y. On the hand-off
+abstracts of runs t11 and t12 it found 368 pin shapes the same and the
+nine north pins moved south.
 
 5. Routing and power
 ====================
@@ -169,8 +170,8 @@ revisions have the same 79 stripes over their full height.
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
 0.096 um from the stripe's last track. Revision A has 78 VDD and 79 VSS straps
-over the die's full height (run t08), and revision B's grid has 79 of
-each over its height (run t09). The SoC connects them from its M8 grid.
+over the die's full height (run t08), and revision B's has 79 of each
+over its height (run t12). The SoC connects them from its M8 grid.
 
 5.3 Power feed
 --------------
@@ -203,17 +204,19 @@ Arc (ps)                                Slow         Typical      Fast
 Slice A, ``core_clk`` (s14)             284.6        218.3        180.4
 Top A, ``core_clk`` min / max (t08)     332.4/93.8   250.3/75.7   204.1/64.5
 Top A, ``link_clk`` min / max (t08)     156.0/207.2  117.9/159.8  96.1/132.7
-Slice B, ``core_clk`` (t09, estimate)   335.0        268.3        230.5
+Slice B, ``core_clk`` (s17)             300.8        231.2        191.7
+Top B, ``core_clk`` min / max (t12)     352.3/96.8   263.7/78.7   213.8/67.7
+Top B, ``link_clk`` min / max (t12)     151.7/208.1  114.5/160.4  93.3/133.1
 ======================================  ===========  ===========  ===========
 
 The top's ``core_clk`` arcs come out with the minimum above the maximum,
 as ``write_timing_model`` wrote them. Revision B's slice views come from
-its slice after the clock tree, with parasitics estimated from placement,
-and every revision B figure that rests on them is an estimate. Revision
-B's top has no timing views yet, since run t09 did not finish its route. The
-kit's SRAM models have one typical view that serves every corner, so
-every slice figure that includes a memory access is an estimate at the
-slow and fast corners.
+the final database of run s17, which still holds two shorts that its
+ECO route left, and revision B's top views of run t12 rest on them. The
+revision B figures are therefore estimates until both levels are
+rebuilt on the slice's final database. The kit's SRAM models have one
+typical view that serves every corner, so every slice figure that
+includes a memory access is an estimate at the slow and fast corners.
 
 6.2 Port budgets
 ----------------
@@ -258,8 +261,9 @@ section 6 states.
 ``make views`` writes the views of both revisions, revision A's under
 ``build/dscd_top/views`` and revision B's under
 ``build/dscd_top_b/views``. Each holds the files of the following table.
-Revision B's GDS needs revision B's final slice stream, and its views
-need B's routed top, neither of which run t09 reached.
+Revision B's views of run t12 hold the slice stream of run s17, with
+its two shorts, and are estimates until they are written again on the
+slice's final database.
 
 ==========================  ==============================================
 File                        Contents

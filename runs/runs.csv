@@ -51,3 +51,4 @@ s17,2026-12-21,dscd_slice_b,place,8.7,0.0,7.6,,,9391.6,f4686a4
 s17,2026-12-21,dscd_slice_b,cts,12.6,0.0,9.6,,,9727.1,f4686a4
 s17,2026-12-21,dscd_slice_b,grt,15.3,0.0,9.7,0,,9766.3,f4686a4
 s17,2026-12-21,dscd_slice_b,route,8.1,0.0,-3.3,,0,9766.3,f4686a4
+t12,2026-12-21,dscd_top_b,final,119.5,0.0,2.3,0,0,1012.5,cde3d38

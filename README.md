@@ -46,7 +46,7 @@ check stays open while the slice is not signed off. The runs are recorded in `ru
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,033 of 4,725, no stripe taken | `make check-m7`, g03 |
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.3% | run t05, `make check-utilization` |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | g02 |
-| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, routed with no marker, 2 shorts after its ECO route (run s17); top not routed (run t09); no sign-off run | runs s16, s17, t09 |
+| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, routed with no marker, 2 shorts after its ECO route (run s17); top routed with no marker on that slice's views, setup +119.5 ps (SS), hold +2.3 ps (FF), only north pins moved (run t12); no full sign-off run | runs s16, s17, t12 |
 | CI time | about 20 minutes | 18.1 minutes from a clean clone of commit 968b7bb, beside two flows and a sign-off run | `.ci/run` |
 
 ## Status
@@ -81,11 +81,11 @@ Open, each with its figure in `signoff/pending` or below:
   nets turn by the same distance in the top's east column, and was
   routed with no marker (run s17). Its ECO stage repaired hold (-3.3 ps
   at FF) with 147 buffers and left two shorts in its route, so its final
-  database and GDS hold them. Its views, its sign-off run and the whole
-  of its top are not finished, so revision B has no hand-off views and
-  no sign-off run. The pin comparison
-  of the two revisions passes only on B's abstract written after its
-  clock tree (run t09).
+  database and GDS hold them. Its top was routed with no marker on the
+  views of that database, and its hand-off views were written (run t12),
+  but they hold the slice's shorts and its timing, and no full sign-off
+  run of either level of revision B has been made. The pin comparison
+  of the two revisions passes on both hand-off abstracts (run t12).
 - Release 1.0 (one clean rebuild of both revisions with `make signoff`)
   has not been run.
 
