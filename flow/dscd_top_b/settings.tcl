@@ -31,11 +31,12 @@ set column_margin 1.30
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# At A's target density of 0.70 the strip's rows at y 52 to 132 um came
-# to 88 to 96% once the route stage's hold buffers were in, and the
-# detailed router still had 721 markers after ten iterations, nearly all
-# at y 104 to 120 um, where the north slice's west pins meet the strip.
-# A lower target spreads the cells over the strip's free rows.
+# At A's target density of 0.70 the strip's rows at y 56 to 124 um came
+# to 86 to 96% once the route stage's hold buffers were in, and the
+# detailed router still had 721 markers after ten iterations. After
+# three, 1,604 of its 2,003 lay at y 104 to 120 um, where the north
+# slice's west pins meet the strip. A lower target spreads the cells
+# over the strip's free rows.
 set place_density     0.60
 
 # ----------------------------------------------------------------------
