@@ -52,3 +52,7 @@ s17,2026-12-21,dscd_slice_b,cts,12.6,0.0,9.6,,,9727.1,f4686a4
 s17,2026-12-21,dscd_slice_b,grt,15.3,0.0,9.7,0,,9766.3,f4686a4
 s17,2026-12-21,dscd_slice_b,route,8.1,0.0,-3.3,,0,9766.3,f4686a4
 t12,2026-12-21,dscd_top_b,final,119.5,0.0,2.3,0,0,1012.5,cde3d38
+s18,2026-12-21,dscd_slice,final,16.5,0.0,4.9,,0,9826.7,03531d3
+t13,2026-12-21,dscd_top,final,78.6,0.0,3.3,0,0,,03531d3
+g04,2026-12-21,dscd_slice,signoff,16.5,0.0,4.9,,0,9826.7,03531d3
+g04,2026-12-21,dscd_top,signoff,112.4,0.0,3.3,,0,1006.9,03531d3

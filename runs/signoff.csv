@@ -19,9 +19,9 @@ dscd_slice,core_area_um2,26719.9
 dscd_slice,die_area_um2,27111.1
 dscd_slice,excepted_endpoints,0
 dscd_slice,exceptions,2
-dscd_slice,hold_slack_ns,0.004021
+dscd_slice,hold_slack_ns,0.004904
 dscd_slice,period_ns,1.176
-dscd_slice,power_mw,64.5124
+dscd_slice,power_mw,64.5134
 dscd_slice,setup_slack_ns,0.016488
 dscd_slice,synth_cells,73791
 dscd_slice,timed_endpoints,25628
@@ -41,16 +41,16 @@ dscd_top,bench_px1_narrow_line_extra,3
 dscd_top,bench_px1_short_line_extra,6
 dscd_top,bench_px1_wait_cycles,6
 dscd_top,bench_sof_after_last_beat_link_cycles,1
-dscd_top,cell_area_um2,1005.1
+dscd_top,cell_area_um2,1006.85
 dscd_top,core_area_um2,56583.2
 dscd_top,die_area_um2,57072
 dscd_top,excepted_endpoints,1710
 dscd_top,exceptions,8
-dscd_top,hold_slack_ns,0.00463
+dscd_top,hold_slack_ns,0.003335
 dscd_top,max_delays_ns,11.176
 dscd_top,period_ns,1.176
-dscd_top,power_mw,1.59903
-dscd_top,setup_slack_ns,0.11695
+dscd_top,power_mw,130.631
+dscd_top,setup_slack_ns,0.112448
 dscd_top,synth_cells,3562
 dscd_top,timed_endpoints,7502
-dscd_top,wire_length_um,45099.1
+dscd_top,wire_length_um,45776.8
