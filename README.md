@@ -11,41 +11,38 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-The table compares the targets with what has been measured on revision
-A. The slice was rebuilt in run s15 from its placement through the clock
-tree (commit 0c4ed25), routed with no router marker and finished by the
-ECO stage, which met five slew misses by swapping three drivers to a
-faster flavor (commit 968b7bb). The top was rebuilt on that slice's views
-in run t11 (commit 968b7bb, with the row halo of run t10). The `signoff`
-figures come from run g03, whose verdicts are SIGNOFF FAIL for the
-slice (24 passed; clock slew open, and two pending rows that nothing
-failed under any more, which were removed afterwards) and SIGNOFF OPEN
-for the top (28 passed; open: levels). Neither level is signed off: the
-slice misses clock slew on 2 of 5,801 clock pins, and the top's `levels`
-check stays open while the slice is not signed off. The runs are recorded in `runs/`.
+Revision A is signed off: `signoff` gave SIGNOFF PASS for the slice
+and for the top in run g04, with an empty pending list, and the flat
+timing and every project check pass on the same final databases. The
+slice is run s15's route (tree stage at commit 0c4ed25) finished by the
+ECO and final stages of commit 03531d3 (run s18), whose typical-corner
+clock check swapped two leaf buffers to SLVT. The top was rebuilt on
+that slice's views at commit 03531d3 (run t13). The table compares the
+targets with what was measured on revision A. The runs are recorded in
+`runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | bench `+test=workload`, g01 |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | bench `+test=workload`, g04 |
 | Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
-| Decoded pixels | equal to the reference model | every bench run passes on RTL and on both final netlists | `signoff` bench and gatesim, g03 |
-| Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g02 |
-| Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 | g02, run m02 |
-| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g02 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +16.5 ps (SS), hold +4.0 ps (FF), extracted | run s15, `signoff` slack g03 |
-| Core and link clock, top | 1176 and 1600 ps | setup +117.0 ps (SS), hold +10.6 ps (SS) and +4.6 ps (FF), shift mode setup +5.43 ns | g03 on run t11 |
-| Flat timing, both levels | as above | setup +16.5 ps (slow func), hold +10.6 ps (slow) and +4.0 / +2.4 ps (fast func / shift) | `make flat-timing FLAT_SPEF=signoff`, g03 |
-| Scan shift | 100 MHz | shift mode setup +5.43 ns, hold +24.4 ps (slice, SS); every chain flushes at both levels | g03, `make check-scan` |
-| Port skew at port registers | 5% of the period | slice 55.7 ps at SS (58.8 allowed); top 26.1 ps | `signoff` clocks, g03 |
-| Clock slew | 60 ps at TT | slice 62.0 ps at 2 of 5,801 clock pins (`u_slice_ctrl/grp_pos[0]`); top 24.5 ps | `signoff` clocks, g03 |
-| Register arrival spread, slice | about 50 ps at SS | 76.9 ps at SS, 53.2 ps at FF, extracted; 50.7 ps at SS at the tree stage with commit a665257, which this build predates | run s15 |
-| Router markers, slice / top | none | 0 / 0 | runs s15, t11 |
-| DRC, LVS | clean | slice: DRC 0 in the judged rules, LVS traced clean; top (merged GDS): DRC 0 in the judged rules (4 in run t08), LVS traced clean | g03 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 0.36% | g03 |
-| SLVT share of cells | at most 28% | 24.3% (final databases) | `make check-vt`, g03 |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,033 of 4,725, no stripe taken | `make check-m7`, g03 |
-| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.3% | run t05, `make check-utilization` |
-| Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | g02 |
+| Decoded pixels | equal to the reference model | every bench run passes on RTL and on both final netlists | `signoff` bench and gatesim, g04 |
+| Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g04 |
+| Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 | `signoff` mutants, g04 |
+| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g04 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +16.5 ps (SS), hold +4.9 ps (FF), extracted | `signoff` slack, g04 |
+| Core and link clock, top | 1176 and 1600 ps | setup +112.4 ps (SS), hold +20.6 ps (SS) and +3.3 ps (FF), shift mode setup +5.42 ns | `signoff` slack, g04 |
+| Flat timing, both levels | as above | setup +16.5 ps (slow func), hold +20.6 ps (slow) and +4.1 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, g04 |
+| Scan shift | 100 MHz | shift mode setup +5.42 ns; every chain flushes at both levels | g04, `make check-scan` |
+| Port skew at port registers | 5% of the period | slice 45.8 ps at SS (58.8 allowed); top 30.1 ps | `signoff` clocks, g04 |
+| Clock slew | 60 ps at TT | slice 57.3 ps; top 28.1 ps | `signoff` clocks, g04 |
+| Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted; 50.7 ps at SS at the tree stage with commit a665257, which this build's tree predates | runs s18, s15 |
+| Router markers, slice / top | none | 0 / 0 | runs s15, t13 |
+| DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 1.01% (with both slices' 64.5 mW) | `signoff` ir, g04 |
+| SLVT share of cells | at most 28% | 24.4% (final databases) | `make check-vt`, g04 |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
+| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
+| Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
 | Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, routed with no marker, 2 shorts after its ECO route (run s17); top routed with no marker on that slice's views, setup +119.5 ps (SS), hold +2.3 ps (FF), only north pins moved (run t12); no full sign-off run | runs s16, s17, t12 |
 | CI time | about 20 minutes | 18.1 minutes from a clean clone of commit 968b7bb, beside two flows and a sign-off run | `.ci/run` |
 
@@ -59,23 +56,22 @@ both levels' final netlists; coverage in CI; the constraints of both
 levels in both modes; the flow of both levels from synthesis to GDS, with
 scan insertion, power grids, a slice clock tree built from the placement
 of its registers and clock gates, global and detailed routing, an ECO
-stage, fill and the hand-off views; full `signoff` runs of both levels;
-the project's own checks, each with its bad-input runs. In run g03 the
-slice passes slack, electrical, routing, DRC, LVS, IR and port skew.
+stage, fill and the hand-off views; the project's own checks, each with
+its bad-input runs; and the sign-off of revision A (run g04).
 
-Open, each with its figure in `signoff/pending` or below:
+Open:
 
-- Slice clock slew is 62.0 ps at TT on 2 of 5,801 clock pins (60
-  allowed), at `u_slice_ctrl/grp_pos[0]` on a leaf net that also reaches
-  two line-memory clock pins (run s15; 5 pins in run s14).
-- The slice's registers spread by 76.9 ps at SS once extracted (about 50
-  ps asked). Commit a665257 takes the tree stage from 56.9 to 50.7 ps on
-  the same placement, and revision B's slice was built with it; revision
-  A's slice was not rebuilt with it.
-- The top's `levels` check stays open while the slice is not signed off.
-- The slice's run g03 failed only on the clock slew and on two pending
-  rows that nothing failed under any more (electrical and routing), which
-  were then removed.
+- Revision A's signed-off databases were not built by one run from a
+  clean checkout. The slice's tree and route stages ran in run s15,
+  before commit a665257 changed the tree stage, and its ECO and final
+  stages at commit 03531d3. A clean rebuild builds the tree anew, and
+  its register spread (67.0 ps at SS here, about 50 ps asked) has not
+  been measured on a routed slice.
+- Mutant survivors stand in both levels' runs, within the check's
+  limits: two control mutants of the slice (a reset held inactive in the
+  rate buffer's beat handshake, an inverted step parity in the PPS
+  threshold order check) and three of the top's 30. No better test for
+  them was written after run g04.
 - Revision B: its slice starts from revision A's frozen scan-inserted
   netlist, moves its east pins 4.848 um south so that both slices' pixel
   nets turn by the same distance in the top's east column, and was
