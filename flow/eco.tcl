@@ -334,10 +334,15 @@ proc restore_untouched_nets {} {
   if {$changed} {
     error "$changed untouched wires changed during the route"
   }
+  # A guide that reaches a pin carries a flag that the router needs to
+  # connect it. Without the flags, the second route of run s19 stayed at
+  # 18,000 markers through five iterations for 718 nets.
   foreach {net guides} $saved_guides {
     foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+      lassign $guide layer via_layer x1 y1 x2 y2 congested on_term jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $copy setIsConnectedToTerm $on_term
+      $copy setIsJumper $jumper
     }
   }
   puts "[expr {[llength $detached] / 2}] untouched wires attached again unchanged"

@@ -235,7 +235,8 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
     }
     $net clearGuides
     $wire detach
