@@ -94,10 +94,10 @@ Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
 figures of the following table come from revision A's final database of
-run t08 and revision B's final database of run t12.
+run t13 and revision B's final database of run t12.
 
 ======================  ========================  ========================
-Figure                  Revision A (t08)          Revision B (t12)
+Figure                  Revision A (t13)          Revision B (t12)
 ======================  ========================  ========================
 Die                     302.400 x 188.730 um      302.400 x 179.280 um
 Die area                57,072 um2                54,214 um2
@@ -123,7 +123,7 @@ target density than revision A's.
 
 Every signal pin is a 0.024 um wide shape at the die's edge, 0.084 um
 deep. The edges are given in the following table, from revision A's
-abstract of run t08.
+abstract of run t13.
 Revision B has the same pins at the same places and layers, except that
 the north pins stand on B's north edge at the same x and in the same
 order.
@@ -169,21 +169,24 @@ revisions have the same 79 stripes over their full height.
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the stripe's last track. Revision A has 78 VDD and 79 VSS straps
-over the die's full height (run t08), and revision B's has 79 of each
-over its height (run t12). The SoC connects them from its M8 grid.
+0.096 um from the stripe's last track. Revision A's abstract of run t13
+has 78 VDD and 80 VSS straps over the die's full height, and revision
+B's of run t12 has 79 of each over its height. The SoC connects them from its M8 grid.
 
 5.3 Power feed
 --------------
 
 The static IR-drop budget of 3% per rail is shared between the levels:
 2% at the top and 1% inside each slice engine, because their drops add.
-The analysis of run g02 fed each rail at every one of its pin shapes as
-an ideal supply, the top over its M7 straps (234 shapes of VDD and 237 of
-VSS) and the slice over its M6 straps (18 of each). Its figures, 0.40% at
-the top and 0.47% in the slice, therefore leave out any drop along the M7
-straps between the SoC's M8 straps. They are estimates until the SoC's
-M8 pitch is known. Revision B's drop has not been analysed.
+The sign-off analysis feeds each rail at every one of its pin shapes as
+an ideal supply, the top over its M7 straps (235 shapes of VDD and 238 of
+VSS in revision A's abstract of run t13) and the slice over its M6 straps (18 of each). In run
+g04 the slice dropped 0.47% (3.3 mV) and the top 1.01% (7.0 mV), with
+each slice drawing the 64.5 mW that its own run measured. These figures
+leave out any drop along the M7 straps between the SoC's M8 straps, and
+the SRAMs' share rests on the 1.5 mW and 1.2 mW per macro of the
+requirements, so they are estimates until the SoC's M8 pitch is known.
+Revision B's drop has not been analysed.
 
 6. Timing views
 ===============
@@ -201,9 +204,9 @@ figures are given in the following table.
 ======================================  ===========  ===========  ===========
 Arc (ps)                                Slow         Typical      Fast
 ======================================  ===========  ===========  ===========
-Slice A, ``core_clk`` (s14)             284.6        218.3        180.4
-Top A, ``core_clk`` min / max (t08)     332.4/93.8   250.3/75.7   204.1/64.5
-Top A, ``link_clk`` min / max (t08)     156.0/207.2  117.9/159.8  96.1/132.7
+Slice A, ``core_clk`` (s18)             285.7        218.8        180.6
+Top A, ``core_clk`` min / max (t13)     331.3/91.3   248.8/73.4   202.0/62.4
+Top A, ``link_clk`` min / max (t13)     153.8/202.8  116.3/155.4  94.9/128.4
 Slice B, ``core_clk`` (s17)             300.8        231.2        191.7
 Top B, ``core_clk`` min / max (t12)     352.3/96.8   263.7/78.7   213.8/67.7
 Top B, ``link_clk`` min / max (t12)     151.7/208.1  114.5/160.4  93.3/133.1
