@@ -67,11 +67,15 @@ Open:
   stages at commit 03531d3. A clean rebuild builds the tree anew, and
   its register spread (67.0 ps at SS here, about 50 ps asked) has not
   been measured on a routed slice.
-- Mutant survivors stand in both levels' runs, within the check's
-  limits: two control mutants of the slice (a reset held inactive in the
-  rate buffer's beat handshake, an inverted step parity in the PPS
-  threshold order check) and three of the top's 30. No better test for
-  them was written after run g04.
+- Five mutants survive in run g04's draws, within the check's limits:
+  two control mutants of the slice and three of the top's 30. Run m03
+  worked each through the RTL and simulated it in all twelve bench runs.
+  Four change no port in any state the top can reach, and one changes
+  `px0_data` only while `px0_valid` is low, where the interface leaves
+  the data undefined, so no test within the interface catches them. Two
+  of the four rest on hand reasoning and small scripts that were not
+  committed, and no slice-level bench drives the slice's own ports,
+  where two of them would show.
 - Revision B: its slice starts from revision A's frozen scan-inserted
   netlist, moves its east pins 4.848 um south so that both slices' pixel
   nets turn by the same distance in the top's east column, and was
