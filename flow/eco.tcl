@@ -155,6 +155,76 @@ set slews_left [llength [slew_violators $build_dir/$stage.slew_swapped.rpt]]
 report_check_types -violators -max_capacitance -max_fanout > $build_dir/$stage.load_swapped.rpt
 set loads_left [regexp -all {VIOLATED} [exec cat $build_dir/$stage.load_swapped.rpt]]
 sta::set_crpr_enabled 1
+
+# A hold miss of a few picoseconds is met in the same way: the cell of
+# the data path or its launching register with the most setup slack gets
+# a slower flavor, which keeps every wire. Revision B's routed slice missed hold by 2.8 ps at
+# FF, and the 147 buffers that the repair added were routed with two
+# shorts against the fixed wires of other nets (run s17).
+proc slower_master {master} {
+  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$faster $master]} {
+      set name "[string range $master 0 end-[string length $faster]]$slower"
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+set hold_swaps 0
+for {set round 1} {$round <= $eco_hold_swap_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+
+  # The path's pins run from the endpoint back to the launching register
+  # or SRAM, and then through the clock tree. They are all read before
+  # any slack, since a slack query starts a search that frees the paths
+  # (a crash in the first try of run s19).
+  set candidates {}
+  foreach end $ends {
+    set outputs {}
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} break
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isBlock]} break
+      lappend outputs [get_full_name $pin]
+      if {[$master isSequential]} break
+    }
+    lappend candidates $outputs
+  }
+  set endpoint_count [llength $ends]
+
+  set picks {}
+  foreach outputs $candidates {
+    set best ""
+    set best_slack 0
+    foreach name $outputs {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {[slower_master [get_property $cell ref_name]] eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack > $eco_hold_swap_setup && $slack > $best_slack} {
+        set best $cell_name
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      dict set picks $best 1
+    }
+  }
+  if {![dict size $picks]} break
+  foreach name [dict keys $picks] {
+    set cell [get_cells $name]
+    replace_cell $cell [slower_master [get_property $cell ref_name]]
+    incr hold_swaps
+  }
+  puts [format "hold round %d: %d endpoints under 0, %d cells swapped to a slower flavor" $round $endpoint_count [dict size $picks]]
+}
+
 set hold_flow [worst_slack -min]
 read_tree_constraints func
 set setup_func [worst_slack -max]
@@ -163,8 +233,8 @@ set stream [open $build_dir/route.drc.rpt]
 set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
 set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers}]
-puts [format "%d drivers swapped to a faster flavor; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
-  $swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
+puts [format "%d drivers swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
+  $swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
 report_step "swaps"
 
@@ -260,34 +330,22 @@ foreach inst [[block] getInsts] {
 }
 # Nets of the markers that the route stage left are rerouted too (run
 # s14 ended its 30 passes with one M2 spacing marker), and so are their
-# neighbours around each marker. A fixed shape in a marker stands for
-# its own net (eco_keepout_ID).
-proc touch_markers {report} {
-  global eco_marker_radius
-  set stream [open $report]
-  set markers [read $stream]
-  close $stream
-  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-    if {[[block] findNet $name] eq "NULL"} {
-      set name [string map {\\ {}} $name]
-    }
-    if {[regexp {^eco_keepout_(\d+)$} $name match id]} {
-      set name [[odb::dbNet_getNet [block] $id] getName]
-    }
-    touch_net $name
-  }
-  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-  set boxes {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
-    lappend boxes [lmap value [list [expr {$x1 - $eco_marker_radius}] [expr {$y1 - $eco_marker_radius}] \
-                                    [expr {$x2 + $eco_marker_radius}] [expr {$y2 + $eco_marker_radius}]] {
-      expr {round($value * $unit)}
-    }]
-  }
-  puts "[llength $boxes] route markers in [file tail $report], their neighbours within $eco_marker_radius um routed again"
-  return $boxes
+# neighbours around each marker
+set stream [open $build_dir/route.drc.rpt]
+set markers [read $stream]
+close $stream
+foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+  touch_net $name
 }
-set marker_boxes [touch_markers $build_dir/route.drc.rpt]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set marker_boxes {}
+foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
+  lappend marker_boxes [lmap value [list [expr {$x1 - $eco_marker_radius}] [expr {$y1 - $eco_marker_radius}] \
+                                         [expr {$x2 + $eco_marker_radius}] [expr {$y2 + $eco_marker_radius}]] {
+    expr {round($value * $unit)}
+  }]
+}
+puts "[llength $marker_boxes] route markers, their neighbours within $eco_marker_radius um routed again"
 
 # The repair also drops the wires of some nets it reconnects
 set unwired 0
@@ -313,10 +371,34 @@ report_step "placement and global route"
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-# The special nets go, and the untouched wires and their guides come
-# back, before the shared checks, which then see the whole slice
+set entries {}
+foreach net [[block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set entries [$net getName] [[$net getWire] length]
+  }
+}
+if {[dict size $touched]} {
+  # Pin access of the touched nets: a fixed M1 or M2 shape over any cell
+  # that a touched net reaches shorted or crowded its pin in run s15's
+  # ECO (3 markers left), so such a shape's net is routed again too
+  set pin_cells $changed_cells
+  dict for {name net} $touched {
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $marker_boxes] detached keepouts freed
+  foreach net $freed {
+    dict set touched [$net getName] $net
+  }
+  report_step "fence"
+}
+
+# The special nets go and the untouched wires come back before the
+# shared checks, which then see the whole slice
 proc restore_untouched_nets {} {
-  global keepouts detached entries saved_guides
+  global keepouts detached entries
   foreach keepout $keepouts {
     odb::dbNet_destroy $keepout
   }
@@ -334,69 +416,13 @@ proc restore_untouched_nets {} {
   if {$changed} {
     error "$changed untouched wires changed during the route"
   }
-  # A guide that reaches a pin carries a flag that the router needs to
-  # connect it. Without the flags, the second route of run s19 stayed at
-  # 18,000 markers through five iterations for 718 nets.
-  foreach {net guides} $saved_guides {
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested on_term jumper
-      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $copy setIsConnectedToTerm $on_term
-      $copy setIsJumper $jumper
-    }
-  }
   puts "[expr {[llength $detached] / 2}] untouched wires attached again unchanged"
 }
-
-# A route that leaves markers is followed by another of the markers'
-# nets and their neighbours, the nets of the pass before now fixed. In
-# revision B's ECO (run s17) the one pass left two M3 shorts between a
-# rerouted port net and fixed wires of nets that it could not move.
-set route_pass 1
-set rerouted 0
-while {1} {
-  set entries {}
-  foreach net [[block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      dict set entries [$net getName] [[$net getWire] length]
-    }
-  }
-  if {![dict size $touched]} break
-
-  # Pin access of the touched nets: a fixed M1 or M2 shape over any cell
-  # that a touched net reaches shorted or crowded its pin in run s15's
-  # ECO (3 markers left), so such a shape's net is routed again too
-  set pin_cells $changed_cells
-  dict for {name net} $touched {
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $marker_boxes] detached keepouts freed saved_guides
-  foreach net $freed {
-    dict set touched [$net getName] $net
-  }
-  report_step "fence, pass $route_pass"
-  set violations [route_in_detail ", nets rerouted [dict size $touched] in pass $route_pass" restore_untouched_nets]
-  set rerouted 1
-  if {!$violations || $route_pass >= $eco_route_passes} break
-
-  incr route_pass
-  set touched {}
-  set changed_cells {}
-  set marker_boxes [touch_markers $build_dir/$stage.drc.rpt]
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
 # With nothing touched the routed wiring stands as it is, and only the
 # route stage's own checks are repeated
-if {!$rerouted} {
+if {[dict size $touched]} {
+  set violations [route_in_detail ", nets rerouted [dict size $touched]" restore_untouched_nets]
+} else {
   set violations [lindex [regexp -inline {router violations (\d+)} [exec cat $build_dir/route.area.txt]] 1]
   if {$violations eq ""} {
     error "route.area.txt gives no violation count"
@@ -413,7 +439,7 @@ if {!$rerouted} {
 # Markers that the router leaves go on to sign-off's routing and DRC
 # checks, which judge them in the final layout
 if {$violations} {
-  puts "WARNING: the route of the touched nets ends with $violations violations after $route_pass passes (see $stage.drc.rpt)"
+  puts "WARNING: the route of the touched nets ends with $violations violations (see $stage.drc.rpt)"
 }
 
 # ----------------------------------------------------------------------
@@ -424,12 +450,12 @@ check_macros
 write_stage
 read_tree_constraints func
 check_constraints
-if {$rerouted} {
+if {[dict size $touched]} {
   extract_and_read $build_dir/$stage.odb $build_dir/$stage.spef
 }
 report_timing_summary $build_dir/$stage
 report_corner_slacks $build_dir/$stage.corners.txt
-if {$rerouted} {
+if {[dict size $touched]} {
   set final_spef $build_dir/$stage.spef
 } else {
   set final_spef $build_dir/$stage.before_repair.spef

@@ -114,9 +114,8 @@ proc wire_shapes {wire} {
 # the boxes cells (the footprints of cells whose pins the route reaches) would
 # block their pins: it loses its wire instead and is routed again.
 # A near net with any shape in one of the boxes open is routed again too.
-# Returns the detached {net wire} pairs, the special nets, the nets
-# freed for the route and the detached nets' guides ({net guides} pairs),
-# which a later route of the same nets needs.
+# Returns the detached {net wire} pairs, the special nets and the nets
+# freed for the route.
 proc fence_untouched_nets {touched margin cells {open {}}} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set cell_bin $unit
@@ -147,7 +146,6 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
   set keepouts {}
   set detached {}
   set freed {}
-  set saved_guides {}
   set copied 0
   set shapes 0
   foreach net [[block] getNets] {
@@ -232,19 +230,12 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
       }
       incr copied
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
     $net clearGuides
     $wire detach
     lappend detached $net $wire
-    lappend saved_guides $net $guides
   }
   puts [format "%d untouched wires detached for the route, %d of them near the touched nets copied as %d fixed shapes; %d nets over new or changed cells routed again" \
     [expr {[llength $detached] / 2}] $copied $shapes [llength $freed]]
-  return [list $detached $keepouts $freed $saved_guides]
+  return [list $detached $keepouts $freed]
 }
 

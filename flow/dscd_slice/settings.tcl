@@ -114,9 +114,10 @@ set eco_fence_margin 6.0
 # 6 um away on that net.
 set eco_marker_radius 3.0
 
-# Routes of the ECO stage, each after the first taking the markers of
-# the one before and their neighbours
-set eco_route_passes  3
+# Hold misses first get slower flavors on their data paths, in rounds,
+# where a cell's setup slack (ps) exceeds the bound
+set eco_hold_swap_rounds 4
+set eco_hold_swap_setup  40.0
 
 # Sign-off's clock slew limit (ps, at TT), and the margin under it from
 # which the ECO gives a clock pin's driver a faster flavor
