@@ -55,9 +55,8 @@ ci: test-model check-cases
 # Hand-off views and sign-off (hours, outside CI)
 # ----------------------------------------------------------------------
 # Every check runs even when an earlier one fails, so that one run lists
-# all the misses. signoff exits 0 when every failure is in signoff/pending.
-# Revision B's slice is built by its own make run (DSCD_REVISION=B), as
-# one run builds one revision of the slice.
+# all the misses. Revision B's slice is built by its own make run
+# (DSCD_REVISION=B), as one run builds one revision of the slice.
 .PHONY: views views-b signoff
 views: final-slice views-slice final-top views-top views-top-modes views-b
 
@@ -65,27 +64,11 @@ views-b:
 	$(MAKE) --no-print-directory DSCD_REVISION=B final-slice
 	$(MAKE) --no-print-directory views-slice-b views-top-b
 
-# The last lines give one verdict for each level and revision, and one
-# for the project's checks of each revision.
-SIGNOFF_RUNS := dscd_slice:A dscd_top:A dscd_slice_b:B dscd_top_b:B
-verdict = $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
-
-signoff: views
-	status=0; lines=""; \
-	for run in $(SIGNOFF_RUNS); do \
-	  level=$${run%:*}; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --record --out build/signoff/$$level || status=1; \
-	  verdict=$$($(verdict) build/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
-	  lines="$$lines$${run#*:} $${level%_b} SIGNOFF $$verdict\n"; \
-	done; \
-	for revision in A B; do \
-	  if $(MAKE) -k REVISION=$$revision check-phys check-scan check-xprop-final flat-timing FLAT_SPEF=signoff; then \
-	    lines="$$lines$$revision checks PASS\n"; else status=1; lines="$$lines$$revision checks FAIL\n"; fi; \
-	done; \
-	if $(MAKE) -k check-pin-revisions check-pin-revisions-faults; then \
-	  lines="$${lines}A-B pin comparison PASS\n"; else status=1; lines="$${lines}A-B pin comparison FAIL\n"; fi; \
-	printf "$$lines"; \
-	exit $$status
+# flow/signoff_all.sh builds both revisions side by side and ends with
+# one verdict line for each level and revision, one for the project's
+# checks of each revision and one for the pin comparison.
+signoff:
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" bash flow/signoff_all.sh
 
 clean:
 	rm -rf build/*

@@ -179,8 +179,12 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.inputs
 $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/route.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Detailed_route,)
 
+# The detailed router takes about 26 GB, so the two revisions' slices
+# route one at a time; the stage's time file counts no wait.
+ROUTE_LOCK := $(DSCD_BUILD)/.detailed_route.lock
+
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
-	$(call slice_stage,route,flow/route.tcl)
+	$(call slice_stage,route,flow/route.tcl,flock $(ROUTE_LOCK))
 
 # Repair on the extracted routed database, and a route of the nets that
 # the repair touched and of the route stage's markers
