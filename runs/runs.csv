@@ -56,3 +56,5 @@ s18,2026-12-21,dscd_slice,final,16.5,0.0,4.9,,0,9826.7,03531d3
 t13,2026-12-21,dscd_top,final,78.6,0.0,3.3,0,0,,03531d3
 g04,2026-12-21,dscd_slice,signoff,16.5,0.0,4.9,,0,9826.7,03531d3
 g04,2026-12-21,dscd_top,signoff,112.4,0.0,3.3,,0,1006.9,03531d3
+s19,2026-12-21,dscd_slice_b,final,8.1,0.0,0.3,,0,,e3f81bd
+t14,2026-12-21,dscd_top_b,final,94.4,0.0,3.3,0,0,,e3f81bd
