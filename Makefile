@@ -58,7 +58,13 @@ ci: test-model check-cases
 # all the misses. Revision B's slice is built by its own make run
 # (DSCD_REVISION=B), as one run builds one revision of the slice.
 .PHONY: views views-b signoff
-views: final-slice views-slice final-top views-top views-top-modes views-b
+# The slice views take the final database only if it exists when make
+# starts, so each revision's views follow its slice in a make run of
+# their own.
+views:
+	$(MAKE) --no-print-directory final-slice
+	$(MAKE) --no-print-directory views-slice final-top views-top views-top-modes
+	$(MAKE) --no-print-directory views-b
 
 views-b:
 	$(MAKE) --no-print-directory DSCD_REVISION=B final-slice

@@ -69,10 +69,13 @@ fi
 ) &
 slice_b=$!
 
-# Revision A's slice, views and top, then its sign-off beside B's route
+# Revision A's slice, views and top, then its sign-off beside B's route.
+# The views take the slice's final database only if it exists when make
+# starts, so they follow in a make run of their own.
 note "start revision A slice, views and top"
-if $make_cmd --no-print-directory final-slice views-slice final-top views-top views-top-modes \
-     > "$log_dir/revision_a.log" 2>&1; then
+if $make_cmd --no-print-directory final-slice > "$log_dir/revision_a.log" 2>&1 &&
+   $make_cmd --no-print-directory views-slice final-top views-top views-top-modes \
+     >> "$log_dir/revision_a.log" 2>&1; then
   note "end revision A build"
   (
     signoff_level dscd_slice A "$jobs_beside_route" &
