@@ -339,7 +339,16 @@ proc leaf_own_sinks {inst} {
       continue
     }
     lappend pins "[$load getName]/[[$term getMTerm] getName]"
-    lassign [$load getLocation] x y
+    # A macro's origin is its corner, about 42 um from the clock pin of a
+    # line-memory SRAM, and a BUFx2 placed there drove the pin over that
+    # wire (130 ps of slew at TT in run s19), so a macro counts at its pin.
+    if {[[$load getMaster] isBlock]} {
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$load getLocation] x y
+    }
     lappend xs $x
     lappend ys $y
   }
