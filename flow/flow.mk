@@ -180,8 +180,12 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Detailed_route,)
 
 # The detailed router takes about 26 GB, so the two revisions' slices
-# route one at a time; the stage's time file counts no wait.
-ROUTE_LOCK := $(DSCD_BUILD)/.detailed_route.lock
+# route one at a time, with most of the cores; the stage's time file
+# counts no wait.
+ROUTE_LOCK    := $(DSCD_BUILD)/.detailed_route.lock
+ROUTE_THREADS ?= 12
+
+$(SLICE_DIR)/route.odb: FLOW_THREADS = $(ROUTE_THREADS)
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 	$(call slice_stage,route,flow/route.tcl,flock $(ROUTE_LOCK))

@@ -6,15 +6,15 @@
 # Called by 'make signoff' from the repository root. Revision B's slice
 # starts from revision A's scan-inserted netlist and then builds beside
 # revision A. The two detailed routes take about 26 GB each, so the
-# route stage runs one slice at a time under a lock (flow.mk), and
-# revision A's sign-off runs and checks go beside revision B's route.
+# route stage runs one slice at a time under a lock (flow.mk). Each
+# top's sign-off reads its slice's passing run, so a slice's run comes
+# first, and revision B's top starts from revision A's top.
 set -u
 
 make_cmd=${MAKE:-make}
 signoff_cmd=${SIGNOFF:-signoff}
 python_cmd=${PYTHON_EXE:-python3}
-jobs_beside_route=${SIGNOFF_JOBS_SHARED:-3}
-jobs_alone=${SIGNOFF_JOBS:-6}
+jobs=${SIGNOFF_JOBS:-3}
 log_dir=build/signoff_all
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -23,9 +23,22 @@ note() {
   echo "$(date -u '+%F %T') $*" | tee -a "$log_dir/schedule.txt"
 }
 
+# $1 log name, then make's goals and settings
+build() {
+  local name=$1
+  shift
+  note "start make $*"
+  if $make_cmd --no-print-directory "$@" >> "$log_dir/$name.log" 2>&1; then
+    note "end make $*"
+  else
+    note "failed make $*"
+    return 1
+  fi
+}
+
 # Verdict line of one level
 signoff_level() {
-  local level=$1 revision=$2 jobs=$3 verdict
+  local level=$1 revision=$2 verdict
   note "start signoff $level -j $jobs"
   "$signoff_cmd" run "signoff/$level.toml" -j "$jobs" --record --out "build/signoff/$level" \
     > "$log_dir/$level.log" 2>&1
@@ -35,7 +48,8 @@ signoff_level() {
   note "end signoff $level: $verdict"
 }
 
-# Project checks of one revision on its final databases
+# Project checks of one revision on its final databases and the
+# parasitics of its sign-off runs
 checks_revision() {
   local revision=$1
   note "start checks $revision"
@@ -48,71 +62,57 @@ checks_revision() {
   note "end checks $revision: $(cat "$log_dir/checks_$revision.verdict")"
 }
 
-# Revision A through placement, which gives B its netlist
-note "start revision A to its scan-inserted netlist"
-if ! $make_cmd --no-print-directory scan-inserted-slice > "$log_dir/slice_a_place.log" 2>&1; then
-  note "revision A stopped before its scan-inserted netlist"
-  tail -40 "$log_dir/slice_a_place.log"
-  exit 1
-fi
+wait_for() {
+  until [ -e "$1" ] || { [ $# -gt 1 ] && [ -e "$2" ]; }; do
+    sleep 20
+  done
+}
 
-# Revision B's slice
+# Revision A through placement, which gives B its netlist
+build slice_a scan-inserted-slice || exit 1
+
+# Revision B's slice, then its sign-off
 (
-  note "start slice B"
-  if $make_cmd --no-print-directory DSCD_REVISION=B final-slice > "$log_dir/slice_b.log" 2>&1 &&
-     $make_cmd --no-print-directory views-slice-b >> "$log_dir/slice_b.log" 2>&1; then
-    note "end slice B"
+  if build slice_b DSCD_REVISION=B final-slice && build slice_b views-slice-b; then
+    touch "$log_dir/slice_b.built"
+    signoff_level dscd_slice_b B
   else
-    note "slice B failed"
-    exit 1
+    touch "$log_dir/slice_b.failed"
   fi
 ) &
-slice_b=$!
 
-# Revision A's slice, views and top, then its sign-off beside B's route.
-# The views take the slice's final database only if it exists when make
-# starts, so they follow in a make run of their own.
-note "start revision A slice, views and top"
-if $make_cmd --no-print-directory final-slice > "$log_dir/revision_a.log" 2>&1 &&
-   $make_cmd --no-print-directory views-slice final-top views-top views-top-modes \
-     >> "$log_dir/revision_a.log" 2>&1; then
-  note "end revision A build"
+# Revision A's slice and its sign-off, beside A's top. The views take
+# the slice's final database only if it exists when make starts, so they
+# follow in a make run of their own.
+revision_a=1
+if build slice_a final-slice && build slice_a views-slice; then
+  signoff_level dscd_slice A &
+  build top_a final-top views-top views-top-modes || revision_a=0
+else
+  revision_a=0
+fi
+
+# A top's sign-off reads the slice's passing run
+if [ "$revision_a" = 1 ]; then
   (
-    signoff_level dscd_slice A "$jobs_beside_route" &
-    signoff_level dscd_top A "$jobs_beside_route" &
-    wait
+    wait_for "$log_dir/dscd_slice.verdict"
+    signoff_level dscd_top A
     checks_revision A
   ) &
-  revision_a=$!
 else
-  note "revision A build failed"
   echo "A build FAIL" > "$log_dir/build_A.verdict"
-  revision_a=
 fi
 
-# Revision B's top, its sign-off and checks
-slice_b_built=1
-wait "$slice_b" || slice_b_built=0
-if [ -z "$revision_a" ]; then
-  note "revision B's top starts from revision A's top; not built"
-  echo "B build FAIL" > "$log_dir/build_B.verdict"
-elif [ "$slice_b_built" = 0 ]; then
-  echo "B build FAIL" > "$log_dir/build_B.verdict"
+# Revision B's top starts from A's top and B's slice views
+wait_for "$log_dir/slice_b.built" "$log_dir/slice_b.failed"
+if [ "$revision_a" = 1 ] && [ -e "$log_dir/slice_b.built" ] && build top_b views-top-b; then
+  wait_for "$log_dir/dscd_slice_b.verdict"
+  signoff_level dscd_top_b B
+  checks_revision B
 else
-  note "start top B"
-  if $make_cmd --no-print-directory views-top-b > "$log_dir/top_b.log" 2>&1; then
-    note "end top B"
-    wait "$revision_a"
-    signoff_level dscd_slice_b B "$jobs_alone" &
-    signoff_level dscd_top_b B "$jobs_alone" &
-    wait
-    checks_revision B
-  else
-    note "top B failed"
-    echo "B build FAIL" > "$log_dir/build_B.verdict"
-  fi
+  echo "B build FAIL" > "$log_dir/build_B.verdict"
 fi
-[ -n "$revision_a" ] && wait "$revision_a"
+wait
 
 # Pin comparison of the two revisions' hand-off views
 note "start pin comparison"
