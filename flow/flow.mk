@@ -185,7 +185,7 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow
 ROUTE_LOCK    := $(DSCD_BUILD)/.detailed_route.lock
 ROUTE_THREADS ?= 12
 
-$(SLICE_DIR)/route.odb: FLOW_THREADS = $(ROUTE_THREADS)
+$(SLICE_DIR)/route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 	$(call slice_stage,route,flow/route.tcl,flock $(ROUTE_LOCK))
