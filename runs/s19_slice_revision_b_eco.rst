@@ -67,11 +67,19 @@ BUFx12 beside the pin, hold swaps      60.0 ps      -34.0 ps   met        0
 
 The last edit met the slew but took the buffer's delay out of the
 SRAM's clock, which then came 97 ps early, and the SRAM's read path
-missed setup. The row ``dscd_slice_b:clocks`` in the pending list keeps
-the first figure. A fix at the cause is to build the balance delay for
-an SRAM clock pin beside the pin, driven by a strong buffer, so that no
-small delay buffer drives a long wire. That needs the tree stage of
-revision B to be run again, and it was not tried in this run.
+missed setup. The row ``dscd_slice_b:clocks`` in the pending list kept
+the first figure.
+
+The cause lies in the tree stage. Its leaf balance puts the buffer
+ahead of an early leaf's own sinks at their centre, and it took each
+sink's place as its instance's origin. For a line-memory SRAM that is
+the macro's south-west corner, about 42 um from its clock pin, so the
+SRAM hung alone on a BUFx2 at the macro row's edge, whose input came
+from a tree buffer 61 um away once the balance rounds had ended.
+The rebuild of revision A's tree at commit 3ec0c52 showed the same for
+three of its SRAMs (inputs 18 to 92 um away). Commit cf9a7aa counts a
+macro at its clock pin. In the tree stage of the next rebuild, revision
+B's pin hangs on a BUFx2 0.5 um from it (run w02).
 
 3. Results
 ==========
