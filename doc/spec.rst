@@ -169,7 +169,10 @@ therefore compares each leaf's mean arrival with the mean of all sinks at
 the slow corner, in rounds. A leaf that is early by more than 12 ps gets a
 BUFx2 ahead of its clock input, and one that is late by more than 12 ps
 moves its clock input up the tree to the net that best removes the
-offset. The targets of the tree are given in the following table.
+offset. Where an early leaf also drives tree buffers or gates, the BUFx2
+goes ahead of the leaf's own sinks only, at their centre, so that the
+subtree below keeps its time. An SRAM counts there at its clock pin,
+because the macro's origin is about 42 um from that pin. The targets of the tree are given in the following table.
 
 ===========================================  ============  ======
 Figure                                       Target        Corner
