@@ -106,22 +106,60 @@ proc clock_slew_drivers {odb spef bound report} {
   close $stream
   set drivers {}
   foreach line $lines {
-    dict set drivers [lindex $line 2] 1
+    lassign $line pin slew driver
+    if {![dict exists $drivers $driver] || $slew > [dict get $drivers $driver]} {
+      dict set drivers $driver $slew
+    }
   }
   puts "[llength $lines] clock pins over $bound ps at TT, [dict size $drivers] drivers"
-  return [dict keys $drivers]
+  return $drivers
+}
+
+# A flavor swap gains 6 to 8% (runs s18, s19). A buffer weaker than the
+# tree's BUFx12 that leaves a pin over the limit is sized up instead, by
+# the ratio of its slew to the bound with half again as margin: a BUFx2
+# balance buffer gave 76.8 ps at an SRAM clock pin of 25 fF half a micron
+# away. Its nets are then routed again with the repair's.
+set clock_buffers {BUFx2 2 BUFx3 3 BUFx4 4 BUFx5 5 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12 12}
+proc stronger_clock_buffer {master slew bound} {
+  global clock_buffers
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master match cell flavor] || ![dict exists $clock_buffers $cell]} {
+    return ""
+  }
+  set drive [dict get $clock_buffers $cell]
+  set needed [expr {$drive * $slew / $bound * 1.5}]
+  dict for {name strength} $clock_buffers {
+    if {$strength > $drive && ($strength >= $needed || $strength == 12)} {
+      return $name$flavor
+    }
+  }
+  return ""
 }
 set clock_swaps 0
-foreach name [clock_slew_drivers $build_dir/route.odb $build_dir/$stage.before_repair.spef \
-                [expr {$clock_slew_limit - $clock_slew_margin}] $build_dir/$stage.clock_slew_before.rpt] {
+set clock_resizes 0
+set clock_resized {}
+set clock_bound [expr {$clock_slew_limit - $clock_slew_margin}]
+dict for {name slew} [clock_slew_drivers $build_dir/route.odb $build_dir/$stage.before_repair.spef \
+                        $clock_bound $build_dir/$stage.clock_slew_before.rpt] {
   set inst [get_cells $name]
-  set faster [faster_master [get_property $inst ref_name]]
+  set master [get_property $inst ref_name]
+  if {$slew > $clock_slew_limit} {
+    set stronger [stronger_clock_buffer $master $slew $clock_bound]
+    if {$stronger ne ""} {
+      replace_cell $inst $stronger
+      puts [format "%s %s -> %s for %.1f ps" $name $master $stronger $slew]
+      lappend clock_resized [[sta::sta_to_db_inst $inst] getName]
+      incr clock_resizes
+      continue
+    }
+  }
+  set faster [faster_master $master]
   if {$faster ne ""} {
     replace_cell $inst $faster
     incr clock_swaps
   }
 }
-puts "$clock_swaps clock drivers swapped to a faster flavor"
+puts "$clock_swaps clock drivers swapped to a faster flavor, $clock_resizes sized up"
 
 sta::set_crpr_enabled 0
 unset_case_analysis [get_ports scan_en]
@@ -232,7 +270,8 @@ set hold_func [worst_slack -min]
 set stream [open $build_dir/route.drc.rpt]
 set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
-set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers}]
+set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers
+                     && !$clock_resizes}]
 puts [format "%d drivers swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
   $swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
@@ -261,6 +300,11 @@ set connections {}
 foreach inst [[block] getInsts] {
   dict set states [$inst getName] [instance_state $inst]
   dict set connections [$inst getName] [pin_nets $inst]
+}
+# Clock buffers sized up above count as changed, so they are legalized
+# and their nets routed again
+foreach name $clock_resized {
+  dict set states $name resized
 }
 proc touch_net {name} {
   global touched
@@ -460,7 +504,7 @@ if {[dict size $touched]} {
 } else {
   set final_spef $build_dir/$stage.before_repair.spef
 }
-set clock_slews_left [llength [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]]
+set clock_slews_left [dict size [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]]
 if {$clock_slews_left} {
   puts "WARNING: $clock_slews_left clock drivers leave pins over $clock_slew_limit ps at TT (see $stage.clock_slew.rpt)"
 }

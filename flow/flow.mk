@@ -179,13 +179,16 @@ $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.inputs
 $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/route.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Detailed_route,)
 
-# The detailed router takes about 26 GB, so the two revisions' slices
-# route one at a time, with most of the cores; the stage's time file
-# counts no wait.
+# The detailed router takes about 26 GB, in the ECO stage too, so only
+# one slice's route or ECO runs at a time, and the route gets most of
+# the cores. Two at once ran out of memory in run w02. A stage's time
+# file counts no wait.
 ROUTE_LOCK    := $(DSCD_BUILD)/.detailed_route.lock
 ROUTE_THREADS ?= 12
+ECO_THREADS   ?= 4
 
 $(SLICE_DIR)/route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(SLICE_DIR)/eco.odb: private FLOW_THREADS = $(ECO_THREADS)
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 	$(call slice_stage,route,flow/route.tcl,flock $(ROUTE_LOCK))
@@ -198,7 +201,7 @@ $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CL
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route ECO,)
 
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs
-	$(call slice_stage,eco,flow/eco.tcl)
+	$(call slice_stage,eco,flow/eco.tcl,flock $(ROUTE_LOCK))
 
 $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/final.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Fill,from=$(SLICE_FINAL_FROM))

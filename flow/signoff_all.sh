@@ -5,8 +5,8 @@
 # ----------------------------------------------------------------------
 # Called by 'make signoff' from the repository root. Revision B's slice
 # starts from revision A's scan-inserted netlist and then builds beside
-# revision A. The two detailed routes take about 26 GB each, so the
-# route stage runs one slice at a time under a lock (flow.mk). Each
+# revision A. The detailed router takes about 26 GB in the route and
+# ECO stages, so those run one slice at a time under a lock (flow.mk). Each
 # top's sign-off reads its slice's passing run, so a slice's run comes
 # first, and revision B's top starts from revision A's top.
 set -u
