@@ -58,3 +58,10 @@ g04,2026-12-21,dscd_slice,signoff,16.5,0.0,4.9,,0,9826.7,03531d3
 g04,2026-12-21,dscd_top,signoff,112.4,0.0,3.3,,0,1006.9,03531d3
 s19,2026-12-21,dscd_slice_b,final,8.1,0.0,0.3,,0,,e3f81bd
 t14,2026-12-21,dscd_top_b,final,94.4,0.0,3.3,0,0,,e3f81bd
+w02,2026-12-21,dscd_slice,place,7.3,0.0,7.5,,,9424.8,3ec0c52
+w02,2026-12-21,dscd_slice,cts,13.2,0.0,9.5,,,9789.9,37241fb
+w02,2026-12-21,dscd_slice,grt,26.6,0.0,7.7,0,,9828.7,37241fb
+w02,2026-12-21,dscd_slice_b,place,8.7,0.0,7.6,,,9391.6,3ec0c52
+w02,2026-12-21,dscd_slice_b,cts,11.9,0.0,10.0,,,9717.2,37241fb
+w02,2026-12-21,dscd_slice_b,grt,27.6,0.0,10.0,0,,9754.1,37241fb
+w02,2026-12-21,dscd_slice_b,route,-28.4,-85.4,2.9,,1,9754.1,37241fb

@@ -1,0 +1,91 @@
+.. ----------------------------------------------------------------------
+.. release_notes.rst
+.. Release state of both revisions
+.. ----------------------------------------------------------------------
+
+==================================
+Datolite-DSCD release notes
+==================================
+
+1. State
+========
+
+Datolite-DSCD comes in two revisions with the same netlist and ports.
+Revision A is the full block, 302.400 x 188.730 um. Revision B cedes a
+strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
+every west, south and east pin where revision A has it.
+
+Release 1.0 has not been made, and the design is not signed off as the
+repository now builds it. Release 1.0 is one ``make signoff`` from a
+clean checkout that gives SIGNOFF PASS at every level of both revisions,
+with the flat timing, the project's checks and the pin comparison
+passing. The one attempt, run w02, was stopped after the slices' routes,
+and no level was signed off by it.
+
+2. Sign-off verdicts
+====================
+
+The verdicts on record are given in the following table. Revision A's
+were given by run g04 on databases that the present scripts no longer
+build, because the slice's tree and ECO stages have changed since.
+
+==========  ========  ================  ===============================
+Level       Revision  Verdict           Run and databases
+==========  ========  ================  ===============================
+dscd_slice  A         SIGNOFF PASS      g04, tree of 0c4ed25 (s15, s18)
+dscd_top    A         SIGNOFF PASS      g04, top of 03531d3 (t13)
+dscd_slice  B         no run            routed in w02, ECO not ended
+dscd_top    B         no run            last built in t12
+==========  ========  ================  ===============================
+
+The pending list (``signoff/pending``) is empty, because no sign-off run
+of the present scripts exists to hold a miss.
+
+3. Hand-off views
+=================
+
+``make views`` writes the hand-off views of both revisions, which are
+listed in the following table. Revision A's stand in
+``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
+Each Liberty view is written in an OpenROAD session with its corner
+alone loaded. No view of the present scripts has been built.
+
+==============================  ==========================================
+File                            Contents
+==============================  ==========================================
+``dscd_top.gds``                layout, both slices merged
+``dscd_top.lef``                abstract, M7 obstructed only over the
+                                block's own shapes
+``dscd_top_slow.lib``           timing model, SS 0.63 V 100 C
+``dscd_top_typical.lib``        timing model, TT 0.7 V 25 C
+``dscd_top_fast.lib``           timing model, FF 0.77 V 0 C
+``dscd_top.v``                  netlist of the final database
+``dscd_top_slow.spef``          parasitics of the final extraction (one
+                                set of rules, copied for each corner)
+``dscd_top.func.sdc``           constraints, function mode
+``dscd_top.shift.sdc``          constraints, scan shift mode
+``dscd_top.pins.txt``           pin table: name, layer, edge and centre
+==============================  ==========================================
+
+The kit's SRAM models have one typical view, so every figure of the
+slow and fast views that includes a memory access is an estimate.
+
+4. Known open items
+===================
+
+The items that stand between the repository and release 1.0 are listed
+in the following table, with the run that found each.
+
+=============================================  ==========================
+Item                                           Run
+=============================================  ==========================
+rebuild and sign-off of both revisions         w02
+setup lost from global route to the routed    w02
+slice (56 ps on revision B)
+register spread after global route (67.5 ps    w02
+on revision B, about 50 ps asked)
+two SRAMs 112.7 ps late behind one balance     w02
+buffer (revision A)
+five surviving mutants, found not catchable    m03
+within the interface
+=============================================  ==========================

@@ -11,15 +11,18 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-Revision A is signed off: `signoff` gave SIGNOFF PASS for the slice
-and for the top in run g04, with an empty pending list, and the flat
-timing and every project check pass on the same final databases. The
-slice is run s15's route (tree stage at commit 0c4ed25) finished by the
-ECO and final stages of commit 03531d3 (run s18), whose typical-corner
-clock check swapped two leaf buffers to SLVT. The top was rebuilt on
-that slice's views at commit 03531d3 (run t13). The table compares the
-targets with what was measured on revision A. The runs are recorded in
-`runs/`.
+Revision A was signed off in run g04: `signoff` gave SIGNOFF PASS for
+the slice and for the top, with an empty pending list, and the flat
+timing and every project check passed on the same final databases. The
+slice was run s15's route (tree stage at commit 0c4ed25) finished by the
+ECO and final stages of commit 03531d3 (run s18), and the top was
+rebuilt on that slice's views at commit 03531d3 (run t13). Those
+databases were lost with the build machine, and the present scripts
+build a different slice: the tree stage changed in commits a665257 and
+cf9a7aa and the ECO stage in b6cddda, and no slice from them has been
+routed to the end and signed off (run w02). The table compares the
+targets with what was measured on revision A in run g04. The runs are
+recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -43,7 +46,7 @@ targets with what was measured on revision A. The runs are recorded in
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
-| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, routed with no marker, 2 shorts after its ECO route (run s17); top routed with no marker on that slice's views, setup +119.5 ps (SS), hold +2.3 ps (FF), only north pins moved (run t12); no full sign-off run | runs s16, s17, t12 |
+| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, rebuilt with the tree of cf9a7aa and routed with 1 marker, setup -28.4 ps (SS) and hold +2.9 ps (FF) before its ECO (run w02); top routed with no marker on the views of an earlier slice, only north pins moved (run t12); no sign-off run of either level | runs s19, w02, t12 |
 | CI time | about 20 minutes | 18.1 minutes from a clean clone of commit 968b7bb, beside two flows and a sign-off run | `.ci/run` |
 
 ## Status
@@ -57,16 +60,27 @@ levels in both modes; the flow of both levels from synthesis to GDS, with
 scan insertion, power grids, a slice clock tree built from the placement
 of its registers and clock gates, global and detailed routing, an ECO
 stage, fill and the hand-off views; the project's own checks, each with
-its bad-input runs; and the sign-off of revision A (run g04).
+its bad-input runs; and the sign-off of revision A's databases of run
+g04.
 
 Open:
 
-- Revision A's signed-off databases were not built by one run from a
-  clean checkout. The slice's tree and route stages ran in run s15,
-  before commit a665257 changed the tree stage, and its ECO and final
-  stages at commit 03531d3. A clean rebuild builds the tree anew, and
-  its register spread (67.0 ps at SS here, about 50 ps asked) has not
-  been measured on a routed slice.
+- The design is not signed off as it now builds, and release 1.0 has
+  not been made. Run w02, a rebuild of both revisions from a clean
+  checkout, found that the tree stage hung four SRAM clock pins on BUFx2
+  balance buffers 42 um away (fixed in cf9a7aa) and that a BUFx2 beside
+  an SRAM clock pin still gives 76.8 ps of slew at TT (the ECO stage
+  sizes it up since b6cddda). Revision A's route was then killed for
+  lack of memory, because the ECO stage's router ran beside it (the ECO
+  stage now takes the route lock). Revision A's rebuilt slice reached
+  global route (setup +26.6 ps, no overflow) and revision B's its ECO
+  stage. No top, sign-off run, project check or pin comparison of the
+  present scripts has been run, and `make signoff` has not been timed.
+- In run w02 revision B's slice lost 56 ps of setup between global route
+  and the extracted route, on paths into the SRAMs' `ce_in`, and its
+  register spread rose from 43.9 ps after the tree to 67.5 ps at global
+  route. Revision A's rebuilt tree brings two SRAMs 112.7 ps after the
+  mean, behind one balance buffer. None of these was analysed further.
 - Five mutants survive in run g04's draws, within the check's limits:
   two control mutants of the slice and three of the top's 30. Run m03
   worked each through the RTL and simulated it in all twelve bench runs.
@@ -76,18 +90,10 @@ Open:
   of the four rest on hand reasoning and small scripts that were not
   committed, and no slice-level bench drives the slice's own ports,
   where two of them would show.
-- Revision B: its slice starts from revision A's frozen scan-inserted
-  netlist, moves its east pins 4.848 um south so that both slices' pixel
-  nets turn by the same distance in the top's east column, and was
-  routed with no marker (run s17). Its ECO stage repaired hold (-3.3 ps
-  at FF) with 147 buffers and left two shorts in its route, so its final
-  database and GDS hold them. Its top was routed with no marker on the
-  views of that database, and its hand-off views were written (run t12),
-  but they hold the slice's shorts and its timing, and no full sign-off
-  run of either level of revision B has been made. The pin comparison
-  of the two revisions passes on both hand-off abstracts (run t12).
-- Release 1.0 (one clean rebuild of both revisions with `make signoff`)
-  has not been run.
+- Revision B's top was last routed in run t12, on the views of a slice
+  whose ECO route left two shorts, and no sign-off run of either level
+  of revision B has been made. The pin comparison of the two revisions
+  passed on the hand-off abstracts of runs t11 and t12.
 
 ## Building and testing
 
@@ -103,15 +109,19 @@ length, holds the placed slice to the floorplan and scan targets, and
 runs `signoff --early` on the placed slice and on the top's synthesized
 netlist.
 
-`make signoff` rebuilds both levels from a clean checkout to their final
-databases and GDS, runs every `signoff` check on both, and then the
-project's own checks. It takes hours (the slice's detailed route alone
-took 81 minutes at eight threads in run s15), and run w01 gives
-the time of every stage with a plan for both revisions in one session.
-`make views` builds the hand-off views of both revisions (GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC of each mode, pin table), and
-`make signoff` then runs revision B's levels after A's and compares the
-two revisions' pins (`check-pin-revisions`).
+`make signoff` rebuilds both revisions of both levels from a clean
+checkout to their final databases and GDS, runs `signoff` on each level
+with `--record`, then the project's checks of each revision and the
+comparison of the two revisions' pins, and ends with one verdict line
+each (`flow/signoff_all.sh`). Revision B's slice builds beside revision
+A's once A's scan-inserted netlist exists. The slices' route and ECO
+stages take a lock, because each holds about 26 GB, and each slice's
+sign-off run ends before its top's, whose levels check reads it. The
+route runs at 12 threads (`ROUTE_THREADS`), the ECO stage at four
+(`ECO_THREADS`), the other slice stages at eight and the top at four.
+A route takes about 85 minutes (run w02), and a full run has not been
+timed. `make views` builds the hand-off views of both revisions (GDS,
+LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
 `place-`, `cts-`, `grt-` (slice), `route-`, `eco-` (slice) and `final-`
