@@ -47,7 +47,7 @@ recorded in `runs/`.
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
 | Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, rebuilt with the tree of cf9a7aa and routed with 1 marker, setup -28.4 ps (SS) and hold +2.9 ps (FF) before its ECO (run w02); top routed with no marker on the views of an earlier slice, only north pins moved (run t12); no sign-off run of either level | runs s19, w02, t12 |
-| CI time | about 20 minutes | 18.1 minutes from a clean clone of commit 968b7bb, beside two flows and a sign-off run | `.ci/run` |
+| CI time | about 20 minutes | 20.9 minutes from a clean clone of commit ccc7848 at four threads a job, beside an ECO run | `.ci/run` |
 
 ## Status
 
