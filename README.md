@@ -19,7 +19,7 @@ ECO and final stages of commit 03531d3 (run s18), and the top was
 rebuilt on that slice's views at commit 03531d3 (run t13). Those
 databases were lost with the build machine, and the present scripts
 build a different slice: the tree stage changed in commits a665257 and
-cf9a7aa and the ECO stage in b6cddda, and no slice from them has been
+cf9a7aa and the ECO stage in e3f81bd and b6cddda, and no slice from them has been
 routed to the end and signed off (run w02). The table compares the
 targets with what was measured on revision A in run g04. The runs are
 recorded in `runs/`.
@@ -38,7 +38,7 @@ recorded in `runs/`.
 | Scan shift | 100 MHz | shift mode setup +5.42 ns; every chain flushes at both levels | g04, `make check-scan` |
 | Port skew at port registers | 5% of the period | slice 45.8 ps at SS (58.8 allowed); top 30.1 ps | `signoff` clocks, g04 |
 | Clock slew | 60 ps at TT | slice 57.3 ps; top 28.1 ps | `signoff` clocks, g04 |
-| Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted; 50.7 ps at SS at the tree stage with commit a665257, which this build's tree predates | runs s18, s15 |
+| Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted (g04's tree of 0c4ed25); the tree of cf9a7aa gave 40.3 ps after the tree stage and 41.6 ps at global route, not routed | runs s18, w02 |
 | Router markers, slice / top | none | 0 / 0 | runs s15, t13 |
 | DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 1.01% (with both slices' 64.5 mW) | `signoff` ir, g04 |
