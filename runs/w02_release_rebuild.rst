@@ -121,8 +121,9 @@ nets, with 2,653 more over new or changed cells::
    333 nets touched by the repair (0 of them left without wires by it), 159 cells new, moved or resized
 
 Its route of those nets at four threads ended its passes with 6,326,
-1,216, 936, 54, 14, 13 and 13 markers, and was still running at 14:50,
-when this record was written, with a limit of 30 passes. So the sized
+1,216, 936, 54, 14, 13, 13 and then six times 5 markers, and was still
+running at 15:01, when this record was written, with a limit of 30
+passes. So the sized
 buffer meets the cause, but the repair that follows it brings the
 ECO's route back to the markers of runs s17 and s19, and no final
 database came of it. A smaller repair (the hold margin, or sizing

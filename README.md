@@ -74,8 +74,10 @@ Open:
   lack of memory, because the ECO stage's router ran beside it (the ECO
   stage now takes the route lock). Revision A's rebuilt slice reached
   global route (setup +26.6 ps, no overflow) and revision B's its ECO
-  stage. No top, sign-off run, project check or pin comparison of the
-  present scripts has been run, and `make signoff` has not been timed.
+  stage, whose route of the repaired nets stood at 5 markers after 13
+  passes when these figures were taken. No top, sign-off run, project
+  check or pin comparison of the present scripts has been run, and
+  `make signoff` has not been timed.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`, and its
   register spread rose from 43.9 ps after the tree to 67.5 ps at global
