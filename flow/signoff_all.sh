@@ -71,9 +71,13 @@ wait_for() {
 # Revision A through placement, which gives B its netlist
 build slice_a scan-inserted-slice || exit 1
 
-# Revision B's slice, then its sign-off
+# Revision B's slice, then its sign-off. Its make runs take revision A's
+# scan-inserted netlist and floorplan as built above (-o), since checking
+# their stamps would claim A's folder, which A's own run holds.
+frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/floorplan.odb")
 (
-  if build slice_b DSCD_REVISION=B final-slice && build slice_b views-slice-b; then
+  if build slice_b DSCD_REVISION=B "${frozen_a[@]}" final-slice &&
+     build slice_b "${frozen_a[@]}" views-slice-b; then
     touch "$log_dir/slice_b.built"
     signoff_level dscd_slice_b B
   else
