@@ -110,8 +110,10 @@ def test_corrupted_stream_is_detected():
 
 def test_small_cases_regenerate_identically():
     names = ["narrow", "ich_text", "odd_groups", "unsupported"]
+    # sys.executable is empty when PATH is unset
+    interpreter = sys.executable or os.readlink("/proc/self/exe")
     with tempfile.TemporaryDirectory() as folder:
-        subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--out", folder,
+        subprocess.run([interpreter, os.path.join(HERE, "gen_cases.py"), "--out", folder,
                         "--only"] + names, check=True, stdout=subprocess.DEVNULL)
         for name in names:
             kept_root = os.path.join(CASES, name)
