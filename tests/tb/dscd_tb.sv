@@ -128,6 +128,63 @@ module dscd_tb;
   assign px_word[1] = {px1_sof, px1_eol, 4'd0, px1_data};
 
   // ====================================================================
+  // Standalone slice
+  // ====================================================================
+  // A second engine whose own ports the core_reset run drives beside the
+  // top. Its clock runs in that run alone, and its rst_n is low from
+  // power-up.
+  logic         slice_clk             = 1'b0;
+  bit           slice_clock_on        = 1'b0;
+  bit           slice_done            = 1'b0;
+  logic         slice_rst_n           = 1'b0;
+  logic         slice_beat_valid      = 1'b0;
+  logic         slice_beat_pps        = 1'b0;
+  logic         slice_beat_first      = 1'b0;
+  logic [127:0] slice_beat_data       = '0;
+  wire          slice_beat_ready;
+  wire          slice_credit_return;
+  wire          slice_frame_active;
+  wire          slice_starved;
+  wire          slice_pps_ok;
+  wire          slice_err_unsupported;
+  wire          slice_err_excess;
+  wire          slice_frame_end;
+  wire  [89:0]  slice_px_data;
+  wire          slice_px_valid;
+  wire          slice_px_sof;
+  wire          slice_px_eol;
+  logic         slice_px_ready        = 1'b1;
+  wire  [7:0]   slice_scan_out;
+
+  dscd_slice standalone_slice (
+    .core_clk        (slice_clk),
+    .rst_n           (slice_rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'd0),
+    .scan_out        (slice_scan_out),
+    .beat_valid      (slice_beat_valid),
+    .beat_pps        (slice_beat_pps),
+    .beat_first      (slice_beat_first),
+    .beat_data       (slice_beat_data),
+    .beat_ready      (slice_beat_ready),
+    .credit_return   (slice_credit_return),
+    .frame_active    (slice_frame_active),
+    .starved         (slice_starved),
+    .pps_ok          (slice_pps_ok),
+    .err_unsupported (slice_err_unsupported),
+    .err_excess      (slice_err_excess),
+    .frame_end       (slice_frame_end),
+    .px_data         (slice_px_data),
+    .px_valid        (slice_px_valid),
+    .px_sof          (slice_px_sof),
+    .px_eol          (slice_px_eol),
+    .px_ready        (slice_px_ready)
+  );
+
+  wire [95:0] slice_px_word = {slice_px_sof, slice_px_eol, 4'd0, slice_px_data};
+
+  // ====================================================================
   // Run settings
   // ====================================================================
   string test_name                      = "";
@@ -342,6 +399,14 @@ module dscd_tb;
       #(LINK_PERIOD / 2);
       link_clk = 1'b0;
       #(LINK_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    wait (slice_clock_on);
+    forever begin
+      #(core_period / 2);
+      slice_clk = ~slice_clk;
     end
   end
 
@@ -1023,6 +1088,176 @@ module dscd_tb;
   end
 
   // ====================================================================
+  // Standalone slice driver and checker
+  // ====================================================================
+  localparam int SLICE_CREDITS = 64;
+  localparam int SLICE_QUIET   = 24;
+
+  // Beats wait here as {first, pps, data} and stay on the pins until they
+  // transfer
+  logic [129:0] slice_queue [$];
+
+  bit     slice_rst_last       = 1'b1;
+  bit     slice_rst_before     = 1'b1;
+  bit     slice_started        = 1'b0;
+  longint slice_cycle          = 0;
+  int     slice_fall_edges     = 0;
+  bit     slice_held           = 1'b0;
+  int     slice_quiet          = 0;
+
+  // Counts since the engine last left reset
+  int     slice_data_taken     = 0;
+  int     slice_pps_taken      = 0;
+  int     slice_outstanding    = 0;
+  int     slice_credits        = 0;
+  int     slice_excess         = 0;
+  int     slice_unsupported    = 0;
+  int     slice_frame_ends     = 0;
+
+  // Counts of the whole run
+  int     slice_window_edges   = 0;
+  int     slice_window_offers  = 0;
+  int     slice_release_offers = 0;
+  int     slice_entry_taken    = 0;
+
+  // Groups of the frame in progress
+  bit     slice_frame_open     = 1'b0;
+  int     slice_group          = 0;
+
+  // The engine registers rst_n once more before use, so its registers take
+  // the reset from the second edge after rst_n falls up to the first edge
+  // after rst_n rises. Outputs sampled at an edge were set at the edge
+  // before, so they are checked while rst_n two edges back was low.
+  // "Datolite-DSCD design specification", section 4, gives this clearing
+  // for px_valid and the pulse outputs. beat_ready is held to the same rule,
+  // so that no beat transfers into an engine in reset.
+  always @(posedge slice_clk) begin
+    bit          cleared;
+    bit          live;
+    bit          taken;
+    logic [95:0] expected;
+
+    slice_cycle++;
+    if (!slice_rst_n && slice_rst_last)
+      slice_fall_edges = 1;
+    else
+      slice_fall_edges++;
+    cleared = !slice_rst_before;
+    live    = slice_rst_last && slice_rst_n;
+    taken   = slice_beat_valid && slice_beat_ready;
+
+    // First cycle after rst_n rises. The engine's own reset register is
+    // still low in it ("Datolite-DSCD design specification", section 2.3,
+    // Reset synchronizers: "The engine registers it once more before use,
+    // and an engine therefore leaves or enters reset two cycles after the
+    // top decides it"), so an offered beat must stay on the pins.
+    if (slice_rst_n && !slice_rst_last && !slice_rst_before && slice_beat_valid) begin
+      slice_release_offers++;
+      if (slice_beat_ready)
+        fail($sformatf("standalone slice took a beat (pps %b) in the first cycle after rst_n rose, while its engine was still in reset",
+                       slice_beat_pps));
+    end
+
+    // Engine in reset
+    if (cleared) begin
+      slice_window_edges++;
+      if (slice_beat_valid)
+        slice_window_offers++;
+      if (slice_beat_ready)
+        fail($sformatf("standalone slice: beat_ready is high at core edge %0d after rst_n fell (rst_n now %b, beat_valid %b), while the engine is in reset",
+                       slice_fall_edges, slice_rst_n, slice_beat_valid));
+      if (slice_px_valid)
+        fail($sformatf("standalone slice: px_valid is high at core edge %0d after rst_n fell", slice_fall_edges));
+      if (slice_credit_return || slice_err_unsupported || slice_err_excess || slice_frame_end)
+        fail($sformatf("standalone slice: pulse outputs credit_return %b err_unsupported %b err_excess %b frame_end %b at core edge %0d after rst_n fell",
+                       slice_credit_return, slice_err_unsupported, slice_err_excess, slice_frame_end, slice_fall_edges));
+      slice_frame_open = 1'b0;
+    end
+
+    // Transfers and pulses once the power-up reset has acted. A beat that
+    // transfers while rst_n is low, or at the edge where the engine enters
+    // reset, is lost with the reset.
+    if (slice_started) begin
+      if (taken && !live)
+        slice_entry_taken++;
+      if (taken && live) begin
+        if (slice_beat_pps)
+          slice_pps_taken++;
+        else begin
+          slice_data_taken++;
+          slice_outstanding++;
+        end
+      end
+      if (!cleared) begin
+        if (slice_credit_return) begin
+          if (slice_outstanding == 0)
+            fail("standalone slice: credit_return pulsed with no data beat outstanding since the engine left reset");
+          slice_outstanding--;
+          slice_credits++;
+        end
+        if (slice_err_excess)
+          slice_excess++;
+        if (slice_err_unsupported)
+          slice_unsupported++;
+        if (slice_frame_end)
+          slice_frame_ends++;
+      end
+
+      if (slice_px_valid && slice_px_ready) begin
+        if (!slice_frame_open)
+          fail($sformatf("standalone slice gave a group with no frame in progress: sof %b eol %b data %h",
+                         slice_px_sof, slice_px_eol, slice_px_data));
+        if (slice_group == 0 && !slice_pps_ok)
+          fail("standalone slice gave its first group with pps_ok low");
+        expected = expect_word[0][expect_base[0][0] + slice_group];
+        if (slice_px_word[95:94] != expected[95:94] || slice_px_word[89:0] != expected[89:0])
+          fail($sformatf("standalone slice group %0d: got sof %b eol %b data %h, expected sof %b eol %b data %h",
+                         slice_group, slice_px_sof, slice_px_eol, slice_px_data,
+                         expected[95], expected[94], expected[89:0]));
+        slice_group++;
+        if (slice_group == frame_groups(0, 0))
+          slice_frame_open = 1'b0;
+      end
+    end
+
+    // Counts restart as the engine leaves reset
+    if (slice_rst_n && !slice_rst_last) begin
+      slice_started     = 1'b1;
+      slice_data_taken  = 0;
+      slice_pps_taken   = 0;
+      slice_outstanding = 0;
+      slice_credits     = 0;
+      slice_excess      = 0;
+      slice_unsupported = 0;
+      slice_frame_ends  = 0;
+    end
+
+    if (taken || slice_queue.size() > 0 || slice_px_valid || slice_credit_return ||
+        slice_err_excess || slice_err_unsupported || slice_frame_end)
+      slice_quiet = 0;
+    else
+      slice_quiet++;
+    slice_held       = slice_beat_valid && !slice_beat_ready && !slice_beat_pps && slice_rst_n;
+    slice_rst_before = slice_rst_last;
+    slice_rst_last   = slice_rst_n;
+    if (taken)
+      void'(slice_queue.pop_front());
+
+    // Next offer, data beats under the engine's credits
+    #(DRIVE_SKEW);
+    if (slice_queue.size() > 0 && (slice_queue[0][128] || slice_outstanding < SLICE_CREDITS)) begin
+      slice_beat_valid = 1'b1;
+      {slice_beat_first, slice_beat_pps, slice_beat_data} = slice_queue[0];
+    end
+    else begin
+      slice_beat_valid = 1'b0;
+      slice_beat_pps   = 1'($urandom);
+      slice_beat_first = 1'($urandom);
+      slice_beat_data  = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  // ====================================================================
   // Reset pulses during a run
   // ====================================================================
   // Drops a reset pin 0.3 of a link period after a link edge and raises it
@@ -1144,11 +1379,14 @@ module dscd_tb;
         ready_mode[1] = READY_RANDOM;
       end
       // Core reset while engine 1 waits on a link gap, the rest of the
-      // frame sent after it (R8, R10)
+      // frame sent after it (R8, R10). Beside it, the standalone slice's
+      // beat port in and after resets of one, two and more cycles, then a
+      // frame.
       "core_reset": begin
         case_name       = "reset_traffic";
         prefix_ok[0][0] = 1'b1;
         prefix_ok[1][0] = 1'b1;
+        slice_clock_on  = 1'b1;
       end
       // Link reset alone in the middle of a frame (R10)
       "link_reset": begin
@@ -1179,6 +1417,10 @@ module dscd_tb;
     pin_instant(1'b1, 0.3);
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
+    if (slice_clock_on)
+      fork
+        run_slice_reset();
+      join_none
     core_wait(24);
     initial_reset_done = 1'b1;
     pin_instant(1'b0, 0.7);
@@ -1195,6 +1437,12 @@ module dscd_tb;
       "unsupported": run_unsupported();
       default:       wait_frames_checked();
     endcase
+    if (slice_clock_on)
+      for (int cycles = 0; !slice_done; cycles++) begin
+        if (cycles == 20000)
+          fail("the standalone slice's sequence did not end within 20000 core cycles of the top's");
+        @(posedge core_clk);
+      end
     finish_run();
   end
 
@@ -1386,6 +1634,175 @@ module dscd_tb;
     core_wait(20);
     pulse_reset(1'b0, -1, 1);
     core_wait(50);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Standalone slice, beside core_reset
+  // --------------------------------------------------------------------
+  // Groups of frame 0 that leave the standalone slice before the long reset
+  localparam int SLICE_CUT_GROUPS = 16;
+  localparam int SLICE_CUT_BEATS  = 8;
+
+  task automatic slice_wait(input int cycles);
+    repeat (cycles) @(posedge slice_clk);
+    // Ahead of the beat driver, which moves the pins at DRIVE_SKEW
+    #(DRIVE_SKEW / 2);
+  endtask
+
+  task automatic slice_push_frame();
+    for (int beat = 0; beat < PPS_BEATS; beat++)
+      slice_queue.push_back({beat == 0, 1'b1, pps_beat[0][beat]});
+    for (int beat = 0; beat < meta[0][M_BEATS0]; beat++)
+      slice_queue.push_back({2'b00, column_beat[0][column_base[0][0] + beat]});
+  endtask
+
+  task automatic slice_push_data(input int count);
+    for (int beat = 0; beat < count; beat++)
+      slice_queue.push_back({2'b00, column_beat[0][column_base[0][0] + beat % meta[0][M_BEATS0]]});
+  endtask
+
+  // Waits until every beat has transferred and the engine has been quiet
+  // for SLICE_QUIET cycles
+  task automatic slice_settle(input string phase);
+    for (int cycles = 0; slice_quiet < SLICE_QUIET; cycles++) begin
+      if (cycles == 5000)
+        fail($sformatf("standalone slice did not settle %s: %0d beats left to offer, beat_ready %b, px_valid %b",
+                       phase, slice_queue.size(), slice_beat_ready, slice_px_valid));
+      slice_wait(1);
+    end
+  endtask
+
+  // Drops rst_n for low_cycles cycles, just after an edge at which an
+  // offered data beat stayed on the pins, so that a beat is offered
+  // throughout the reset
+  task automatic slice_pulse_reset(input string name, input int low_cycles);
+    int offers;
+    int edges;
+    int entry;
+
+    for (int cycles = 0; ; cycles++) begin
+      if (cycles == 2000)
+        fail($sformatf("no data beat waited on the standalone slice's pins before its %s reset", name));
+      slice_wait(1);
+      if (slice_held)
+        break;
+    end
+    offers = slice_window_offers;
+    edges  = slice_window_edges;
+    entry  = slice_entry_taken;
+    $display("standalone slice %s reset at its core cycle %0d, %0d groups checked, px_valid %b, %0d beats left to offer",
+             name, slice_cycle, slice_group, slice_px_valid, slice_queue.size());
+    slice_rst_n = 1'b0;
+    slice_wait(low_cycles);
+    slice_rst_n = 1'b1;
+    slice_wait(2);
+    if (slice_window_offers == offers)
+      fail($sformatf("no beat was offered to the standalone slice while its %s reset held the engine", name));
+    $display("standalone slice %s reset: rst_n low %0d cycles, outputs checked at %0d edges with a beat offered at %0d, %0d beats taken at the first two edges after rst_n fell and lost",
+             name, low_cycles, slice_window_edges - edges, slice_window_offers - offers, slice_entry_taken - entry);
+  endtask
+
+  // A data beat for an engine with no frame in progress is dropped, its
+  // credit returned and err_excess pulsed ("Datolite-DSCD design
+  // specification", section 3.3)
+  task automatic slice_check_dropped(input string name);
+    slice_settle({"after the ", name, " reset"});
+    if (slice_data_taken == 0)
+      fail($sformatf("no data beat transferred into the standalone slice after its %s reset", name));
+    if (slice_pps_taken != 0 || slice_credits != slice_data_taken || slice_excess != slice_data_taken ||
+        slice_unsupported != 0 || slice_frame_ends != 0)
+      fail($sformatf("standalone slice after its %s reset: %0d data beats and %0d PPS beats taken, %0d credits, %0d err_excess, %0d err_unsupported and %0d frame_end pulses",
+                     name, slice_data_taken, slice_pps_taken, slice_credits, slice_excess, slice_unsupported, slice_frame_ends));
+    if (slice_frame_active)
+      fail($sformatf("standalone slice has frame_active high after its %s reset with only data beats sent", name));
+    $display("standalone slice after the %s reset: %0d data beats dropped, each with a credit and an err_excess pulse",
+             name, slice_data_taken);
+  endtask
+
+  // The top stays in reset. The standalone slice, out of its power-up
+  // reset, is reset in the middle of a frame, then twice in a run of
+  // dropped beats, and last with the next frame's first beat waiting, which
+  // it must then decode.
+  task automatic run_slice_reset();
+    int     groups;
+    int     releases;
+    longint rise_cycle;
+
+    groups = frame_groups(0, 0);
+    if (groups < SLICE_CUT_GROUPS * 2)
+      fail($sformatf("case %s gives engine 0 only %0d groups", case_name, groups));
+
+    // Power-up reset, nothing offered
+    slice_wait(20);
+    slice_rst_n = 1'b1;
+    slice_wait(4);
+
+    // Long reset in the middle of frame 0
+    slice_group      = 0;
+    slice_frame_open = 1'b1;
+    slice_push_frame();
+    for (int cycles = 0; slice_group < SLICE_CUT_GROUPS; cycles++) begin
+      if (cycles == 4000 || slice_queue.size() < SLICE_CUT_BEATS)
+        fail($sformatf("standalone slice gave %0d groups of frame 0 in %0d cycles, with %0d beats left to offer",
+                       slice_group, cycles, slice_queue.size()));
+      slice_wait(1);
+    end
+    releases = slice_release_offers;
+    slice_pulse_reset("long", 12);
+    if (slice_release_offers == releases)
+      fail("no beat was offered in the first cycle after the long reset");
+    slice_check_dropped("long");
+
+    // One and two cycles among dropped beats
+    slice_push_data(16);
+    slice_pulse_reset("one-cycle", 1);
+    slice_check_dropped("one-cycle");
+    releases = slice_release_offers;
+    slice_push_data(16);
+    slice_pulse_reset("two-cycle", 2);
+    if (slice_release_offers == releases)
+      fail("no beat was offered in the first cycle after the two-cycle reset");
+    slice_check_dropped("two-cycle");
+
+    // Frame 0 again, its first beat offered from inside the reset
+    releases    = slice_release_offers;
+    slice_rst_n = 1'b0;
+    slice_wait(3);
+    slice_push_frame();
+    slice_wait(3);
+    slice_rst_n = 1'b1;
+    rise_cycle  = slice_cycle;
+    for (int cycles = 0; slice_pps_taken == 0; cycles++) begin
+      if (cycles == 32)
+        fail("standalone slice did not take the frame's first beat within 32 cycles after rst_n rose");
+      slice_wait(1);
+    end
+    if (slice_release_offers == releases)
+      fail("the frame's first beat was not offered in the first cycle after rst_n rose");
+    $display("standalone slice took the frame's first beat at core edge %0d after rst_n rose", slice_cycle - rise_cycle);
+    slice_group      = 0;
+    slice_frame_open = 1'b1;
+    for (int cycles = 0; slice_group < groups; cycles++) begin
+      if (cycles == 20 * groups + 2000)
+        fail($sformatf("standalone slice gave %0d of %0d groups of frame 0 after its resets, %0d beats left to offer",
+                       slice_group, groups, slice_queue.size()));
+      slice_wait(1);
+    end
+    slice_settle("after frame 0");
+
+    if (slice_data_taken != meta[0][M_BEATS0] || slice_pps_taken != PPS_BEATS)
+      fail($sformatf("standalone slice took %0d data and %0d PPS beats of frame 0, %0d and %0d sent",
+                     slice_data_taken, slice_pps_taken, meta[0][M_BEATS0], PPS_BEATS));
+    if (slice_credits != slice_data_taken)
+      fail($sformatf("standalone slice returned %0d credits for %0d data beats", slice_credits, slice_data_taken));
+    if (slice_excess != 0 || slice_unsupported != 0 || slice_frame_ends != 1)
+      fail($sformatf("standalone slice pulsed err_excess %0d, err_unsupported %0d and frame_end %0d times in frame 0",
+                     slice_excess, slice_unsupported, slice_frame_ends));
+    if (slice_frame_active)
+      fail("standalone slice has frame_active high after frame 0");
+    $display("standalone slice: %0d groups of frame 0 after its resets, %0d core cycles, %0.1f ns simulated",
+             slice_group, slice_cycle, $realtime);
+    slice_done = 1'b1;
   endtask
 
   // --------------------------------------------------------------------
