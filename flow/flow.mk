@@ -109,16 +109,12 @@ DSCD_REVISION ?= A
 SLICE_DIR   := $(DSCD_BUILD)/dscd_slice$(if $(filter B,$(DSCD_REVISION)),_b)
 SLICE_SYNTH := $(DSCD_BUILD)/dscd_slice/1_synth.v
 SLICE_SCAN_INSERTED := $(DSCD_BUILD)/dscd_slice/scan_inserted.v
-# Revision B's grid moves the M5 straps clear of the SRAM pins, and
-# revision A's stays as it was frozen
 ifeq ($(DSCD_REVISION),B)
-SLICE_NETLIST    := $(SLICE_SCAN_INSERTED) $(DSCD_BUILD)/dscd_slice/floorplan.odb
-SLICE_PDN_FROM   := floorplan
-SLICE_PDN_SCRIPT := flow/dscd_slice/pdn_b.tcl
+SLICE_NETLIST   := $(SLICE_SCAN_INSERTED) $(DSCD_BUILD)/dscd_slice/floorplan.odb
+SLICE_PDN_FROM  := floorplan
 else
-SLICE_NETLIST    := $(SLICE_SYNTH)
-SLICE_PDN_FROM   := scan
-SLICE_PDN_SCRIPT := flow/dscd_slice/pdn.tcl
+SLICE_NETLIST   := $(SLICE_SYNTH)
+SLICE_PDN_FROM  := scan
 endif
 SLICE_SDC   := $(DSCD_ROOT)/flow/constraints/dscd_slice.sdc
 SLICE_SET   := $(DSCD_ROOT)/flow/dscd_slice/settings.tcl
@@ -153,11 +149,11 @@ $(SLICE_DIR)/scan.odb: $(SLICE_DIR)/scan.inputs
 	$(call slice_stage,scan,flow/scan.tcl)
 endif
 
-$(SLICE_DIR)/pdn.inputs: $(SLICE_DIR)/$(SLICE_PDN_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/$(SLICE_PDN_SCRIPT) FORCE
+$(SLICE_DIR)/pdn.inputs: $(SLICE_DIR)/$(SLICE_PDN_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/dscd_slice/pdn.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),,)
 
 $(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/pdn.inputs
-	$(call slice_stage,pdn,$(SLICE_PDN_SCRIPT))
+	$(call slice_stage,pdn,flow/dscd_slice/pdn.tcl)
 
 $(SLICE_DIR)/place.inputs: $(SLICE_DIR)/pdn.odb $(SLICE_SDC) $(FLOW_COMMON) $(DSCD_ROOT)/flow/scan_chains.tcl \
                            $(DSCD_ROOT)/flow/place.tcl FORCE
