@@ -375,19 +375,24 @@ foreach inst [[block] getInsts] {
 # Nets of the markers that the route stage left are rerouted too (run
 # s14 ended its 30 passes with one M2 spacing marker), and so are their
 # neighbours around each marker
-set stream [open $build_dir/route.drc.rpt]
-set markers [read $stream]
-close $stream
-foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-  touch_net $name
+# Net names and boxes grown by radius (database units) of a router report
+proc read_markers {file radius} {
+  set stream [open $file]
+  set markers [read $stream]
+  close $stream
+  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $markers] {set name}]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
+    lappend boxes [lmap value [list [expr {$x1 - $radius}] [expr {$y1 - $radius}] [expr {$x2 + $radius}] [expr {$y2 + $radius}]] {
+      expr {round($value * $unit)}
+    }]
+  }
+  return [list $names $boxes]
 }
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set marker_boxes {}
-foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
-  lappend marker_boxes [lmap value [list [expr {$x1 - $eco_marker_radius}] [expr {$y1 - $eco_marker_radius}] \
-                                         [expr {$x2 + $eco_marker_radius}] [expr {$y2 + $eco_marker_radius}]] {
-    expr {round($value * $unit)}
-  }]
+lassign [read_markers $build_dir/route.drc.rpt $eco_marker_radius] marker_nets marker_boxes
+foreach name $marker_nets {
+  touch_net $name
 }
 puts "[llength $marker_boxes] route markers, their neighbours within $eco_marker_radius um routed again"
 
@@ -421,22 +426,26 @@ foreach net [[block] getNets] {
     dict set entries [$net getName] [[$net getWire] length]
   }
 }
-if {[dict size $touched]} {
-  # Pin access of the touched nets: a fixed M1 or M2 shape over any cell
-  # that a touched net reaches shorted or crowded its pin in run s15's
-  # ECO (3 markers left), so such a shape's net is routed again too
-  set pin_cells $changed_cells
+# Pin access of the touched nets: a fixed M1 or M2 shape over any cell
+# that a touched net reaches shorted or crowded its pin in run s15's
+# ECO (3 markers left), so such a shape's net is routed again too
+proc fence_touched_nets {cells boxes} {
+  global touched detached keepouts eco_fence_margin
+  set pin_cells $cells
   dict for {name net} $touched {
     foreach term [$net getITerms] {
       set box [[$term getInst] getBBox]
       lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $marker_boxes] detached keepouts freed
+  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $boxes] detached keepouts freed
   foreach net $freed {
     dict set touched [$net getName] $net
   }
   report_step "fence"
+}
+if {[dict size $touched]} {
+  fence_touched_nets $changed_cells $marker_boxes
 }
 
 # The special nets go and the untouched wires come back before the
@@ -480,6 +489,42 @@ if {[dict size $touched]} {
   puts $stream [format "standard cells area %.1f um2, router violations %d, no net rerouted" [cell_area] $violations]
   close $stream
 }
+# Markers that this route leaves: their nets, and every net with a shape
+# within the marker radius, are routed again between the fixed wires of
+# the rest, in up to eco_marker_rounds further routes. A net that the
+# fence detached gets its saved guides back first.
+for {set round 1} {$violations && $round <= $eco_marker_rounds} {incr round} {
+  file copy -force $build_dir/$stage.drc.rpt $build_dir/$stage.drc.round$round.rpt
+  lassign [read_markers $build_dir/$stage.drc.rpt $eco_marker_radius] marker_nets marker_boxes
+  set touched {}
+  foreach name $marker_nets {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [net_guides $net]]} {
+      dict set touched $name $net
+    }
+  }
+  if {![dict size $touched]} {
+    puts "marker round $round: none of the nets at the $violations markers has guides"
+    break
+  }
+  dict for {name net} $touched {
+    if {![llength [$net getGuides]]} {
+      restore_guides $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set entries {}
+  foreach net [[block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set entries [$net getName] [[$net getWire] length]
+    }
+  }
+  fence_touched_nets {} $marker_boxes
+  set violations [route_in_detail ", marker round $round, nets rerouted [dict size $touched]" restore_untouched_nets]
+}
+
 # Markers that the router leaves go on to sign-off's routing and DRC
 # checks, which judge them in the final layout
 if {$violations} {

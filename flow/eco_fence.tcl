@@ -107,6 +107,35 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Guides {layer via_layer x1 y1 x2 y2} of a net. A net detached by an
+# earlier call has lost its guides, and the ones saved then stand in.
+set fence_saved_guides {}
+proc net_guides {net} {
+  global fence_saved_guides
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![llength $guides] && [dict exists $fence_saved_guides [$net getName]]} {
+    set guides [dict get $fence_saved_guides [$net getName]]
+  }
+  return $guides
+}
+proc net_guide_boxes {net} {
+  lmap guide [net_guides $net] {lrange $guide 2 5}
+}
+
+# Gives a net its saved guides again, so that the router can route it
+proc restore_guides {net} {
+  foreach guide [net_guides $net] {
+    lassign $guide layer via x1 y1 x2 y2
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via $rect 0
+  }
+}
+
 # Detaches the wires of every routed net that is not in touched and
 # copies the shapes of those whose guides come within margin um of a
 # touched net's guides onto a special net of their own, eco_keepout_ID.
@@ -134,10 +163,10 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
   set reach [expr {int(ceil($margin * $unit / $bin))}]
   set near {}
   dict for {name net} $touched {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set x [expr {[$box xMin] / $bin - $reach}]} {$x <= [$box xMax] / $bin + $reach} {incr x} {
-        for {set y [expr {[$box yMin] / $bin - $reach}]} {$y <= [$box yMax] / $bin + $reach} {incr y} {
+    foreach box [net_guide_boxes $net] {
+      lassign $box x1 y1 x2 y2
+      for {set x [expr {$x1 / $bin - $reach}]} {$x <= $x2 / $bin + $reach} {incr x} {
+        for {set y [expr {$y1 / $bin - $reach}]} {$y <= $y2 / $bin + $reach} {incr y} {
           dict set near $x,$y 1
         }
       }
@@ -152,10 +181,11 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set close 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$close} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+    set guides [net_guides $net]
+    foreach box [lmap guide $guides {lrange $guide 2 5}] {
+      lassign $box x1 y1 x2 y2
+      for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
           if {[dict exists $near $x,$y]} {
             set close 1
             break
@@ -208,7 +238,12 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
           }
         }
       }
-      if {$blocks} {
+      # A net detached by an earlier call gets its guides back, since
+      # the router routes only nets with guides
+      if {$blocks && [llength $guides]} {
+        if {![llength [$net getGuides]]} {
+          restore_guides $net
+        }
         odb::dbWire_destroy $wire
         lappend freed $net
         continue
@@ -229,6 +264,9 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
         incr shapes
       }
       incr copied
+    }
+    if {[llength $guides] && ![dict exists $::fence_saved_guides [$net getName]]} {
+      dict set ::fence_saved_guides [$net getName] $guides
     }
     $net clearGuides
     $wire detach

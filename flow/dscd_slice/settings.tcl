@@ -114,6 +114,10 @@ set eco_fence_margin 6.0
 # 6 um away on that net.
 set eco_marker_radius 3.0
 
+# Further routes of the nets at the markers that the ECO's own route
+# leaves, each with its neighbours within the radius above
+set eco_marker_rounds 2
+
 # Hold misses first get slower flavors on their data paths, in rounds,
 # where a cell's setup slack (ps) exceeds the bound
 set eco_hold_swap_rounds 4
