@@ -837,7 +837,13 @@ M7       straps between the reserved stripes   (top)     (top)     top
 =======  ====================================  ========  ========  =======
 
 The M5 straps cross the macros, which obstruct only M1 to M4, and connect
-to the macros' M4 supply bars. The slice's supply pins are its M6 straps,
+to the macros' M4 supply bars. Each M5 strap drops a via stack to every
+rail that it crosses, and a stack beside a macro's pin edge blocks the M4
+track of any pin level with its rail. The straps' offset is therefore
+chosen from the macro pin edges, so that every edge lies at least 1 um
+from a strap pair and every channel between macros still holds one pair
+for its rails (4.092 um from the core's west edge, 1.132 um from the
+nearest pin edge, in both revisions). The slice's supply pins are its M6 straps,
 which the top joins from M7. The block's supply pins are its M7 straps, fed
 from the SoC's M8. The static IR-drop budget of 3% per rail is split into
 1% inside each slice and 2% at the top, because the drops add.
