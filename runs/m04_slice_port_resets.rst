@@ -59,9 +59,11 @@ The mutant's failing line reads::
 3. Not covered
 ==============
 
-The mutant draws of sign-off were not run again, so whether the next
-draw's survivors differ is not known. Survivor 94 and the top's three
-survivors stand as run m03 gives them. No gate-level run of the new
+A dry run of CI on commit 47cf476 then ran sign-off's mutant groups on
+both levels. The slice's draw left survivor 94 alone, and the top's draw
+left survivors 2, 5 and 19, which run m03 gives::
+
+   note: survivor 94 (control): rtl/dscd_pps_regs.sv:259: u_pps_regs.step[0] inverted in '(index % 2) == int'(step[0]) && thresh[index] > thresh[index + 1]', in the logic of u_pps_regs.thresh_next No gate-level run of the new
 checks was made outside sign-off's gatesim group.
 
 The design specification does not state when ``beat_ready`` falls after
