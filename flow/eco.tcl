@@ -7,6 +7,7 @@
 source flow/common.tcl
 source flow/clock_report.tcl
 source flow/eco_fence.tcl
+source flow/eco_swap.tcl
 
 # Setup and hold at each corner, one line each, after the summary that
 # report_timing_summary writes over both
@@ -544,6 +545,11 @@ if {[dict size $touched]} {
 }
 report_timing_summary $build_dir/$stage
 report_corner_slacks $build_dir/$stage.corners.txt
+if {[worst_slack -max] < 0 && [swap_setup_misses $eco_setup_swap_rounds]} {
+  write_stage
+  report_timing_summary $build_dir/$stage
+  report_corner_slacks $build_dir/$stage.corners.txt
+}
 if {[dict size $touched]} {
   set final_spef $build_dir/$stage.spef
 } else {

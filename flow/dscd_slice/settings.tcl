@@ -123,6 +123,10 @@ set eco_marker_rounds 2
 set eco_hold_swap_rounds 4
 set eco_hold_swap_setup  40.0
 
+# Setup misses left after the route get faster flavors along their
+# paths, in rounds
+set eco_setup_swap_rounds 3
+
 # Sign-off's clock slew limit (ps, at TT), and the margin under it from
 # which the ECO gives a clock pin's driver a faster flavor
 set clock_slew_limit  60.0
