@@ -138,13 +138,17 @@ proc restore_guides {net} {
 
 # Detaches the wires of every routed net that is not in touched and
 # copies the shapes of those whose guides come within margin um of a
-# touched net's guides onto a special net of their own, eco_keepout_ID.
+# routed net's guides onto a special net of their own, eco_keepout_ID.
 # A near net with a shape on M1 or M2, or a via from them, over one of
-# the boxes cells (the footprints of cells whose pins the route reaches) would
-# block their pins: it loses its wire instead and is routed again.
+# the boxes cells (the footprints of cells whose pins the route reaches)
+# would block their pins: it loses its wire instead and is routed again.
 # A near net with any shape in one of the boxes open is routed again too.
-# Returns the detached {net wire} pairs, the special nets and the nets
-# freed for the route.
+# The nets freed so are routed as well, so the keepouts are chosen in a
+# second pass from the guides of the touched and the freed nets: chosen
+# from the touched nets alone, the freed nets' routes ran over untouched
+# wires that the router could not see (53 shorts in revision B's ECO of
+# run w03). Returns the detached {net wire} pairs, the special nets and
+# the nets freed for the route.
 proc fence_untouched_nets {touched margin cells {open {}}} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set cell_bin $unit
@@ -158,95 +162,94 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
     }
   }
   set pin_layers {M1 M2}
-  # Bins of 2 um that lie within the margin of a touched net's guide
+
+  # Bins of 2 um that lie within the margin of a routed net's guide
   set bin [expr {2 * $unit}]
   set reach [expr {int(ceil($margin * $unit / $bin))}]
   set near {}
   dict for {name net} $touched {
-    foreach box [net_guide_boxes $net] {
-      lassign $box x1 y1 x2 y2
-      for {set x [expr {$x1 / $bin - $reach}]} {$x <= $x2 / $bin + $reach} {incr x} {
-        for {set y [expr {$y1 / $bin - $reach}]} {$y <= $y2 / $bin + $reach} {incr y} {
-          dict set near $x,$y 1
+    fence_mark_near near [net_guide_boxes $net] $bin $reach
+  }
+
+  # First pass: near nets that block a pin or reach into an open box
+  set freed {}
+  set near_shapes {}
+  foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set guides [net_guides $net]
+    if {![fence_is_near $near [lmap guide $guides {lrange $guide 2 5}] $bin]} continue
+    set net_shapes [wire_shapes $wire]
+    set blocks 0
+    foreach shape $net_shapes {
+      if {[llength $shape] == 3} {
+        lassign $shape via x1 y1
+        if {[[$via getBottomLayer] getName] ni $pin_layers} continue
+        set x2 $x1
+        set y2 $y1
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+        if {[$layer getName] ni $pin_layers} continue
+      }
+      for {set x [expr {$x1 / $cell_bin}]} {$x <= $x2 / $cell_bin && !$blocks} {incr x} {
+        for {set y [expr {$y1 / $cell_bin}]} {$y <= $y2 / $cell_bin && !$blocks} {incr y} {
+          if {![dict exists $cell_bins $x,$y]} continue
+          foreach box [dict get $cell_bins $x,$y] {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} {
+              set blocks 1
+              break
+            }
+          }
+        }
+      }
+      if {$blocks} break
+    }
+    foreach shape $net_shapes {
+      if {$blocks} break
+      if {[llength $shape] == 3} {
+        lassign $shape via x1 y1
+        set x2 $x1
+        set y2 $y1
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+      }
+      foreach box $open {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+          set blocks 1
+          break
         }
       }
     }
+    # A net detached by an earlier call gets its guides back, since
+    # the router routes only nets with guides
+    if {$blocks && [llength $guides]} {
+      if {![llength [$net getGuides]]} {
+        restore_guides $net
+      }
+      odb::dbWire_destroy $wire
+      lappend freed $net
+      fence_mark_near near [lmap guide $guides {lrange $guide 2 5}] $bin $reach
+      continue
+    }
+    dict set near_shapes [$net getName] $net_shapes
   }
+
+  # Second pass: keepouts for every untouched net near a routed one
   set keepouts {}
   set detached {}
-  set freed {}
   set copied 0
   set shapes 0
   foreach net [[block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    set close 0
     set guides [net_guides $net]
-    foreach box [lmap guide $guides {lrange $guide 2 5}] {
-      lassign $box x1 y1 x2 y2
-      for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$close} {incr x} {
-        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
-          if {[dict exists $near $x,$y]} {
-            set close 1
-            break
-          }
-        }
-      }
-      if {$close} break
-    }
-    if {$close} {
-      set net_shapes [wire_shapes $wire]
-      set blocks 0
-      foreach shape $net_shapes {
-        if {[llength $shape] == 3} {
-          lassign $shape via x1 y1
-          if {[[$via getBottomLayer] getName] ni $pin_layers} continue
-          set x2 $x1
-          set y2 $y1
-        } else {
-          lassign $shape layer x1 y1 x2 y2
-          if {[$layer getName] ni $pin_layers} continue
-        }
-        for {set x [expr {$x1 / $cell_bin}]} {$x <= $x2 / $cell_bin && !$blocks} {incr x} {
-          for {set y [expr {$y1 / $cell_bin}]} {$y <= $y2 / $cell_bin && !$blocks} {incr y} {
-            if {![dict exists $cell_bins $x,$y]} continue
-            foreach box [dict get $cell_bins $x,$y] {
-              lassign $box bx1 by1 bx2 by2
-              if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} {
-                set blocks 1
-                break
-              }
-            }
-          }
-        }
-        if {$blocks} break
-      }
-      foreach shape $net_shapes {
-        if {$blocks} break
-        if {[llength $shape] == 3} {
-          lassign $shape via x1 y1
-          set x2 $x1
-          set y2 $y1
-        } else {
-          lassign $shape layer x1 y1 x2 y2
-        }
-        foreach box $open {
-          lassign $box bx1 by1 bx2 by2
-          if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
-            set blocks 1
-            break
-          }
-        }
-      }
-      # A net detached by an earlier call gets its guides back, since
-      # the router routes only nets with guides
-      if {$blocks && [llength $guides]} {
-        if {![llength [$net getGuides]]} {
-          restore_guides $net
-        }
-        odb::dbWire_destroy $wire
-        lappend freed $net
-        continue
+    if {[fence_is_near $near [lmap guide $guides {lrange $guide 2 5}] $bin]} {
+      if {[dict exists $near_shapes [$net getName]]} {
+        set net_shapes [dict get $near_shapes [$net getName]]
+      } else {
+        set net_shapes [wire_shapes $wire]
       }
       set keepout [odb::dbNet_create [block] eco_keepout_[$net getId]]
       $keepout setSpecial
@@ -272,8 +275,35 @@ proc fence_untouched_nets {touched margin cells {open {}}} {
     $wire detach
     lappend detached $net $wire
   }
-  puts [format "%d untouched wires detached for the route, %d of them near the touched nets copied as %d fixed shapes; %d nets over new or changed cells routed again" \
+  puts [format "%d untouched wires detached for the route, %d of them near the routed nets copied as %d fixed shapes; %d nets over new or changed cells routed again" \
     [expr {[llength $detached] / 2}] $copied $shapes [llength $freed]]
   return [list $detached $keepouts $freed]
 }
 
+# Marks the bins within reach of each box
+proc fence_mark_near {near_name boxes bin reach} {
+  upvar $near_name near
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin - $reach}]} {$x <= $x2 / $bin + $reach} {incr x} {
+      for {set y [expr {$y1 / $bin - $reach}]} {$y <= $y2 / $bin + $reach} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
+}
+
+# Whether any box touches a marked bin
+proc fence_is_near {near boxes bin} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        if {[dict exists $near $x,$y]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
