@@ -20,7 +20,9 @@ repository now builds it. Release 1.0 is one ``make signoff`` from a
 clean checkout that gives SIGNOFF PASS at every level of both revisions,
 with the flat timing, the project's checks and the pin comparison
 passing. The one attempt, run w02, was stopped after the slices' routes,
-and no level was signed off by it.
+and no level was signed off by it. Run w03 continued its build folder,
+rebuilt both slices on a new power grid, and signed off revision B's
+slice once, which failed.
 
 2. Sign-off verdicts
 ====================
@@ -34,12 +36,20 @@ Level       Revision  Verdict           Run and databases
 ==========  ========  ================  ===============================
 dscd_slice  A         SIGNOFF PASS      g04, tree of 0c4ed25 (s15, s18)
 dscd_top    A         SIGNOFF PASS      g04, top of 03531d3 (t13)
-dscd_slice  B         no run            routed in w02, ECO not ended
+dscd_slice  B         SIGNOFF FAIL      w03, ECO of 1effea0, see below
 dscd_top    B         no run            last built in t12
 ==========  ========  ================  ===============================
 
-The pending list (``signoff/pending``) is empty, because no sign-off run
-of the present scripts exists to hold a miss.
+Revision B's slice run of w03 failed LVS (53 shorts), DRC (11 spacing
+errors), setup (-0.7 ps on one endpoint), port skew (60.1 ps against
+58.8 ps) and slew (334.3 ps against 320 ps on 9 pins). Each stands in
+the pending list (``signoff/pending``) with its figure and cause. The
+shorts and spacing errors came from the ECO's route, which could not
+see some untouched wires, and commit 5fa56db shows them to it; the
+setup miss is met by the flavor swaps of commit b2703f0 on that
+database, tried apart from the flow. Neither fix has been through the
+ECO stage yet. The run had not ended its routing, gate-level, mutant and
+fault groups when these notes were written.
 
 3. Hand-off views
 =================
@@ -79,13 +89,15 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-rebuild and sign-off of both revisions         w02
-setup lost from global route to the routed    w02
-slice (56 ps on revision B)
+rebuild and sign-off of both revisions         w02, w03
+revision B's slice misses in the pending list  w03
+setup lost from global route to the routed    w02, w03
+slice (56 ps on revision B, 18 ps on the new
+grid)
 register spread after global route (67.5 ps    w02
 on revision B, about 50 ps asked)
 two SRAMs 112.7 ps late behind one balance     w02
 buffer (revision A)
-five surviving mutants, found not catchable    m03
+four surviving mutants, found not catchable    m03, m04
 within the interface
 =============================================  ==========================

@@ -65,3 +65,12 @@ w02,2026-12-21,dscd_slice_b,place,8.7,0.0,7.6,,,9391.6,3ec0c52
 w02,2026-12-21,dscd_slice_b,cts,11.9,0.0,10.0,,,9717.2,37241fb
 w02,2026-12-21,dscd_slice_b,grt,27.6,0.0,10.0,0,,9754.1,37241fb
 w02,2026-12-21,dscd_slice_b,route,-28.4,-85.4,2.9,,1,9754.1,37241fb
+w03,2026-12-21,dscd_slice,route,,,,,1,9828.7,dae3e57
+w03,2026-12-21,dscd_slice,place,7.3,0.0,7.5,,,9424.8,e4af7d2
+w03,2026-12-21,dscd_slice,cts,13.2,0.0,9.5,,,9789.9,e4af7d2
+w03,2026-12-21,dscd_slice,grt,26.9,0.0,6.7,0,,9833.1,e4af7d2
+w03,2026-12-21,dscd_slice_b,place,8.7,0.0,7.6,,,9391.6,46f1d5a
+w03,2026-12-21,dscd_slice_b,cts,11.9,0.0,10.0,,,9717.2,46f1d5a
+w03,2026-12-21,dscd_slice_b,grt,26.3,0.0,10.0,0,,9755.6,46f1d5a
+w03,2026-12-21,dscd_slice_b,route,8.2,0.0,-8.8,,0,9755.6,46f1d5a
+w03,2026-12-21,dscd_slice_b,eco,-0.7,-0.7,5.9,,0,9764.6,1effea0

@@ -19,8 +19,8 @@ ECO and final stages of commit 03531d3 (run s18), and the top was
 rebuilt on that slice's views at commit 03531d3 (run t13). Those
 databases were lost with the build machine, and the present scripts
 build a different slice: the tree stage changed in commits a665257 and
-cf9a7aa and the ECO stage in e3f81bd and b6cddda, and no slice from them has been
-routed to the end and signed off (run w02). The table compares the
+cf9a7aa, the ECO stage in e3f81bd, b6cddda and ac93d25, and the slice's
+power grid in e4af7d2 (runs w02 and w03). The table compares the
 targets with what was measured on revision A in run g04. The runs are
 recorded in `runs/`.
 
@@ -30,7 +30,7 @@ recorded in `runs/`.
 | Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
 | Decoded pixels | equal to the reference model | every bench run passes on RTL and on both final netlists | `signoff` bench and gatesim, g04 |
 | Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g04 |
-| Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 | `signoff` mutants, g04 |
+| Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 (g04); the slice's draw leaves one survivor since the bench change of 2ea9f72 | `signoff` mutants, g04, m04 |
 | Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g04 |
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +16.5 ps (SS), hold +4.9 ps (FF), extracted | `signoff` slack, g04 |
 | Core and link clock, top | 1176 and 1600 ps | setup +112.4 ps (SS), hold +20.6 ps (SS) and +3.3 ps (FF), shift mode setup +5.42 ns | `signoff` slack, g04 |
@@ -39,15 +39,15 @@ recorded in `runs/`.
 | Port skew at port registers | 5% of the period | slice 45.8 ps at SS (58.8 allowed); top 30.1 ps | `signoff` clocks, g04 |
 | Clock slew | 60 ps at TT | slice 57.3 ps; top 28.1 ps | `signoff` clocks, g04 |
 | Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted (g04's tree of 0c4ed25); the tree of cf9a7aa gave 40.3 ps after the tree stage and 41.6 ps at global route, not routed | runs s18, w02 |
-| Router markers, slice / top | none | 0 / 0 | runs s15, t13 |
+| Router markers, slice / top | none | 0 / 0 (g04); with the grid of e4af7d2, revision B's slice route 0 (run w03) | runs s15, t13, w03 |
 | DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 1.01% (with both slices' 64.5 mW) | `signoff` ir, g04 |
 | SLVT share of cells | at most 28% | 24.4% (final databases) | `make check-vt`, g04 |
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
-| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, rebuilt with the tree of cf9a7aa and routed with 1 marker, setup -28.4 ps (SS) and hold +2.9 ps (FF) before its ECO (run w02); top routed with no marker on the views of an earlier slice, only north pins moved (run t12); no sign-off run of either level | runs s19, w02, t12 |
-| CI time | about 20 minutes | 20.9 minutes from a clean clone of commit ccc7848 at four threads a job, beside an ECO run | `.ci/run` |
+| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2, routed with 0 markers, setup +8.2 ps (SS) and hold -8.8 ps (FF) extracted before its ECO (run w03); top routed with no marker on the views of an earlier slice, only north pins moved (run t12); no sign-off run of either level | runs s19, w02, w03, t12 |
+| CI time | about 20 minutes | 25.5 minutes from a clean clone of commit 47cf476 at three threads a job, beside a slice route | `.ci/run` |
 
 ## Status
 
@@ -66,32 +66,43 @@ g04.
 Open:
 
 - The design is not signed off as it now builds, and release 1.0 has
-  not been made. Run w02, a rebuild of both revisions from a clean
-  checkout, found that the tree stage hung four SRAM clock pins on BUFx2
-  balance buffers 42 um away (fixed in cf9a7aa) and that a BUFx2 beside
-  an SRAM clock pin still gives 76.8 ps of slew at TT (the ECO stage
-  sizes it up since b6cddda). Revision A's route was then killed for
-  lack of memory, because the ECO stage's router ran beside it (the ECO
-  stage now takes the route lock). Revision A's rebuilt slice reached
-  global route (setup +26.6 ps, no overflow) and revision B's its ECO
-  stage, whose route of the repaired nets stood at 5 markers after 13
-  passes when these figures were taken. No top, sign-off run, project
-  check or pin comparison of the present scripts has been run, and
+  not been made. In run w03 revision A's slice route, like revision B's
+  of run w02, ended on one M2 spacing marker at the pin edge of the SRAM
+  `g_bank[2].g_lane[0]`, where a via stack of the slice's M5 straps stood
+  0.144 um west of the pins and blocked the track of a pin level with a
+  VSS rail. Commit e4af7d2 places the straps from the macro pin edges
+  (1.132 um clear of every one). Revision B's slice, routed again on that
+  grid, had 0 markers and setup +8.2 ps (SS) and hold -8.8 ps (FF)
+  extracted. Its ECO stage repaired setup and hold with 108 hold buffers
+  and one sized clock buffer, and its route of 2,449 nets ended with 0
+  markers, at setup -0.7 ps on one endpoint (SS) and hold +5.9 ps (FF).
+  Sign-off of that slice (run w03) failed LVS with 53 shorts and DRC
+  with 11 spacing errors, both from the ECO's route, which could not see
+  some untouched wires (fixed in 5fa56db, not yet run), setup by the
+  same 0.7 ps (commit b2703f0 adds faster flavors on paths still under 0
+  after the ECO's route; six swaps gave +14.3 ps on that database, tried
+  apart from the flow), port skew by 1.3 ps (60.1 ps against 58.8 ps,
+  one of 253 port registers) and slew on 9 pins (334.3 ps against 320
+  ps). These stand in `signoff/pending`. Revision A's slice was rebuilt
+  to global route on the new grid (setup +26.9 ps, no overflow) and not
+  routed again. No top, project check or pin comparison of the present
+  scripts has been run, revision A has no sign-off run on them, and
   `make signoff` has not been timed.
 - In run w02 revision B's slice lost 56 ps of setup between global route
-  and the extracted route, on paths into the SRAMs' `ce_in`, and its
-  register spread rose from 43.9 ps after the tree to 67.5 ps at global
-  route. Revision A's rebuilt tree brings two SRAMs 112.7 ps after the
-  mean, behind one balance buffer. None of these was analysed further.
-- Five mutants survive in run g04's draws, within the check's limits:
-  two control mutants of the slice and three of the top's 30. Run m03
-  worked each through the RTL and simulated it in all twelve bench runs.
-  Four change no port in any state the top can reach, and one changes
-  `px0_data` only while `px0_valid` is low, where the interface leaves
-  the data undefined, so no test within the interface catches them. Two
-  of the four rest on hand reasoning and small scripts that were not
-  committed, and no slice-level bench drives the slice's own ports,
-  where two of them would show.
+  and the extracted route, on paths into the SRAMs' `ce_in`. On the new
+  grid of run w03 the same placement and tree lost 18 ps, and the cause
+  of the difference was not analysed. Revision A's tree brings two SRAMs
+  112.7 ps after the mean, behind one balance buffer, which was not
+  analysed further either.
+- Four mutants survive, within the check's limits: the slice's control
+  survivor 94 and the top's survivors 2, 5 and 19 (CI dry run of commit
+  47cf476). Run m03 worked each through the RTL and simulated it in all
+  twelve bench runs. Three change no port in any state the top can
+  reach, and one changes `px0_data` only while `px0_valid` is low, where
+  the interface leaves the data undefined, so no test within the
+  interface catches them. Some of that reasoning rests on small scripts
+  that were not committed. Survivor 93 of run g04 is now caught by the
+  standalone slice of the `core_reset` run (run m04).
 - Revision B's top was last routed in run t12, on the views of a slice
   whose ECO route left two shorts, and no sign-off run of either level
   of revision B has been made. The pin comparison of the two revisions
@@ -121,8 +132,8 @@ stages take a lock, because each holds about 26 GB, and each slice's
 sign-off run ends before its top's, whose levels check reads it. The
 route runs at 12 threads (`ROUTE_THREADS`), the ECO stage at four
 (`ECO_THREADS`), the other slice stages at eight and the top at four.
-A route takes about 85 minutes (run w02), and a full run has not been
-timed. `make views` builds the hand-off views of both revisions (GDS,
+A slice route takes 85 to 105 minutes (runs w02 and w03), and a full
+run has not been timed. `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
