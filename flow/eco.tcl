@@ -216,24 +216,7 @@ for {set round 1} {$round <= $eco_hold_swap_rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
   if {![llength $ends]} break
 
-  # The path's pins run from the endpoint back to the launching register
-  # or SRAM, and then through the clock tree. They are all read before
-  # any slack, since a slack query starts a search that frees the paths
-  # (a crash in the first try of run s19).
-  set candidates {}
-  foreach end $ends {
-    set outputs {}
-    foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} break
-      set master [[sta::sta_to_db_inst $cell] getMaster]
-      if {[$master isBlock]} break
-      lappend outputs [get_full_name $pin]
-      if {[$master isSequential]} break
-    }
-    lappend candidates $outputs
-  }
+  set candidates [path_outputs $ends]
   set endpoint_count [llength $ends]
 
   set picks {}

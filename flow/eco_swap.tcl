@@ -3,6 +3,28 @@
 # Faster flavors on the last setup misses
 # ----------------------------------------------------------------------
 
+# Output pins of each path end's data path, from the endpoint back to
+# the launching register or SRAM, whose clock tree stays out. They are
+# all read before any slack, since a slack query starts a search that
+# frees the paths (a crash in the first try of run s19).
+proc path_outputs {ends} {
+  set paths {}
+  foreach end $ends {
+    set outputs {}
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} break
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isBlock]} break
+      lappend outputs [get_full_name $pin]
+      if {[$master isSequential]} break
+    }
+    lappend paths $outputs
+  }
+  return $paths
+}
+
 # The ECO's setup repair runs before its route, and that route can cost a
 # few picoseconds: revision B's slice ended at -0.7 ps on one endpoint
 # (run w03). Every cell of a path still under 0 that has a faster flavor
@@ -16,19 +38,13 @@ proc swap_setup_misses {rounds} {
     set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $ends]} break
 
-    # The pins run from the endpoint back to the launching register or
-    # SRAM, then through the clock tree, which stays as it is. Every
-    # name is copied out before the next query, which frees the paths.
     set candidates {}
-    foreach end $ends {
+    foreach outputs [path_outputs $ends] {
       set cells {}
-      foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -quiet -of_objects $pin]
-        if {![llength $cell]} break
+      foreach name $outputs {
+        set cell [get_cells -of_objects [get_pins $name]]
         set master [[sta::sta_to_db_inst $cell] getMaster]
-        if {[$master isBlock] || [$master isSequential]} break
-        if {[faster_master [$master getName]] eq ""} continue
+        if {[$master isSequential] || [faster_master [$master getName]] eq ""} continue
         lappend cells [get_full_name $cell]
       }
       lappend candidates $cells
