@@ -40,16 +40,16 @@ dscd_slice  B         SIGNOFF FAIL      w03, ECO of 1effea0, see below
 dscd_top    B         no run            last built in t12
 ==========  ========  ================  ===============================
 
-Revision B's slice run of w03 failed LVS (53 shorts), DRC (11 spacing
-errors), setup (-0.7 ps on one endpoint), port skew (60.1 ps against
-58.8 ps) and slew (334.3 ps against 320 ps on 9 pins). Each stands in
+Revision B's slice run of w03 failed routing (709 markers), LVS (53
+shorts), DRC (11 spacing errors), setup (-0.7 ps on one endpoint), port
+skew (60.1 ps against 58.8 ps) and slew (334.3 ps against 320 ps on 9
+pins), and passed its other 23 groups. Each stands in
 the pending list (``signoff/pending``) with its figure and cause. The
 shorts and spacing errors came from the ECO's route, which could not
 see some untouched wires, and commit 5fa56db shows them to it; the
 setup miss is met by the flavor swaps of commit b2703f0 on that
 database, tried apart from the flow. Neither fix has been through the
-ECO stage yet. The run had not ended its routing, gate-level, mutant and
-fault groups when these notes were written.
+ECO stage yet.
 
 3. Hand-off views
 =================

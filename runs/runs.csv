@@ -74,3 +74,4 @@ w03,2026-12-21,dscd_slice_b,cts,11.9,0.0,10.0,,,9717.2,46f1d5a
 w03,2026-12-21,dscd_slice_b,grt,26.3,0.0,10.0,0,,9755.6,46f1d5a
 w03,2026-12-21,dscd_slice_b,route,8.2,0.0,-8.8,,0,9755.6,46f1d5a
 w03,2026-12-21,dscd_slice_b,eco,-0.7,-0.7,5.9,,0,9764.6,1effea0
+w03,2026-12-21,dscd_slice_b,signoff,-0.7,-0.7,5.9,,11,9764.6,1effea0

@@ -173,31 +173,37 @@ signed off with the command below, from the build clone at commit
 
    signoff run signoff/dscd_slice_b.toml -j 8 --record --out build/signoff/dscd_slice_b
 
-The groups that had ended when this record was written are given in the
-following table. The routing, gate-level, mutant and fault groups had
-not ended, and the run gave no verdict line before the work was handed
-in, so it has no row in ``runs/signoff.csv``.
+The run ended with SIGNOFF FAIL, and its results are given in the
+following table::
+
+   SIGNOFF FAIL dscd_slice_b (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, goals, record
 
 ===========  =====================================================
 Group        Result
 ===========  =====================================================
+routing      FAIL, 709 markers of sign-off's router check
 lvs          FAIL, 53 shorts
 drc          FAIL, 11 spacing errors on M2 to M4 and V5
-slack        FAIL, setup -0.7 ps at SS on 1 of 12,680 endpoints
-clocks       FAIL, port skew 60.1 ps at SS (58.8 ps allowed)
+slack        FAIL, setup -0.7 ps at SS on 1 of 12,680 endpoints;
+             hold +5.9 ps
+clocks       FAIL, port skew 60.1 ps at SS (58.8 ps allowed); clock
+             slew 58.6 ps at TT
 electrical   FAIL, slew 334.3 ps at SS on 9 pins (320 ps allowed)
-others       PASS: lock, placement, grid, design, size, structure,
-             bench, frozen, crossings, macros, coverage, equiv,
-             parasitics, corners, exceptions, constrained, sdc,
-             power, ir
+ir           PASS, 0.532% (3.72 mV)
+others       PASS, 22 groups, gate-level runs, mutants and faults
+             among them
 ===========  =====================================================
+
+Its 27 figures were added to ``runs/signoff.csv`` as ``--record`` wrote
+them in the build clone.
 
 The tool's lines for the shorts and the port skew read::
 
    fail shorts: 53 shorts: net2350 to u_line_mem/_02269_, net17225 to net17353 to net17547 to net17802, net11502 to u_ich/u_cg_index/u_icg_part10_gclk to u_recon/_02658_ to u_recon/_02868_, net15190 to net2930 to u_line_mem/_00981_ to u_line_mem/_01110_, clknet_leaf_61_core_clk_regs to u_ich/g_index[2].above[17] and 48 more
    fail port_skew/func/SS/core_clk: 0.060091 ns (at most 0.0588), u_line_mem/write_half[81]$_DFF_P_/CLK at 0.3793, mean 0.3192; 1 of 253 port registers over
 
-The ECO's route had 0 markers, so the shorts lie between its wires and
+The ECO's route had 0 markers, while sign-off's router check of the same
+database found 709, so the shorts and markers lie between its wires and
 wires that it did not see. The fence of the ECO stage keeps the routed
 nets clear of untouched wires by copying the shapes of untouched nets
 near the touched nets' guides as fixed shapes. The nets that it also

@@ -76,9 +76,10 @@ Open:
   extracted. Its ECO stage repaired setup and hold with 108 hold buffers
   and one sized clock buffer, and its route of 2,449 nets ended with 0
   markers, at setup -0.7 ps on one endpoint (SS) and hold +5.9 ps (FF).
-  Sign-off of that slice (run w03) failed LVS with 53 shorts and DRC
-  with 11 spacing errors, both from the ECO's route, which could not see
-  some untouched wires (fixed in 5fa56db, not yet run), setup by the
+  Sign-off of that slice (run w03, SIGNOFF FAIL, 23 groups passed)
+  failed routing with 709 markers, LVS with 53 shorts and DRC with 11
+  spacing errors, all from the ECO's route, which could not see some
+  untouched wires (fixed in 5fa56db, not yet run), setup by the
   same 0.7 ps (commit b2703f0 adds faster flavors on paths still under 0
   after the ECO's route; six swaps gave +14.3 ps on that database, tried
   apart from the flow), port skew by 1.3 ps (60.1 ps against 58.8 ps,
