@@ -231,3 +231,11 @@ ECO and stopped after a few minutes, as it could not end before the work
 was handed in. No top, view set, project check, flat timing or pin
 comparison was built or run on the present scripts, and revision A's
 slice has no sign-off run on them.
+
+8. Picture
+==========
+
+``runs/w03_slice_b_final.png`` is revision B's final slice GDS of this
+run, drawn by ``make DSCD_REVISION=B image-final-slice``
+(``flow/gds_image.py``): logic cells in grey, the ten macros in orange
+along the south edge, the rate buffer at the west end.
