@@ -47,7 +47,7 @@ recorded in `runs/`.
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
 | Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2, routed with 0 markers, setup +8.2 ps (SS) and hold -8.8 ps (FF) extracted before its ECO (run w03); top routed with no marker on the views of an earlier slice, only north pins moved (run t12); no sign-off run of either level | runs s19, w02, w03, t12 |
-| CI time | about 20 minutes | 25.5 minutes from a clean clone of commit 47cf476 at three threads a job, beside a slice route | `.ci/run` |
+| CI time | about 20 minutes | 22.9 minutes from a clean clone of commit 8430882 at four threads a job, beside a slice sign-off run | `.ci/run` |
 
 ## Status
 
