@@ -165,35 +165,17 @@ puts "$clock_swaps clock drivers swapped to a faster flavor, $clock_resizes size
 sta::set_crpr_enabled 0
 unset_case_analysis [get_ports scan_en]
 read_tree_constraints flow
-set swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-  set violators [slew_violators $build_dir/$stage.slew_round.rpt]
-  if {![llength $violators]} break
-  set drivers {}
-  foreach name $violators {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] eq "output"} {
-      set driver $pin
-    } else {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    }
-    if {[llength $driver] == 1} {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  foreach name [dict keys $drivers] {
-    set inst [get_cells $name]
-    set faster [faster_master [get_property $inst ref_name]]
-    if {$faster ne ""} {
-      replace_cell $inst $faster
-      incr swaps
-    }
-  }
-}
+set swaps [swap_slew_drivers $build_dir/$stage.slew_round.rpt 3]
 set slews_left [llength [slew_violators $build_dir/$stage.slew_swapped.rpt]]
 report_check_types -violators -max_capacitance -max_fanout > $build_dir/$stage.load_swapped.rpt
 set loads_left [regexp -all {VIOLATED} [exec cat $build_dir/$stage.load_swapped.rpt]]
 sta::set_crpr_enabled 1
+
+# Drivers within the margin of the slew limit are sized up before the
+# repair, and their nets are routed again with the repair's
+set slew_bound [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}]
+set slew_resized [size_slew_drivers $slew_bound]
+puts [format "%d drivers with a pin over %.1f ps sized up" [llength $slew_resized] $slew_bound]
 
 # A hold miss of a few picoseconds is met in the same way: the cell of
 # the data path or its launching register with the most setup slack gets
@@ -211,6 +193,12 @@ proc slower_master {master} {
   }
   return ""
 }
+# Registers far from the mean clock arrival, before the hold repair
+# that their new arrivals need
+set clock_outlier_bound [expr {$eco_clock_mean_share * [get_property [get_clocks core_clk] period] - $eco_clock_mean_margin}]
+set clock_outliers [swap_clock_outliers $clock_outlier_bound]
+puts [format "%d clock cells swapped for registers beyond %.1f ps of the mean arrival" [dict size $clock_outliers] $clock_outlier_bound]
+
 set hold_swaps 0
 for {set round 1} {$round <= $eco_hold_swap_rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
@@ -255,7 +243,7 @@ set stream [open $build_dir/route.drc.rpt]
 set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
 set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers
-                     && !$clock_resizes}]
+                     && !$clock_resizes && ![llength $slew_resized]}]
 puts [format "%d drivers swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
   $swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
@@ -285,9 +273,9 @@ foreach inst [[block] getInsts] {
   dict set states [$inst getName] [instance_state $inst]
   dict set connections [$inst getName] [pin_nets $inst]
 }
-# Clock buffers sized up above count as changed, so they are legalized
-# and their nets routed again
-foreach name $clock_resized {
+# Clock buffers and slew drivers sized up above count as changed, so
+# they are legalized and their nets routed again
+foreach name [concat $clock_resized $slew_resized] {
   dict set states $name resized
 }
 proc touch_net {name} {
@@ -528,10 +516,41 @@ if {[dict size $touched]} {
 }
 report_timing_summary $build_dir/$stage
 report_corner_slacks $build_dir/$stage.corners.txt
-if {[worst_slack -max] < 0 && [swap_setup_misses $eco_setup_swap_rounds]} {
+# Setup misses, slews over the limit and registers beyond the bound of
+# the mean arrival that the route leaves get flavor swaps, which keep
+# every wire. Clock swaps that bring hold under 0, or lower it where it
+# was under 0, are undone.
+set late_swaps 0
+if {[worst_slack -max] < 0} {
+  incr late_swaps [swap_setup_misses $eco_setup_swap_rounds]
+}
+incr late_swaps [swap_slew_drivers $build_dir/$stage.slew_final.rpt 3]
+set hold_before [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -corner $corner -min}]]
+set late_clock [swap_clock_outliers $clock_outlier_bound]
+if {[dict size $late_clock]} {
+  set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -corner $corner -min}]]
+  if {$hold < 0 && $hold < $hold_before} {
+    dict for {name pair} $late_clock {
+      replace_cell [get_cells $name] [lindex $pair 0]
+    }
+    puts [format "%d clock swaps after the route undone, they left hold at %.1f ps" [dict size $late_clock] $hold]
+  } else {
+    incr late_swaps [dict size $late_clock]
+  }
+}
+if {$late_swaps} {
+  puts "$late_swaps flavor swaps after the route"
   write_stage
   report_timing_summary $build_dir/$stage
   report_corner_slacks $build_dir/$stage.corners.txt
+}
+set slews_final [llength [slew_violators $build_dir/$stage.slew_final.rpt]]
+if {$slews_final} {
+  puts "WARNING: $slews_final pins over the slew limit after the route (see $stage.slew_final.rpt)"
+}
+set outliers_final [dict size [clock_mean_outliers [expr {$eco_clock_mean_share * [get_property [get_clocks core_clk] period]}]]]
+if {$outliers_final} {
+  puts "WARNING: $outliers_final registers beyond [expr {$eco_clock_mean_share * 100}]% of the period from the mean clock arrival"
 }
 if {[dict size $touched]} {
   set final_spef $build_dir/$stage.spef

@@ -75,3 +75,194 @@ proc swap_setup_misses {rounds} {
   }
   return $kept
 }
+
+# ----------------------------------------------------------------------
+# Data slew
+# ----------------------------------------------------------------------
+# Pins over the Liberty limit get their drivers' faster flavors, in up
+# to rounds rounds, which keeps every wire. Returns the swaps made.
+proc swap_slew_drivers {file rounds} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violators [slew_violators $file]
+    if {![llength $violators]} break
+    set drivers {}
+    foreach name $violators {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      }
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set made 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set faster [faster_master [get_property $inst ref_name]]
+      if {$faster ne ""} {
+        replace_cell $inst $faster
+        incr made
+      }
+    }
+    if {!$made} break
+    incr swaps $made
+  }
+  return $swaps
+}
+
+# The ECO's route can lengthen a net that it frees beside a touched one:
+# in run w03 revision B's net15181 (a BUFx5 with 41 loads) grew by a
+# fifth and went from 299.8 ps at its worst pin before the ECO to
+# 334.3 ps after it, over the 320 ps limit, where a flavor swap reached
+# only 321.6 ps. Before the repair, a driver with a pin over the bound
+# (ps) on the extracted routed slice is sized up by the ratio of its
+# worst slew to the bound, with half again as margin, within its own
+# family and flavor. Returns the names of the cells sized up.
+proc drive_strength {master} {
+  if {![regexp {^(.*)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master match base whole frac digits fast flavor]} {
+    return ""
+  }
+  set strength $whole
+  if {$digits ne ""} {
+    set strength [expr {$whole + double("0.$digits")}]
+  }
+  return [list $base $flavor $strength]
+}
+proc stronger_master {master ratio} {
+  set parsed [drive_strength $master]
+  if {$parsed eq ""} {
+    return ""
+  }
+  lassign $parsed base flavor strength
+  set needed [expr {$strength * $ratio}]
+  set best ""
+  set best_strength 0
+  set strongest ""
+  set strongest_strength $strength
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_strength $name]
+      if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 1] ne $flavor} continue
+      set value [lindex $other 2]
+      if {$value <= $strength} continue
+      if {$value >= $needed && ($best eq "" || $value < $best_strength)} {
+        set best $name
+        set best_strength $value
+      }
+      if {$value > $strongest_strength} {
+        set strongest $name
+        set strongest_strength $value
+      }
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  return $strongest
+}
+proc size_slew_drivers {bound} {
+  set drivers {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $bound} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $drivers $name] || $slew > [dict get $drivers $name]} {
+      dict set drivers $name $slew
+    }
+  }
+  set sized {}
+  dict for {name slew} $drivers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set stronger [stronger_master $master [expr {$slew / $bound * 1.5}]]
+    if {$stronger eq ""} {
+      puts [format "%s %s: %.1f ps over %.1f ps, no stronger cell" $name $master $slew $bound]
+      continue
+    }
+    replace_cell $inst $stronger
+    puts [format "%s %s -> %s for %.1f ps" $name $master $stronger $slew]
+    lappend sized [[sta::sta_to_db_inst $inst] getName]
+  }
+  return $sized
+}
+
+# ----------------------------------------------------------------------
+# Registers far from the mean clock arrival
+# ----------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 5% of the period of
+# the mean arrival at the registers, at every corner. In run w03 one
+# register of revision B's slice stood 60.1 ps after the mean at SS,
+# against 58.8 ps, behind a clock gate with 82 ps of delay. Each
+# register beyond the bound (ps) at some corner gets a faster flavor
+# (late) or a slower one (early) on the first cell up its clock path
+# that has one, up to three cells up. Returns the cells swapped, with
+# their old masters.
+proc clock_mean_outliers {bound} {
+  set macro_masters [::clock_arrival::macros]
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {[[[$pin instance] cell] name] in $macro_masters} continue
+      dict for {corner time} $corners {
+        dict lappend times $corner [list [get_full_name $pin] [expr {$time * 1e12}]]
+      }
+    }
+  }
+  set outliers {}
+  dict for {corner pairs} $times {
+    set sum 0.0
+    foreach pair $pairs {
+      set sum [expr {$sum + [lindex $pair 1]}]
+    }
+    set mean [expr {$sum / [llength $pairs]}]
+    foreach pair $pairs {
+      lassign $pair name time
+      if {$time > $mean + $bound} {
+        dict set outliers $name late
+      } elseif {$time < $mean - $bound} {
+        dict set outliers $name early
+      }
+    }
+  }
+  return $outliers
+}
+proc swap_clock_outliers {bound} {
+  set picks {}
+  dict for {name side} [clock_mean_outliers $bound] {
+    set pin [get_pins $name]
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $picks $cell_name]} break
+      set other [expr {$side eq "late" ? [faster_master $master] : [slower_master $master]}]
+      if {$other ne ""} {
+        dict set picks $cell_name [list $master $other]
+        break
+      }
+      # Up the tree through the cell's clock input
+      set inputs [get_pins -of_objects $cell -filter "direction==input"]
+      set clock_input ""
+      foreach input $inputs {
+        if {[sta::is_clock $input]} {
+          set clock_input $input
+        }
+      }
+      if {$clock_input eq ""} break
+      set pin $clock_input
+    }
+  }
+  dict for {cell_name pair} $picks {
+    replace_cell [get_cells $cell_name] [lindex $pair 1]
+    puts [format "clock %s %s -> %s" $cell_name {*}$pair]
+  }
+  return $picks
+}

@@ -127,6 +127,19 @@ set eco_hold_swap_setup  40.0
 # paths, in rounds
 set eco_setup_swap_rounds 3
 
+# Data slew: the Liberty limit (ps) of the kit's cells, and the margin
+# under it (percent) from which the ECO sizes up a driver before its
+# repair, since its route can lengthen the nets it frees (run w03: one
+# net went from 299.8 to 334.3 ps)
+set data_slew_limit 320.0
+set eco_slew_margin 12
+
+# Sign-off holds registers on port paths within this share of the
+# period of the mean clock arrival at every corner; the ECO swaps clock
+# cells above registers beyond it less the margin (ps)
+set eco_clock_mean_share  0.05
+set eco_clock_mean_margin 5.0
+
 # Sign-off's clock slew limit (ps, at TT), and the margin under it from
 # which the ECO gives a clock pin's driver a faster flavor
 set clock_slew_limit  60.0
