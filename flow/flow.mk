@@ -180,12 +180,12 @@ $(SLICE_DIR)/route.inputs: $(SLICE_DIR)/grt.odb $(FLOW_COMMON) $(DSCD_ROOT)/flow
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Detailed_route,)
 
 # The detailed router takes about 26 GB, in the ECO stage too, so only
-# one slice's route or ECO runs at a time, and the route gets most of
+# one slice's route or ECO runs at a time, and each gets most of
 # the cores. Two at once ran out of memory in run w02. A stage's time
 # file counts no wait.
 ROUTE_LOCK    := $(DSCD_BUILD)/.detailed_route.lock
 ROUTE_THREADS ?= 12
-ECO_THREADS   ?= 4
+ECO_THREADS   ?= 12
 
 $(SLICE_DIR)/route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 $(SLICE_DIR)/eco.odb: private FLOW_THREADS = $(ECO_THREADS)
