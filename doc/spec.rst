@@ -340,6 +340,11 @@ a frame while its input register, rate buffer and prefetch queue are empty.
 The engine's reset clears ``px_valid`` and every pulse output on the second
 ``core_clk`` edge after ``rst_n`` falls.
 
+A frame's first PPS beat may be offered to an engine only while its
+``frame_active`` is low. The PPS registers take a PPS beat in any engine
+state, so a PPS offered during a frame would change that frame's constants.
+Frame control's hold (section 3.4) keeps this from happening at the top.
+
 5. Engine pipeline
 ==================
 
@@ -551,7 +556,9 @@ The rate buffer is one ``fakeregfile_128x64`` with 128 words of 64 bits
 is written in two halves, upper half first, from the input register. PPS
 beats go to the PPS registers and are not written. The read side reads one
 word a cycle into a prefetch queue of four words while the queue, counting
-a read in flight, has room. The first three words of the queue form a
+a read in flight, has room. The register file is read only in a cycle
+that loads a word into the queue, so its read enable is low in every other
+cycle and an idle or stalled engine makes no reads. The first three words of the queue form a
 192-bit window, from which the demultiplexer takes up to two 48-bit mux
 words a cycle. A beat's credit is returned when its lower half is read. At
 the end of a frame the pointers restart and the credits of every beat still
