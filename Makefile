@@ -9,7 +9,7 @@ THREADS ?= 6
 
 export THREADS
 
-.PHONY: all cases check-cases test-model ci ci-signoff ci-early-top clean
+.PHONY: all cases check-cases test-model unit-rate-buffer ci ci-signoff ci-early-top clean
 
 all: ci
 
@@ -26,6 +26,12 @@ check-cases:
 
 test-model:
 	$(PYTHON) tests/test_model.py
+
+# ----------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------
+unit-rate-buffer:
+	bash tests/unit/rate_buffer/run.sh
 
 # ----------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -47,7 +53,7 @@ ci-early-top: synth-top
 # defaults when it reaches place.odb first.
 CI_THREADS ?= 6
 
-ci: test-model check-cases
+ci: test-model check-cases unit-rate-buffer
 	$(MAKE) --no-print-directory --output-sync=target -j 3 THREADS=$(CI_THREADS) FLOW_THREADS=$(CI_THREADS) \
 	  TOP_THREADS=2 FLOW_TIMING_DRIVEN=0 FLOW_REPAIR_TIMING=0 ci-signoff ci-flow ci-early ci-early-top
 

@@ -204,3 +204,46 @@ instance of a module, not the one instance of sign-off's top draw, and
 ran from one start state and one seed. The probe ran only in the build
 folder, and no unit testbench of the rate buffer was written. No
 gate-level run was made.
+
+6. Rate buffer unit testbench
+=============================
+
+The rate buffer testbench (``make unit-rate-buffer``, added to ``make
+ci``) drives ``dscd_rate_buffer`` and its register file model with random
+beat arrival, random back-pressure at the stream window and random frame
+ends, and compares it every cycle with a scoreboard built from "Datolite-DSCD
+design specification", sections 4 and 7.1. The read enable, read address,
+write enable, write address and write data of the register file are
+observed at the pins of ``u_regfile``, which a unit bench may do. On the
+RTL of commit fe8e6b7 the five runs of about 20,000 cycles each (seeds 1
+to 5) passed with no error, and the target took 23 to 29 s including the
+Verilator build. With the read enable tied high (survivor 19's change)
+all five runs failed, the first at cycle 5 with ``read_idle: register
+file read while no unread word is held``. The following table gives the
+altered copies of the RTL that were run against it outside the
+repository.
+
+=====================================================  =====================================================
+Copy                                                   Checks that failed
+=====================================================  =====================================================
+read enable tied high                                  read_idle, read_stalled, read_address and 5 more
+credit returned at the upper half                      credit_return_early, credit_return_late, word_first
+lower half written first                               write_data
+PPS beats written                                      write_enable
+no pointer restart at a frame end                      write_address
+no credits returned at a frame end                     credit_return_late, credit_total
+read address off by one                                read_address
+``!read_pending`` dropped from ``stream_empty``        none
+=====================================================  =====================================================
+
+Every one of the bench's 25 checks failed on at least one of 21 copies.
+The copy that passes drops the read-pending term from ``stream_empty``.
+After a delayed read the queue still holds at least two words, so no
+state that the term changes was found, but that rests on reasoning and on
+seven runs of a scratch bench, two of 100,000 cycles, not on a proof. Of
+the 39,596 reads of the five runs, 68 came in the cycle before a frame
+end, whose queue reset discards the word read. The bench counts them and
+does not fail them. It bounds the credit and excess pulse latency at two
+cycles plus one for each pulse queued ahead, a bound that section 7.1
+does not give, and it does not cover a reset during traffic or a change
+of ``beat_keep`` or ``beat_excess`` while a beat is held.
