@@ -120,7 +120,8 @@ proc swap_slew_drivers {file rounds} {
 # only 321.6 ps. Before the repair, a driver with a pin over the bound
 # (ps) on the extracted routed slice is sized up by the ratio of its
 # worst slew to the bound, with half again as margin, within its own
-# family and flavor. Returns the names of the cells sized up.
+# family and flavor, or has its net split where the wire limits the slew.
+# Returns the names of the cells sized up or added.
 proc drive_strength {master} {
   if {![regexp {^(.*)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master match base whole frac digits fast flavor]} {
     return ""
@@ -164,6 +165,43 @@ proc stronger_master {master ratio} {
   }
   return $strongest
 }
+# A net whose far loads are slow while its driver's own output is fast is
+# limited by its wire, which a stronger driver hardly helps: run w04's
+# net15181 spans 73 um, and its BUFx8 left 320.6 ps at the far end
+# against 72 ps near the driver. Such a net gets a buffer at the centre
+# of its loads slower than halfway from the driver's slew to the bound,
+# and those loads move behind it.
+proc split_slew_net {driver bound index} {
+  set net [get_nets -of_objects $driver]
+  set cut [expr {([get_property $driver slew_max] + $bound) / 2}]
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[get_property $pin slew_max] <= $cut} continue
+    lappend far $pin
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {![llength $far]} {
+    return ""
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $far] / $unit}] [expr {$y / [llength $far] / $unit}]]
+  set flavor [lindex [drive_strength [get_property [get_cells -of_objects $driver] ref_name]] 1]
+  if {$flavor eq ""} {
+    set flavor _ASAP7_75t_R
+  }
+  insert_buffer -buffer_cell BUFx4$flavor -net $net -load_pins $far -location $location \
+    -buffer_name eco_slew_split$index -net_name eco_slew_net$index
+  # The command appends a number to the names it is given
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]]
+  set name [[sta::sta_to_db_inst $buffer] getName]
+  puts [format "%s: %d of its loads over %.1f ps behind %s at (%.1f, %.1f) um" [get_full_name $net] [llength $far] $cut $name {*}$location]
+  return $name
+}
+
 proc size_slew_drivers {bound} {
   set drivers {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
@@ -171,25 +209,35 @@ proc size_slew_drivers {bound} {
     if {$slew <= $bound} continue
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
     if {[llength $driver] != 1} continue
-    set name [get_full_name [get_cells -of_objects $driver]]
+    set name [get_full_name $driver]
     if {![dict exists $drivers $name] || $slew > [dict get $drivers $name]} {
       dict set drivers $name $slew
     }
   }
-  set sized {}
+  set changed {}
+  set splits 0
   dict for {name slew} $drivers {
-    set inst [get_cells $name]
+    set driver [get_pins $name]
+    set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
+    set own [get_property $driver slew_max]
+    if {$own < $slew / 2} {
+      set buffer [split_slew_net $driver $bound [incr splits]]
+      if {$buffer ne ""} {
+        lappend changed $buffer
+        continue
+      }
+    }
     set stronger [stronger_master $master [expr {$slew / $bound * 1.5}]]
     if {$stronger eq ""} {
-      puts [format "%s %s: %.1f ps over %.1f ps, no stronger cell" $name $master $slew $bound]
+      puts [format "%s %s: %.1f ps over %.1f ps, no stronger cell" [get_full_name $inst] $master $slew $bound]
       continue
     }
     replace_cell $inst $stronger
-    puts [format "%s %s -> %s for %.1f ps" $name $master $stronger $slew]
-    lappend sized [[sta::sta_to_db_inst $inst] getName]
+    puts [format "%s %s -> %s for %.1f ps" [get_full_name $inst] $master $stronger $slew]
+    lappend changed [[sta::sta_to_db_inst $inst] getName]
   }
-  return $sized
+  return $changed
 }
 
 # ----------------------------------------------------------------------
