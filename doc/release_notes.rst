@@ -22,7 +22,8 @@ with the flat timing, the project's checks and the pin comparison
 passing. The one attempt, run w02, was stopped after the slices' routes,
 and no level was signed off by it. Run w03 continued its build folder,
 rebuilt both slices on a new power grid, and signed off revision B's
-slice once, which failed.
+slice once, which failed. Run w04 routed revision A's slice on that grid
+and started ``make signoff`` on the same folder at commit fe8e6b7.
 
 2. Sign-off verdicts
 ====================
@@ -36,20 +37,18 @@ Level       Revision  Verdict           Run and databases
 ==========  ========  ================  ===============================
 dscd_slice  A         SIGNOFF PASS      g04, tree of 0c4ed25 (s15, s18)
 dscd_top    A         SIGNOFF PASS      g04, top of 03531d3 (t13)
-dscd_slice  B         SIGNOFF FAIL      w03, ECO of 1effea0, see below
+dscd_slice  B         SIGNOFF FAIL      w04, ECO of fe8e6b7, see below
 dscd_top    B         no run            last built in t12
 ==========  ========  ================  ===============================
 
-Revision B's slice run of w03 failed routing (709 markers), LVS (53
-shorts), DRC (11 spacing errors), setup (-0.7 ps on one endpoint), port
-skew (60.1 ps against 58.8 ps) and slew (334.3 ps against 320 ps on 9
-pins), and passed its other 23 groups. Each stands in
-the pending list (``signoff/pending``) with its figure and cause. The
-shorts and spacing errors came from the ECO's route, which could not
-see some untouched wires, and commit 5fa56db shows them to it; the
-setup miss is met by the flavor swaps of commit b2703f0 on that
-database, tried apart from the flow. Neither fix has been through the
-ECO stage yet.
+Revision B's slice run of w04 passed every judged check but one. The
+slew at FF on two loads of ``net15181`` read 320.6 ps and 320.3 ps
+against 320 ps, and stands in the pending list (``signoff/pending``)
+with its cause. Routing, DRC, LVS, slack and clocks failed only on their
+pending rows of run w03, whose misses (709 markers, 53 shorts, 11 DRC
+errors, setup -0.7 ps, port skew 60.1 ps) the ECO stage of fe8e6b7 had
+removed; those rows are gone. Commit 3db8fa9 splits such a wire-limited
+net with a buffer and has not been through the ECO stage yet.
 
 3. Hand-off views
 =================
@@ -89,8 +88,8 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-rebuild and sign-off of both revisions         w02, w03
-revision B's slice misses in the pending list  w03
+rebuild and sign-off of both revisions         w02, w03, w04
+revision B's slice slew on one net, 0.6 ps     w04
 setup lost from global route to the routed    w02, w03
 slice (56 ps on revision B, 18 ps on the new
 grid)
@@ -98,6 +97,6 @@ register spread after global route (67.5 ps    w02
 on revision B, about 50 ps asked)
 two SRAMs 112.7 ps late behind one balance     w02
 buffer (revision A)
-four surviving mutants, found not catchable    m03, m04
+four surviving mutants, found not catchable    m03, m04, m05
 within the interface
 =============================================  ==========================

@@ -75,3 +75,6 @@ w03,2026-12-21,dscd_slice_b,grt,26.3,0.0,10.0,0,,9755.6,46f1d5a
 w03,2026-12-21,dscd_slice_b,route,8.2,0.0,-8.8,,0,9755.6,46f1d5a
 w03,2026-12-21,dscd_slice_b,eco,-0.7,-0.7,5.9,,0,9764.6,1effea0
 w03,2026-12-21,dscd_slice_b,signoff,-0.7,-0.7,5.9,,11,9764.6,1effea0
+w04,2026-12-21,dscd_slice,route,,,,,0,9833.1,3fb3e71
+w04,2026-12-21,dscd_slice_b,eco,10.9,0.0,5.5,,0,9764.8,fe8e6b7
+w04,2026-12-22,dscd_slice_b,signoff,10.9,0.0,7.5,,0,9764.8,fe8e6b7

@@ -26,6 +26,33 @@ dscd_slice,setup_slack_ns,0.016488
 dscd_slice,synth_cells,73791
 dscd_slice,timed_endpoints,25628
 dscd_slice,wire_length_um,648507
+dscd_slice_b,bench_burst_room_waits,328
+dscd_slice_b,bench_bursts,2
+dscd_slice_b,bench_clocks_per_line,427
+dscd_slice_b,bench_credit_wait_max_ns,926.4
+dscd_slice_b,bench_cycles,20480
+dscd_slice_b,bench_pixel_rate_gps,5.102
+dscd_slice_b,bench_px0_group_rate,0.9988
+dscd_slice_b,bench_px0_narrow_line_extra,3
+dscd_slice_b,bench_px0_short_line_extra,6
+dscd_slice_b,bench_px0_wait_cycles,850
+dscd_slice_b,bench_px1_group_rate_px0_held,1
+dscd_slice_b,bench_px1_narrow_line_extra,3
+dscd_slice_b,bench_px1_short_line_extra,6
+dscd_slice_b,bench_px1_wait_cycles,6
+dscd_slice_b,bench_sof_after_last_beat_link_cycles,1
+dscd_slice_b,cell_area_um2,9764.78
+dscd_slice_b,core_area_um2,25325.8
+dscd_slice_b,die_area_um2,25712.8
+dscd_slice_b,excepted_endpoints,0
+dscd_slice_b,exceptions,2
+dscd_slice_b,hold_slack_ns,0.00747
+dscd_slice_b,period_ns,1.176
+dscd_slice_b,power_mw,64.1779
+dscd_slice_b,setup_slack_ns,0.01087
+dscd_slice_b,synth_cells,73791
+dscd_slice_b,timed_endpoints,25578
+dscd_slice_b,wire_length_um,640109
 dscd_top,bench_burst_room_waits,328
 dscd_top,bench_bursts,2
 dscd_top,bench_clocks_per_line,427
@@ -54,30 +81,3 @@ dscd_top,setup_slack_ns,0.112448
 dscd_top,synth_cells,3562
 dscd_top,timed_endpoints,7502
 dscd_top,wire_length_um,45776.8
-dscd_slice_b,bench_burst_room_waits,328
-dscd_slice_b,bench_bursts,2
-dscd_slice_b,bench_clocks_per_line,427
-dscd_slice_b,bench_credit_wait_max_ns,926.4
-dscd_slice_b,bench_cycles,20480
-dscd_slice_b,bench_pixel_rate_gps,5.102
-dscd_slice_b,bench_px0_group_rate,0.9988
-dscd_slice_b,bench_px0_narrow_line_extra,3
-dscd_slice_b,bench_px0_short_line_extra,6
-dscd_slice_b,bench_px0_wait_cycles,850
-dscd_slice_b,bench_px1_group_rate_px0_held,1
-dscd_slice_b,bench_px1_narrow_line_extra,3
-dscd_slice_b,bench_px1_short_line_extra,6
-dscd_slice_b,bench_px1_wait_cycles,6
-dscd_slice_b,bench_sof_after_last_beat_link_cycles,1
-dscd_slice_b,cell_area_um2,9764.65
-dscd_slice_b,core_area_um2,25325.8
-dscd_slice_b,die_area_um2,25712.8
-dscd_slice_b,excepted_endpoints,0
-dscd_slice_b,exceptions,2
-dscd_slice_b,hold_slack_ns,0.005946
-dscd_slice_b,period_ns,1.176
-dscd_slice_b,power_mw,64.1782
-dscd_slice_b,setup_slack_ns,-0.000704
-dscd_slice_b,synth_cells,73791
-dscd_slice_b,timed_endpoints,25578
-dscd_slice_b,wire_length_um,640088

@@ -46,8 +46,8 @@ recorded in `runs/`.
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
-| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2, routed with 0 markers, setup +8.2 ps (SS) and hold -8.8 ps (FF) extracted before its ECO (run w03); top routed with no marker on the views of an earlier slice, only north pins moved (run t12); no sign-off run of either level | runs s19, w02, w03, t12 |
-| CI time | about 20 minutes | 22.9 minutes from a clean clone of commit 8430882 at four threads a job, beside a slice sign-off run | `.ci/run` |
+| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2, routed with 0 markers (run w03); after its ECO stage every judged sign-off check passed but the slew on two pins (320.6 ps at FF against 320), with setup +10.9 ps (SS), hold +7.5 ps (FF) and port skew 48.8 ps (run w04); top routed with no marker on the views of an earlier slice, only north pins moved (run t12) | runs s19, w02, w03, w04, t12 |
+| CI time | about 20 minutes | 20.5 minutes from a clean clone of commit 4686400 at three threads a job, beside two ECO stages | `.ci/run` |
 
 ## Status
 
@@ -66,29 +66,21 @@ g04.
 Open:
 
 - The design is not signed off as it now builds, and release 1.0 has
-  not been made. In run w03 revision A's slice route, like revision B's
-  of run w02, ended on one M2 spacing marker at the pin edge of the SRAM
-  `g_bank[2].g_lane[0]`, where a via stack of the slice's M5 straps stood
-  0.144 um west of the pins and blocked the track of a pin level with a
-  VSS rail. Commit e4af7d2 places the straps from the macro pin edges
-  (1.132 um clear of every one). Revision B's slice, routed again on that
-  grid, had 0 markers and setup +8.2 ps (SS) and hold -8.8 ps (FF)
-  extracted. Its ECO stage repaired setup and hold with 108 hold buffers
-  and one sized clock buffer, and its route of 2,449 nets ended with 0
-  markers, at setup -0.7 ps on one endpoint (SS) and hold +5.9 ps (FF).
-  Sign-off of that slice (run w03, SIGNOFF FAIL, 23 groups passed)
-  failed routing with 709 markers, LVS with 53 shorts and DRC with 11
-  spacing errors, all from the ECO's route, which could not see some
-  untouched wires (fixed in 5fa56db, not yet run), setup by the
-  same 0.7 ps (commit b2703f0 adds faster flavors on paths still under 0
-  after the ECO's route; six swaps gave +14.3 ps on that database, tried
-  apart from the flow), port skew by 1.3 ps (60.1 ps against 58.8 ps,
-  one of 253 port registers) and slew on 9 pins (334.3 ps against 320
-  ps). These stand in `signoff/pending`. Revision A's slice was rebuilt
-  to global route on the new grid (setup +26.9 ps, no overflow) and not
-  routed again. No top, project check or pin comparison of the present
-  scripts has been run, revision A has no sign-off run on them, and
-  `make signoff` has not been timed.
+  not been made. `make signoff` was started in run w04 at commit fe8e6b7
+  on run w03's build folder, after revision A's slice was routed on the
+  grid of e4af7d2 with 0 markers. Revision B's slice, with the ECO fence
+  of 5fa56db and the slew and clock steps of e2db3d3, reached sign-off
+  with every judged check passing but one: the slew at FF on two loads
+  of one 73 um net, 320.6 ps against 320 ps (`signoff/pending`). Setup
+  was +10.9 ps (SS), hold +7.5 ps (FF), port skew 48.8 ps (58.8 allowed),
+  clock slew 58.6 ps, with 0 routing markers, LVS shorts or DRC errors.
+  The run's verdict was SIGNOFF FAIL, because five pending rows of run
+  w03 no longer had anything to cover; they are removed. Commit 3db8fa9
+  splits such a wire-limited net with a buffer at its far loads and has
+  not run inside the ECO stage. Revision A's ECO stage ended its route
+  with 13 markers and went on to its marker rounds; revision A's slice
+  and both tops had not reached sign-off, and the project's checks and
+  the pin comparison had not run, when these figures were written.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
@@ -97,7 +89,9 @@ Open:
   analysed further either.
 - Four mutants survive, within the check's limits: the slice's control
   survivor 94 and the top's survivors 2, 5 and 19 (CI dry run of commit
-  47cf476). Run m03 worked each through the RTL and simulated it in all
+  47cf476, and run m05). Run m05 found no bench check within the
+  documents that catches them, and added a unit testbench of the rate
+  buffer that catches survivor 19's change at the register file's pins. Run m03 worked each through the RTL and simulated it in all
   twelve bench runs. Three change no port in any state the top can
   reach, and one changes `px0_data` only while `px0_valid` is low, where
   the interface leaves the data undefined, so no test within the
@@ -116,7 +110,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's tests, regenerates the test cases and
-compares them with the committed ones, runs `signoff` on both levels for
+compares them with the committed ones, runs the rate buffer's unit
+testbench (`make unit-rate-buffer`), runs `signoff` on both levels for
 the lock, the design description, the testbench, coverage and mutants,
 takes the slice engine through synthesis and global placement by wire
 length, holds the placed slice to the floorplan and scan targets, and
@@ -131,10 +126,10 @@ each (`flow/signoff_all.sh`). Revision B's slice builds beside revision
 A's once A's scan-inserted netlist exists. The slices' route and ECO
 stages take a lock, because each holds about 26 GB, and each slice's
 sign-off run ends before its top's, whose levels check reads it. The
-route runs at 12 threads (`ROUTE_THREADS`), the ECO stage at four
-(`ECO_THREADS`), the other slice stages at eight and the top at four.
-A slice route takes 85 to 105 minutes (runs w02 and w03), and a full
-run has not been timed. `make views` builds the hand-off views of both revisions (GDS,
+route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
+`ECO_THREADS`), the other slice stages at eight and the top at four. A
+slice route takes 85 to 105 minutes and an ECO stage 47 minutes or more
+(runs w02 to w04), and a full run has not been timed to its end. `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
