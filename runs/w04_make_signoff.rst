@@ -110,18 +110,35 @@ The five rows of lvs, slack, routing, clocks and drc were removed from
 5. Revision A's ECO stage
 =========================
 
-A's ECO stage waited for B's under the route lock and started at 23:56.
-Before its repair it sized up 11 drivers within the slew margin and
-swapped no clock cell. Its route of the touched nets took 4,434 s and
-ended with 13 markers after 30 passes (7,197 at the first), and its
-marker rounds followed. The stage had not ended when this record was
-written.
+A's ECO stage waited for B's under the route lock and started at 23:51.
+A's route read setup +8.8 ps (SS) and hold +4.4 ps (FF) on the stage's
+own extraction. Before its repair the stage sized up four SRAM clock
+buffers (three BUFx2 to BUFx5 for 77 ps at TT, and one BUFx2 to BUFx10
+for 153.5 ps) and 11 drivers within the slew margin, and swapped no
+clock cell. The repair added 3 buffers for slew and 86 for hold. Its
+route of the touched nets took 4,434 s and ended its 30 passes with 13
+markers::
+
+   7197 1477 1075 190 108 80 60 60 30 27 25 25 17 17 15 15 15 16 16 16 16 12 12 12 12 56 27 27 13 13 13
+
+All 13 are M2 and M3 shorts against the fence's fixed copies of untouched
+wires, in one box at the west edge (x 4.9 to 7.5 um, y 68.9 to 76.6 um).
+Their nets join the rate buffer's ``pps_data`` registers and the PPS
+registers' logic there, several through hold buffers of the route stage
+(``hold15549``, ``hold15409``, ``hold13871``) and of this ECO. None of
+them reaches a port. The stage's first marker round then freed 1,467
+nets, showed only 10,983 of 77,047 untouched wires to the router, and
+began with 26,902 markers. It was stopped at 01:28 UTC after 96 minutes
+in the stage, since it could not end in time for the rest of the run,
+and A's final stage, views, sign-off and top did not run. The marker
+round's fence, which is drawn around the marker boxes alone, is the
+likely cause of its start, and was not analysed further.
 
 6. Schedule
 ===========
 
 The following table gives the times of ``make signoff`` (UTC, 21 and 22
-December) up to the end of this record.
+December).
 
 =====================  ======================================================
 Time                   Step
@@ -129,16 +146,29 @@ Time                   Step
 23:03:41 to 23:04:07   revision A's scan-inserted netlist (stamps only)
 23:04:07 to 23:56:03   revision B's ECO and final stages
 23:56:03 to 00:03:27   revision B's slice views
-00:03:27 to 01:15:46   revision B's slice sign-off (3 jobs)
-23:56 onwards          revision A's ECO stage, after B's under the lock
+00:03:27 to 01:15:46   revision B's slice sign-off (3 jobs), SIGNOFF FAIL
+23:51 to 01:28:03      revision A's ECO stage, stopped in its marker round
+01:28:03 to 01:28:05   pin comparison, FAIL (no revision B top views)
 =====================  ======================================================
+
+The run ended with these verdict lines::
+
+   A build FAIL
+   B build FAIL
+   dscd_slice not run
+   dscd_top not run
+   checks_A not run
+   B dscd_slice SIGNOFF FAIL
+   dscd_top_b not run
+   checks_B not run
+   A-B pin comparison FAIL
 
 7. Not done
 ===========
 
-``make signoff`` had not reached revision A's final stage, either top,
-the project's checks or the pin comparison when this record was written,
-so its wall time is unknown. The ECO stage of commit 3db8fa9 was started
-again on revision B's route in a second folder, queued behind A's ECO
-stage under the same lock, and had not run. No picture was drawn of
-this run's final slice.
+``make signoff`` did not build either top, revision A's final slice or
+any view set of revision A, and ran no project check, so its full wall
+time is unknown. The ECO stage of commit 3db8fa9 was run again on
+revision B's route in a second folder once A's stage had stopped (see
+the record's last section, if present). No picture was drawn of this
+run's final slice.

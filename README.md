@@ -77,10 +77,14 @@ Open:
   The run's verdict was SIGNOFF FAIL, because five pending rows of run
   w03 no longer had anything to cover; they are removed. Commit 3db8fa9
   splits such a wire-limited net with a buffer at its far loads and has
-  not run inside the ECO stage. Revision A's ECO stage ended its route
-  with 13 markers and went on to its marker rounds; revision A's slice
-  and both tops had not reached sign-off, and the project's checks and
-  the pin comparison had not run, when these figures were written.
+  not run inside the ECO stage. Revision A's slice routed on the new
+  grid with 0 markers and read setup +8.8 ps (SS) and hold +4.4 ps (FF)
+  extracted; its ECO stage's route ended with 13 shorts against the
+  fence's fixed copies of untouched wires in one dense box at the west
+  edge, and its first marker round started with 26,902 markers and was
+  stopped. So `make signoff` ended without revision A's final slice,
+  either top, the project's checks or the pin comparison's inputs, and
+  none of those has a verdict on the present scripts.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
