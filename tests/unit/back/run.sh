@@ -71,15 +71,8 @@ runs=(
   "two_frames_up       narrow      $random +seed=91 second=ich_text"
   "two_frames_down     ich_text    $random +seed=92 second=width25"
 )
-if [ $# -gt 0 ]; then
-  selected=()
-  for run in "${runs[@]}"; do
-    for name in "$@"; do
-      [ "${run%% *}" = "$name" ] && selected+=("$run")
-    done
-  done
-  runs=("${selected[@]}")
-fi
+source "$root/tests/unit/select_runs.sh"
+select_runs "$@"
 
 # ----------------------------------------------------------------------
 # Cases and traces from the reference model

@@ -38,15 +38,8 @@ runs=(
   "short_frame_c0   short_frame   0  90 100 0 19 -"
   "reset_traffic_c1 reset_traffic 1  80 100 0 20 -"
 )
-if [[ $# -gt 0 ]]; then
-  selected=()
-  for run in "${runs[@]}"; do
-    for name in "$@"; do
-      [[ ${run%% *} == "$name" ]] && selected+=("$run")
-    done
-  done
-  runs=("${selected[@]}")
-fi
+source "$root/tests/unit/select_runs.sh"
+select_runs "$@"
 
 # ----------------------------------------------------------------------
 # Cases and traces from the reference model

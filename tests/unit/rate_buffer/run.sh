@@ -33,15 +33,8 @@ runs=(
   "early_s4    +seed=4 +early=10 +pps=10"
   "mixed_s5    +seed=5 +beat=75 +take=60 +stall=4"
 )
-if [ $# -gt 0 ]; then
-  selected=()
-  for run in "${runs[@]}"; do
-    for name in "$@"; do
-      [ "${run%% *}" = "$name" ] && selected+=("$run")
-    done
-  done
-  runs=("${selected[@]}")
-fi
+source "$root/tests/unit/select_runs.sh"
+select_runs "$@"
 
 # ----------------------------------------------------------------------
 # Build
