@@ -120,7 +120,8 @@ proc swap_slew_drivers {file rounds} {
 # only 321.6 ps. Before the repair, a driver with a pin over the bound
 # (ps) on the extracted routed slice is sized up by the ratio of its
 # worst slew to the bound, with half again as margin, within its own
-# family and flavor, or has its net split where the wire limits the slew.
+# family and flavor, where its own output is at least half that slew.
+# A net still over the bound is then split, below.
 # Returns the names of the cells sized up or added.
 proc drive_strength {master} {
   if {![regexp {^(.*)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master match base whole frac digits fast flavor]} {
@@ -165,12 +166,19 @@ proc stronger_master {master ratio} {
   }
   return $strongest
 }
-# A net whose far loads are slow while its driver's own output is fast is
-# limited by its wire, which a stronger driver hardly helps: run w04's
-# net15181 spans 73 um, and its BUFx8 left 320.6 ps at the far end
-# against 72 ps near the driver. Such a net gets a buffer at the centre
-# of its loads slower than halfway from the driver's slew to the bound,
-# and those loads move behind it.
+# A net whose far loads stay over the bound behind a sized driver is
+# limited by its wire: run w04's net15181 spans 73 um, and its BUFx8 left
+# 320.6 ps at the far end against 72 ps near the driver. Such a net gets
+# a buffer (BUFx4, x8 or x12 by the count of loads it takes) at the
+# centre of its loads slower than halfway from the driver's slew to the
+# bound, and those loads move behind it.
+proc worst_load_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
 proc split_slew_net {driver bound index} {
   set net [get_nets -of_objects $driver]
   set cut [expr {([get_property $driver slew_max] + $bound) / 2}]
@@ -193,7 +201,8 @@ proc split_slew_net {driver bound index} {
   if {$flavor eq ""} {
     set flavor _ASAP7_75t_R
   }
-  insert_buffer -buffer_cell BUFx4$flavor -net $net -load_pins $far -location $location \
+  set strength [expr {[llength $far] <= 16 ? 4 : ([llength $far] <= 40 ? 8 : 12)}]
+  insert_buffer -buffer_cell BUFx$strength$flavor -net $net -load_pins $far -location $location \
     -buffer_name eco_slew_split$index -net_name eco_slew_net$index
   # The command appends a number to the names it is given
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]]
@@ -220,22 +229,25 @@ proc size_slew_drivers {bound} {
     set driver [get_pins $name]
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
-    set own [get_property $driver slew_max]
-    if {$own < $slew / 2} {
+    if {[get_property $driver slew_max] >= $slew / 2} {
+      set stronger [stronger_master $master [expr {$slew / $bound * 1.5}]]
+      if {$stronger ne ""} {
+        replace_cell $inst $stronger
+        puts [format "%s %s -> %s for %.1f ps" [get_full_name $inst] $master $stronger $slew]
+        lappend changed [[sta::sta_to_db_inst $inst] getName]
+      }
+    }
+    # The net keeps its extracted wire, so its loads are read again with
+    # the new driver
+    set worst [worst_load_slew $driver]
+    if {$worst > $bound} {
       set buffer [split_slew_net $driver $bound [incr splits]]
       if {$buffer ne ""} {
         lappend changed $buffer
-        continue
+      } else {
+        puts [format "%s: %.1f ps over %.1f ps left" [get_full_name $driver] $worst $bound]
       }
     }
-    set stronger [stronger_master $master [expr {$slew / $bound * 1.5}]]
-    if {$stronger eq ""} {
-      puts [format "%s %s: %.1f ps over %.1f ps, no stronger cell" [get_full_name $inst] $master $slew $bound]
-      continue
-    }
-    replace_cell $inst $stronger
-    puts [format "%s %s -> %s for %.1f ps" [get_full_name $inst] $master $stronger $slew]
-    lappend changed [[sta::sta_to_db_inst $inst] getName]
   }
   return $changed
 }

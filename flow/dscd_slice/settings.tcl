@@ -128,11 +128,12 @@ set eco_hold_swap_setup  40.0
 set eco_setup_swap_rounds 3
 
 # Data slew: the Liberty limit (ps) of the kit's cells, and the margin
-# under it (percent) from which the ECO sizes up a driver before its
-# repair, since its route can lengthen the nets it frees (run w03: one
-# net went from 299.8 to 334.3 ps)
+# under it (percent) from which the ECO sizes up a driver or splits its
+# net before its repair, since its route can lengthen the nets it frees.
+# One net went from 299.8 to 334.3 ps (run w03), and at a 12% margin its
+# BUFx8 still left 320.6 ps (run w04).
 set data_slew_limit 320.0
-set eco_slew_margin 12
+set eco_slew_margin 20
 
 # Sign-off holds registers on port paths within this share of the
 # period of the mean clock arrival at every corner; the ECO swaps clock
