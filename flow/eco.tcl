@@ -171,11 +171,11 @@ report_check_types -violators -max_capacitance -max_fanout > $build_dir/$stage.l
 set loads_left [regexp -all {VIOLATED} [exec cat $build_dir/$stage.load_swapped.rpt]]
 sta::set_crpr_enabled 1
 
-# Drivers within the margin of the slew limit are sized up before the
-# repair, and their nets are routed again with the repair's
+# Pins within the margin of the slew limit; their drivers are sized up
+# or their nets split in the repair below
 set slew_bound [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}]
-set slew_resized [size_slew_drivers $slew_bound]
-puts [format "%d drivers with a pin over %.1f ps sized up" [llength $slew_resized] $slew_bound]
+set slew_near [slew_pins_over $slew_bound]
+puts [format "%d pins over %.1f ps" $slew_near $slew_bound]
 
 # A hold miss of a few picoseconds is met in the same way: the cell of
 # the data path or its launching register with the most setup slack gets
@@ -243,7 +243,7 @@ set stream [open $build_dir/route.drc.rpt]
 set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
 set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers
-                     && !$clock_resizes && ![llength $slew_resized]}]
+                     && !$clock_resizes && !$slew_near}]
 puts [format "%d drivers swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
   $swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
@@ -273,9 +273,9 @@ foreach inst [[block] getInsts] {
   dict set states [$inst getName] [instance_state $inst]
   dict set connections [$inst getName] [pin_nets $inst]
 }
-# Clock buffers and slew drivers sized up above count as changed, so
-# they are legalized and their nets routed again
-foreach name [concat $clock_resized $slew_resized] {
+# Clock buffers sized up above count as changed, so they are legalized
+# and their nets routed again
+foreach name $clock_resized {
   dict set states $name resized
 }
 proc touch_net {name} {
@@ -291,6 +291,11 @@ proc touch_net {name} {
 # clock reconvergence pessimism removal, as at global route
 if {!$swap_only} {
   global_route -start_incremental
+  # The split nets are new, so they must come after the incremental global
+  # route has started, which gives them guides: made before it, they were
+  # left without guides and unrouted (revision B's ECO of run w04)
+  set slew_changed [size_slew_drivers $slew_bound]
+  puts [format "%d drivers sized up or nets split for pins over %.1f ps" [llength $slew_changed] $slew_bound]
   sta::set_crpr_enabled 0
   unset_case_analysis [get_ports scan_en]
   read_tree_constraints flow

@@ -211,6 +211,15 @@ proc split_slew_net {driver bound index} {
   return $name
 }
 
+proc slew_pins_over {bound} {
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
+    if {[get_property $pin slew_max] > $bound} {
+      incr count
+    }
+  }
+  return $count
+}
 proc size_slew_drivers {bound} {
   set drivers {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
