@@ -47,8 +47,9 @@ against 320 ps, and stands in the pending list (``signoff/pending``)
 with its cause. Routing, DRC, LVS, slack and clocks failed only on their
 pending rows of run w03, whose misses (709 markers, 53 shorts, 11 DRC
 errors, setup -0.7 ps, port skew 60.1 ps) the ECO stage of fe8e6b7 had
-removed; those rows are gone. Commit 3db8fa9 splits such a wire-limited
-net with a buffer and has not been through the ECO stage yet.
+removed; those rows are gone. Commits 3db8fa9 to d9d793b split such a
+wire-limited net with a buffer, and the ECO stage has not yet run to its
+end with them.
 
 3. Hand-off views
 =================

@@ -163,12 +163,35 @@ The run ended with these verdict lines::
    checks_B not run
    A-B pin comparison FAIL
 
-7. Not done
+7. Revision B's ECO stage again
+===============================
+
+Revision B's ECO stage was run again at commit d193425 in a second
+folder, a copy of the first with the stamps' paths changed and their
+dates kept, from 01:49 UTC at 12 threads. Its slew step, at a 20% margin
+(256 ps), sized up 12 drivers and split 9 nets, ``net15181`` among them
+behind a BUFx10 and a BUFx8 at its 24 far loads. The repair added 9
+buffers for slew and 106 for hold, and its route of 3,354 nets took
+1,936 s to 0 markers::
+
+   7065 1461 829 84 25 21 20 20 0
+
+The stage then stopped with "nets left unrouted". The nine split nets had
+been made before the incremental global route started, so they had no
+guides, and the router left them alone. Commit d9d793b makes the step
+after the global route has started. On B's routed slice, apart from the
+flow, all nine split nets then had guides (2 to 233 each) after the
+incremental global route ended. The stage has not run with it, so the
+split is not yet shown to meet the slew limit after a route.
+
+8. Not done
 ===========
 
 ``make signoff`` did not build either top, revision A's final slice or
 any view set of revision A, and ran no project check, so its full wall
-time is unknown. The ECO stage of commit 3db8fa9 was run again on
-revision B's route in a second folder once A's stage had stopped (see
-the record's last section, if present). No picture was drawn of this
-run's final slice.
+time is unknown. Neither rerun of revision B's ECO stage reached its
+final stage or a sign-off run. No picture was drawn of this run's final
+slice. A fence pass that also freed the nets blocking the cells of
+freed nets, repeated, took in 27,170 to 77,132 nets on a trial set of
+914 hold buffers of revision A's route, so it was not kept, and the
+cause of A's 13 shorts is not known.

@@ -75,9 +75,11 @@ Open:
   was +10.9 ps (SS), hold +7.5 ps (FF), port skew 48.8 ps (58.8 allowed),
   clock slew 58.6 ps, with 0 routing markers, LVS shorts or DRC errors.
   The run's verdict was SIGNOFF FAIL, because five pending rows of run
-  w03 no longer had anything to cover; they are removed. Commit 3db8fa9
-  splits such a wire-limited net with a buffer at its far loads and has
-  not run inside the ECO stage. Revision A's slice routed on the new
+  w03 no longer had anything to cover; they are removed. Commits 3db8fa9,
+  d193425 and d9d793b split such a wire-limited net with a buffer at its
+  far loads; the ECO stage of d193425 routed to 0 markers but stopped on
+  the split nets, which had no guides, and d9d793b, which gives them
+  guides, has not run inside the stage. Revision A's slice routed on the new
   grid with 0 markers and read setup +8.8 ps (SS) and hold +4.4 ps (FF)
   extracted; its ECO stage's route ended with 13 shorts against the
   fence's fixed copies of untouched wires in one dense box at the west
