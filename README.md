@@ -47,7 +47,7 @@ recorded in `runs/`.
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
 | Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2, routed with 0 markers (run w03); after its ECO stage every judged sign-off check passed but the slew on two pins (320.6 ps at FF against 320), with setup +10.9 ps (SS), hold +7.5 ps (FF) and port skew 48.8 ps (run w04, commit fe8e6b7); top routed with no marker on the views of an earlier slice, only north pins moved (run t12) | runs s19, w02, w03, w04, t12 |
-| CI time | about 20 minutes | 20.5 minutes from a clean clone of commit 4686400 at three threads a job, beside two ECO stages | `.ci/run` |
+| CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
 
 ## Status
 
