@@ -35,40 +35,17 @@ proc extract_and_read {odb spef} {
   }
 }
 
-# ----------------------------------------------------------------------
-# Load
-# ----------------------------------------------------------------------
-load_stage route both
-# global_route -start_incremental starts from the routes that the
-# database keeps (the global router's guides of the routed stage)
-if {![grt::have_routes]} {
-  error "[file tail $build_dir]/route.odb holds no global routes"
-}
-read_constraints func
-set_flow_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# A marker round runs in a session of its own (see Marker rounds below):
+# DSCD_ECO_ROUND=N starts from STAGE.roundN.odb, which the previous
+# session wrote, and goes straight to round N
+set eco_round [expr {[info exists ::env(DSCD_ECO_ROUND)] ? $::env(DSCD_ECO_ROUND) : 0}]
+file delete $build_dir/$stage.resume
 
 # ----------------------------------------------------------------------
-# Extracted parasitics at both corners
+# Procedures that the repair, the marker rounds and the timing of the
+# routed result share
 # ----------------------------------------------------------------------
-extract_and_read $build_dir/route.odb $build_dir/$stage.before_repair.spef
-read_tree_constraints func
-report_timing_summary $build_dir/$stage.before_repair
-report_corner_slacks $build_dir/$stage.before_repair.corners.txt
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/$stage.electrical_before.rpt
-
-# ----------------------------------------------------------------------
-# Threshold voltage swaps
-# ----------------------------------------------------------------------
-# A faster flavor of a cell has the same footprint and pins, so a swap
-# keeps every wire. Slew misses are met by swapping their drivers first,
-# and the stage routes only when a miss is left that swaps cannot meet:
-# run s15's routed slice had 5 slews up to 8 ps over the limit and no
-# router marker, and the ECO's route then left markers of its own.
+# The next faster flavor of a cell, or an empty string
 proc faster_master {master} {
   foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$slower $master]} {
@@ -80,6 +57,8 @@ proc faster_master {master} {
   }
   return ""
 }
+
+# Pins over the slew limit, from a violator report written to file
 proc slew_violators {file} {
   report_check_types -violators -max_slew > $file
   set stream [open $file]
@@ -115,6 +94,127 @@ proc clock_slew_drivers {odb spef bound report} {
   puts "[llength $lines] clock pins over $bound ps at TT, [dict size $drivers] drivers"
   return $drivers
 }
+
+# The next slower flavor of a cell, or an empty string
+proc slower_master {master} {
+  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$faster $master]} {
+      set name "[string range $master 0 end-[string length $faster]]$slower"
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+# Net names and boxes grown by radius (database units) of a router report
+proc read_markers {file radius} {
+  set stream [open $file]
+  set markers [read $stream]
+  close $stream
+  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $markers] {set name}]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
+    lappend boxes [lmap value [list [expr {$x1 - $radius}] [expr {$y1 - $radius}] [expr {$x2 + $radius}] [expr {$y2 + $radius}]] {
+      expr {round($value * $unit)}
+    }]
+  }
+  return [list $names $boxes]
+}
+
+# Pin access of the touched nets: a fixed M1 or M2 shape over any cell
+# that a touched net reaches shorted or crowded its pin in run s15's
+# ECO (3 markers left), so such a shape's net is routed again too
+proc fence_touched_nets {cells boxes} {
+  global touched detached keepouts eco_fence_margin
+  set pin_cells $cells
+  dict for {name net} $touched {
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $boxes] detached keepouts freed
+  foreach net $freed {
+    dict set touched [$net getName] $net
+  }
+  report_step "fence"
+}
+
+# The special nets go and the untouched wires come back before the
+# shared checks, which then see the whole slice. Their guides come back
+# too, so that a marker round in a later session can route them again.
+proc restore_untouched_nets {} {
+  global keepouts detached entries
+  foreach keepout $keepouts {
+    odb::dbNet_destroy $keepout
+  }
+  set changed 0
+  foreach {net wire} $detached {
+    set other [$net getWire]
+    if {$other ne "NULL"} {
+      odb::dbWire_destroy $other
+    }
+    $wire attach $net
+    if {![llength [$net getGuides]]} {
+      restore_guides $net
+    }
+    if {[$wire length] != [dict get $entries [$net getName]]} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "$changed untouched wires changed during the route"
+  }
+  puts "[expr {[llength $detached] / 2}] untouched wires attached again unchanged"
+}
+
+# ----------------------------------------------------------------------
+# Load
+# ----------------------------------------------------------------------
+if {$eco_round} {
+  load_stage $stage.round$eco_round both
+} else {
+  load_stage route both
+  # global_route -start_incremental starts from the routes that the
+  # database keeps (the global router's guides of the routed stage)
+  if {![grt::have_routes]} {
+    error "[file tail $build_dir]/route.odb holds no global routes"
+  }
+}
+read_constraints func
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set clock_outlier_bound [expr {$eco_clock_mean_share * [get_property [get_clocks core_clk] period] - $eco_clock_mean_margin}]
+
+# The first session repairs and routes; a marker round's session skips
+# to the marker rounds
+if {!$eco_round} {
+
+# ----------------------------------------------------------------------
+# Extracted parasitics at both corners
+# ----------------------------------------------------------------------
+extract_and_read $build_dir/route.odb $build_dir/$stage.before_repair.spef
+read_tree_constraints func
+report_timing_summary $build_dir/$stage.before_repair
+report_corner_slacks $build_dir/$stage.before_repair.corners.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/$stage.electrical_before.rpt
+
+# ----------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------
+# A faster flavor of a cell has the same footprint and pins, so a swap
+# keeps every wire. Slew misses are met by swapping their drivers first,
+# and the stage routes only when a miss is left that swaps cannot meet:
+# run s15's routed slice had 5 slews up to 8 ps over the limit and no
+# router marker, and the ECO's route then left markers of its own.
+
 
 # A flavor swap gains 6 to 8% (runs s18, s19). A buffer weaker than the
 # tree's BUFx12 that leaves a pin over the limit is sized up instead, by
@@ -182,20 +282,8 @@ puts [format "%d pins over %.1f ps" $slew_near $slew_bound]
 # a slower flavor, which keeps every wire. Revision B's routed slice missed hold by 2.8 ps at
 # FF, and the 147 buffers that the repair added were routed with two
 # shorts against the fixed wires of other nets (run s17).
-proc slower_master {master} {
-  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$faster $master]} {
-      set name "[string range $master 0 end-[string length $faster]]$slower"
-      if {[[ord::get_db] findMaster $name] ne "NULL"} {
-        return $name
-      }
-    }
-  }
-  return ""
-}
 # Registers far from the mean clock arrival, before the hold repair
 # that their new arrivals need
-set clock_outlier_bound [expr {$eco_clock_mean_share * [get_property [get_clocks core_clk] period] - $eco_clock_mean_margin}]
 set clock_outliers [swap_clock_outliers $clock_outlier_bound]
 puts [format "%d clock cells swapped for registers beyond %.1f ps of the mean arrival" [dict size $clock_outliers] $clock_outlier_bound]
 
@@ -352,21 +440,6 @@ foreach inst [[block] getInsts] {
 # Nets of the markers that the route stage left are rerouted too (run
 # s14 ended its 30 passes with one M2 spacing marker), and so are their
 # neighbours around each marker
-# Net names and boxes grown by radius (database units) of a router report
-proc read_markers {file radius} {
-  set stream [open $file]
-  set markers [read $stream]
-  close $stream
-  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $markers] {set name}]
-  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-  set boxes {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
-    lappend boxes [lmap value [list [expr {$x1 - $radius}] [expr {$y1 - $radius}] [expr {$x2 + $radius}] [expr {$y2 + $radius}]] {
-      expr {round($value * $unit)}
-    }]
-  }
-  return [list $names $boxes]
-}
 lassign [read_markers $build_dir/route.drc.rpt $eco_marker_radius] marker_nets marker_boxes
 foreach name $marker_nets {
   touch_net $name
@@ -403,53 +476,13 @@ foreach net [[block] getNets] {
     dict set entries [$net getName] [[$net getWire] length]
   }
 }
-# Pin access of the touched nets: a fixed M1 or M2 shape over any cell
-# that a touched net reaches shorted or crowded its pin in run s15's
-# ECO (3 markers left), so such a shape's net is routed again too
-proc fence_touched_nets {cells boxes} {
-  global touched detached keepouts eco_fence_margin
-  set pin_cells $cells
-  dict for {name net} $touched {
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      lappend pin_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  lassign [fence_untouched_nets $touched $eco_fence_margin $pin_cells $boxes] detached keepouts freed
-  foreach net $freed {
-    dict set touched [$net getName] $net
-  }
-  report_step "fence"
-}
 if {[dict size $touched]} {
   fence_touched_nets $changed_cells $marker_boxes
 }
 
-# The special nets go and the untouched wires come back before the
-# shared checks, which then see the whole slice
-proc restore_untouched_nets {} {
-  global keepouts detached entries
-  foreach keepout $keepouts {
-    odb::dbNet_destroy $keepout
-  }
-  set changed 0
-  foreach {net wire} $detached {
-    set other [$net getWire]
-    if {$other ne "NULL"} {
-      odb::dbWire_destroy $other
-    }
-    $wire attach $net
-    if {[$wire length] != [dict get $entries [$net getName]]} {
-      incr changed
-    }
-  }
-  if {$changed} {
-    error "$changed untouched wires changed during the route"
-  }
-  puts "[expr {[llength $detached] / 2}] untouched wires attached again unchanged"
-}
 # With nothing touched the routed wiring stands as it is, and only the
 # route stage's own checks are repeated
+set route_end_iteration $eco_route_end_iteration
 if {[dict size $touched]} {
   set violations [route_in_detail ", nets rerouted [dict size $touched]" restore_untouched_nets]
 } else {
@@ -466,13 +499,25 @@ if {[dict size $touched]} {
   puts $stream [format "standard cells area %.1f um2, router violations %d, no net rerouted" [cell_area] $violations]
   close $stream
 }
-# Markers that this route leaves: their nets, and every net with a shape
+}
+
+# ----------------------------------------------------------------------
+# Marker rounds
+# ----------------------------------------------------------------------
+# Markers that a route leaves: their nets, and every net with a shape
 # within the marker radius, are routed again between the fixed wires of
 # the rest, in up to eco_marker_rounds further routes. A net that the
-# fence detached gets its saved guides back first.
-for {set round 1} {$violations && $round <= $eco_marker_rounds} {incr round} {
-  file copy -force $build_dir/$stage.drc.rpt $build_dir/$stage.drc.round$round.rpt
+# fence detached has its guides back. Each such route runs in a session
+# of its own on the database that the last one wrote: in one session, the
+# second detailed_route started from the router's own copy of the first
+# route's design, which the fence's changes had not reached, and its
+# first pass went from that route's 13 markers to 26,902 (revision A's
+# ECO of run w04). This session writes STAGE.roundN.odb and
+# STAGE.resume with N in it, and the make recipe starts the next session.
+if {$eco_round} {
+  file copy -force $build_dir/$stage.drc.rpt $build_dir/$stage.drc.round$eco_round.rpt
   lassign [read_markers $build_dir/$stage.drc.rpt $eco_marker_radius] marker_nets marker_boxes
+  set violations [llength $marker_boxes]
   set touched {}
   foreach name $marker_nets {
     set net [[block] findNet $name]
@@ -481,26 +526,37 @@ for {set round 1} {$violations && $round <= $eco_marker_rounds} {incr round} {
     }
   }
   if {![dict size $touched]} {
-    puts "marker round $round: none of the nets at the $violations markers has guides"
-    break
-  }
-  dict for {name net} $touched {
-    if {![llength [$net getGuides]]} {
-      restore_guides $net
+    puts "marker round $eco_round: none of the nets at the $violations markers has guides"
+  } else {
+    dict for {name net} $touched {
+      if {![llength [$net getGuides]]} {
+        restore_guides $net
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set entries {}
+    foreach net [[block] getNets] {
+      if {[$net getWire] ne "NULL"} {
+        dict set entries [$net getName] [[$net getWire] length]
+      }
     }
+    fence_touched_nets {} $marker_boxes
+    set violations [route_in_detail ", marker round $eco_round, nets rerouted [dict size $touched]" restore_untouched_nets]
   }
-  set entries {}
-  foreach net [[block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      dict set entries [$net getName] [[$net getWire] length]
-    }
-  }
-  fence_touched_nets {} $marker_boxes
-  set violations [route_in_detail ", marker round $round, nets rerouted [dict size $touched]" restore_untouched_nets]
 }
+if {$violations && $eco_round < $eco_marker_rounds && ($eco_round == 0 || [dict size $touched])} {
+  set next [expr {$eco_round + 1}]
+  write_db $build_dir/$stage.round$next.odb
+  set stream [open $build_dir/$stage.resume w]
+  puts $stream $next
+  close $stream
+  puts "$violations router violations left: marker round $next follows in a session of its own"
+  exit 0
+}
+# The routed result is extracted anew unless no session rerouted a net
+set rerouted [expr {$eco_round > 0 || [dict size $touched]}]
 
 # Markers that the router leaves go on to sign-off's routing and DRC
 # checks, which judge them in the final layout
@@ -514,11 +570,14 @@ if {$violations} {
 # Swaps alone leave the wires and so the parasitics as they were
 check_macros
 write_stage
-read_tree_constraints func
-check_constraints
-if {[dict size $touched]} {
+# The parasitics come first: a marker round's session measures the port
+# budgets' mean clock arrival at its first read_tree_constraints, which
+# must see the extracted wires
+if {$rerouted} {
   extract_and_read $build_dir/$stage.odb $build_dir/$stage.spef
 }
+read_tree_constraints func
+check_constraints
 report_timing_summary $build_dir/$stage
 report_corner_slacks $build_dir/$stage.corners.txt
 # Setup misses, slews over the limit and registers beyond the bound of
@@ -557,7 +616,7 @@ set outliers_final [dict size [clock_mean_outliers [expr {$eco_clock_mean_share 
 if {$outliers_final} {
   puts "WARNING: $outliers_final registers beyond [expr {$eco_clock_mean_share * 100}]% of the period from the mean clock arrival"
 }
-if {[dict size $touched]} {
+if {$rerouted} {
   set final_spef $build_dir/$stage.spef
 } else {
   set final_spef $build_dir/$stage.before_repair.spef

@@ -201,8 +201,26 @@ $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CL
                          $(DSCD_ROOT)/flow/clock_slew.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route ECO,)
 
+# A session that leaves router markers writes eco.resume with the number
+# of the marker round that follows, and the round runs in a session of
+# its own (flow/eco.tcl, Marker rounds)
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs
+	rm -f $(SLICE_DIR)/eco.resume $(SLICE_DIR)/eco.round*.odb
 	$(call slice_stage,eco,flow/eco.tcl,flock $(ROUTE_LOCK))
+	@while [ -e $(SLICE_DIR)/eco.resume ]; do \
+	  round=$$(cat $(SLICE_DIR)/eco.resume); \
+	  echo "dscd_slice eco: marker round $$round"; \
+	  cd $(DSCD_ROOT) && DSCD_LEVEL=dscd_slice DSCD_STAGE=eco DSCD_ECO_ROUND=$$round \
+	    DSCD_TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) DSCD_REPAIR_TIMING=$(FLOW_REPAIR_TIMING) $(SLICE_ENV) \
+	    flock $(ROUTE_LOCK) /usr/bin/time -f "dscd_slice eco round $$round %e s" -o $(SLICE_DIR)/eco.round$$round.time \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/eco.tcl \
+	    > $(SLICE_DIR)/eco.round$$round.log 2>&1 \
+	    || { tail -40 $(SLICE_DIR)/eco.round$$round.log; exit 1; }; \
+	  cat $(SLICE_DIR)/eco.round$$round.time; \
+	  [ ! -e $(SLICE_DIR)/eco.resume ] || [ "$$(cat $(SLICE_DIR)/eco.resume)" -gt "$$round" ] \
+	    || { echo "eco.resume did not advance past round $$round"; exit 1; }; \
+	done
+	test -e $(SLICE_DIR)/eco.odb -a $(SLICE_DIR)/eco.odb -nt $(SLICE_DIR)/eco.inputs
 
 $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/final.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Fill,from=$(SLICE_FINAL_FROM))

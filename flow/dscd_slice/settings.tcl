@@ -118,6 +118,14 @@ set eco_marker_radius 3.0
 # leaves, each with its neighbours within the radius above
 set eco_marker_rounds 2
 
+# The ECO's first route ends after this many passes, and the marker
+# rounds take up what it leaves. In revision A's ECO of run w04 that
+# route had 15 markers after its 15th pass and 13 after its 30th, about
+# 25 minutes later, all of them shorts against fixed shapes, which only a
+# marker round frees. Revision B's ECO of the same run ended at 0 after
+# 9 passes.
+set eco_route_end_iteration 15
+
 # Hold misses first get slower flavors on their data paths, in rounds,
 # where a cell's setup slack (ps) exceeds the bound
 set eco_hold_swap_rounds 4
