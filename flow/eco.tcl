@@ -95,6 +95,109 @@ proc clock_slew_drivers {odb spef bound report} {
   return $drivers
 }
 
+# A flavor swap gains 6 to 8% (runs s18, s19). A buffer weaker than the
+# tree's BUFx12 that leaves a pin over the limit is sized up instead, by
+# the ratio of its slew to the bound with half again as margin: a BUFx2
+# balance buffer gave 76.8 ps at an SRAM clock pin of 25 fF half a micron
+# away. Its nets are then routed again with the repair's.
+set clock_buffers {BUFx2 2 BUFx3 3 BUFx4 4 BUFx5 5 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12 12}
+proc stronger_clock_buffer {master slew bound} {
+  global clock_buffers
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master match cell flavor] || ![dict exists $clock_buffers $cell]} {
+    return ""
+  }
+  set drive [dict get $clock_buffers $cell]
+  set needed [expr {$drive * $slew / $bound * 1.5}]
+  dict for {name strength} $clock_buffers {
+    if {$strength > $drive && ($strength >= $needed || $strength == 12)} {
+      return $name$flavor
+    }
+  }
+  return ""
+}
+
+# A clock driver that is already the strongest buffer of the fastest
+# flavor and still leaves pins over the limit gets a twin of the same
+# master on its input net. The loads are split at the median along the
+# longer side of their box, and the half whose centre lies farther from
+# the driver moves to the twin, which is placed at that centre and then
+# legalized. In revision A's ECO of run w05 a BUFx12 SL leaf drove the
+# rate buffer's register file clocks and its pointer registers at up to
+# 63.0 ps. Returns the nets whose pins changed.
+proc twin_clock_driver {name index} {
+  set inst [[block] findInst $name]
+  set input ""
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL" || [[$term getNet] isSpecial]} continue
+    switch [$term getIoType] {
+      INPUT {set input $term}
+      OUTPUT {set output $term}
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "clock driver $name has no input or output net"
+  }
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach term [[$output getNet] getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set box [[$term getInst] getBBox]
+    lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set centres {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  set far 0
+  set distance -1
+  foreach centre $centres i {0 1} {
+    lassign $centre x y
+    set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$d > $distance} {
+      set distance $d
+      set far $i
+    }
+  }
+  set twin_name eco_clock_twin$index
+  set twin [odb::dbInst_create [block] [$inst getMaster] $twin_name]
+  set net [odb::dbNet_create [block] eco_clock_twin_net$index]
+  $net setSigType CLOCK
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$output getMTerm] getName]] connect $net
+  foreach load [lindex $groups $far] {
+    set term [lindex $load 0]
+    $term disconnect
+    $term connect $net
+  }
+  lassign [lindex $centres $far] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "%s: %d of its %d loads behind %s at (%.1f, %.1f) um" $name [llength [lindex $groups $far]] \
+    [llength $loads] $twin_name [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+  return [list [$input getNet] [$output getNet] $net]
+}
+
 # The next slower flavor of a cell, or an empty string
 proc slower_master {master} {
   foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
@@ -216,26 +319,6 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_di
 # router marker, and the ECO's route then left markers of its own.
 
 
-# A flavor swap gains 6 to 8% (runs s18, s19). A buffer weaker than the
-# tree's BUFx12 that leaves a pin over the limit is sized up instead, by
-# the ratio of its slew to the bound with half again as margin: a BUFx2
-# balance buffer gave 76.8 ps at an SRAM clock pin of 25 fF half a micron
-# away. Its nets are then routed again with the repair's.
-set clock_buffers {BUFx2 2 BUFx3 3 BUFx4 4 BUFx5 5 BUFx6f 6 BUFx8 8 BUFx10 10 BUFx12 12}
-proc stronger_clock_buffer {master slew bound} {
-  global clock_buffers
-  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master match cell flavor] || ![dict exists $clock_buffers $cell]} {
-    return ""
-  }
-  set drive [dict get $clock_buffers $cell]
-  set needed [expr {$drive * $slew / $bound * 1.5}]
-  dict for {name strength} $clock_buffers {
-    if {$strength > $drive && ($strength >= $needed || $strength == 12)} {
-      return $name$flavor
-    }
-  }
-  return ""
-}
 set clock_swaps 0
 set clock_resizes 0
 set clock_resized {}
@@ -525,6 +608,17 @@ if {$eco_round} {
       dict set touched $name $net
     }
   }
+  # Nets that the previous session left without wires (a clock driver's
+  # twin and the nets on its pins) are routed too
+  set unwired 0
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr unwired
+    }
+  }
+  puts "round $eco_round: $violations markers, [dict size $touched] nets to route, $unwired of them without wires"
   if {![dict size $touched]} {
     puts "marker round $eco_round: none of the nets at the $violations markers has guides"
   } else {
@@ -621,7 +715,55 @@ if {$rerouted} {
 } else {
   set final_spef $build_dir/$stage.before_repair.spef
 }
-set clock_slews_left [dict size [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]]
+set clock_slew_left [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]
+set clock_slews_left [dict size $clock_slew_left]
+# Drivers that no swap or size can make faster get twins, whose nets a
+# further session routes (see Marker rounds)
+set twin_drivers {}
+dict for {name slew} $clock_slew_left {
+  set master [get_property [get_cells $name] ref_name]
+  if {[faster_master $master] eq "" && [stronger_clock_buffer $master $slew $clock_slew_limit] eq ""} {
+    lappend twin_drivers $name
+  }
+}
+if {[llength $twin_drivers] && $eco_round < $eco_marker_rounds} {
+  if {![grt::have_routes]} {
+    error "the database holds no global routes for the twins' nets"
+  }
+  global_route -start_incremental
+  set states {}
+  foreach inst [[block] getInsts] {
+    dict set states [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set twin_nets {}
+  foreach name $twin_drivers {
+    lappend twin_nets {*}[twin_clock_driver $name [llength $twin_nets]]
+  }
+  detailed_placement
+  check_legal
+  foreach inst [[block] getInsts] {
+    if {[dict exists $states [$inst getName]]} {
+      $inst setPlacementStatus [dict get $states [$inst getName]]
+    }
+  }
+  foreach net $twin_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/$stage.twin_congestion.rpt
+  set next [expr {$eco_round + 1}]
+  write_db $build_dir/$stage.round$next.odb
+  set stream [open $build_dir/$stage.resume w]
+  puts $stream $next
+  close $stream
+  puts "[llength $twin_drivers] clock drivers twinned: their nets are routed in round $next, in a session of its own"
+  exit 0
+}
 if {$clock_slews_left} {
   puts "WARNING: $clock_slews_left clock drivers leave pins over $clock_slew_limit ps at TT (see $stage.clock_slew.rpt)"
 }
