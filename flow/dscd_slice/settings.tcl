@@ -131,6 +131,10 @@ set eco_route_end_iteration 15
 set eco_hold_swap_rounds 4
 set eco_hold_swap_setup  40.0
 
+# After the route, hold under this margin (ps) gets the same swaps; the
+# sign-off read revision B's hold within 0.1 ps of the stage (run w05)
+set eco_hold_swap_margin 2.0
+
 # Setup misses left after the route get faster flavors along their
 # paths, in rounds
 set eco_setup_swap_rounds 3
