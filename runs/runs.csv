@@ -78,3 +78,8 @@ w03,2026-12-21,dscd_slice_b,signoff,-0.7,-0.7,5.9,,11,9764.6,1effea0
 w04,2026-12-21,dscd_slice,route,,,,,0,9833.1,3fb3e71
 w04,2026-12-21,dscd_slice_b,eco,10.9,0.0,5.5,,0,9764.8,fe8e6b7
 w04,2026-12-22,dscd_slice_b,signoff,10.9,0.0,7.5,,0,9764.8,fe8e6b7
+w05,2026-12-22,dscd_slice_b,eco,15.6,0.0,6.0,,0,9766.1,d2513fd
+w05,2026-12-22,dscd_slice_b,signoff,15.6,0.0,6.0,,0,9766.1,63c4ec4
+w05,2026-12-22,dscd_slice,eco,19.2,0.0,3.5,,0,9841.6,7ed8f5e
+w05,2026-12-22,dscd_slice,signoff,19.2,0.0,3.5,,0,9841.6,7ed8f5e
+w05,2026-12-22,dscd_slice,eco,19.2,0.0,3.5,,0,9841.8,3497c90

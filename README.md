@@ -11,18 +11,19 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-Revision A was signed off in run g04: `signoff` gave SIGNOFF PASS for
-the slice and for the top, with an empty pending list, and the flat
-timing and every project check passed on the same final databases. The
-slice was run s15's route (tree stage at commit 0c4ed25) finished by the
-ECO and final stages of commit 03531d3 (run s18), and the top was
-rebuilt on that slice's views at commit 03531d3 (run t13). Those
-databases were lost with the build machine, and the present scripts
-build a different slice: the tree stage changed in commits a665257 and
-cf9a7aa, the ECO stage in e3f81bd, b6cddda and ac93d25, and the slice's
-power grid in e4af7d2 (runs w02 and w03). The table compares the
-targets with what was measured on revision A in run g04. The runs are
-recorded in `runs/`.
+On the present scripts, revision B's slice was signed off in run w05:
+`signoff` gave SIGNOFF PASS on its final database of commit d2513fd
+(ECO stage of d9d793b), with an empty pending list. Revision A's slice
+of commit 7ed8f5e failed sign-off in run w05 on clock slew alone
+(63.0 ps against 60 at TT), and its sign-off at commit 3497c90, with
+the clock leaf's twin, was lost with the build machine before its
+verdict was read. Neither top has been signed off on the present
+scripts. Revision A was signed off in run g04, slice and top, with the
+flat timing and every project check passing, on databases that the
+scripts no longer build and that were lost with an earlier build
+machine (the tree, ECO and grid stages have changed since, runs w02 to
+w05). The table gives run g04's figures for revision A, and run w05's
+where a row names it. The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -32,21 +33,21 @@ recorded in `runs/`.
 | Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g04 |
 | Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 (g04); the slice's draw leaves one survivor since the bench change of 2ea9f72 | `signoff` mutants, g04, m04 |
 | Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g04 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +16.5 ps (SS), hold +4.9 ps (FF), extracted | `signoff` slack, g04 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +16.5 ps (SS), hold +4.9 ps (FF), extracted (g04); w05: A +19.2 / +3.5 ps, B +15.6 / +6.0 ps | `signoff` slack, g04, w05 |
 | Core and link clock, top | 1176 and 1600 ps | setup +112.4 ps (SS), hold +20.6 ps (SS) and +3.3 ps (FF), shift mode setup +5.42 ns | `signoff` slack, g04 |
 | Flat timing, both levels | as above | setup +16.5 ps (slow func), hold +20.6 ps (slow) and +4.1 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, g04 |
 | Scan shift | 100 MHz | shift mode setup +5.42 ns; every chain flushes at both levels | g04, `make check-scan` |
-| Port skew at port registers | 5% of the period | slice 45.8 ps at SS (58.8 allowed); top 30.1 ps | `signoff` clocks, g04 |
-| Clock slew | 60 ps at TT | slice 57.3 ps; top 28.1 ps | `signoff` clocks, g04 |
+| Port skew at port registers | 5% of the period | slice 45.8 ps at SS (58.8 allowed); top 30.1 ps (g04); w05 slices: A 26.4 ps (7ed8f5e), B 45.0 ps | `signoff` clocks, g04, w05 |
+| Clock slew | 60 ps at TT | slice 57.3 ps; top 28.1 ps (g04); w05 slices: A 63.0 ps at 7ed8f5e (failed), B 56.5 ps | `signoff` clocks, g04, w05 |
 | Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted (g04's tree of 0c4ed25); the tree of cf9a7aa gave 40.3 ps after the tree stage and 41.6 ps at global route, not routed | runs s18, w02 |
-| Router markers, slice / top | none | 0 / 0 (g04); with the grid of e4af7d2, revision B's slice route 0 (run w03) | runs s15, t13, w03 |
+| Router markers, slice / top | none | 0 / 0 (g04); w05 slices A and B 0 after their ECO stages | runs s15, t13, w05 |
 | DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 1.01% (with both slices' 64.5 mW) | `signoff` ir, g04 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 1.01% (with both slices' 64.5 mW) (g04); w05 slices 0.532% | `signoff` ir, g04, w05 |
 | SLVT share of cells | at most 28% | 24.4% (final databases) | `make check-vt`, g04 |
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
-| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2, routed with 0 markers (run w03); after its ECO stage every judged sign-off check passed but the slew on two pins (320.6 ps at FF against 320), with setup +10.9 ps (SS), hold +7.5 ps (FF) and port skew 48.8 ps (run w04, commit fe8e6b7); top routed with no marker on the views of an earlier slice, only north pins moved (run t12) | runs s19, w02, w03, w04, t12 |
+| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2: SIGNOFF PASS (run w05, build of commit d2513fd), setup +15.6 ps (SS), hold +6.0 ps (FF), worst data slew 298.0 ps, port skew 45.0 ps, clock slew 56.5 ps; top routed with no marker on the views of an earlier slice, only north pins moved (run t12), not signed off | runs s19, w03 to w05, t12 |
 | CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
 
 ## Status
@@ -66,27 +67,23 @@ g04.
 Open:
 
 - The design is not signed off as it now builds, and release 1.0 has
-  not been made. `make signoff` was started in run w04 at commit fe8e6b7
-  on run w03's build folder, after revision A's slice was routed on the
-  grid of e4af7d2 with 0 markers. Revision B's slice, with the ECO fence
-  of 5fa56db and the slew and clock steps of e2db3d3, reached sign-off
-  with every judged check passing but one: the slew at FF on two loads
-  of one 73 um net, 320.6 ps against 320 ps (`signoff/pending`). Setup
-  was +10.9 ps (SS), hold +7.5 ps (FF), port skew 48.8 ps (58.8 allowed),
-  clock slew 58.6 ps, with 0 routing markers, LVS shorts or DRC errors.
-  The run's verdict was SIGNOFF FAIL, because five pending rows of run
-  w03 no longer had anything to cover; they are removed. Commits 3db8fa9,
-  d193425 and d9d793b split such a wire-limited net with a buffer at its
-  far loads; the ECO stage of d193425 routed to 0 markers but stopped on
-  the split nets, which had no guides, and d9d793b, which gives them
-  guides, has not run inside the stage. Revision A's slice routed on the new
-  grid with 0 markers and read setup +8.8 ps (SS) and hold +4.4 ps (FF)
-  extracted; its ECO stage's route ended with 13 shorts against the
-  fence's fixed copies of untouched wires in one dense box at the west
-  edge, and its first marker round started with 26,902 markers and was
-  stopped. So `make signoff` ended without revision A's final slice,
-  either top, the project's checks or the pin comparison's inputs, and
-  none of those has a verdict on the present scripts.
+  not been made. Revision B's slice passed sign-off in run w05 (SIGNOFF
+  PASS, commit d2513fd's build, signed off at 63c4ec4). Revision A's
+  slice, after commit 7ed8f5e ran the ECO stage's marker round in a
+  session of its own and routed to 0 markers, failed sign-off only on
+  clock slew, at three loads of the leaf `clkbuf_leaf_74` (63.0 ps at
+  TT). Commits 59237dd and 3497c90 give such a leaf a twin and swap
+  flavors for hold after the route; on that result the stage's own
+  timing read setup +19.2 ps (SS), hold +3.5 ps (FF) and no clock pin
+  over 60 ps. Its sign-off run had reported every check but the last as
+  passing when the build machine was lost, so it has no verdict. The
+  top built on those views read hold -5.8 ps at the fast corner on
+  `scan_in[3]` in its own report, not judged by `signoff`. Run w06
+  rebuilds revision A from a clean folder at commit 3497c90. Revision
+  B's top, the project's checks of either revision on the present
+  scripts and `make signoff` end to end have not run. The twin's route
+  was continued by hand from marker round 1 in run w05, so the ECO
+  stage with the twin has not run inside one make run.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
@@ -105,9 +102,8 @@ Open:
   that were not committed. Survivor 93 of run g04 is now caught by the
   standalone slice of the `core_reset` run (run m04).
 - Revision B's top was last routed in run t12, on the views of a slice
-  whose ECO route left two shorts, and no sign-off run of either level
-  of revision B has been made. The pin comparison of the two revisions
-  passed on the hand-off abstracts of runs t11 and t12.
+  whose ECO route left two shorts. The pin comparison of the two
+  revisions passed on the hand-off abstracts of runs t11 and t12.
 
 ## Building and testing
 
@@ -134,8 +130,10 @@ stages take a lock, because each holds about 26 GB, and each slice's
 sign-off run ends before its top's, whose levels check reads it. The
 route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
 `ECO_THREADS`), the other slice stages at eight and the top at four. A
-slice route takes 85 to 105 minutes and an ECO stage 47 minutes or more
-(runs w02 to w04), and a full run has not been timed to its end. `make views` builds the hand-off views of both revisions (GDS,
+slice route takes 85 to 105 minutes (runs w02 to w04). Revision B's ECO
+stage took 50 minutes in run w05; revision A's took 65 minutes for its
+first route, 39 for its marker round and 18 for the twin's round. A
+full run has not been timed to its end. `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
