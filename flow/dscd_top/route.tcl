@@ -5,6 +5,8 @@
 
 source flow/common.tcl
 source flow/dscd_top/stage.tcl
+source flow/eco_swap.tcl
+source flow/hold_swap.tcl
 
 load_corners cts
 set ::clock_tree_built 1
@@ -73,7 +75,35 @@ if {$violations} {
 }
 report_step "detailed route"
 
-set stream [open $build_dir/$stage.route.txt w]
-puts $stream "global route usage $usage%, overflow $overflow, detailed route violations $violations"
-close $stream
 write_stage
+
+# ----------------------------------------------------------------------
+# Hold on the extracted route
+# ----------------------------------------------------------------------
+# Global-route parasitics read hold better than the extraction does: in
+# run w06 the repair left +6.8 ps, the final stage read +1.0 ps
+# extracted, and sign-off -0.4 ps at FF on scan_in[3] into the FIFO,
+# whose only cell is the port's input buffer. The routed database is
+# extracted in a session of its own (extraction drops the router's
+# patches), and paths under route_hold_swap_margin get slower flavors,
+# which keep every wire.
+set ::env(DSCD_EXTRACT_ODB) $build_dir/$stage.odb
+set ::env(DSCD_EXTRACT_SPEF) $build_dir/$stage.spef
+exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $build_dir/$stage.spef.log 2>@1
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$stage.spef
+}
+report_timing_summary $build_dir/$stage.extracted
+set hold_swaps 0
+if {[worst_slack -min] < $route_hold_swap_margin} {
+  set hold_swaps [swap_hold_paths $route_hold_swap_rounds $route_hold_swap_margin $route_hold_swap_setup]
+  if {$hold_swaps} {
+    write_stage
+    report_timing_summary $build_dir/$stage.swapped
+  }
+}
+report_step "hold swaps ($hold_swaps)"
+
+set stream [open $build_dir/$stage.route.txt w]
+puts $stream "global route usage $usage%, overflow $overflow, detailed route violations $violations, hold swaps $hold_swaps"
+close $stream

@@ -107,6 +107,15 @@ set hold_margin            5
 # A hold margin of 10 ps there took 700 delay cells, and one of 7 ps
 # (327 cells) left 0.2 ps of hold slack after extraction.
 set route_hold_margin      8
+
+# After the detailed route, paths that the extraction puts under this
+# hold margin (ps) get slower flavors, in up to the given rounds, on the
+# cell of the path with the most setup slack above the floor (ps). The
+# flow's extracted hold read 1.4 ps better than sign-off's at FF on the
+# same path (run w06).
+set route_hold_swap_margin 3.0
+set route_hold_swap_rounds 4
+set route_hold_swap_setup  40.0
 set slew_margin            15
 set cap_margin             15
 
