@@ -83,3 +83,8 @@ w05,2026-12-22,dscd_slice_b,signoff,15.6,0.0,6.0,,0,9766.1,63c4ec4
 w05,2026-12-22,dscd_slice,eco,19.2,0.0,3.5,,0,9841.6,7ed8f5e
 w05,2026-12-22,dscd_slice,signoff,19.2,0.0,3.5,,0,9841.6,7ed8f5e
 w05,2026-12-22,dscd_slice,eco,19.2,0.0,3.5,,0,9841.8,3497c90
+w06,2026-12-22,dscd_slice,eco,7.4,0.0,3.5,,0,,3497c90
+w06,2026-12-22,dscd_slice,signoff,7.4,0.0,3.5,,0,,3497c90
+w06,2026-12-22,dscd_top,signoff,129.1,0.0,-0.4,,0,,3497c90
+w06,2026-12-22,dscd_top,signoff,129.1,0.0,3.2,,0,,09ba137
+w06,2026-12-22,dscd_slice_b,signoff,15.6,0.0,6.0,,0,,3497c90
