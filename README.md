@@ -11,19 +11,16 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-On the present scripts, revision B's slice was signed off in run w05:
-`signoff` gave SIGNOFF PASS on its final database of commit d2513fd
-(ECO stage of d9d793b), with an empty pending list. Revision A's slice
-of commit 7ed8f5e failed sign-off in run w05 on clock slew alone
-(63.0 ps against 60 at TT), and its sign-off at commit 3497c90, with
-the clock leaf's twin, was lost with the build machine before its
-verdict was read. Neither top has been signed off on the present
-scripts. Revision A was signed off in run g04, slice and top, with the
-flat timing and every project check passing, on databases that the
-scripts no longer build and that were lost with an earlier build
-machine (the tree, ECO and grid stages have changed since, runs w02 to
-w05). The table gives run g04's figures for revision A, and run w05's
-where a row names it. The runs are recorded in `runs/`.
+Revision A, slice and top, was rebuilt from a clean build folder in run
+w06 and signed off: `signoff` gave SIGNOFF PASS for `dscd_slice`
+(commit 3497c90) and `dscd_top` (commit 09ba137, whose route stage adds
+post-route hold swaps), with an empty pending list. Revision B's slice,
+built from that run's scan-inserted netlist, gave SIGNOFF PASS as well
+(commit 3497c90). Revision B's top, the flat timing and the project's
+checks have not run on these databases, so the design as a whole is not
+signed off. The table gives run w06's figures where a row names it,
+and otherwise those of run g04 (an earlier build whose databases are
+lost). The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -33,16 +30,16 @@ where a row names it. The runs are recorded in `runs/`.
 | Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g04 |
 | Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 (g04); the slice's draw leaves one survivor since the bench change of 2ea9f72 | `signoff` mutants, g04, m04 |
 | Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g04 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | setup +16.5 ps (SS), hold +4.9 ps (FF), extracted (g04); w05: A +19.2 / +3.5 ps, B +15.6 / +6.0 ps | `signoff` slack, g04, w05 |
-| Core and link clock, top | 1176 and 1600 ps | setup +112.4 ps (SS), hold +20.6 ps (SS) and +3.3 ps (FF), shift mode setup +5.42 ns | `signoff` slack, g04 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | w06: A setup +7.4 ps (SS), hold +3.5 ps (FF); B +15.6 / +6.0 ps | `signoff` slack, w06 |
+| Core and link clock, top | 1176 and 1600 ps | w06 (09ba137): setup +129.1 ps (SS), hold +3.2 ps (FF, both modes) | `signoff` slack, w06 |
 | Flat timing, both levels | as above | setup +16.5 ps (slow func), hold +20.6 ps (slow) and +4.1 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, g04 |
 | Scan shift | 100 MHz | shift mode setup +5.42 ns; every chain flushes at both levels | g04, `make check-scan` |
-| Port skew at port registers | 5% of the period | slice 45.8 ps at SS (58.8 allowed); top 30.1 ps (g04); w05 slices: A 26.4 ps (7ed8f5e), B 45.0 ps | `signoff` clocks, g04, w05 |
-| Clock slew | 60 ps at TT | slice 57.3 ps; top 28.1 ps (g04); w05 slices: A 63.0 ps at 7ed8f5e (failed), B 56.5 ps | `signoff` clocks, g04, w05 |
+| Port skew at port registers | 5% of the period | w06: slice A 37.4 ps, B 45.0 ps at SS (58.8 allowed); top 8.0 ps core clock, 23.1 ps link clock | `signoff` clocks, w06 |
+| Clock slew | 60 ps at TT | w06: slice A 58.1 ps, B 56.5 ps; top 28.1 ps | `signoff` clocks, w06 |
 | Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted (g04's tree of 0c4ed25); the tree of cf9a7aa gave 40.3 ps after the tree stage and 41.6 ps at global route, not routed | runs s18, w02 |
 | Router markers, slice / top | none | 0 / 0 (g04); w05 slices A and B 0 after their ECO stages | runs s15, t13, w05 |
 | DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.47%, top 1.01% (with both slices' 64.5 mW) (g04); w05 slices 0.532% | `signoff` ir, g04, w05 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | w06: slices 0.532%, top 1.005% | `signoff` ir, w06 |
 | SLVT share of cells | at most 28% | 24.4% (final databases) | `make check-vt`, g04 |
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
 | Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
@@ -66,24 +63,17 @@ g04.
 
 Open:
 
-- The design is not signed off as it now builds, and release 1.0 has
-  not been made. Revision B's slice passed sign-off in run w05 (SIGNOFF
-  PASS, commit d2513fd's build, signed off at 63c4ec4). Revision A's
-  slice, after commit 7ed8f5e ran the ECO stage's marker round in a
-  session of its own and routed to 0 markers, failed sign-off only on
-  clock slew, at three loads of the leaf `clkbuf_leaf_74` (63.0 ps at
-  TT). Commits 59237dd and 3497c90 give such a leaf a twin and swap
-  flavors for hold after the route; on that result the stage's own
-  timing read setup +19.2 ps (SS), hold +3.5 ps (FF) and no clock pin
-  over 60 ps. Its sign-off run had reported every check but the last as
-  passing when the build machine was lost, so it has no verdict. The
-  top built on those views read hold -5.8 ps at the fast corner on
-  `scan_in[3]` in its own report, not judged by `signoff`. Run w06
-  rebuilds revision A from a clean folder at commit 3497c90. Revision
-  B's top, the project's checks of either revision on the present
-  scripts and `make signoff` end to end have not run. The twin's route
-  was continued by hand from marker round 1 in run w05, so the ECO
-  stage with the twin has not run inside one make run.
+- The design is not signed off as a whole, and release 1.0 has not
+  been made. Run w06 signed off revision A's slice and top and revision
+  B's slice (above). Not run on these databases: revision B's top and
+  its sign-off, the flat timing and the project's checks of either
+  revision, the pin comparison, `make views`, and `make signoff` as one
+  run. In run w06 the ECO stage's twin round (round 2) found 60 nets
+  without wires and cost revision A's slice 11.8 ps of setup (+19.2 to
+  +7.4 ps at SS); the cause was not analysed. `flow/hold_swap.tcl` and
+  the slice's ECO stage (`flow/eco.tcl`) hold two copies of the same
+  hold-swap procedures; merging them restages the slice's ECO and is
+  left for its next rebuild.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
