@@ -8,6 +8,7 @@ source flow/common.tcl
 source flow/clock_report.tcl
 source flow/eco_fence.tcl
 source flow/eco_swap.tcl
+source flow/hold_swap.tcl
 
 # Setup and hold at each corner, one line each, after the summary that
 # report_timing_summary writes over both
@@ -198,64 +199,6 @@ proc twin_clock_driver {name index} {
   return [list [$input getNet] [$output getNet] $net]
 }
 
-# The next slower flavor of a cell, or an empty string
-proc slower_master {master} {
-  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$faster $master]} {
-      set name "[string range $master 0 end-[string length $faster]]$slower"
-      if {[[ord::get_db] findMaster $name] ne "NULL"} {
-        return $name
-      }
-    }
-  }
-  return ""
-}
-
-
-# Hold misses met by flavor swaps, which keep every wire: in each round,
-# each path under the margin (ps) gets the next slower flavor on the one
-# cell of its data path or its launching register with the most setup
-# slack, where that exceeds eco_hold_swap_setup. Returns the swap count.
-proc swap_hold_misses {rounds margin} {
-  global eco_hold_swap_setup
-  set hold_swaps 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
-    if {![llength $ends]} break
-
-    set candidates [path_outputs $ends]
-    set endpoint_count [llength $ends]
-
-    set picks {}
-    foreach outputs $candidates {
-      set best ""
-      set best_slack 0
-      foreach name $outputs {
-        set pin [get_pins $name]
-        set cell [get_cells -of_objects $pin]
-        set cell_name [get_full_name $cell]
-        if {[slower_master [get_property $cell ref_name]] eq ""} continue
-        set slack [get_property $pin slack_max]
-        if {$slack > $eco_hold_swap_setup && $slack > $best_slack} {
-          set best $cell_name
-          set best_slack $slack
-        }
-      }
-      if {$best ne ""} {
-        dict set picks $best 1
-      }
-    }
-    if {![dict size $picks]} break
-    foreach name [dict keys $picks] {
-      set cell [get_cells $name]
-      replace_cell $cell [slower_master [get_property $cell ref_name]]
-      incr hold_swaps
-    }
-    puts [format "hold round %d: %d endpoints under %.1f ps, %d cells swapped to a slower flavor" $round $endpoint_count $margin [dict size $picks]]
-  }
-  return $hold_swaps
-}
-
 # Net names and boxes grown by radius (database units) of a router report
 proc read_markers {file radius} {
   set stream [open $file]
@@ -415,7 +358,7 @@ puts [format "%d pins over %.1f ps" $slew_near $slew_bound]
 set clock_outliers [swap_clock_outliers $clock_outlier_bound]
 puts [format "%d clock cells swapped for registers beyond %.1f ps of the mean arrival" [dict size $clock_outliers] $clock_outlier_bound]
 
-set hold_swaps [swap_hold_misses $eco_hold_swap_rounds 0.0]
+set hold_swaps [swap_hold_paths $eco_hold_swap_rounds 0.0 $eco_hold_swap_setup]
 
 set hold_flow [worst_slack -min]
 read_tree_constraints func
@@ -698,7 +641,7 @@ incr late_swaps [swap_slew_drivers $build_dir/$stage.slew_final.rpt 3]
 # split the rate buffer's write pointers from the register file's clock
 # and left -6.8 ps at FF on its address pins (revision A, run w05)
 if {[worst_slack -min] < $eco_hold_swap_margin} {
-  incr late_swaps [swap_hold_misses $eco_hold_swap_rounds $eco_hold_swap_margin]
+  incr late_swaps [swap_hold_paths $eco_hold_swap_rounds $eco_hold_swap_margin $eco_hold_swap_setup]
 }
 set hold_before [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -corner $corner -min}]]
 set late_clock [swap_clock_outliers $clock_outlier_bound]

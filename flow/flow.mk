@@ -196,7 +196,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 # Repair on the extracted routed database, and a route of the nets that
 # the repair touched and of the route stage's markers
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
-                         $(DSCD_ROOT)/flow/eco.tcl $(DSCD_ROOT)/flow/eco_fence.tcl $(DSCD_ROOT)/flow/eco_swap.tcl \
+                         $(DSCD_ROOT)/flow/eco.tcl $(DSCD_ROOT)/flow/eco_fence.tcl $(DSCD_ROOT)/flow/eco_swap.tcl $(DSCD_ROOT)/flow/hold_swap.tcl \
                          $(DSCD_ROOT)/flow/extract.tcl \
                          $(DSCD_ROOT)/flow/clock_slew.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route ECO,)

@@ -2,12 +2,12 @@
 # hold_swap.tcl
 # Slower flavors on hold misses left after a route, keeping every wire
 # ----------------------------------------------------------------------
-# Needs path_outputs (flow/eco_swap.tcl). The slice's ECO stage holds
-# its own copy of these two procedures (flow/eco.tcl); moving it here
-# restages that stage, and is left for its next rebuild.
+# Needs path_outputs (flow/eco_swap.tcl). Used by the slice's ECO stage
+# (flow/eco.tcl) and the top's route stage (flow/dscd_top/route.tcl);
+# slower_master also serves the clock outlier swaps of flow/eco_swap.tcl.
 
 # The next slower flavor of a cell, or an empty string
-proc hold_slower_master {master} {
+proc slower_master {master} {
   foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$faster $master]} {
       set name "[string range $master 0 end-[string length $faster]]$slower"
@@ -35,7 +35,7 @@ proc swap_hold_paths {rounds margin setup_floor} {
       foreach name $outputs {
         set pin [get_pins $name]
         set cell [get_cells -of_objects $pin]
-        if {[hold_slower_master [get_property $cell ref_name]] eq ""} continue
+        if {[slower_master [get_property $cell ref_name]] eq ""} continue
         set slack [get_property $pin slack_max]
         if {$slack > $best_slack} {
           set best [get_full_name $cell]
@@ -49,7 +49,7 @@ proc swap_hold_paths {rounds margin setup_floor} {
     if {![dict size $picks]} break
     foreach name [dict keys $picks] {
       set cell [get_cells $name]
-      replace_cell $cell [hold_slower_master [get_property $cell ref_name]]
+      replace_cell $cell [slower_master [get_property $cell ref_name]]
       incr swaps
     }
     puts [format "hold round %d: %d endpoints under %.1f ps, %d cells swapped to a slower flavor" \

@@ -70,10 +70,7 @@ Open:
   revision, the pin comparison, `make views`, and `make signoff` as one
   run. In run w06 the ECO stage's twin round (round 2) found 60 nets
   without wires and cost revision A's slice 11.8 ps of setup (+19.2 to
-  +7.4 ps at SS); the cause was not analysed. `flow/hold_swap.tcl` and
-  the slice's ECO stage (`flow/eco.tcl`) hold two copies of the same
-  hold-swap procedures; merging them restages the slice's ECO and is
-  left for its next rebuild.
+  +7.4 ps at SS); the cause was not analysed.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
