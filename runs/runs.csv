@@ -88,3 +88,7 @@ w06,2026-12-22,dscd_slice,signoff,7.4,0.0,3.5,,0,,3497c90
 w06,2026-12-22,dscd_top,signoff,129.1,0.0,-0.4,,0,,3497c90
 w06,2026-12-22,dscd_top,signoff,129.1,0.0,3.2,,0,,09ba137
 w06,2026-12-22,dscd_slice_b,signoff,15.6,0.0,6.0,,0,,3497c90
+w07,2026-12-22,dscd_slice,signoff,7.4,0.0,3.5,,0,,853ea5f
+w07,2026-12-22,dscd_slice_b,grt,26.3,0.0,10.0,,,,853ea5f
+w07,2026-12-22,dscd_top,signoff,129.1,0.0,3.2,,0,,853ea5f
+w07,2026-12-22,flat,signoff,7.4,0.0,3.2,,,,853ea5f
