@@ -15,41 +15,34 @@ Revision A is the full block, 302.400 x 188.730 um. Revision B cedes a
 strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
-Release 1.0 has not been made, and the design is not signed off as the
-repository now builds it. Release 1.0 is one ``make signoff`` from a
-clean checkout that gives SIGNOFF PASS at every level of both revisions,
-with the flat timing, the project's checks and the pin comparison
-passing. The one attempt, run w02, was stopped after the slices' routes,
-and no level was signed off by it. Run w03 continued its build folder,
-rebuilt both slices on a new power grid, and signed off revision B's
-slice once, which failed. Run w04 routed revision A's slice on that grid
-and started ``make signoff`` on the same folder at commit fe8e6b7.
+Release 1.0 has not been made, and the design is not signed off as a
+whole. Release 1.0 is one ``make signoff`` from a clean checkout that
+gives SIGNOFF PASS at every level of both revisions, with the flat
+timing, the project's checks and the pin comparison passing, within six
+hours on the build machine. No such run has ended: run w02 was stopped
+after the slices' routes, and run w07 after revision A's placement,
+when the stage times of its build machine (about half as fast as run
+w06's) put the whole run at about seven hours. Revision A was then
+rebuilt by its own make targets in run w07.
 
 2. Sign-off verdicts
 ====================
 
-The verdicts on record are given in the following table. Revision A's
-were given by run g04 on databases that the present scripts no longer
-build, because the slice's tree and ECO stages have changed since.
+The verdicts on record are given in the following table.
 
-==========  ========  ================  ===============================
-Level       Revision  Verdict           Run and databases
-==========  ========  ================  ===============================
-dscd_slice  A         SIGNOFF PASS      g04, tree of 0c4ed25 (s15, s18)
-dscd_top    A         SIGNOFF PASS      g04, top of 03531d3 (t13)
-dscd_slice  B         SIGNOFF FAIL      w04, ECO of fe8e6b7, see below
-dscd_top    B         no run            last built in t12
-==========  ========  ================  ===============================
+==========  ========  ================  ================================================
+Level       Revision  Verdict           Run and commit
+==========  ========  ================  ================================================
+dscd_slice  A         SIGNOFF PASS      w06 (3497c90) and w07 (853ea5f), same figures
+dscd_top    A         SIGNOFF PASS      w06 (09ba137) and w07 (853ea5f), same figures
+dscd_slice  B         SIGNOFF PASS      w06 (3497c90)
+dscd_top    B         no run            last built in t12, on older slice views
+==========  ========  ================  ================================================
 
-Revision B's slice run of w04 passed every judged check but one. The
-slew at FF on two loads of ``net15181`` read 320.6 ps and 320.3 ps
-against 320 ps, and stands in the pending list (``signoff/pending``)
-with its cause. Routing, DRC, LVS, slack and clocks failed only on their
-pending rows of run w03, whose misses (709 markers, 53 shorts, 11 DRC
-errors, setup -0.7 ps, port skew 60.1 ps) the ECO stage of fe8e6b7 had
-removed; those rows are gone. Commits 3db8fa9 to d9d793b split such a
-wire-limited net with a buffer, and the ECO stage has not yet run to its
-end with them.
+Revision A's slice reads setup +7.4 ps at SS, hold +3.5 ps at FF, clock
+slew 58.1 ps at TT, port skew 37.4 ps and IR drop 0.532%; revision B's
+slice setup +15.6 ps, hold +6.0 ps, clock slew 56.5 ps and port skew
+45.0 ps. Revision A's top reads setup +129.1 ps at SS, hold +3.2 ps at FF and IR drop 1.005%. The pending list (``signoff/pending``) is empty.
 
 3. Hand-off views
 =================
@@ -58,7 +51,8 @@ end with them.
 listed in the following table. Revision A's stand in
 ``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
 Each Liberty view is written in an OpenROAD session with its corner
-alone loaded. No view of the present scripts has been built.
+alone loaded. Run w07 built revision A's views with the present
+scripts; revision B's views of the present scripts have not been built.
 
 ==============================  ==========================================
 File                            Contents
@@ -89,13 +83,20 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-rebuild and sign-off of both revisions         w02, w03, w04
-revision B's slice slew on one net, 0.6 ps     w04
+``make signoff`` of both revisions within six  w07
+hours on the build machine (about seven
+hours at run w07's stage times)
+revision B's top, its sign-off and checks,     w06, w07
+the pin comparison and ``signoff --release``
+the ECO's clock twin step drops the wires of   w06, w07
+57 nets that the same session's swaps
+touched (setup +19.2 to +7.4 ps on revision A)
 setup lost from global route to the routed    w02, w03
 slice (56 ps on revision B, 18 ps on the new
 grid)
-register spread after global route (67.5 ps    w02
-on revision B, about 50 ps asked)
+register spread of the slice, 71.3 ps at SS    w02, w07
+by the project's clock report (about 50 ps
+asked)
 two SRAMs 112.7 ps late behind one balance     w02
 buffer (revision A)
 four surviving mutants, found not catchable    m03, m04, m05

@@ -14,13 +14,20 @@ buffer and nine 256x64 line-memory macros.
 Revision A, slice and top, was rebuilt from a clean build folder in run
 w06 and signed off: `signoff` gave SIGNOFF PASS for `dscd_slice`
 (commit 3497c90) and `dscd_top` (commit 09ba137, whose route stage adds
-post-route hold swaps), with an empty pending list. Revision B's slice,
-built from that run's scan-inserted netlist, gave SIGNOFF PASS as well
-(commit 3497c90). Revision B's top, the flat timing and the project's
-checks have not run on these databases, so the design as a whole is not
-signed off. The table gives run w06's figures where a row names it,
-and otherwise those of run g04 (an earlier build whose databases are
-lost). The runs are recorded in `runs/`.
+post-route hold swaps), with an empty pending list. Run w07 rebuilt
+revision A again from a clean clone of commit 853ea5f on another build
+machine, with the same figures to the tenth of a picosecond:
+`dscd_slice` SIGNOFF PASS, and `dscd_top` SIGNOFF PASS (setup +129.1 ps at SS, hold +3.2 ps at FF). The project's checks of revision A
+(utilization, Vt share, free M7 tracks, pin edges, clock report, scan
+flush of both levels, four-state run on the final netlists) passed on
+w07's final databases, and so did the flat timing of both levels
+(`make flat-timing FLAT_SPEF=signoff`). Revision B's slice, built from run
+w06's scan-inserted netlist, gave SIGNOFF PASS as well (commit
+3497c90). Revision B's top has not been built or signed off with the
+present scripts, so the design as a whole is not signed off. The table
+gives run w06's and w07's figures where a row names them, and otherwise
+those of run g04 (an earlier build whose databases are lost). The runs
+are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -30,19 +37,19 @@ lost). The runs are recorded in `runs/`.
 | Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g04 |
 | Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 (g04); the slice's draw leaves one survivor since the bench change of 2ea9f72 | `signoff` mutants, g04, m04 |
 | Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g04 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | w06: A setup +7.4 ps (SS), hold +3.5 ps (FF); B +15.6 / +6.0 ps | `signoff` slack, w06 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | w06 and w07: A setup +7.4 ps (SS), hold +3.5 ps (FF); w06: B +15.6 / +6.0 ps | `signoff` slack, w06, w07 |
 | Core and link clock, top | 1176 and 1600 ps | w06 (09ba137): setup +129.1 ps (SS), hold +3.2 ps (FF, both modes) | `signoff` slack, w06 |
-| Flat timing, both levels | as above | setup +16.5 ps (slow func), hold +20.6 ps (slow) and +4.1 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, g04 |
+| Flat timing, both levels | as above | revision A: setup +7.4 ps (slow func), hold +16.0 ps (slow) and +3.2 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, w07 |
 | Scan shift | 100 MHz | shift mode setup +5.42 ns; every chain flushes at both levels | g04, `make check-scan` |
 | Port skew at port registers | 5% of the period | w06: slice A 37.4 ps, B 45.0 ps at SS (58.8 allowed); top 8.0 ps core clock, 23.1 ps link clock | `signoff` clocks, w06 |
 | Clock slew | 60 ps at TT | w06: slice A 58.1 ps, B 56.5 ps; top 28.1 ps | `signoff` clocks, w06 |
-| Register arrival spread, slice | about 50 ps at SS | 67.0 ps at SS, 50.4 ps at FF, extracted (g04's tree of 0c4ed25); the tree of cf9a7aa gave 40.3 ps after the tree stage and 41.6 ps at global route, not routed | runs s18, w02 |
+| Register arrival spread, slice | about 50 ps at SS | w07, revision A: 71.3 ps at SS, 42.6 ps at FF, extracted final database; revision B at global route (w07): 63.6 ps at SS | `make clock-report`, w07 |
 | Router markers, slice / top | none | 0 / 0 (g04); w05 slices A and B 0 after their ECO stages | runs s15, t13, w05 |
 | DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
 | Static IR drop | 3% per rail (1% slice, 2% top) | w06: slices 0.532%, top 1.005% | `signoff` ir, w06 |
-| SLVT share of cells | at most 28% | 24.4% (final databases) | `make check-vt`, g04 |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,026 of 4,725, no stripe taken | `make check-m7`, g04 |
-| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04 |
+| SLVT share of cells | at most 28% | 24.4% (revision A's final databases) | `make check-vt`, w07 |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,025 of 4,725, no stripe taken (revision A) | `make check-m7`, w07 |
+| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04; block 48.6% in w07 |
 | Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
 | Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2: SIGNOFF PASS (run w05, build of commit d2513fd), setup +15.6 ps (SS), hold +6.0 ps (FF), worst data slew 298.0 ps, port skew 45.0 ps, clock slew 56.5 ps; top routed with no marker on the views of an earlier slice, only north pins moved (run t12), not signed off | runs s19, w03 to w05, t12 |
 | CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
@@ -64,13 +71,22 @@ g04.
 Open:
 
 - The design is not signed off as a whole, and release 1.0 has not
-  been made. Run w06 signed off revision A's slice and top and revision
-  B's slice (above). Not run on these databases: revision B's top and
-  its sign-off, the flat timing and the project's checks of either
-  revision, the pin comparison, `make views`, and `make signoff` as one
-  run. In run w06 the ECO stage's twin round (round 2) found 60 nets
-  without wires and cost revision A's slice 11.8 ps of setup (+19.2 to
-  +7.4 ps at SS); the cause was not analysed.
+  been made. Runs w06 and w07 signed off revision A's slice and top, and
+  run w06 revision B's slice. Not run with the present scripts: revision
+  B's top and its sign-off, the flat timing and checks of revision B,
+  the pin comparison, `make views` of both revisions, `signoff run
+  --release`, and `make signoff` to its end. On run w07's build
+  machine, about half as fast as run w06's, the stage times put `make
+  signoff` at about seven hours, over the six allowed; the slices' route
+  and ECO stages, about 4.3 hours there, run one at a time because each
+  takes 26 to 32 GB (runs/w07_rebuild_a.rst).
+- The ECO stage's clock-twin step drops the wires of the nets that the
+  same session's flavor swaps touched: in run w07, 57 nets besides the
+  twin's three, which the next round routes again with 792 nets around
+  them, and setup fell from +19.2 to +7.4 ps at SS on revision A's
+  slice. The same step in a session of its own left only the twin's
+  three nets without wires. Moving the twin step into a session of its
+  own restages the slice's ECO and has not been done.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
@@ -120,7 +136,8 @@ route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
 slice route takes 85 to 105 minutes (runs w02 to w04). Revision B's ECO
 stage took 50 minutes in run w05; revision A's took 65 minutes for its
 first route, 39 for its marker round and 18 for the twin's round. A
-full run has not been timed to its end. `make views` builds the hand-off views of both revisions (GDS,
+full run has not been timed to its end; on run w07's build machine
+its stage times put it at about seven hours. `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
