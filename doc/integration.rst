@@ -181,8 +181,10 @@ The static IR-drop budget of 3% per rail is shared between the levels:
 The sign-off analysis feeds each rail at every one of its pin shapes as
 an ideal supply, the top over its M7 straps (235 shapes of VDD and 238 of
 VSS in revision A's abstract of run t13) and the slice over its M6 straps (18 of each). In run
-g04 the slice dropped 0.47% (3.3 mV) and the top 1.01% (7.0 mV), with
-each slice drawing the 64.5 mW that its own run measured. These figures
+w07 (revision A, commit 853ea5f) the slice dropped 0.53% (3.72 mV, at
+the rate buffer's register file) and the top 1.005% (7.03 mV of VDD, over
+u_slice1), with each slice drawing the 64.5 mW that its own run
+measured. These figures
 leave out any drop along the M7 straps between the SoC's M8 straps, and
 the SRAMs' share rests on the 1.5 mW and 1.2 mW per macro of the
 requirements, so they are estimates until the SoC's M8 pitch is known.

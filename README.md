@@ -11,46 +11,43 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-Revision A, slice and top, was rebuilt from a clean build folder in run
-w06 and signed off: `signoff` gave SIGNOFF PASS for `dscd_slice`
-(commit 3497c90) and `dscd_top` (commit 09ba137, whose route stage adds
-post-route hold swaps), with an empty pending list. Run w07 rebuilt
-revision A again from a clean clone of commit 853ea5f on another build
-machine, with the same figures to the tenth of a picosecond:
-`dscd_slice` SIGNOFF PASS, and `dscd_top` SIGNOFF PASS (setup +129.1 ps at SS, hold +3.2 ps at FF). The project's checks of revision A
-(utilization, Vt share, free M7 tracks, pin edges, clock report, scan
-flush of both levels, four-state run on the final netlists) passed on
-w07's final databases, and so did the flat timing of both levels
-(`make flat-timing FLAT_SPEF=signoff`). Revision B's slice, built from run
-w06's scan-inserted netlist, gave SIGNOFF PASS as well (commit
-3497c90). Revision B's top has not been built or signed off with the
-present scripts, so the design as a whole is not signed off. The table
-gives run w06's and w07's figures where a row names them, and otherwise
-those of run g04 (an earlier build whose databases are lost). The runs
-are recorded in `runs/`.
+Revision A is closed: run w07 rebuilt it from a clean clone of commit
+853ea5f, and `signoff` gave SIGNOFF PASS for `dscd_slice` (setup +7.4 ps
+at SS, hold +3.5 ps at FF) and for `dscd_top` (setup +129.1 ps at SS,
+hold +3.2 ps at FF), with an empty pending list. The project's checks of
+revision A (utilization, Vt share, free M7 tracks, pin edges, clock
+report, scan flush of both levels, four-state run on the final netlists)
+and the flat timing of both levels (`make flat-timing FLAT_SPEF=signoff`)
+passed on w07's final databases. Run w06 gave the same figures from
+commits 3497c90 (slice) and 09ba137 (top). Revision B's slice gave
+SIGNOFF PASS in run w06 (commit 3497c90); revision B's top has not been
+built or signed off with the present scripts, so the design as a whole
+is not signed off. Unless a row names another run, the figures for
+revision A come from run w07 (commit 853ea5f), its `signoff` reports and
+`make` checks. The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | bench `+test=workload`, g04 |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | `signoff` bench `test=workload` and goals, w07 |
 | Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
-| Decoded pixels | equal to the reference model | every bench run passes on RTL and on both final netlists | `signoff` bench and gatesim, g04 |
-| Coverage, slice / top | 90% of lines and branches | 99.7 / 97.9% and 99.7 / 97.6% | `signoff` coverage, g04 |
-| Mutants, slice / top | 85% of all, 70% of control | 30 of 30 and 18 of 20 / 27 of 30 and 20 of 20 (g04); the slice's draw leaves one survivor since the bench change of 2ea9f72 | `signoff` mutants, g04, m04 |
-| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 | `signoff` size, g04 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | w06 and w07: A setup +7.4 ps (SS), hold +3.5 ps (FF); w06: B +15.6 / +6.0 ps | `signoff` slack, w06, w07 |
-| Core and link clock, top | 1176 and 1600 ps | w06 (09ba137): setup +129.1 ps (SS), hold +3.2 ps (FF, both modes) | `signoff` slack, w06 |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass on RTL, and from four start states on the synthesized and final netlists of both levels | `signoff` bench and gatesim, w07 |
+| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6% | `signoff` coverage, w07 |
+| Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20 | `signoff` mutants, w07 |
+| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 (8,000 planned) | `signoff` size, w07 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | w07: A setup +7.4 ps (SS), hold +3.5 ps (FF); w06: B +15.6 / +6.0 ps | `signoff` slack, w06, w07 |
+| Core and link clock, top | 1176 and 1600 ps | revision A, w07: setup +129.1 ps (SS), hold +3.2 ps (FF, both modes) | `signoff` slack, w07 |
 | Flat timing, both levels | as above | revision A: setup +7.4 ps (slow func), hold +16.0 ps (slow) and +3.2 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, w07 |
-| Scan shift | 100 MHz | shift mode setup +5.42 ns; every chain flushes at both levels | g04, `make check-scan` |
-| Port skew at port registers | 5% of the period | w06: slice A 37.4 ps, B 45.0 ps at SS (58.8 allowed); top 8.0 ps core clock, 23.1 ps link clock | `signoff` clocks, w06 |
-| Clock slew | 60 ps at TT | w06: slice A 58.1 ps, B 56.5 ps; top 28.1 ps | `signoff` clocks, w06 |
+| Scan shift | 100 MHz | shift mode setup: slice +5.50 ns, top +5.45 ns (SS); every chain flushes at both levels | `signoff` slack, w07; `make check-scan`, w07 |
+| Port skew at port registers | 5% of the period | w07: slice A 37.4 ps at SS (58.8 allowed); top 8.0 ps core clock, 23.1 ps link clock; w06: slice B 45.0 ps | `signoff` clocks, w06, w07 |
+| Clock slew | 60 ps at TT | w07: slice A 58.1 ps, top 28.1 ps; w06: slice B 56.5 ps | `signoff` clocks, w06, w07 |
 | Register arrival spread, slice | about 50 ps at SS | w07, revision A: 71.3 ps at SS, 42.6 ps at FF, extracted final database; revision B at global route (w07): 63.6 ps at SS | `make clock-report`, w07 |
-| Router markers, slice / top | none | 0 / 0 (g04); w05 slices A and B 0 after their ECO stages | runs s15, t13, w05 |
-| DRC, LVS | clean | slice and top (merged GDS): DRC 0 in the judged rules, LVS traced clean | `signoff` drc, lvs, g04 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | w06: slices 0.532%, top 1.005% | `signoff` ir, w06 |
+| Router markers, slice / top | none | 0 / 0 on revision A's final databases; w05 and w06 slice B 0 | `signoff` routing, w07 |
+| DRC, LVS | clean | slice and top (merged GDS): DRC 0 markers in the 258 rules run, LVS no open, short or missing label | `signoff` drc, lvs, w07 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | w07: slice 0.532%, top 1.005% (VDD, at u_slice1) | `signoff` ir, w07 |
 | SLVT share of cells | at most 28% | 24.4% (revision A's final databases) | `make check-vt`, w07 |
 | Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,025 of 4,725, no stripe taken (revision A) | `make check-m7`, w07 |
-| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, top 45.7% | `make check-utilization`, g04; block 48.6% in w07 |
-| Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, g04 |
+| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, west strip 53.0%, top 45.7% | `make check-utilization`, w07 |
+| Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, w07 |
 | Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2: SIGNOFF PASS (run w05, build of commit d2513fd), setup +15.6 ps (SS), hold +6.0 ps (FF), worst data slew 298.0 ps, port skew 45.0 ps, clock slew 56.5 ps; top routed with no marker on the views of an earlier slice, only north pins moved (run t12), not signed off | runs s19, w03 to w05, t12 |
 | CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
 
@@ -65,8 +62,8 @@ levels in both modes; the flow of both levels from synthesis to GDS, with
 scan insertion, power grids, a slice clock tree built from the placement
 of its registers and clock gates, global and detailed routing, an ECO
 stage, fill and the hand-off views; the project's own checks, each with
-its bad-input runs; and the sign-off of revision A's databases of run
-g04.
+its bad-input runs; and revision A, signed off from the clean rebuild of
+run w07 (commit 853ea5f).
 
 Open:
 
