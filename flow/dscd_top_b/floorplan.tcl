@@ -200,20 +200,29 @@ foreach name {u_slice0 u_slice1} {
 set north_box [[[block] findInst u_slice1] getBBox]
 odb::dbBlockage_create [block] [$north_box xMin] [$north_box yMax] [$north_box xMax] $die_height
 
-# Row-less strip bands as in revision A, sized so that the strip keeps
-# A's row area for the same cells. The wider column's rows come on top
-# and hold only the pixel port buffers.
+# Row-less strip bands as in revision A, sized so that the strip and the
+# column together keep A's row area for the same cells: the wider
+# column's extra rows, which hold only the pixel port buffers, are taken
+# from the strip. Otherwise they lower the top's starting utilization,
+# which the project's utilization check reads over strip and column
+# together, by about 2 points.
 set row_h_um     [expr {$row_height / double($unit)}]
 set slice_x_um   [expr {double($slice_x) / $unit}]
 set row_span     [expr {$die_h_um - 2 * $margin_y}]
-set a_strip_area 0.0
-set a_strip_east [lindex [dict get $a_slices u_slice0] 1]
+set a_top_area   0.0
 foreach row [$a_block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= $a_strip_east} {
-    set a_strip_area [expr {$a_strip_area + double([$box dx]) * [$box dy] / $unit / $unit}]
+  set a_top_area [expr {$a_top_area + double([$box dx]) * [$box dy] / $unit / $unit}]
+}
+set b_column_area 0.0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_x} {
+    set b_column_area [expr {$b_column_area + double([$box dx]) * [$box dy] / $unit / $unit}]
   }
 }
+set a_strip_area [expr {$a_top_area - $b_column_area}]
+puts [format "top rows: A %.1f um2, B's column %.1f um2, strip target %.1f um2" $a_top_area $b_column_area $a_strip_area]
 set free_span    [expr {$a_strip_area / ($slice_x_um - $margin_x)}]
 set blocked_half [expr {$row_h_um * floor(($row_span - $free_span) / 2 / $row_h_um)}]
 set bands {}
