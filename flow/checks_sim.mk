@@ -18,7 +18,9 @@ FLAT_IDEAL_CLOCKS ?= 0
 STAGE_DIR   := $(CHECKS_DIR)/$(CHECKS_STAGE)
 FAULT_DIR   := $(STAGE_DIR)/faults
 CELL_MODELS := $(CHECKS_DIR)/cells.v
-SIM_MODELS  := $(addprefix $(DSCD_ROOT)/sim/,ICGx2_ASAP7_75t_L.v ICGx4_ASAP7_75t_L.v fakeram_256x64.v fakeregfile_128x64.v)
+# The clock gates in every flavor that the ECO's swaps can leave
+SIM_MODELS  := $(addprefix $(DSCD_ROOT)/sim/,$(foreach vt,L R SL,ICGx2_ASAP7_75t_$(vt).v ICGx4_ASAP7_75t_$(vt).v) \
+                 fakeram_256x64.v fakeregfile_128x64.v)
 CHECK_LIBS  := $(foreach vt,L R SL,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
                  AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
                  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
