@@ -93,11 +93,13 @@ stop.
 Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
-figures of the following table come from revision A's final database of
-run t13 and revision B's final database of run t12.
+figures of the following table come from the final databases of one
+build: revision A's of run w07 (commit 853ea5f) and revision B's of run
+w08, which went on in the same build folder (its top from commit
+4a5694f).
 
 ======================  ========================  ========================
-Figure                  Revision A (t13)          Revision B (t12)
+Figure                  Revision A (w07)          Revision B (w08)
 ======================  ========================  ========================
 Die                     302.400 x 188.730 um      302.400 x 179.280 um
 Die area                57,072 um2                54,214 um2
@@ -114,9 +116,11 @@ east pins 4.848 um south of revision A's, while the top's pixel pins
 stay, so every pixel net of both slices turns north by that distance in
 the east column, and at most 65 of them cross any one line there. The
 slices therefore stand one strip step (0.432 um) further west than A's,
-which gives the column 97 vertical tracks. Revision B's top was routed
-with no marker in run t12, with its strip's cells placed at a lower
-target density than revision A's.
+which gives the column 97 vertical tracks. The strip's row-less bands
+take the column's extra rows, so that strip and column hold revision
+A's 1,704.9 um2 of rows for the same cells (45.7% starting utilization
+in both revisions). Revision B's top was routed with no marker in run
+w08.
 
 4.2 Signal pins
 ---------------
@@ -169,9 +173,9 @@ revisions have the same 79 stripes over their full height.
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the stripe's last track. Revision A's abstract of run t13
-has 78 VDD and 80 VSS straps over the die's full height, and revision
-B's of run t12 has 79 of each over its height. The SoC connects them from its M8 grid.
+0.096 um from the stripe's last track. Revision A's abstract of run w07
+has 78 VDD and 79 VSS straps over the die's full height, and revision
+B's of run w08 79 of each over its height. The SoC connects them from its M8 grid.
 
 5.3 Power feed
 --------------
@@ -188,7 +192,8 @@ measured. These figures
 leave out any drop along the M7 straps between the SoC's M8 straps, and
 the SRAMs' share rests on the 1.5 mW and 1.2 mW per macro of the
 requirements, so they are estimates until the SoC's M8 pitch is known.
-Revision B's drop has not been analysed.
+In run w08 revision B's slice dropped 0.532% (3.72 mV) and its top
+0.949% (6.64 mV of VDD, over u_slice1), with the same assumptions.
 
 6. Timing views
 ===============
@@ -206,20 +211,18 @@ figures are given in the following table.
 ======================================  ===========  ===========  ===========
 Arc (ps)                                Slow         Typical      Fast
 ======================================  ===========  ===========  ===========
-Slice A, ``core_clk`` (s18)             285.7        218.8        180.6
-Top A, ``core_clk`` min / max (t13)     331.3/91.3   248.8/73.4   202.0/62.4
-Top A, ``link_clk`` min / max (t13)     153.8/202.8  116.3/155.4  94.9/128.4
-Slice B, ``core_clk`` (s17)             300.8        231.2        191.7
-Top B, ``core_clk`` min / max (t12)     352.3/96.8   263.7/78.7   213.8/67.7
-Top B, ``link_clk`` min / max (t12)     151.7/208.1  114.5/160.4  93.3/133.1
+Slice A, ``core_clk`` (w07)             298.4        230.4        191.6
+Top A, ``core_clk`` min / max (w07)     363.8/388.0  273.5/68.7   222.1/58.3
+Top A, ``link_clk`` min / max (w07)     154.8/198.6  117.1/152.3  95.8/125.9
+Slice B, ``core_clk`` (w08)             297.2        228.5        189.3
+Top B, ``core_clk`` min / max (w08)     348.0/388.2  260.7/72.3   211.4/61.8
+Top B, ``link_clk`` min / max (w08)     151.7/201.9  114.1/154.6  92.5/128.0
 ======================================  ===========  ===========  ===========
 
-The top's ``core_clk`` arcs come out with the minimum above the maximum,
-as ``write_timing_model`` wrote them. Revision B's slice views come from
-the final database of run s17, which still holds two shorts that its
-ECO route left, and revision B's top views of run t12 rest on them. The
-revision B figures are therefore estimates until both levels are
-rebuilt on the slice's final database. The kit's SRAM models have one
+The figures are the arcs as ``write_timing_model`` wrote them
+(``runs/w08/view_figures.py``). At the typical and fast corners the
+top's ``core_clk`` minimum comes out above its maximum. Revision B's
+views rest on the final databases of both its levels. The kit's SRAM models have one
 typical view that serves every corner, so every slice figure that
 includes a memory access is an estimate at the slow and fast corners.
 
@@ -266,9 +269,8 @@ section 6 states.
 ``make views`` writes the views of both revisions, revision A's under
 ``build/dscd_top/views`` and revision B's under
 ``build/dscd_top_b/views``. Each holds the files of the following table.
-Revision B's views of run t12 hold the slice stream of run s17, with
-its two shorts, and are estimates until they are written again on the
-slice's final database.
+Both revisions' views were built in one build folder, revision A's in
+run w07 and revision B's in run w08.
 
 ==========================  ==============================================
 File                        Contents

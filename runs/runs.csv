@@ -92,3 +92,7 @@ w07,2026-12-22,dscd_slice,signoff,7.4,0.0,3.5,,0,,853ea5f
 w07,2026-12-22,dscd_slice_b,grt,26.3,0.0,10.0,,,,853ea5f
 w07,2026-12-22,dscd_top,signoff,129.1,0.0,3.2,,0,,853ea5f
 w07,2026-12-22,flat,signoff,7.4,0.0,3.2,,,,853ea5f
+w08,2026-12-23,dscd_slice_b,route,8.2,0.0,-8.8,,0,,853ea5f
+w08,2026-12-23,dscd_slice_b,signoff,15.6,0.0,6.0,,0,,853ea5f
+w08,2026-12-23,dscd_top_b,signoff,109.0,0.0,3.2,,0,54214.3,4a5694f
+w08,2026-12-23,flat_b,signoff,15.6,0.0,3.2,,,,4a5694f

@@ -81,3 +81,31 @@ dscd_top,setup_slack_ns,0.129085
 dscd_top,synth_cells,3562
 dscd_top,timed_endpoints,7502
 dscd_top,wire_length_um,45020
+dscd_top_b,bench_burst_room_waits,328
+dscd_top_b,bench_bursts,2
+dscd_top_b,bench_clocks_per_line,427
+dscd_top_b,bench_credit_wait_max_ns,926.4
+dscd_top_b,bench_cycles,20480
+dscd_top_b,bench_pixel_rate_gps,5.102
+dscd_top_b,bench_px0_group_rate,0.9988
+dscd_top_b,bench_px0_narrow_line_extra,3
+dscd_top_b,bench_px0_short_line_extra,6
+dscd_top_b,bench_px0_wait_cycles,850
+dscd_top_b,bench_px1_group_rate_px0_held,1
+dscd_top_b,bench_px1_narrow_line_extra,3
+dscd_top_b,bench_px1_short_line_extra,6
+dscd_top_b,bench_px1_wait_cycles,6
+dscd_top_b,bench_sof_after_last_beat_link_cycles,1
+dscd_top_b,cell_area_um2,1024.94
+dscd_top_b,core_area_um2,53733.7
+dscd_top_b,die_area_um2,54214.3
+dscd_top_b,excepted_endpoints,1710
+dscd_top_b,exceptions,8
+dscd_top_b,hold_slack_ns,0.003196
+dscd_top_b,max_delays_ns,11.176
+dscd_top_b,period_ns,1.176
+dscd_top_b,power_mw,129.97
+dscd_top_b,setup_slack_ns,0.109032
+dscd_top_b,synth_cells,3562
+dscd_top_b,timed_endpoints,7502
+dscd_top_b,wire_length_um,45376.6
