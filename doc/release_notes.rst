@@ -15,15 +15,19 @@ Revision A is the full block, 302.400 x 188.730 um. Revision B cedes a
 strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
-Release 1.0 has not been made, and the design is not signed off as a
-whole. Release 1.0 is one ``make signoff`` from a clean checkout that
-gives SIGNOFF PASS at every level of both revisions, with the flat
-timing, the project's checks and the pin comparison passing, within six
-hours on the build machine. No such run has ended: run w02 was stopped
-after the slices' routes, and run w07 after revision A's placement,
-when the stage times of its build machine (about half as fast as run
-w06's) put the whole run at about seven hours. Revision A was then
-rebuilt by its own make targets in run w07.
+Every level of both revisions has SIGNOFF PASS from one build folder,
+and ``signoff run --release`` passed on every level of both revisions. Release 1.0 has
+not been made. Release 1.0 is one ``make signoff`` from a clean
+checkout that gives SIGNOFF PASS at every level of both revisions, with
+the flat timing, the project's checks and the pin comparison passing,
+within six hours on the build machine. No such run has ended: run w02
+was stopped after the slices' routes, and run w07 after revision A's
+placement, when the stage times of its build machine (about half as
+fast as run w06's) put the whole run over six hours. Revision A was
+then rebuilt by its own make targets in run w07 (commit 853ea5f), and
+run w08 finished revision B in the same build folder; its top was built
+again after a floorplan fix (commit 4a5694f). On that machine the
+measured stage times add up to about seven and a half hours.
 
 2. Sign-off verdicts
 ====================
@@ -33,16 +37,21 @@ The verdicts on record are given in the following table.
 ==========  ========  ================  ================================================
 Level       Revision  Verdict           Run and commit
 ==========  ========  ================  ================================================
-dscd_slice  A         SIGNOFF PASS      w06 (3497c90) and w07 (853ea5f), same figures
-dscd_top    A         SIGNOFF PASS      w06 (09ba137) and w07 (853ea5f), same figures
-dscd_slice  B         SIGNOFF PASS      w06 (3497c90)
-dscd_top    B         no run            last built in t12, on older slice views
+dscd_slice  A         SIGNOFF PASS      w07 (853ea5f); ``--release`` PASS in w08
+dscd_top    A         SIGNOFF PASS      w07 (853ea5f); ``--release`` PASS in w08
+dscd_slice  B         SIGNOFF PASS      w08 (853ea5f); ``--release`` PASS in w08
+dscd_top    B         SIGNOFF PASS      w08 (4a5694f); ``--release`` PASS in w08
 ==========  ========  ================  ================================================
 
 Revision A's slice reads setup +7.4 ps at SS, hold +3.5 ps at FF, clock
 slew 58.1 ps at TT, port skew 37.4 ps and IR drop 0.532%; revision B's
-slice setup +15.6 ps, hold +6.0 ps, clock slew 56.5 ps and port skew
-45.0 ps. Revision A's top reads setup +129.1 ps at SS, hold +3.2 ps at FF and IR drop 1.005%. The pending list (``signoff/pending``) is empty.
+slice setup +15.6 ps, hold +6.0 ps, clock slew 56.5 ps, port skew
+45.0 ps and IR drop 0.532%. Revision A's top reads setup +129.1 ps at
+SS, hold +3.2 ps at FF and IR drop 1.005%; revision B's top setup
++109.0 ps, hold +3.2 ps and IR drop 0.949%. The flat timing passes for
+revision A and revision B. The project's checks and the pin comparison
+pass on both revisions' final databases. The pending list
+(``signoff/pending``) is empty.
 
 3. Hand-off views
 =================
@@ -51,8 +60,8 @@ slice setup +15.6 ps, hold +6.0 ps, clock slew 56.5 ps and port skew
 listed in the following table. Revision A's stand in
 ``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
 Each Liberty view is written in an OpenROAD session with its corner
-alone loaded. Run w07 built revision A's views with the present
-scripts; revision B's views of the present scripts have not been built.
+alone loaded. Run w07 built revision A's views and run w08 revision
+B's, in the same build folder, by the targets that ``make views`` runs.
 
 ==============================  ==========================================
 File                            Contents
@@ -83,20 +92,19 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-``make signoff`` of both revisions within six  w07
-hours on the build machine (about seven
-hours at run w07's stage times)
-revision B's top, its sign-off and checks,     w06, w07
-the pin comparison and ``signoff --release``
+``make signoff`` of both revisions within six  w07, w08
+hours on the build machine (about seven and
+a half hours at runs w07 and w08's stage
+times); release 1.0 waits for it
 the ECO's clock twin step drops the wires of   w06, w07
 57 nets that the same session's swaps
 touched (setup +19.2 to +7.4 ps on revision A)
-setup lost from global route to the routed    w02, w03
-slice (56 ps on revision B, 18 ps on the new
-grid)
-register spread of the slice, 71.3 ps at SS    w02, w07
-by the project's clock report (about 50 ps
-asked)
+setup lost from global route to the routed    w02, w03, w08
+slice (56 ps on revision B in w02, 18 ps on
+the new grid in w03 and w08)
+register spread of the slice at SS by the      w07, w08
+project's clock report: 71.3 ps (A), 78.8 ps
+(B), about 50 ps asked
 two SRAMs 112.7 ps late behind one balance     w02
 buffer (revision A)
 four surviving mutants, found not catchable    m03, m04, m05

@@ -9,46 +9,54 @@ buffer and nine 256x64 line-memory macros.
 
 ![Final top of run t11: slices in grey with their SRAM rows in orange, west strip green, east column blue, reserved M7 stripes hatched in magenta](runs/t11_top_final.png)
 
+![Final top of revision B, run w08: the west strip's cells with its two row-less bands, the slices as blocks](runs/w08_top_b_final.png)
+
 ## Targets and measured results
 
-Revision A is closed: run w07 rebuilt it from a clean clone of commit
-853ea5f, and `signoff` gave SIGNOFF PASS for `dscd_slice` (setup +7.4 ps
-at SS, hold +3.5 ps at FF) and for `dscd_top` (setup +129.1 ps at SS,
-hold +3.2 ps at FF), with an empty pending list. The project's checks of
-revision A (utilization, Vt share, free M7 tracks, pin edges, clock
-report, scan flush of both levels, four-state run on the final netlists)
-and the flat timing of both levels (`make flat-timing FLAT_SPEF=signoff`)
-passed on w07's final databases. Run w06 gave the same figures from
-commits 3497c90 (slice) and 09ba137 (top). Revision B's slice gave
-SIGNOFF PASS in run w06 (commit 3497c90); revision B's top has not been
-built or signed off with the present scripts, so the design as a whole
-is not signed off. Unless a row names another run, the figures for
-revision A come from run w07 (commit 853ea5f), its `signoff` reports and
+Every level of both revisions has SIGNOFF PASS from one build folder:
+run w07 rebuilt revision A from a clean clone of commit 853ea5f, and run
+w08 went on in the same folder with revision B's slice (route, ECO,
+views; commit 853ea5f) and revision B's top, whose floorplan was
+changed in commit 4a5694f so that the utilization check passes.
+`signoff` gave SIGNOFF PASS for `dscd_slice` and `dscd_top` (w07) and
+for `dscd_slice_b` and `dscd_top_b` (w08), with an empty pending list,
+and `signoff run --release` passed on every level of both revisions. The project's
+checks (utilization, Vt share, free M7 tracks, pin edges, clock report,
+scan flush of both levels, four-state run on the final netlists) pass on
+both revisions' final databases (revision B's scan and four-state runs
+with the clock-gate models added in commit fa1ddff), and so do the flat
+timing of both revisions and the pin comparison of the two revisions'
+abstracts.
+Release 1.0 has not been made: `make signoff` has not run from a clean
+checkout to its end, and on this build machine its stage times add up
+to about seven and a half hours, over the six allowed (see Status). Unless a row
+names another run, revision A's figures come from run w07 (commit
+853ea5f) and revision B's from run w08, from their `signoff` reports and
 `make` checks. The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s | `signoff` bench `test=workload` and goals, w07 |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s, both revisions | `signoff` bench `test=workload` and goals, w07, w08 |
 | Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
-| Decoded pixels | equal to the reference model | all twelve bench runs pass on RTL, and from four start states on the synthesized and final netlists of both levels | `signoff` bench and gatesim, w07 |
-| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6% | `signoff` coverage, w07 |
-| Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20 | `signoff` mutants, w07 |
-| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 (8,000 planned) | `signoff` size, w07 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | w07: A setup +7.4 ps (SS), hold +3.5 ps (FF); w06: B +15.6 / +6.0 ps | `signoff` slack, w06, w07 |
-| Core and link clock, top | 1176 and 1600 ps | revision A, w07: setup +129.1 ps (SS), hold +3.2 ps (FF, both modes) | `signoff` slack, w07 |
-| Flat timing, both levels | as above | revision A: setup +7.4 ps (slow func), hold +16.0 ps (slow) and +3.2 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, w07 |
-| Scan shift | 100 MHz | shift mode setup: slice +5.50 ns, top +5.45 ns (SS); every chain flushes at both levels | `signoff` slack, w07; `make check-scan`, w07 |
-| Port skew at port registers | 5% of the period | w07: slice A 37.4 ps at SS (58.8 allowed); top 8.0 ps core clock, 23.1 ps link clock; w06: slice B 45.0 ps | `signoff` clocks, w06, w07 |
-| Clock slew | 60 ps at TT | w07: slice A 58.1 ps, top 28.1 ps; w06: slice B 56.5 ps | `signoff` clocks, w06, w07 |
-| Register arrival spread, slice | about 50 ps at SS | w07, revision A: 71.3 ps at SS, 42.6 ps at FF, extracted final database; revision B at global route (w07): 63.6 ps at SS | `make clock-report`, w07 |
-| Router markers, slice / top | none | 0 / 0 on revision A's final databases; w05 and w06 slice B 0 | `signoff` routing, w07 |
-| DRC, LVS | clean | slice and top (merged GDS): DRC 0 markers in the 258 rules run, LVS no open, short or missing label | `signoff` drc, lvs, w07 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | w07: slice 0.532%, top 1.005% (VDD, at u_slice1) | `signoff` ir, w07 |
-| SLVT share of cells | at most 28% | 24.4% (revision A's final databases) | `make check-vt`, w07 |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | 3,025 of 4,725, no stripe taken (revision A) | `make check-m7`, w07 |
-| Starting utilization | 49%, each region within 5 points | block 48.6%, slices 48.7%, west strip 53.0%, top 45.7% | `make check-utilization`, w07 |
-| Outline | 1.6:1 at 49% starting utilization | 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed | `signoff` goals, w07 |
-| Revision B | 5% of the height ceded, all else unchanged | slice from revision A's frozen scan-inserted netlist, with the tree of cf9a7aa and the grid of e4af7d2: SIGNOFF PASS (run w05, build of commit d2513fd), setup +15.6 ps (SS), hold +6.0 ps (FF), worst data slew 298.0 ps, port skew 45.0 ps, clock slew 56.5 ps; top routed with no marker on the views of an earlier slice, only north pins moved (run t12), not signed off | runs s19, w03 to w05, t12 |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass on RTL, and from four start states on the synthesized and final netlists of both levels of both revisions | `signoff` bench and gatesim, w07, w08 |
+| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6%, the same in both revisions | `signoff` coverage, w07, w08 |
+| Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20; the same in both revisions | `signoff` mutants, w07, w08 |
+| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 (8,000 planned), both revisions | `signoff` size, w07, w08 |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +7.4 ps (SS), hold +3.5 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack, w07, w08 |
+| Core and link clock, top | 1176 and 1600 ps | A: setup +129.1 ps (SS), hold +3.2 ps (FF, both modes); B: setup +109.0 ps (SS, output scan_out[12]), hold +3.2 ps (FF) | `signoff` slack, w07, w08 |
+| Flat timing, both levels | as above | revision A: setup +7.4 ps (slow func), hold +16.0 ps (slow) and +3.2 ps (fast, both modes); revision B: setup +15.6 ps (slow func), hold +4.3 ps (slow) and +3.2 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, w07, w08 |
+| Scan shift | 100 MHz | shift mode setup: slice +5.50 ns, top +5.45 ns (A), +5.40 ns (B) at SS; every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan`, w07, w08 |
+| Port skew at port registers | 5% of the period | slice A 37.4 ps, B 45.0 ps at SS (58.8 allowed); top A 8.0 / 23.1 ps, B 10.6 / 27.9 ps (core / link clock) | `signoff` clocks, w07, w08 |
+| Clock slew | 60 ps at TT | slice A 58.1 ps, B 56.5 ps; top A 28.1 ps, B 48.3 ps | `signoff` clocks, w07, w08 |
+| Register arrival spread, slice | about 50 ps at SS | A: 71.3 ps at SS, 42.6 ps at FF; B: 78.8 ps at SS, 71.1 ps at FF (extracted final databases) | `make clock-report`, w07, w08 |
+| Router markers, slice / top | none | 0 / 0 on the final databases of both revisions | `signoff` routing, w07, w08 |
+| DRC, LVS | clean | slice and top (merged GDS) of both revisions: DRC 0 markers in the 258 rules run, LVS no open, short or missing label | `signoff` drc, lvs, w07, w08 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.532% (both revisions); top A 1.005%, B 0.949% (VDD, over u_slice1) | `signoff` ir, w07, w08 |
+| SLVT share of cells | at most 28% | A 24.4%, B 24.6% | `make check-vt`, w07, w08 |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,025, B 3,027 of 4,725, no stripe taken | `make check-m7`, w07, w08 |
+| Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, top 45.7%; B: block 49.3%, slices 49.4%, top 45.7% | `make check-utilization`, w07, w08 |
+| Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals, w07, w08 |
+| Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions`, w08 |
 | CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
 
 ## Status
@@ -62,21 +70,30 @@ levels in both modes; the flow of both levels from synthesis to GDS, with
 scan insertion, power grids, a slice clock tree built from the placement
 of its registers and clock gates, global and detailed routing, an ECO
 stage, fill and the hand-off views; the project's own checks, each with
-its bad-input runs; and revision A, signed off from the clean rebuild of
-run w07 (commit 853ea5f).
+its bad-input runs; both revisions signed off at every level from one
+build folder (runs w07 and w08), with `signoff run --release` passing on
+every level of both revisions; the pin comparison of the two revisions; and the
+hand-off views of both revisions, built by the targets that `make views`
+runs.
 
 Open:
 
-- The design is not signed off as a whole, and release 1.0 has not
-  been made. Runs w06 and w07 signed off revision A's slice and top, and
-  run w06 revision B's slice. Not run with the present scripts: revision
-  B's top and its sign-off, the flat timing and checks of revision B,
-  the pin comparison, `make views` of both revisions, `signoff run
-  --release`, and `make signoff` to its end. On run w07's build
-  machine, about half as fast as run w06's, the stage times put `make
-  signoff` at about seven hours, over the six allowed; the slices' route
-  and ECO stages, about 4.3 hours there, run one at a time because each
-  takes 26 to 32 GB (runs/w07_rebuild_a.rst).
+- Release 1.0 has not been made. It is one `make signoff` from a clean
+  checkout, within six hours on the build machine, and that run has not
+  been made to its end. On the build machine of runs w07 and w08 (about
+  half as fast as run w06's) the measured stage times add up to about
+  seven and a half hours: the slices' route and ECO stages held the
+  router for 5.0 hours one after the other (revision A 3.0 hours, B 2.0
+  hours), since each takes 26 to 32 GB of the 47 GB
+  (runs/w07_rebuild_a.rst, runs/w08_release_b.rst). The sign-offs above
+  come from one build folder driven by its make targets over two
+  sessions, not from one `make signoff`, and revision B's top was built
+  again after its floorplan fix (commit 4a5694f) while every other stage
+  kept the inputs of commit 853ea5f. `make views` was not run as one
+  command on that folder; its targets were run one by one.
+- The slice's registers spread over 71.3 ps (A) and 78.8 ps (B) at SS by
+  the project's clock report, against the about 50 ps asked; sign-off's
+  port skew and clock slew pass in both revisions.
 - The ECO stage's clock-twin step drops the wires of the nets that the
   same session's flavor swaps touched: in run w07, 57 nets besides the
   twin's three, which the next round routes again with 792 nets around
@@ -101,9 +118,10 @@ Open:
   interface catches them. Some of that reasoning rests on small scripts
   that were not committed. Survivor 93 of run g04 is now caught by the
   standalone slice of the `core_reset` run (run m04).
-- Revision B's top was last routed in run t12, on the views of a slice
-  whose ECO route left two shorts. The pin comparison of the two
-  revisions passed on the hand-off abstracts of runs t11 and t12.
+- The top's route stage leaves the hold-swap timing report of an earlier
+  run (`route.swapped.timing.txt`) in place when it makes no swap, as in
+  revision B's top of run w08; the final stage's report is the one to
+  read.
 
 ## Building and testing
 
@@ -129,12 +147,13 @@ A's once A's scan-inserted netlist exists. The slices' route and ECO
 stages take a lock, because each holds about 26 GB, and each slice's
 sign-off run ends before its top's, whose levels check reads it. The
 route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
-`ECO_THREADS`), the other slice stages at eight and the top at four. A
-slice route takes 85 to 105 minutes (runs w02 to w04). Revision B's ECO
-stage took 50 minutes in run w05; revision A's took 65 minutes for its
-first route, 39 for its marker round and 18 for the twin's round. A
-full run has not been timed to its end; on run w07's build machine
-its stage times put it at about seven hours. `make views` builds the hand-off views of both revisions (GDS,
+`ECO_THREADS`), the other slice stages at eight and the top at four. On
+the build machine of runs w07 and w08 a slice route took 64 minutes (A)
+and 76 minutes (B); revision A's ECO stage took 50 minutes for its first
+route, 39 for its marker round and 25 for the twin's round, and revision
+B's 46 minutes with no further round. A full run has not been timed to
+its end; those stage times add up to about seven and a half hours.
+`make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
 Stage targets of each level: `synth-`, `floorplan-`, `scan-`, `pdn-`,
