@@ -785,6 +785,16 @@ The figure of 49.4% is below the 52.6% derived for revision B before run
 s16 because the frozen netlist no longer counts the synthesis buffers,
 which placement removes in both revisions.
 
+For the block, the project's utilization check (``make REVISION=B
+check-utilization``) on run w08's databases reads 49.3% for the block,
+49.4% for each slice and 45.7% for the top's rows (west strip 55.8%,
+east column without counted cells), within 5 points of each other as in
+revision A (48.6%, 48.7% and 45.7%, run w07). The east column is wider
+than revision A's for the pixel nets' vertical tracks, and the strip's
+row-less bands take its extra rows, so that strip and column hold
+revision A's 1,704.9 um2 of rows; before that change (commit 4a5694f)
+the top's rows read 43.7%, 5.5 points below the block.
+
 The top keeps its pixel pins where revision A has them, while revision
 B's north slice (MX) stands lower by twice the height that each slice
 cedes. Each east pin of revision B's slice is therefore placed 4.86 um
