@@ -61,7 +61,8 @@ listed in the following table. Revision A's stand in
 ``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
 Each Liberty view is written in an OpenROAD session with its corner
 alone loaded. Run w07 built revision A's views and run w08 revision
-B's, in the same build folder, by the targets that ``make views`` runs.
+B's, in the same build folder; ``make views`` on that folder then found
+every view up to date (run w08, section 6).
 
 ==============================  ==========================================
 File                            Contents

@@ -200,11 +200,36 @@ its own (run w07, section 3), which would spare A's third ECO route
 which run w07's first ECO route (3,021 s of the slice's full area) does
 not yet do.
 
-6. Not done
+6. make views on the finished build
+===================================
+
+At 05:04, with commit c72943b checked out in the build clone, ``make
+views`` ran as one command, under a watch that would have stopped it
+had any stage other than the scan-inserted netlist found changed
+inputs (the stamp files were copied aside first). Every slice stage's
+stamp found its inputs unchanged, and the top's targets were up to
+date::
+
+   make[1]: Nothing to be done for 'views-slice'.
+   make[1]: Nothing to be done for 'final-top'.
+   make[1]: Nothing to be done for 'views-top'.
+   make[1]: Nothing to be done for 'views-top-modes'.
+   inputs of scan_inserted changed
+   make[2]: Nothing to be done for 'views-slice-b'.
+   make[2]: Nothing to be done for 'views-top-b'.
+
+The scan-inserted netlist had been written by hand in run w07, so it had
+no stamp; its stage ran (13.9 s) and wrote a netlist equal byte for
+byte to the one revision B was built from (the same stage, run first in
+a separate folder, had given the same result). Revision B's slice stamps,
+which read that netlist's content, found nothing changed, and make
+exited 0.
+
+7. Not done
 ===========
 
-``make signoff`` and ``make views`` were not run as single commands;
-their targets were run one by one on this build folder. The trial of
+``make signoff`` was not run as a single command; its targets were run
+one by one on this build folder. The trial of
 section 2 used views of a global-route database and proves only that
 the scripts run. ``runs/w08/view_figures.py`` was run once on this
 build's views and not tried on a bad input; it is a record of the

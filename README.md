@@ -73,8 +73,10 @@ stage, fill and the hand-off views; the project's own checks, each with
 its bad-input runs; both revisions signed off at every level from one
 build folder (runs w07 and w08), with `signoff run --release` passing on
 every level of both revisions; the pin comparison of the two revisions; and the
-hand-off views of both revisions, built by the targets that `make views`
-runs.
+hand-off views of both revisions: `make views` on that build folder
+(run w08, commit c72943b) found every stage up to date, rewrote only the
+scan-inserted netlist, whose stamp had been missing, with the same
+content, and exited 0.
 
 Open:
 
@@ -89,8 +91,7 @@ Open:
   come from one build folder driven by its make targets over two
   sessions, not from one `make signoff`, and revision B's top was built
   again after its floorplan fix (commit 4a5694f) while every other stage
-  kept the inputs of commit 853ea5f. `make views` was not run as one
-  command on that folder; its targets were run one by one.
+  kept the inputs of commit 853ea5f.
 - The slice's registers spread over 71.3 ps (A) and 78.8 ps (B) at SS by
   the project's clock report, against the about 50 ps asked; sign-off's
   port skew and clock slew pass in both revisions.
