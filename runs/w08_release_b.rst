@@ -203,7 +203,8 @@ not yet do.
 6. make views on the finished build
 ===================================
 
-At 05:04, with commit c72943b checked out in the build clone, ``make
+At 05:04, with commit fa1ddff checked out in the build clone (the
+commits after it change documents and run records only), ``make
 views`` ran as one command, under a watch that would have stopped it
 had any stage other than the scan-inserted netlist found changed
 inputs (the stamp files were copied aside first). Every slice stage's

@@ -74,7 +74,8 @@ its bad-input runs; both revisions signed off at every level from one
 build folder (runs w07 and w08), with `signoff run --release` passing on
 every level of both revisions; the pin comparison of the two revisions; and the
 hand-off views of both revisions: `make views` on that build folder
-(run w08, commit c72943b) found every stage up to date, rewrote only the
+(run w08, commit fa1ddff; later commits change documents and run
+records only) found every stage up to date, rewrote only the
 scan-inserted netlist, whose stamp had been missing, with the same
 content, and exited 0.
 
