@@ -41,6 +41,9 @@ proc extract_and_read {odb spef} {
 # session wrote, and goes straight to round N
 set eco_round [expr {[info exists ::env(DSCD_ECO_ROUND)] ? $::env(DSCD_ECO_ROUND) : 0}]
 file delete $build_dir/$stage.resume
+if {!$eco_round} {
+  file delete $build_dir/$stage.twins
+}
 
 # ----------------------------------------------------------------------
 # Procedures that the repair, the marker rounds and the timing of the
@@ -124,8 +127,14 @@ proc stronger_clock_buffer {master slew bound} {
 # the driver moves to the twin, which is placed at that centre and then
 # legalized. In revision A's ECO of run w05 a BUFx12 SL leaf drove the
 # rate buffer's register file clocks and its pointer registers at up to
-# 63.0 ps. Returns the nets whose pins changed.
-proc twin_clock_driver {name index} {
+# 63.0 ps. Twins are numbered from the first free index, so that a later
+# session's twin takes no earlier one's name. Returns the nets whose pins
+# changed.
+proc twin_clock_driver {name} {
+  set index 0
+  while {[[block] findInst eco_clock_twin$index] ne "NULL"} {
+    incr index
+  }
   set inst [[block] findInst $name]
   set input ""
   set output ""
@@ -197,6 +206,67 @@ proc twin_clock_driver {name index} {
   puts [format "%s: %d of its %d loads behind %s at (%.1f, %.1f) um" $name [llength [lindex $groups $far]] \
     [llength $loads] $twin_name [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
   return [list [$input getNet] [$output getNet] $net]
+}
+
+# Twins of the named clock drivers in a session of their own, between an
+# incremental global route's start and end: every other cell keeps its
+# place, the twins are legalized, and the nets on the twins' pins lose
+# their wires and get new guides. Run in the session that had swapped
+# cells first, the same step left 57 more nets without wires, on the
+# pins of the swapped cells and near them (revision A, run w07), so it
+# runs at the start of the marker round's own session.
+proc twin_clock_drivers {names} {
+  global build_dir stage
+  if {![grt::have_routes]} {
+    error "the database holds no global routes for the twins' nets"
+  }
+  global_route -start_incremental
+  set states {}
+  foreach inst [[block] getInsts] {
+    dict set states [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set twin_nets {}
+  foreach name $names {
+    lappend twin_nets {*}[twin_clock_driver $name]
+  }
+  detailed_placement
+  check_legal
+  foreach inst [[block] getInsts] {
+    if {[dict exists $states [$inst getName]]} {
+      $inst setPlacementStatus [dict get $states [$inst getName]]
+    }
+  }
+  foreach net $twin_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/$stage.twin_congestion.rpt
+  set unwired 0
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+  puts "[llength $names] clock drivers twinned, [llength $twin_nets] nets on their pins, $unwired nets without wires"
+}
+
+# Clock drivers that no swap or size can make faster: already the
+# strongest buffer of the fastest flavor
+proc clock_drivers_to_twin {drivers} {
+  global clock_slew_limit
+  set names {}
+  dict for {name slew} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {[faster_master $master] eq "" && [stronger_clock_buffer $master $slew $clock_slew_limit] eq ""} {
+      lappend names $name
+    }
+  }
+  return $names
 }
 
 # Net names and boxes grown by radius (database units) of a router report
@@ -333,6 +403,21 @@ dict for {name slew} [clock_slew_drivers $build_dir/route.odb $build_dir/$stage.
 }
 puts "$clock_swaps clock drivers swapped to a faster flavor, $clock_resizes sized up"
 
+# Drivers that stay over the bound after the swaps and sizes, on the same
+# wires, and can get no faster, get their twins in the repair below, so
+# that the twins' nets are routed with the repair's. Found only after the
+# route, the twin of revision A's clkbuf_leaf_74_core_clk_regs (63.8 ps
+# on the route's wires as a BUFx12 L, over the limit as an SL after the
+# route) took a marker round of its own, 1,486 s (run w07).
+set early_twins {}
+if {$clock_swaps || $clock_resizes} {
+  write_db $build_dir/$stage.clock_swapped.odb
+  set early_twins [clock_drivers_to_twin [clock_slew_drivers $build_dir/$stage.clock_swapped.odb \
+    $build_dir/$stage.before_repair.spef $clock_bound $build_dir/$stage.clock_slew_swapped.rpt]]
+  file delete $build_dir/$stage.clock_swapped.odb
+}
+puts "[llength $early_twins] clock drivers get a twin before the route: $early_twins"
+
 sta::set_crpr_enabled 0
 unset_case_analysis [get_ports scan_en]
 read_tree_constraints flow
@@ -368,7 +453,7 @@ set stream [open $build_dir/route.drc.rpt]
 set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
 set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers
-                     && !$clock_resizes && !$slew_near}]
+                     && !$clock_resizes && !$slew_near && ![llength $early_twins]}]
 puts [format "%d drivers swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
   $swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
@@ -421,6 +506,11 @@ if {!$swap_only} {
   # left without guides and unrouted (revision B's ECO of run w04)
   set slew_changed [size_slew_drivers $slew_bound]
   puts [format "%d drivers sized up or nets split for pins over %.1f ps" [llength $slew_changed] $slew_bound]
+  # The twins are new cells and their loads' clock pins change nets, so
+  # the touched nets below include theirs
+  foreach name $early_twins {
+    twin_clock_driver $name
+  }
   sta::set_crpr_enabled 0
   unset_case_analysis [get_ports scan_en]
   read_tree_constraints flow
@@ -552,6 +642,13 @@ if {[dict size $touched]} {
 # ECO of run w04). This session writes STAGE.roundN.odb and
 # STAGE.resume with N in it, and the make recipe starts the next session.
 if {$eco_round} {
+  if {[file exists $build_dir/$stage.twins]} {
+    set stream [open $build_dir/$stage.twins]
+    set names [string trim [read $stream]]
+    close $stream
+    file delete $build_dir/$stage.twins
+    twin_clock_drivers $names
+  }
   file copy -force $build_dir/$stage.drc.rpt $build_dir/$stage.drc.round$eco_round.rpt
   lassign [read_markers $build_dir/$stage.drc.rpt $eco_marker_radius] marker_nets marker_boxes
   set violations [llength $marker_boxes]
@@ -677,51 +774,19 @@ if {$rerouted} {
 }
 set clock_slew_left [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]
 set clock_slews_left [dict size $clock_slew_left]
-# Drivers that no swap or size can make faster get twins, whose nets a
-# further session routes (see Marker rounds)
-set twin_drivers {}
-dict for {name slew} $clock_slew_left {
-  set master [get_property [get_cells $name] ref_name]
-  if {[faster_master $master] eq "" && [stronger_clock_buffer $master $slew $clock_slew_limit] eq ""} {
-    lappend twin_drivers $name
-  }
-}
+# Drivers that no swap or size can make faster get twins in the next
+# session, whose route takes their nets (see Marker rounds)
+set twin_drivers [clock_drivers_to_twin $clock_slew_left]
 if {[llength $twin_drivers] && $eco_round < $eco_marker_rounds} {
-  if {![grt::have_routes]} {
-    error "the database holds no global routes for the twins' nets"
-  }
-  global_route -start_incremental
-  set states {}
-  foreach inst [[block] getInsts] {
-    dict set states [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set twin_nets {}
-  foreach name $twin_drivers {
-    lappend twin_nets {*}[twin_clock_driver $name [llength $twin_nets]]
-  }
-  detailed_placement
-  check_legal
-  foreach inst [[block] getInsts] {
-    if {[dict exists $states [$inst getName]]} {
-      $inst setPlacementStatus [dict get $states [$inst getName]]
-    }
-  }
-  foreach net $twin_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_connect
-  global_route -end_incremental -congestion_report_file $build_dir/$stage.twin_congestion.rpt
   set next [expr {$eco_round + 1}]
   write_db $build_dir/$stage.round$next.odb
+  set stream [open $build_dir/$stage.twins w]
+  puts $stream $twin_drivers
+  close $stream
   set stream [open $build_dir/$stage.resume w]
   puts $stream $next
   close $stream
-  puts "[llength $twin_drivers] clock drivers twinned: their nets are routed in round $next, in a session of its own"
+  puts "[llength $twin_drivers] clock drivers to twin: the twins are made and routed in round $next, in a session of its own"
   exit 0
 }
 if {$clock_slews_left} {
