@@ -4,17 +4,22 @@
 # Both revisions rebuilt and signed off, side by side
 # ----------------------------------------------------------------------
 # Called by 'make signoff' from the repository root. Revision B's slice
-# starts from revision A's scan-inserted netlist and then builds beside
-# revision A. The detailed router takes about 26 GB in the route and
-# ECO stages, so those run one slice at a time under a lock (flow.mk). Each
-# top's sign-off reads its slice's passing run, so a slice's run comes
-# first, and revision B's top starts from revision A's top.
+# starts from revision A's scan-inserted netlist and builds to global
+# route beside revision A. The detailed router takes 26 to 32 GB in the
+# route and ECO stages, so those run one slice at a time under a lock
+# (flow.mk), in a fixed order: A's route and ECO, then B's. A's views,
+# top, sign-off and checks then run beside B's route and ECO at low
+# thread counts, and B's sign-off, which ends the run, at high ones.
+# Each top's sign-off reads its slice's passing run, so a slice's run
+# comes first, and revision B's top starts from revision A's top.
 set -u
 
 make_cmd=${MAKE:-make}
 signoff_cmd=${SIGNOFF:-signoff}
 python_cmd=${PYTHON_EXE:-python3}
-jobs=${SIGNOFF_JOBS:-3}
+# Sign-off jobs beside a router session, and after the last one
+jobs_beside=${SIGNOFF_JOBS_BESIDE:-3}
+jobs_alone=${SIGNOFF_JOBS_ALONE:-8}
 log_dir=build/signoff_all
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -36,9 +41,9 @@ build() {
   fi
 }
 
-# Verdict line of one level
+# Verdict line of one level: $3 sign-off jobs
 signoff_level() {
-  local level=$1 revision=$2 verdict
+  local level=$1 revision=$2 jobs=$3 verdict
   note "start signoff $level -j $jobs"
   "$signoff_cmd" run "signoff/$level.toml" -j "$jobs" --record --out "build/signoff/$level" \
     > "$log_dir/$level.log" 2>&1
@@ -48,17 +53,18 @@ signoff_level() {
   note "end signoff $level: $verdict"
 }
 
-# Project checks of one revision on its final databases and the
-# parasitics of its sign-off runs
+# Project checks of one revision on its final databases, then the flat
+# timing on the parasitics of its sign-off runs once both have ended
 checks_revision() {
-  local revision=$1
+  local revision=$1 top=$2 status=PASS
   note "start checks $revision"
-  if $make_cmd --no-print-directory -k REVISION="$revision" check-phys check-scan check-xprop-final \
-       flat-timing FLAT_SPEF=signoff > "$log_dir/checks_$revision.log" 2>&1; then
-    echo "$revision checks PASS" > "$log_dir/checks_$revision.verdict"
-  else
-    echo "$revision checks FAIL" > "$log_dir/checks_$revision.verdict"
-  fi
+  $make_cmd --no-print-directory -k REVISION="$revision" check-phys check-scan check-xprop-final \
+    > "$log_dir/checks_$revision.log" 2>&1 || status=FAIL
+  note "end checks $revision: $status; flat timing waits for $top's sign-off"
+  wait_for "$log_dir/$top.verdict"
+  $make_cmd --no-print-directory -k -j4 REVISION="$revision" flat-timing FLAT_SPEF=signoff \
+    >> "$log_dir/checks_$revision.log" 2>&1 || status=FAIL
+  echo "$revision checks $status" > "$log_dir/checks_$revision.verdict"
   note "end checks $revision: $(cat "$log_dir/checks_$revision.verdict")"
 }
 
@@ -71,48 +77,58 @@ wait_for() {
 # Revision A through placement, which gives B its netlist
 build slice_a scan-inserted-slice || exit 1
 
-# Revision B's slice, then its sign-off. Its make runs take revision A's
-# scan-inserted netlist and floorplan as built above (-o), since checking
-# their stamps would claim A's folder, which A's own run holds.
+# Revision B's slice to global route beside A, then, once A's ECO has
+# ended, its route, ECO, views and sign-off. Its make runs take revision
+# A's scan-inserted netlist and floorplan as built above (-o), since
+# checking their stamps would claim A's folder, which A's own run holds.
 frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/floorplan.odb")
 (
-  if build slice_b DSCD_REVISION=B "${frozen_a[@]}" final-slice &&
+  if build slice_b DSCD_REVISION=B "${frozen_a[@]}" grt-slice &&
+     { wait_for "$log_dir/slice_a.routed" "$log_dir/slice_a.failed"; [ -e "$log_dir/slice_a.routed" ]; } &&
+     build slice_b DSCD_REVISION=B "${frozen_a[@]}" final-slice &&
      build slice_b "${frozen_a[@]}" views-slice-b; then
     touch "$log_dir/slice_b.built"
-    signoff_level dscd_slice_b B
+    signoff_level dscd_slice_b B "$jobs_alone"
   else
     touch "$log_dir/slice_b.failed"
   fi
 ) &
 
-# Revision A's slice and its sign-off, beside A's top. The views take
-# the slice's final database only if it exists when make starts, so they
-# follow in a make run of their own.
+# Revision A's slice, then its views, sign-off, top and checks beside
+# B's route. The views take the slice's final database only if it exists
+# when make starts, so they follow in a make run of their own.
 revision_a=1
-if build slice_a final-slice && build slice_a views-slice; then
-  signoff_level dscd_slice A &
-  build top_a final-top views-top views-top-modes || revision_a=0
+if build slice_a final-slice; then
+  touch "$log_dir/slice_a.routed"
+  if build slice_a views-slice; then
+    signoff_level dscd_slice A "$jobs_beside" &
+    build top_a final-top views-top views-top-modes || revision_a=0
+  else
+    revision_a=0
+  fi
 else
+  touch "$log_dir/slice_a.failed"
   revision_a=0
 fi
 
 # A top's sign-off reads the slice's passing run
 if [ "$revision_a" = 1 ]; then
+  checks_revision A dscd_top &
   (
     wait_for "$log_dir/dscd_slice.verdict"
-    signoff_level dscd_top A
-    checks_revision A
+    signoff_level dscd_top A "$jobs_beside"
   ) &
 else
   echo "A build FAIL" > "$log_dir/build_A.verdict"
 fi
 
-# Revision B's top starts from A's top and B's slice views
+# Revision B's top starts from A's top and B's slice views, and its
+# sign-off follows B's slice's
 wait_for "$log_dir/slice_b.built" "$log_dir/slice_b.failed"
 if [ "$revision_a" = 1 ] && [ -e "$log_dir/slice_b.built" ] && build top_b views-top-b; then
+  checks_revision B dscd_top_b &
   wait_for "$log_dir/dscd_slice_b.verdict"
-  signoff_level dscd_top_b B
-  checks_revision B
+  signoff_level dscd_top_b B "$jobs_alone"
 else
   echo "B build FAIL" > "$log_dir/build_B.verdict"
 fi

@@ -94,6 +94,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$stage.spef
 }
 report_timing_summary $build_dir/$stage.extracted
+# A report of an earlier run's swaps would read as this run's
+file delete $build_dir/$stage.swapped.timing.txt $build_dir/$stage.swapped.paths.rpt
 set hold_swaps 0
 if {[worst_slack -min] < $route_hold_swap_margin} {
   set hold_swaps [swap_hold_paths $route_hold_swap_rounds $route_hold_swap_margin $route_hold_swap_setup]
