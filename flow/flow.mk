@@ -205,7 +205,8 @@ $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CL
 # of the marker round that follows, and the round runs in a session of
 # its own (flow/eco.tcl, Marker rounds)
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs
-	rm -f $(SLICE_DIR)/eco.resume $(SLICE_DIR)/eco.round*.odb
+	rm -f $(SLICE_DIR)/eco.resume $(SLICE_DIR)/eco.twins $(SLICE_DIR)/eco.round*.odb $(SLICE_DIR)/eco.round*.log $(SLICE_DIR)/eco.round*.time \
+	  $(SLICE_DIR)/eco.drc.round*.rpt
 	$(call slice_stage,eco,flow/eco.tcl,flock $(ROUTE_LOCK))
 	@while [ -e $(SLICE_DIR)/eco.resume ]; do \
 	  round=$$(cat $(SLICE_DIR)/eco.resume); \
