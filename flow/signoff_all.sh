@@ -78,15 +78,16 @@ wait_for() {
 build slice_a scan-inserted-slice || exit 1
 
 # Revision B's slice to global route beside A, then, once A's ECO has
-# ended, its route, ECO, views and sign-off. Its make runs take revision
-# A's scan-inserted netlist and floorplan as built above (-o), since
-# checking their stamps would claim A's folder, which A's own run holds.
+# ended, its route, ECO, views (four sessions at once) and sign-off. Its
+# make runs take revision A's scan-inserted netlist and floorplan as
+# built above (-o), since checking their stamps would claim A's folder,
+# which A's own run holds.
 frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/floorplan.odb")
 (
   if build slice_b DSCD_REVISION=B "${frozen_a[@]}" grt-slice &&
      { wait_for "$log_dir/slice_a.routed" "$log_dir/slice_a.failed"; [ -e "$log_dir/slice_a.routed" ]; } &&
      build slice_b DSCD_REVISION=B "${frozen_a[@]}" final-slice &&
-     build slice_b "${frozen_a[@]}" views-slice-b; then
+     build slice_b -j4 "${frozen_a[@]}" views-slice-b; then
     touch "$log_dir/slice_b.built"
     signoff_level dscd_slice_b B "$jobs_alone"
   else
@@ -98,9 +99,11 @@ frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/f
 # B's route. The views take the slice's final database only if it exists
 # when make starts, so they follow in a make run of their own.
 revision_a=1
-if build slice_a final-slice; then
+if build slice_a eco-slice; then
   touch "$log_dir/slice_a.routed"
-  if build slice_a views-slice; then
+fi
+if [ -e "$log_dir/slice_a.routed" ] && build slice_a final-slice; then
+  if build slice_a -j4 views-slice; then
     signoff_level dscd_slice A "$jobs_beside" &
     build top_a final-top views-top views-top-modes || revision_a=0
   else
