@@ -9,7 +9,8 @@
 # route and ECO stages, so those run one slice at a time under a lock
 # (flow.mk), in a fixed order: A's route and ECO, then B's. A's views,
 # top, sign-off and checks then run beside B's route and ECO at low
-# thread counts, and B's sign-off, which ends the run, at high ones.
+# priority and thread counts, and B's sign-off, which ends the run, at
+# high ones.
 # Each top's sign-off reads its slice's passing run, so a slice's run
 # comes first, and revision B's top starts from revision A's top.
 set -u
@@ -74,17 +75,26 @@ wait_for() {
   done
 }
 
+# Work that runs beside a router session yields the processor to it:
+# with revision A's sign-off (-j 4) and top route beside it at normal
+# priority, the first pass of revision B's ECO took 10.7 minutes in run
+# w09, against 8.4 in run w08. A subshell that starts with 'low' passes its priority on to
+# everything it starts.
+low() {
+  renice -n 19 -p "$BASHPID" > /dev/null
+}
+
 # Revision A through placement, which gives B its netlist
 build slice_a scan-inserted-slice || exit 1
 
-# Revision B's slice to global route beside A, then, once A's ECO has
-# ended, its route, ECO, views (four sessions at once) and sign-off. Its
-# make runs take revision A's scan-inserted netlist and floorplan as
-# built above (-o), since checking their stamps would claim A's folder,
-# which A's own run holds.
+# Revision B's slice to global route beside A, at low priority, then,
+# once A's ECO has ended, its route, ECO, views (four sessions at once)
+# and sign-off. Its make runs take revision A's scan-inserted netlist and
+# floorplan as built above (-o), since checking their stamps would claim
+# A's folder, which A's own run holds.
 frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/floorplan.odb")
 (
-  if build slice_b DSCD_REVISION=B "${frozen_a[@]}" grt-slice &&
+  if ( low; build slice_b DSCD_REVISION=B "${frozen_a[@]}" grt-slice ) &&
      { wait_for "$log_dir/slice_a.routed" "$log_dir/slice_a.failed"; [ -e "$log_dir/slice_a.routed" ]; } &&
      build slice_b DSCD_REVISION=B "${frozen_a[@]}" final-slice &&
      build slice_b -j4 "${frozen_a[@]}" views-slice-b; then
@@ -95,40 +105,41 @@ frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/f
   fi
 ) &
 
-# Revision A's slice, then its views, sign-off, top and checks beside
-# B's route. The views take the slice's final database only if it exists
-# when make starts, so they follow in a make run of their own.
-revision_a=1
+# Revision A's slice to the end of its ECO, which frees the router for B
 if build slice_a eco-slice; then
   touch "$log_dir/slice_a.routed"
-fi
-if [ -e "$log_dir/slice_a.routed" ] && build slice_a final-slice; then
-  if build slice_a -j4 views-slice; then
-    signoff_level dscd_slice A "$jobs_beside" &
-    build top_a final-top views-top views-top-modes || revision_a=0
-  else
-    revision_a=0
-  fi
 else
   touch "$log_dir/slice_a.failed"
-  revision_a=0
 fi
 
-# A top's sign-off reads the slice's passing run
-if [ "$revision_a" = 1 ]; then
-  checks_revision A dscd_top &
-  (
-    wait_for "$log_dir/dscd_slice.verdict"
-    signoff_level dscd_top A "$jobs_beside"
-  ) &
-else
-  echo "A build FAIL" > "$log_dir/build_A.verdict"
-fi
+# Then, beside B's route and ECO at low priority: A's final stage, its
+# views, sign-off, top and checks. The views take the slice's final
+# database only if it exists when make starts, so they follow in a make
+# run of their own. A top's sign-off reads the slice's passing run.
+(
+  low
+  if [ -e "$log_dir/slice_a.routed" ] && build slice_a final-slice && build slice_a -j4 views-slice; then
+    signoff_level dscd_slice A "$jobs_beside" &
+    if build top_a final-top views-top views-top-modes; then
+      touch "$log_dir/top_a.built"
+      checks_revision A dscd_top &
+      wait_for "$log_dir/dscd_slice.verdict"
+      signoff_level dscd_top A "$jobs_beside"
+    else
+      touch "$log_dir/top_a.failed"
+    fi
+  else
+    touch "$log_dir/top_a.failed"
+  fi
+  [ -e "$log_dir/top_a.built" ] || echo "A build FAIL" > "$log_dir/build_A.verdict"
+  wait
+) &
 
 # Revision B's top starts from A's top and B's slice views, and its
 # sign-off follows B's slice's
 wait_for "$log_dir/slice_b.built" "$log_dir/slice_b.failed"
-if [ "$revision_a" = 1 ] && [ -e "$log_dir/slice_b.built" ] && build top_b views-top-b; then
+wait_for "$log_dir/top_a.built" "$log_dir/top_a.failed"
+if [ -e "$log_dir/top_a.built" ] && [ -e "$log_dir/slice_b.built" ] && build top_b views-top-b; then
   checks_revision B dscd_top_b &
   wait_for "$log_dir/dscd_slice_b.verdict"
   signoff_level dscd_top_b B "$jobs_alone"
