@@ -7,10 +7,10 @@
 # starts from revision A's scan-inserted netlist and builds to global
 # route beside revision A. The detailed router takes 26 to 32 GB in the
 # route and ECO stages, so those run one slice at a time under a lock
-# (flow.mk), in a fixed order: A's route and ECO, then B's. A's views,
-# top, sign-off and checks then run beside B's route and ECO at low
-# priority and thread counts, and B's sign-off, which ends the run, at
-# high ones.
+# (flow.mk), in a fixed order: A's route and ECO, then B's. A's final
+# stage, views and top then run beside B's route and ECO at low
+# priority, and A's sign-off runs and checks once B's ECO has ended,
+# beside B's, at five jobs each.
 # Each top's sign-off reads its slice's passing run, so a slice's run
 # comes first, and revision B's top starts from revision A's top.
 set -u
@@ -18,9 +18,8 @@ set -u
 make_cmd=${MAKE:-make}
 signoff_cmd=${SIGNOFF:-signoff}
 python_cmd=${PYTHON_EXE:-python3}
-# Sign-off jobs beside a router session, and after the last one
-jobs_beside=${SIGNOFF_JOBS_BESIDE:-3}
-jobs_alone=${SIGNOFF_JOBS_ALONE:-8}
+# Sign-off jobs of each run; two run side by side at the end
+jobs=${SIGNOFF_JOBS:-5}
 log_dir=build/signoff_all
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -96,10 +95,14 @@ frozen_a=(-o "$PWD/build/dscd_slice/scan_inserted.v" -o "$PWD/build/dscd_slice/f
 (
   if ( low; build slice_b DSCD_REVISION=B "${frozen_a[@]}" grt-slice ) &&
      { wait_for "$log_dir/slice_a.routed" "$log_dir/slice_a.failed"; [ -e "$log_dir/slice_a.routed" ]; } &&
+     build slice_b DSCD_REVISION=B "${frozen_a[@]}" eco-slice; then
+    touch "$log_dir/slice_b.routed"
+  fi
+  if [ -e "$log_dir/slice_b.routed" ] &&
      build slice_b DSCD_REVISION=B "${frozen_a[@]}" final-slice &&
      build slice_b -j4 "${frozen_a[@]}" views-slice-b; then
     touch "$log_dir/slice_b.built"
-    signoff_level dscd_slice_b B "$jobs_alone"
+    signoff_level dscd_slice_b B "$jobs"
   else
     touch "$log_dir/slice_b.failed"
   fi
@@ -113,25 +116,26 @@ else
 fi
 
 # Then, beside B's route and ECO at low priority: A's final stage, its
-# views, sign-off, top and checks. The views take the slice's final
-# database only if it exists when make starts, so they follow in a make
-# run of their own. A top's sign-off reads the slice's passing run.
+# views and top. The views take the slice's final database only if it
+# exists when make starts, so they follow in a make run of their own.
+# A's sign-off and checks wait for B's ECO to end: beside it, revision
+# A's slice sign-off took the machine to 1.2 GB of free memory and was
+# stopped, so that the router would not be (run w09). A top's sign-off
+# reads the slice's passing run.
 (
   low
-  if [ -e "$log_dir/slice_a.routed" ] && build slice_a final-slice && build slice_a -j4 views-slice; then
-    signoff_level dscd_slice A "$jobs_beside" &
-    if build top_a final-top views-top views-top-modes; then
-      touch "$log_dir/top_a.built"
-      checks_revision A dscd_top &
-      wait_for "$log_dir/dscd_slice.verdict"
-      signoff_level dscd_top A "$jobs_beside"
-    else
-      touch "$log_dir/top_a.failed"
-    fi
+  if [ -e "$log_dir/slice_a.routed" ] && build slice_a final-slice && build slice_a -j4 views-slice &&
+     build top_a final-top views-top views-top-modes; then
+    touch "$log_dir/top_a.built"
+    wait_for "$log_dir/slice_b.routed" "$log_dir/slice_b.failed"
+    signoff_level dscd_slice A "$jobs" &
+    checks_revision A dscd_top &
+    wait_for "$log_dir/dscd_slice.verdict"
+    signoff_level dscd_top A "$jobs"
   else
     touch "$log_dir/top_a.failed"
+    echo "A build FAIL" > "$log_dir/build_A.verdict"
   fi
-  [ -e "$log_dir/top_a.built" ] || echo "A build FAIL" > "$log_dir/build_A.verdict"
   wait
 ) &
 
@@ -142,7 +146,7 @@ wait_for "$log_dir/top_a.built" "$log_dir/top_a.failed"
 if [ -e "$log_dir/top_a.built" ] && [ -e "$log_dir/slice_b.built" ] && build top_b views-top-b; then
   checks_revision B dscd_top_b &
   wait_for "$log_dir/dscd_slice_b.verdict"
-  signoff_level dscd_top_b B "$jobs_alone"
+  signoff_level dscd_top_b B "$jobs"
 else
   echo "B build FAIL" > "$log_dir/build_B.verdict"
 fi
