@@ -94,12 +94,12 @@ Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
 figures of the following table come from the final databases of one
-build: revision A's of run w07 (commit 853ea5f) and revision B's of run
-w08, which went on in the same build folder (its top from commit
-4a5694f).
+build folder: revision A's slice and both tops of run w09 (commit
+b655fee), and revision B's slice of run w08, which run w09 kept, since
+its ECO gave the same database.
 
 ======================  ========================  ========================
-Figure                  Revision A (w07)          Revision B (w08)
+Figure                  Revision A (w09)          Revision B (w09)
 ======================  ========================  ========================
 Die                     302.400 x 188.730 um      302.400 x 179.280 um
 Die area                57,072 um2                54,214 um2
@@ -119,8 +119,8 @@ slices therefore stand one strip step (0.432 um) further west than A's,
 which gives the column 97 vertical tracks. The strip's row-less bands
 take the column's extra rows, so that strip and column hold revision
 A's 1,704.9 um2 of rows for the same cells (45.7% starting utilization
-in both revisions). Revision B's top was routed with no marker in run
-w08.
+in both revisions). Revision B's top was routed with no marker in runs
+w08 and w09.
 
 4.2 Signal pins
 ---------------
@@ -173,9 +173,9 @@ revisions have the same 79 stripes over their full height.
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the stripe's last track. Revision A's abstract of run w07
+0.096 um from the stripe's last track. Revision A's abstract of run w09
 has 78 VDD and 79 VSS straps over the die's full height, and revision
-B's of run w08 79 of each over its height. The SoC connects them from its M8 grid.
+B's 79 of each over its height. The SoC connects them from its M8 grid.
 
 5.3 Power feed
 --------------
@@ -188,12 +188,13 @@ VSS in revision A's abstract of run t13) and the slice over its M6 straps (18 of
 w07 (revision A, commit 853ea5f) the slice dropped 0.53% (3.72 mV, at
 the rate buffer's register file) and the top 1.005% (7.03 mV of VDD, over
 u_slice1), with each slice drawing the 64.5 mW that its own run
-measured. These figures
+measured; run w09 read the same figures on its rebuilt databases. These figures
 leave out any drop along the M7 straps between the SoC's M8 straps, and
 the SRAMs' share rests on the 1.5 mW and 1.2 mW per macro of the
 requirements, so they are estimates until the SoC's M8 pitch is known.
 In run w08 revision B's slice dropped 0.532% (3.72 mV) and its top
-0.949% (6.64 mV of VDD, over u_slice1), with the same assumptions.
+0.949% (6.64 mV of VDD, over u_slice1), with the same assumptions, in
+runs w08 and w09.
 
 6. Timing views
 ===============
@@ -211,16 +212,16 @@ figures are given in the following table.
 ======================================  ===========  ===========  ===========
 Arc (ps)                                Slow         Typical      Fast
 ======================================  ===========  ===========  ===========
-Slice A, ``core_clk`` (w07)             298.4        230.4        191.6
-Top A, ``core_clk`` min / max (w07)     363.8/388.0  273.5/68.7   222.1/58.3
-Top A, ``link_clk`` min / max (w07)     154.8/198.6  117.1/152.3  95.8/125.9
-Slice B, ``core_clk`` (w08)             297.2        228.5        189.3
-Top B, ``core_clk`` min / max (w08)     348.0/388.2  260.7/72.3   211.4/61.8
-Top B, ``link_clk`` min / max (w08)     151.7/201.9  114.1/154.6  92.5/128.0
+Slice A, ``core_clk`` (w09)             297.7        229.7        190.9
+Top A, ``core_clk`` min / max (w09)     361.4/402.4  271.6/80.8   220.7/69.3
+Top A, ``link_clk`` min / max (w09)     155.2/205.1  117.7/158.0  96.5/131.1
+Slice B, ``core_clk`` (w08, w09)        297.2        228.5        189.3
+Top B, ``core_clk`` min / max (w09)     335.6/399.2  252.1/77.7   204.8/67.2
+Top B, ``link_clk`` min / max (w09)     158.2/199.0  119.5/152.5  97.3/125.9
 ======================================  ===========  ===========  ===========
 
 The figures are the arcs as ``write_timing_model`` wrote them
-(``runs/w08/view_figures.py``). At the typical and fast corners the
+(``runs/w08/view_figures.py``, run on run w09's build folder). At the typical and fast corners the
 top's ``core_clk`` minimum comes out above its maximum. Revision B's
 views rest on the final databases of both its levels. The kit's SRAM models have one
 typical view that serves every corner, so every slice figure that
@@ -269,8 +270,9 @@ section 6 states.
 ``make views`` writes the views of both revisions, revision A's under
 ``build/dscd_top/views`` and revision B's under
 ``build/dscd_top_b/views``. Each holds the files of the following table.
-Both revisions' views were built in one build folder, revision A's in
-run w07 and revision B's in run w08.
+Both revisions' views were built in one build folder: revision B's
+slice views in run w08, and revision A's slice views and both tops'
+views in run w09.
 
 ==========================  ==============================================
 File                        Contents

@@ -16,18 +16,23 @@ strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
 Every level of both revisions has SIGNOFF PASS from one build folder,
-and ``signoff run --release`` passed on every level of both revisions. Release 1.0 has
-not been made. Release 1.0 is one ``make signoff`` from a clean
-checkout that gives SIGNOFF PASS at every level of both revisions, with
-the flat timing, the project's checks and the pin comparison passing,
-within six hours on the build machine. No such run has ended: run w02
-was stopped after the slices' routes, and run w07 after revision A's
-placement, when the stage times of its build machine (about half as
-fast as run w06's) put the whole run over six hours. Revision A was
-then rebuilt by its own make targets in run w07 (commit 853ea5f), and
-run w08 finished revision B in the same build folder; its top was built
-again after a floorplan fix (commit 4a5694f). On that machine the
-measured stage times add up to about seven and a half hours.
+and ``signoff run --release`` passed on every level of both revisions
+on run w08's databases. Release 1.0 has not been made. Release 1.0 is
+one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at
+every level of both revisions, with the flat timing, the project's
+checks and the pin comparison passing, within six hours on the build
+machine. No such run has ended: run w02 was stopped after the slices'
+routes, and run w07 after revision A's placement, when the stage times
+of its build machine (about half as fast as run w06's) put the whole
+run over six hours. Revision A was then rebuilt by its own make targets
+in run w07 (commit 853ea5f), run w08 finished revision B in the same
+build folder (its top after a floorplan fix, commit 4a5694f), and run
+w09 ran both slices' ECO stages and every stage after them again with
+the ECO's clock twins made before its route (commit b655fee). Revision
+B's ECO gave the same database as in run w08, so its slice kept run
+w08's final database and views. On that machine the measured times,
+arranged as ``make signoff`` of commit 9a95fb8 runs them, add up to
+about eight hours.
 
 2. Sign-off verdicts
 ====================
@@ -37,20 +42,24 @@ The verdicts on record are given in the following table.
 ==========  ========  ================  ================================================
 Level       Revision  Verdict           Run and commit
 ==========  ========  ================  ================================================
-dscd_slice  A         SIGNOFF PASS      w07 (853ea5f); ``--release`` PASS in w08
-dscd_top    A         SIGNOFF PASS      w07 (853ea5f); ``--release`` PASS in w08
-dscd_slice  B         SIGNOFF PASS      w08 (853ea5f); ``--release`` PASS in w08
-dscd_top    B         SIGNOFF PASS      w08 (4a5694f); ``--release`` PASS in w08
+dscd_slice  A         SIGNOFF PASS      w09 (b655fee); ``--release`` PASS in w08 on w07's
+                                        database, not run on w09's
+dscd_top    A         SIGNOFF PASS      w09 (b655fee); ``--release`` PASS in w08 on w07's
+                                        database, not run on w09's
+dscd_slice  B         SIGNOFF PASS      w09 (b655fee), same database as w08;
+                                        ``--release`` PASS in w08
+dscd_top    B         SIGNOFF PASS      w09 (b655fee); ``--release`` PASS in w08 on w08's
+                                        database, not run on w09's
 ==========  ========  ================  ================================================
 
-Revision A's slice reads setup +7.4 ps at SS, hold +3.5 ps at FF, clock
-slew 58.1 ps at TT, port skew 37.4 ps and IR drop 0.532%; revision B's
+Revision A's slice reads setup +9.6 ps at SS, hold +2.7 ps at FF, clock
+slew 49.6 ps at TT, port skew 34.2 ps and IR drop 0.532%; revision B's
 slice setup +15.6 ps, hold +6.0 ps, clock slew 56.5 ps, port skew
-45.0 ps and IR drop 0.532%. Revision A's top reads setup +129.1 ps at
-SS, hold +3.2 ps at FF and IR drop 1.005%; revision B's top setup
-+109.0 ps, hold +3.2 ps and IR drop 0.949%. The flat timing passes for
+45.0 ps and IR drop 0.532%. Revision A's top reads setup +133.8 ps at
+SS, hold +1.7 ps at FF and IR drop 1.005%; revision B's top setup
++131.0 ps, hold +4.3 ps and IR drop 0.949%. The flat timing passes for
 revision A and revision B. The project's checks and the pin comparison
-pass on both revisions' final databases. The pending list
+pass on both revisions' final databases (all run w09). The pending list
 (``signoff/pending``) is empty.
 
 3. Hand-off views
@@ -60,9 +69,10 @@ pass on both revisions' final databases. The pending list
 listed in the following table. Revision A's stand in
 ``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
 Each Liberty view is written in an OpenROAD session with its corner
-alone loaded. Run w07 built revision A's views and run w08 revision
-B's, in the same build folder; ``make views`` on that folder then found
-every view up to date (run w08, section 6).
+alone loaded. Run w08 built revision B's slice views, and run w09
+revision A's slice views and both tops' views, in the same build
+folder. ``make views`` on that folder found every view up to date in run
+w08; it was not run again after run w09.
 
 ==============================  ==========================================
 File                            Contents
@@ -93,18 +103,22 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-``make signoff`` of both revisions within six  w07, w08
-hours on the build machine (about seven and
-a half hours at runs w07 and w08's stage
-times); release 1.0 waits for it
-the ECO's clock twin step drops the wires of   w06, w07
-57 nets that the same session's swaps
-touched (setup +19.2 to +7.4 ps on revision A)
-setup lost from global route to the routed    w02, w03, w08
+``make signoff`` of both revisions within six  w07, w08, w09
+hours on the build machine (about eight
+hours at the measured times, with the
+router's stages 4.8 hours one after the
+other); release 1.0 waits for it
+a sign-off run beside a slice ECO brings the   w09
+free memory near zero; the schedule now
+keeps them apart
+revision A's ECO needs a marker round for      w07, w09
+markers in one corner at the west edge
+(1,621 s in w09)
+setup lost from global route to the routed     w02, w03, w08
 slice (56 ps on revision B in w02, 18 ps on
 the new grid in w03 and w08)
-register spread of the slice at SS by the      w07, w08
-project's clock report: 71.3 ps (A), 78.8 ps
+register spread of the slice at SS by the      w08, w09
+project's clock report: 64.4 ps (A), 78.8 ps
 (B), about 50 ps asked
 two SRAMs 112.7 ps late behind one balance     w02
 buffer (revision A)

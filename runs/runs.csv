@@ -96,3 +96,10 @@ w08,2026-12-23,dscd_slice_b,route,8.2,0.0,-8.8,,0,,853ea5f
 w08,2026-12-23,dscd_slice_b,signoff,15.6,0.0,6.0,,0,,853ea5f
 w08,2026-12-23,dscd_top_b,signoff,109.0,0.0,3.2,,0,54214.3,4a5694f
 w08,2026-12-23,flat_b,signoff,15.6,0.0,3.2,,,,4a5694f
+w09,2026-12-23,dscd_slice,eco,9.6,0.0,2.7,,0,,b655fee
+w09,2026-12-23,dscd_slice,signoff,9.6,0.0,2.7,,0,,b655fee
+w09,2026-12-23,dscd_top,signoff,133.8,0.0,1.7,,0,57072.0,b655fee
+w09,2026-12-23,dscd_slice_b,signoff,15.6,0.0,6.0,,0,,b655fee
+w09,2026-12-23,dscd_top_b,signoff,131.0,0.0,4.3,,0,54214.3,b655fee
+w09,2026-12-23,flat,signoff,9.6,0.0,1.7,,,,b655fee
+w09,2026-12-23,flat_b,signoff,15.5,0.0,4.3,,,,b655fee

@@ -14,18 +14,18 @@ dscd_slice,bench_px1_narrow_line_extra,3
 dscd_slice,bench_px1_short_line_extra,6
 dscd_slice,bench_px1_wait_cycles,6
 dscd_slice,bench_sof_after_last_beat_link_cycles,1
-dscd_slice,cell_area_um2,9841.82
+dscd_slice,cell_area_um2,9842.35
 dscd_slice,core_area_um2,26719.9
 dscd_slice,die_area_um2,27111.1
 dscd_slice,excepted_endpoints,0
 dscd_slice,exceptions,2
-dscd_slice,hold_slack_ns,0.003502
+dscd_slice,hold_slack_ns,0.002712
 dscd_slice,period_ns,1.176
-dscd_slice,power_mw,64.4733
-dscd_slice,setup_slack_ns,0.0074
+dscd_slice,power_mw,64.479
+dscd_slice,setup_slack_ns,0.009601
 dscd_slice,synth_cells,73791
 dscd_slice,timed_endpoints,25628
-dscd_slice,wire_length_um,650545
+dscd_slice,wire_length_um,650224
 dscd_slice_b,bench_burst_room_waits,328
 dscd_slice_b,bench_bursts,2
 dscd_slice_b,bench_clocks_per_line,427
@@ -68,19 +68,19 @@ dscd_top,bench_px1_narrow_line_extra,3
 dscd_top,bench_px1_short_line_extra,6
 dscd_top,bench_px1_wait_cycles,6
 dscd_top,bench_sof_after_last_beat_link_cycles,1
-dscd_top,cell_area_um2,1003.57
+dscd_top,cell_area_um2,1003.03
 dscd_top,core_area_um2,56583.2
 dscd_top,die_area_um2,57072
 dscd_top,excepted_endpoints,1710
 dscd_top,exceptions,8
-dscd_top,hold_slack_ns,0.003228
+dscd_top,hold_slack_ns,0.00166
 dscd_top,max_delays_ns,11.176
 dscd_top,period_ns,1.176
-dscd_top,power_mw,130.559
-dscd_top,setup_slack_ns,0.129085
+dscd_top,power_mw,130.576
+dscd_top,setup_slack_ns,0.133836
 dscd_top,synth_cells,3562
 dscd_top,timed_endpoints,7502
-dscd_top,wire_length_um,45020
+dscd_top,wire_length_um,45443.8
 dscd_top_b,bench_burst_room_waits,328
 dscd_top_b,bench_bursts,2
 dscd_top_b,bench_clocks_per_line,427
@@ -96,16 +96,16 @@ dscd_top_b,bench_px1_narrow_line_extra,3
 dscd_top_b,bench_px1_short_line_extra,6
 dscd_top_b,bench_px1_wait_cycles,6
 dscd_top_b,bench_sof_after_last_beat_link_cycles,1
-dscd_top_b,cell_area_um2,1024.94
+dscd_top_b,cell_area_um2,1021.55
 dscd_top_b,core_area_um2,53733.7
 dscd_top_b,die_area_um2,54214.3
 dscd_top_b,excepted_endpoints,1710
 dscd_top_b,exceptions,8
-dscd_top_b,hold_slack_ns,0.003196
+dscd_top_b,hold_slack_ns,0.004317
 dscd_top_b,max_delays_ns,11.176
 dscd_top_b,period_ns,1.176
-dscd_top_b,power_mw,129.97
-dscd_top_b,setup_slack_ns,0.109032
+dscd_top_b,power_mw,129.975
+dscd_top_b,setup_slack_ns,0.130953
 dscd_top_b,synth_cells,3562
 dscd_top_b,timed_endpoints,7502
-dscd_top_b,wire_length_um,45376.6
+dscd_top_b,wire_length_um,45892.6

@@ -13,50 +13,55 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-Every level of both revisions has SIGNOFF PASS from one build folder:
-run w07 rebuilt revision A from a clean clone of commit 853ea5f, and run
-w08 went on in the same folder with revision B's slice (route, ECO,
-views; commit 853ea5f) and revision B's top, whose floorplan was
-changed in commit 4a5694f so that the utilization check passes.
-`signoff` gave SIGNOFF PASS for `dscd_slice` and `dscd_top` (w07) and
-for `dscd_slice_b` and `dscd_top_b` (w08), with an empty pending list,
-and `signoff run --release` passed on every level of both revisions. The project's
-checks (utilization, Vt share, free M7 tracks, pin edges, clock report,
-scan flush of both levels, four-state run on the final netlists) pass on
-both revisions' final databases (revision B's scan and four-state runs
-with the clock-gate models added in commit fa1ddff), and so do the flat
-timing of both revisions and the pin comparison of the two revisions'
-abstracts.
+Every level of both revisions has SIGNOFF PASS from one build folder.
+Run w07 rebuilt revision A from a clean clone of commit 853ea5f, run w08
+went on in the same folder with revision B's slice and top (B's top
+floorplan changed in commit 4a5694f), and run w09 pulled the folder to
+commit b655fee, whose only change to the flow is the slice ECO's clock
+twins (`flow/eco.tcl`): make then ran each slice's ECO stage and every
+stage after it again. Revision B's ECO gave a database byte for byte
+equal to run w08's, so B's slice kept its final database, GDS and
+views; revision A's slice and both tops are new. `signoff` gave SIGNOFF
+PASS for `dscd_slice`, `dscd_top`, `dscd_slice_b` and `dscd_top_b` in
+run w09, with an empty pending list. `signoff run --release` passed on
+every level of both revisions on run w08's databases (run w08) and was
+not run again on run w09's. The project's checks (utilization, Vt
+share, free M7 tracks, pin edges, clock report, scan flush of both
+levels, four-state run on the final netlists) pass on both revisions'
+final databases of run w09, and so do the flat timing of both revisions
+and the pin comparison of the two revisions' abstracts.
 Release 1.0 has not been made: `make signoff` has not run from a clean
-checkout to its end, and on this build machine its stage times add up
-to about seven and a half hours, over the six allowed (see Status). Unless a row
-names another run, revision A's figures come from run w07 (commit
-853ea5f) and revision B's from run w08, from their `signoff` reports and
+checkout to its end, and on this build machine its measured stage and
+sign-off times, arranged as its schedule runs them, add up to about
+eight hours, over the six allowed (see Status). Unless a row names
+another run, the figures come from run w09 (commit b655fee; later
+commits change the `make signoff` schedule, the ECO recipe's clean-up
+and the top route's stale report only), from its `signoff` reports and
 `make` checks. The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s, both revisions | `signoff` bench `test=workload` and goals, w07, w08 |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s, both revisions | `signoff` bench `test=workload` and goals |
 | Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
-| Decoded pixels | equal to the reference model | all twelve bench runs pass on RTL, and from four start states on the synthesized and final netlists of both levels of both revisions | `signoff` bench and gatesim, w07, w08 |
-| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6%, the same in both revisions | `signoff` coverage, w07, w08 |
-| Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20; the same in both revisions | `signoff` mutants, w07, w08 |
-| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 (8,000 planned), both revisions | `signoff` size, w07, w08 |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +7.4 ps (SS), hold +3.5 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack, w07, w08 |
-| Core and link clock, top | 1176 and 1600 ps | A: setup +129.1 ps (SS), hold +3.2 ps (FF, both modes); B: setup +109.0 ps (SS, output scan_out[12]), hold +3.2 ps (FF) | `signoff` slack, w07, w08 |
-| Flat timing, both levels | as above | revision A: setup +7.4 ps (slow func), hold +16.0 ps (slow) and +3.2 ps (fast, both modes); revision B: setup +15.6 ps (slow func), hold +4.3 ps (slow) and +3.2 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff`, w07, w08 |
-| Scan shift | 100 MHz | shift mode setup: slice +5.50 ns, top +5.45 ns (A), +5.40 ns (B) at SS; every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan`, w07, w08 |
-| Port skew at port registers | 5% of the period | slice A 37.4 ps, B 45.0 ps at SS (58.8 allowed); top A 8.0 / 23.1 ps, B 10.6 / 27.9 ps (core / link clock) | `signoff` clocks, w07, w08 |
-| Clock slew | 60 ps at TT | slice A 58.1 ps, B 56.5 ps; top A 28.1 ps, B 48.3 ps | `signoff` clocks, w07, w08 |
-| Register arrival spread, slice | about 50 ps at SS | A: 71.3 ps at SS, 42.6 ps at FF; B: 78.8 ps at SS, 71.1 ps at FF (extracted final databases) | `make clock-report`, w07, w08 |
-| Router markers, slice / top | none | 0 / 0 on the final databases of both revisions | `signoff` routing, w07, w08 |
-| DRC, LVS | clean | slice and top (merged GDS) of both revisions: DRC 0 markers in the 258 rules run, LVS no open, short or missing label | `signoff` drc, lvs, w07, w08 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.532% (both revisions); top A 1.005%, B 0.949% (VDD, over u_slice1) | `signoff` ir, w07, w08 |
-| SLVT share of cells | at most 28% | A 24.4%, B 24.6% | `make check-vt`, w07, w08 |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,025, B 3,027 of 4,725, no stripe taken | `make check-m7`, w07, w08 |
-| Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, top 45.7%; B: block 49.3%, slices 49.4%, top 45.7% | `make check-utilization`, w07, w08 |
-| Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals, w07, w08 |
-| Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions`, w08 |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass on RTL, and from four start states on the synthesized and final netlists of both levels of both revisions | `signoff` bench and gatesim |
+| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6%, the same in both revisions | `signoff` coverage |
+| Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20; the same in both revisions | `signoff` mutants |
+| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 (8,000 planned), both revisions | `signoff` size |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +9.6 ps (SS), hold +2.7 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack |
+| Core and link clock, top | 1176 and 1600 ps | A: setup +133.8 ps (SS, in_sof into u_credit), hold +1.7 ps (FF, both modes); B: setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
+| Flat timing, both levels | as above | revision A: setup +9.6 ps (slow func), hold +14.3 ps (slow) and +1.7 ps (fast, both modes); revision B: setup +15.5 ps (slow func), hold +15.7 ps (slow) and +4.3 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
+| Scan shift | 100 MHz | shift mode setup: slice +5.50 ns (A), +5.46 ns (B), top +5.43 ns (both) at SS; every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
+| Port skew at port registers | 5% of the period | slice A 34.2 ps, B 45.0 ps at SS (58.8 allowed); top A 18.8 / 30.0 ps, B 27.1 / 21.8 ps (core / link clock) | `signoff` clocks |
+| Clock slew | 60 ps at TT | slice A 49.6 ps, B 56.5 ps; top A 26.4 ps, B 43.4 ps | `signoff` clocks |
+| Register arrival spread, slice | about 50 ps at SS | A: 64.4 ps at SS, 41.1 ps at FF; B: 78.8 ps at SS, 71.1 ps at FF (extracted final databases) | `make clock-report` |
+| Router markers, slice / top | none | 0 / 0 on the final databases of both revisions | `signoff` routing |
+| DRC, LVS | clean | slice and top (merged GDS) of both revisions: DRC 0 markers in the 258 rules run, LVS no open, short or missing label | `signoff` drc, lvs |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.532% (both revisions); top A 1.005%, B 0.949% (VDD, over u_slice1) | `signoff` ir |
+| SLVT share of cells | at most 28% | A 24.4%, B 24.7% | `make check-vt` |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,027, B 3,022 of 4,725, no stripe taken | `make check-m7` |
+| Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, top 45.7%; B: block 49.3%, slices 49.4%, top 45.7% | `make check-utilization` |
+| Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals |
+| Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions` |
 | CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
 
 ## Status
@@ -71,8 +76,11 @@ scan insertion, power grids, a slice clock tree built from the placement
 of its registers and clock gates, global and detailed routing, an ECO
 stage, fill and the hand-off views; the project's own checks, each with
 its bad-input runs; both revisions signed off at every level from one
-build folder (runs w07 and w08), with `signoff run --release` passing on
-every level of both revisions; the pin comparison of the two revisions; and the
+build folder (runs w07 to w09), with `signoff run --release` passing on
+every level of both revisions on run w08's databases; the ECO's clock
+twins made before its route, so that revision A's ECO no longer needs a
+twin's round (run w09, 1,184 s less); the pin comparison of the two
+revisions; and the
 hand-off views of both revisions: `make views` on that build folder
 (run w08, commit fa1ddff; later commits change documents and run
 records only) found every stage up to date, rewrote only the
@@ -83,26 +91,29 @@ Open:
 
 - Release 1.0 has not been made. It is one `make signoff` from a clean
   checkout, within six hours on the build machine, and that run has not
-  been made to its end. On the build machine of runs w07 and w08 (about
-  half as fast as run w06's) the measured stage times add up to about
-  seven and a half hours: the slices' route and ECO stages held the
-  router for 5.0 hours one after the other (revision A 3.0 hours, B 2.0
-  hours), since each takes 26 to 32 GB of the 47 GB
-  (runs/w07_rebuild_a.rst, runs/w08_release_b.rst). The sign-offs above
-  come from one build folder driven by its make targets over two
-  sessions, not from one `make signoff`, and revision B's top was built
-  again after its floorplan fix (commit 4a5694f) while every other stage
-  kept the inputs of commit 853ea5f.
-- The slice's registers spread over 71.3 ps (A) and 78.8 ps (B) at SS by
+  been made to its end. On the build machine of runs w07 to w09 (about
+  half as fast as run w06's) the measured times, arranged as the
+  schedule of commit 9a95fb8 runs them, add up to about eight hours: the
+  slices' route and ECO stages hold the router for 4.8 hours one after
+  the other (revision A 2.6 hours, B 2.1 hours), since each takes 26 to
+  32 GB of the 47 GB, and the four sign-off runs, revision B's top, the
+  checks and the flat timing after B's ECO took 1.9 hours in run w09.
+  Run w09 also showed that a sign-off run beside a slice ECO brings the
+  free memory near zero (record of run w09). The sign-offs above come
+  from one build folder driven by its make targets over three sessions,
+  not from one `make signoff`.
+- The slice's registers spread over 64.4 ps (A) and 78.8 ps (B) at SS by
   the project's clock report, against the about 50 ps asked; sign-off's
   port skew and clock slew pass in both revisions.
-- The ECO stage's clock-twin step drops the wires of the nets that the
-  same session's flavor swaps touched: in run w07, 57 nets besides the
-  twin's three, which the next round routes again with 792 nets around
-  them, and setup fell from +19.2 to +7.4 ps at SS on revision A's
-  slice. The same step in a session of its own left only the twin's
-  three nets without wires. Moving the twin step into a session of its
-  own restages the slice's ECO and has not been done.
+- Revision A's ECO needs a marker round (1,621 s in run w09) for its
+  first route's markers, which lie in one corner of 6 x 14 um at the
+  west edge, where `u_pps_regs` packs 1,122 cells and 93 port pins (runs
+  w07 and w09). A fence that frees that corner in the first session was
+  not tried.
+- In run w09 revision A's top route stage read a setup WNS of -952.0 ps
+  in its own session after its three hold swaps, while its 20 worst
+  paths of each group were met; its final stage and sign-off read
+  +27.9 ps and +133.8 ps. The cause was not analysed.
 - In run w02 revision B's slice lost 56 ps of setup between global route
   and the extracted route, on paths into the SRAMs' `ce_in`. On the new
   grid of run w03 the same placement and tree lost 18 ps, and the cause
@@ -120,10 +131,9 @@ Open:
   interface catches them. Some of that reasoning rests on small scripts
   that were not committed. Survivor 93 of run g04 is now caught by the
   standalone slice of the `core_reset` run (run m04).
-- The top's route stage leaves the hold-swap timing report of an earlier
-  run (`route.swapped.timing.txt`) in place when it makes no swap, as in
-  revision B's top of run w08; the final stage's report is the one to
-  read.
+- Commits after b655fee (the `make signoff` schedule, the ECO recipe's
+  removal of an earlier run's round files, the top route stage's removal
+  of an earlier run's swap report) have not run in a build.
 
 ## Building and testing
 
@@ -144,17 +154,24 @@ netlist.
 checkout to their final databases and GDS, runs `signoff` on each level
 with `--record`, then the project's checks of each revision and the
 comparison of the two revisions' pins, and ends with one verdict line
-each (`flow/signoff_all.sh`). Revision B's slice builds beside revision
-A's once A's scan-inserted netlist exists. The slices' route and ECO
-stages take a lock, because each holds about 26 GB, and each slice's
-sign-off run ends before its top's, whose levels check reads it. The
+each (`flow/signoff_all.sh`). The slices' route and ECO stages take a
+lock, because each holds 26 to 32 GB of the build machine's 47, and run
+in a fixed order: revision A's route and ECO, then revision B's, whose
+slice builds to global route beside A's once A's scan-inserted netlist
+exists. Revision A's final stage, views and top then run beside B's
+route and ECO at low priority, and A's sign-off runs and checks wait for
+B's ECO to end, since a sign-off run and the ECO's router do not fit in
+the memory together; the four sign-off runs take five jobs each, two
+side by side. Each slice's sign-off run ends before its top's, whose
+levels check reads it. The
 route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
-`ECO_THREADS`), the other slice stages at eight and the top at four. On
-the build machine of runs w07 and w08 a slice route took 64 minutes (A)
-and 76 minutes (B); revision A's ECO stage took 50 minutes for its first
-route, 39 for its marker round and 25 for the twin's round, and revision
-B's 46 minutes with no further round. A full run has not been timed to
-its end; those stage times add up to about seven and a half hours.
+`ECO_THREADS`), the other slice stages at eight and the top at four.
+On the build machine of runs w07 to w09 a slice route took 64 minutes
+(A) and 76 minutes (B); revision A's ECO stage took 68 minutes for its
+first route and 27 for its marker round (run w09), and revision B's 46
+minutes with no further round (run w08). The schedule of commit 9a95fb8
+has not run to its end; the measured stage and sign-off times add up to
+about seven and a half hours on this machine (record of run w09).
 `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
