@@ -10,8 +10,9 @@ w09: clock twins before the ECO's route, both revisions rebuilt
 
 Run w09 went on in the build folder of runs w07 and w08 (a clone of the
 repository under ``/var/cache``, 15 cores of a 2.0 GHz EPYC, 47 GB),
-pulled to commit b655fee. That commit changes only ``flow/eco.tcl``, so
-the content stamps found every slice stage up to the route unchanged,
+pulled from commit fa1ddff to commit b655fee. Of the flow's files those
+commits change only ``flow/eco.tcl``, so the content stamps found every
+slice stage up to the route unchanged,
 and each slice's ECO stage and everything after it ran again: both
 slices' ECO and final stages, their views, both revisions' tops and all
 four sign-off runs. Every figure below was read from this run's logs,

@@ -101,7 +101,8 @@ Open:
   Run w09 also showed that a sign-off run beside a slice ECO brings the
   free memory near zero (record of run w09). The sign-offs above come
   from one build folder driven by its make targets over three sessions,
-  not from one `make signoff`.
+  not from one `make signoff`. `signoff run --release` has not run on
+  run w09's databases of revision A's slice and both tops.
 - The slice's registers spread over 64.4 ps (A) and 78.8 ps (B) at SS by
   the project's clock report, against the about 50 ps asked; sign-off's
   port skew and clock slew pass in both revisions.
