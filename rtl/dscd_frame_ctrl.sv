@@ -65,6 +65,7 @@ module dscd_frame_ctrl
   logic              dropped_sample;
   logic              busy_last;
   logic              fifo_live;
+  logic              fifo_reset_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,6 +80,7 @@ module dscd_frame_ctrl
       dropped_sample     <= 1'b0;
       busy_last          <= 1'b0;
       fifo_live          <= 1'b0;
+      fifo_reset_seen    <= 1'b0;
     end else begin
       vsync_sample       <= frm_vsync;
       vsync_last         <= vsync_sample;
@@ -90,7 +92,8 @@ module dscd_frame_ctrl
       excess_sample      <= err_excess;
       dropped_sample     <= beat_dropped;
       busy_last          <= sts_busy;
-      fifo_live          <= fifo_rst_n;
+      fifo_live          <= fifo_rst_n && fifo_reset_seen;
+      fifo_reset_seen    <= fifo_reset_seen || !fifo_rst_n;
     end
   end
 
@@ -164,7 +167,10 @@ module dscd_frame_ctrl
   // ----------------------------------------------------------------------
   logic link_reset;
 
-  // The FIFO side reset without the core reset is a link reset alone
+  // The FIFO side reset without the core reset is a link reset alone. A
+  // core reset reaches the FIFO side through the link clock and can end
+  // after frame control's reset has, so the FIFO side counts as live only
+  // once its own part of that reset has been seen.
   assign link_reset = fifo_live && !fifo_rst_n;
 
   always_ff @(posedge clk) begin

@@ -24,14 +24,14 @@ module dscd_rate_buffer (
   output logic         pps_first,
   output logic [127:0] pps_data,
 
-  output logic [47:0]  word_first,
-  output logic [47:0]  word_second,
-  output logic [1:0]   words_ready,
-  input  logic [1:0]   words_taken,
+  output logic [5:0][47:0] words,
+  output logic [2:0]   words_ready,
+  input  logic [2:0]   words_taken,
   output logic         stream_empty
 );
 
-  localparam int PREFETCH = 4;
+  localparam int PREFETCH = 8;
+  localparam int SHOWN    = 6;
 
   // ----------------------------------------------------------------------
   // Input register
@@ -101,17 +101,16 @@ module dscd_rate_buffer (
   logic        read_pending;
   logic        read_upper;
   logic [63:0] read_data;
-  logic [2:0]  prefetch_count;
-  logic [1:0]  pops;
-  logic [2:0]  push_slot;
+  logic [3:0]  prefetch_count;
+  logic [2:0]  pops;
+  logic [3:0]  push_slot;
 
   // A read is issued when its entry will find a free slot, counting the
-  // head entries that the words taken in this cycle leave behind. A frame
-  // start takes six words in three cycles, which a queue that refills only
-  // after a slot is free cannot supply.
+  // head entries that the words taken in this cycle leave behind, so that
+  // a burst of words at a slice start finds the queue full.
   assign write_enable = (write_upper | write_lower) & !flush;
   assign read_enable  = (read_pointer != write_pointer)
-                      & ({1'b0, push_slot} + {3'd0, read_pending} < 4'(PREFETCH))
+                      & ({1'b0, push_slot} + {4'd0, read_pending} < 5'(PREFETCH))
                       & !flush;
 
   dscd_sram_rb u_sram (
@@ -146,36 +145,42 @@ module dscd_rate_buffer (
   logic [63:0]  prefetch_data  [PREFETCH];
   logic         prefetch_upper [PREFETCH];
   logic [1:0]   phase;
-  logic [191:0] window;
+  logic [383:0] window;
   logic [7:0]   offset;
-  logic         touch;
+  logic [1:0]   touches;
 
   // Mux words start 48 bits apart, so the offset in the head word cycles
   // 0, 48, 32, 16, and each word taken steps the phase back by one.
-  assign offset      = {2'd0, phase, 4'd0};
-  assign window      = {prefetch_data[0], prefetch_data[1], prefetch_data[2]};
-  assign word_first  = window[8'd191 - offset -: 48];
-  assign word_second = window[8'd143 - offset -: 48];
+  assign offset = {2'd0, phase, 4'd0};
 
   always_comb begin
-    case (phase)
-      2'd0:    words_ready = (prefetch_count >= 3'd2) ? 2'd2 : (prefetch_count != 3'd0) ? 2'd1 : 2'd0;
-      2'd1:    words_ready = (prefetch_count >= 3'd2) ? 2'd2 : (prefetch_count != 3'd0) ? 2'd1 : 2'd0;
-      2'd2:    words_ready = (prefetch_count >= 3'd2) ? 2'd2 : 2'd0;
-      default: words_ready = (prefetch_count >= 3'd3) ? 2'd2 : (prefetch_count >= 3'd2) ? 2'd1 : 2'd0;
-    endcase
+    for (int slot = 0; slot < SHOWN; slot++)
+      window[383 - 64 * slot -: 64] = prefetch_data[slot];
+    for (int k = 0; k < SHOWN; k++)
+      words[k] = window[9'd383 - {1'b0, offset} - 9'(48 * k) -: 48];
   end
 
-  // Head words left behind by the words taken, and the first bit of a beat
-  // read for the first time
+  // Whole words held past the offset, at most the six the window shows
+  always_comb begin
+    int held_bits;
+    held_bits   = 64 * int'(prefetch_count) - 16 * int'(phase);
+    words_ready = 3'(SHOWN);
+    if (held_bits < 48 * SHOWN)
+      words_ready = (held_bits < 0) ? 3'd0 : 3'(held_bits / 48);
+  end
+
+  // Head words left behind by the words taken, and the beats whose first
+  // bit is read for the first time
   always_comb begin
     logic [8:0] consumed;
     consumed = {1'b0, offset} + 9'(48 * int'(words_taken));
-    pops     = 2'(consumed >> 6);
-    touch    = (words_taken != 2'd0)
-             & (((phase == 2'd0) & prefetch_upper[0])
-               | ((consumed > 9'd64) & prefetch_upper[1])
-               | ((consumed > 9'd128) & prefetch_upper[2]));
+    pops     = 3'(consumed >> 6);
+    touches  = '0;
+    if (words_taken != 3'd0 && phase == 2'd0 && prefetch_upper[0])
+      touches = touches + 2'd1;
+    for (int slot = 1; slot < SHOWN; slot++)
+      if (consumed > 9'(64 * slot) && prefetch_upper[slot])
+        touches = touches + 2'd1;
   end
 
   assign push_slot = prefetch_count - {1'b0, pops};
@@ -190,17 +195,18 @@ module dscd_rate_buffer (
     logic        moved_upper;
 
     assign fill = read_pending & (push_slot == slot);
-    assign load = (pops != 2'd0) | fill;
+    assign load = (pops != 3'd0) | fill;
 
-    if (slot + 2 < PREFETCH) begin : g_two
-      assign moved_data  = pops[1] ? prefetch_data[slot + 2] : prefetch_data[slot + 1];
-      assign moved_upper = pops[1] ? prefetch_upper[slot + 2] : prefetch_upper[slot + 1];
-    end else if (slot + 1 < PREFETCH) begin : g_one
-      assign moved_data  = prefetch_data[slot + 1];
-      assign moved_upper = prefetch_upper[slot + 1];
-    end else begin : g_none
-      assign moved_data  = read_data;
-      assign moved_upper = read_upper;
+    // Shift by the head words left behind
+    always_comb begin
+      moved_data  = read_data;
+      moved_upper = read_upper;
+      for (int step = 1; step < SHOWN; step++) begin
+        if (slot + step < PREFETCH && pops == 3'(step)) begin
+          moved_data  = prefetch_data[(slot + step) % PREFETCH];
+          moved_upper = prefetch_upper[(slot + step) % PREFETCH];
+        end
+      end
     end
 
     dscd_clock_gate u_gate (
@@ -224,13 +230,13 @@ module dscd_rate_buffer (
       prefetch_count <= '0;
       phase          <= '0;
     end else begin
-      prefetch_count <= push_slot + {2'd0, read_pending};
-      phase          <= phase - words_taken;
+      prefetch_count <= push_slot + {3'd0, read_pending};
+      phase          <= phase - 2'(words_taken);
     end
   end
 
   assign stream_empty = !(hold_valid & !hold_pps) & (read_pointer == write_pointer)
-                      & !read_pending & (words_ready == 2'd0);
+                      & !read_pending & (words_ready == 3'd0);
 
   // ----------------------------------------------------------------------
   // Credits and excess beats
@@ -249,7 +255,7 @@ module dscd_rate_buffer (
   // that the read decision stays out of the credit sums.
   assign credit_read   = read_pending & !read_upper;
   assign held_sum      = held + {6'd0, write_upper} - {6'd0, credit_read};
-  assign untouched_sum = untouched + {6'd0, write_upper} - {6'd0, touch};
+  assign untouched_sum = untouched + {6'd0, write_upper} - {5'd0, touches};
   assign credits_sum   = credits_owed + {7'd0, credit_read} + {7'd0, drop_beat}
                        + (flush ? {1'b0, held_sum} : 8'd0);
   assign excess_sum    = excess_owed + {7'd0, drop_beat & beat_excess}

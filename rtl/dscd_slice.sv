@@ -60,10 +60,9 @@ module dscd_slice (
   logic [127:0] pps_data;
   logic         pps_done;
   logic         pps_supported;
-  logic [47:0]  word_first;
-  logic [47:0]  word_second;
-  logic [1:0]   words_ready;
-  logic [1:0]   words_taken;
+  logic [5:0][47:0] words;
+  logic [2:0]   words_ready;
+  logic [2:0]   words_taken;
   logic         stream_empty;
 
   dscd_rate_buffer u_rate_buffer (
@@ -84,8 +83,7 @@ module dscd_slice (
     .pps_valid     (pps_valid),
     .pps_first     (pps_first),
     .pps_data      (pps_data),
-    .word_first    (word_first),
-    .word_second   (word_second),
+    .words         (words),
     .words_ready   (words_ready),
     .words_taken   (words_taken),
     .stream_empty  (stream_empty)
@@ -234,7 +232,8 @@ module dscd_slice (
   logic [2:0] request;
   logic [2:0] push;
   logic [2:0] push_two;
-  logic [2:0] push_from_second;
+  logic [2:0][47:0] push_first;
+  logic [2:0][47:0] push_second;
 
   dscd_ssm_demux u_demux (
     .clk              (core_clk),
@@ -244,11 +243,13 @@ module dscd_slice (
     .slice_last       (slice_last),
     .frame_last       (frame_last),
     .request          (request),
+    .words            (words),
     .words_ready      (words_ready),
     .words_taken      (words_taken),
     .push             (push),
     .push_two         (push_two),
-    .push_from_second (push_from_second),
+    .push_first       (push_first),
+    .push_second      (push_second),
     .busy             (demux_busy)
   );
 
@@ -281,9 +282,8 @@ module dscd_slice (
     .ich_in           (1'b0),
     .push             (push[0]),
     .push_two         (push_two[0]),
-    .push_from_second (push_from_second[0]),
-    .word_first       (word_first),
-    .word_second      (word_second),
+    .word_first       (push_first[0]),
+    .word_second      (push_second[0]),
     .ready            (ready[0]),
     .request          (request[0]),
     .used_bits        (used_y),
@@ -311,9 +311,8 @@ module dscd_slice (
     .ich_in           (ich_y),
     .push             (push[1]),
     .push_two         (push_two[1]),
-    .push_from_second (push_from_second[1]),
-    .word_first       (word_first),
-    .word_second      (word_second),
+    .word_first       (push_first[1]),
+    .word_second      (push_second[1]),
     .ready            (ready[1]),
     .request          (request[1]),
     .used_bits        (used_co),
@@ -341,9 +340,8 @@ module dscd_slice (
     .ich_in           (ich_y),
     .push             (push[2]),
     .push_two         (push_two[2]),
-    .push_from_second (push_from_second[2]),
-    .word_first       (word_first),
-    .word_second      (word_second),
+    .word_first       (push_first[2]),
+    .word_second      (push_second[2]),
     .ready            (ready[2]),
     .request          (request[2]),
     .used_bits        (used_cg),

@@ -3,26 +3,30 @@
 // Substream demultiplexer of the mux words
 // ----------------------------------------------------------------------
 module dscd_ssm_demux (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  input  logic       start,
-  input  logic       decode,
-  input  logic       slice_last,
-  input  logic       frame_last,
-  input  logic [2:0] request,
+  input  logic             start,
+  input  logic             decode,
+  input  logic             slice_last,
+  input  logic             frame_last,
+  input  logic [2:0]       request,
 
-  input  logic [1:0] words_ready,
-  output logic [1:0] words_taken,
-  output logic [2:0] push,
-  output logic [2:0] push_two,
-  output logic [2:0] push_from_second,
-  output logic       busy
+  input  logic [5:0][47:0] words,
+  input  logic [2:0]       words_ready,
+  output logic [2:0]       words_taken,
+  output logic [2:0]       push,
+  output logic [2:0]       push_two,
+  output logic [2:0][47:0] push_first,
+  output logic [2:0][47:0] push_second,
+  output logic             busy
 );
 
-  // Three words per substream at most, one of them left from the slice before
-  localparam int DEPTH = 9;
+  // Two words per substream at most are owed when a slice ends, and six
+  // start words follow them.
+  localparam int DEPTH = 12;
   localparam int SPAN  = DEPTH + 3;
+  localparam int TAKE  = 6;
 
   localparam logic [1:0] DISCARD = 2'd3;
 
@@ -35,8 +39,16 @@ module dscd_ssm_demux (
   logic [1:0] new_entry [3];
   logic [1:0] new_count;
   logic [1:0] combined [SPAN];
-  logic [3:0] waiting;
+  logic [4:0] waiting;
+  logic       boundary;
+  logic       next_slice;
 
+  assign boundary   = decode & slice_last;
+  assign next_slice = boundary & !frame_last;
+
+  // At a slice end every word still owed to the old slice is read and
+  // dropped, and the next slice's start words follow in the same cycle, so
+  // that its first group can decode in the next one.
   always_comb begin
     new_count = '0;
     for (int s = 0; s < 3; s++)
@@ -50,29 +62,53 @@ module dscd_ssm_demux (
 
     for (int i = 0; i < SPAN; i++) begin
       if (i < int'(count))
-        combined[i] = (i < DEPTH) ? queue[i] : DISCARD;
-      else if (i - int'(count) < 3)
-        combined[i] = new_entry[i - int'(count)];
+        combined[i] = boundary ? DISCARD : queue[i];
+      else if (i - int'(count) < int'(new_count))
+        combined[i] = boundary ? DISCARD : new_entry[i - int'(count)];
+      else if (next_slice && i - int'(count) - int'(new_count) < 6)
+        combined[i] = 2'((i - int'(count) - int'(new_count)) % 3);
       else
         combined[i] = DISCARD;
     end
   end
 
-  // Up to two words a cycle. An empty queue routes new requests in the
-  // cycle they arrive, which lets a word requested after group g reach its
-  // FIFO before group g + 2.
-  assign waiting     = count + {2'd0, new_count};
-  assign words_taken = (waiting >= 4'd2) ? words_ready
-                     : (waiting == 4'd1 && words_ready != 2'd0) ? 2'd1 : 2'd0;
+  // Up to six words a cycle, so that three requests of one group and a
+  // slice start with owed words are routed at once. Requests are routed in
+  // the cycle they arrive, which lets a word requested after group g reach
+  // its FIFO before group g + 2.
+  assign waiting     = {1'b0, count} + {3'd0, new_count} + (next_slice ? 5'd6 : 5'd0);
+  assign words_taken = (waiting < 5'({2'd0, words_ready})) ? 3'(waiting) : words_ready;
 
+  // Each substream takes at most two of the words taken
   for (genvar s = 0; s < 3; s++) begin : g_push
-    logic first_here;
-    logic second_here;
-    assign first_here     = (words_taken != 2'd0) & (combined[0] == 2'(s));
-    assign second_here    = (words_taken == 2'd2) & (combined[1] == 2'(s));
-    assign push[s]        = first_here | second_here;
-    assign push_two[s]    = first_here & second_here;
-    assign push_from_second[s] = !first_here;
+    logic [2:0] first_index;
+    logic [2:0] second_index;
+    logic       found_first;
+    logic       found_second;
+
+    always_comb begin
+      found_first  = 1'b0;
+      found_second = 1'b0;
+      first_index  = '0;
+      second_index = '0;
+      for (int i = 0; i < TAKE; i++) begin
+        if (i < int'(words_taken) && combined[i] == 2'(s)) begin
+          if (found_first && !found_second) begin
+            found_second = 1'b1;
+            second_index = 3'(i);
+          end
+          if (!found_first) begin
+            found_first = 1'b1;
+            first_index = 3'(i);
+          end
+        end
+      end
+    end
+
+    assign push[s]        = found_first;
+    assign push_two[s]    = found_second;
+    assign push_first[s]  = words[first_index];
+    assign push_second[s] = words[second_index];
   end
 
   // ----------------------------------------------------------------------
@@ -80,31 +116,16 @@ module dscd_ssm_demux (
   // ----------------------------------------------------------------------
   logic [1:0] queue_next [DEPTH];
   logic [3:0] count_next;
-  logic       boundary;
 
-  assign boundary = decode & slice_last;
-
-  // Words still owed to the old slice are read and dropped at a slice end
   always_comb begin
-    int total;
-    total = int'(waiting) - int'(words_taken);
-    for (int i = 0; i < DEPTH; i++) begin
-      queue_next[i] = combined[i + int'(words_taken)];
-      if (boundary && i < total)
-        queue_next[i] = DISCARD;
-    end
+    for (int i = 0; i < DEPTH; i++)
+      queue_next[i] = (i + int'(words_taken) < SPAN) ? combined[i + int'(words_taken)] : DISCARD;
+    count_next = 4'(waiting - {2'd0, words_taken});
     if (start) begin
-      total = 0;
-      for (int i = 0; i < DEPTH; i++)
-        queue_next[i] = DISCARD;
+      for (int j = 0; j < DEPTH; j++)
+        queue_next[j] = (j < 6) ? 2'(j % 3) : DISCARD;
+      count_next = 4'd6;
     end
-    if (start || (boundary && !frame_last)) begin
-      for (int j = 0; j < 6; j++)
-        if (total + j < DEPTH)
-          queue_next[total + j] = 2'(j % 3);
-      total = total + 6;
-    end
-    count_next = 4'(total);
   end
 
   always_ff @(posedge clk) begin
@@ -119,6 +140,6 @@ module dscd_ssm_demux (
     end
   end
 
-  assign busy = waiting != 4'd0;
+  assign busy = waiting != 5'd0;
 
 endmodule

@@ -20,7 +20,6 @@ module dscd_vld #(
 
   input  logic        push,
   input  logic        push_two,
-  input  logic        push_from_second,
   input  logic [47:0] word_first,
   input  logic [47:0] word_second,
 
@@ -86,24 +85,25 @@ module dscd_vld #(
   logic [1:0]  pending;
   logic        pop;
   logic [2:0]  base_slot;
+  logic [2:0]  fill_slot;
+  logic        restart;
 
+  // Words pushed in the cycle of a slice start are the new slice's first
+  assign restart   = start | (decode & slice_last);
   assign base_slot = count - {2'd0, drop};
+  assign fill_slot = restart ? 3'd0 : base_slot;
 
   // Up to two words arrive a cycle, the second always the later one. Each
   // slot takes the first word, the second word or its upper neighbour.
   for (genvar slot = 0; slot < WORDS; slot++) begin : g_word
     logic        fill_first;
     logic        fill_second;
-    logic        take_first;
-    logic        take_second;
     logic        word_clk;
     logic [47:0] word_q;
     logic [47:0] upper;
 
-    assign fill_first  = push & (base_slot == slot);
-    assign fill_second = push_two & (base_slot + 3'd1 == slot);
-    assign take_first  = fill_first & !push_from_second;
-    assign take_second = (fill_first & push_from_second) | fill_second;
+    assign fill_first  = push & (fill_slot == slot);
+    assign fill_second = push_two & (fill_slot + 3'd1 == slot);
 
     if (slot == WORDS - 1) begin : g_last
       assign upper = word_second;
@@ -119,9 +119,9 @@ module dscd_vld #(
     );
 
     always_ff @(posedge word_clk)
-      word_q <= ({48{take_first}} & word_first)
-              | ({48{take_second}} & word_second)
-              | ({48{!take_first && !take_second}} & upper);
+      word_q <= ({48{fill_first}} & word_first)
+              | ({48{fill_second}} & word_second)
+              | ({48{!fill_first && !fill_second}} & upper);
 
     assign fifo_word[slot] = word_q;
   end
@@ -376,15 +376,15 @@ module dscd_vld #(
   // Pointer, FIFO level and word requests
   // ----------------------------------------------------------------------
   logic [2:0] level;
-  logic       restart;
+  logic [2:0] start_level;
   logic       at_word;
   logic       request_next;
   logic [1:0] pending_next;
 
-  assign restart = start | (decode & slice_last);
   assign pop     = pop_sum;
   assign at_word = at_sum;
-  assign level   = base_slot + {2'd0, push} + {2'd0, push_two};
+  assign level       = base_slot + {2'd0, push} + {2'd0, push_two};
+  assign start_level = {2'd0, push} + {2'd0, push_two};
 
   // Fullness after the group is 48 x pending - pointer_sum, and a word is
   // requested when it falls below 96 bits. Every unit takes at least one
@@ -403,11 +403,11 @@ module dscd_vld #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      count          <= '0;
+      count          <= rst_n ? start_level : 3'd0;
       drop           <= 1'b0;
       pointer        <= '0;
       pending        <= 2'd2;
-      ready          <= 1'b0;
+      ready          <= rst_n & push;
       request        <= 1'b0;
       last_qlevel_q  <= '0;
       last_qlevel3_q <= '0;
