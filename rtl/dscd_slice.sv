@@ -231,9 +231,7 @@ module dscd_slice (
   // ----------------------------------------------------------------------
   logic [2:0] request;
   logic [2:0] push;
-  logic [2:0] push_two;
-  logic [2:0][47:0] push_first;
-  logic [2:0][47:0] push_second;
+  logic [2:0][47:0] push_word;
 
   dscd_ssm_demux u_demux (
     .clk              (core_clk),
@@ -247,9 +245,7 @@ module dscd_slice (
     .words_ready      (words_ready),
     .words_taken      (words_taken),
     .push             (push),
-    .push_two         (push_two),
-    .push_first       (push_first),
-    .push_second      (push_second),
+    .push_word        (push_word),
     .busy             (demux_busy)
   );
 
@@ -281,9 +277,7 @@ module dscd_slice (
     .bpc10            (cfg_bpc10),
     .ich_in           (1'b0),
     .push             (push[0]),
-    .push_two         (push_two[0]),
-    .word_first       (push_first[0]),
-    .word_second      (push_second[0]),
+    .push_word        (push_word[0]),
     .ready            (ready[0]),
     .request          (request[0]),
     .used_bits        (used_y),
@@ -310,9 +304,7 @@ module dscd_slice (
     .bpc10            (cfg_bpc10),
     .ich_in           (ich_y),
     .push             (push[1]),
-    .push_two         (push_two[1]),
-    .word_first       (push_first[1]),
-    .word_second      (push_second[1]),
+    .push_word        (push_word[1]),
     .ready            (ready[1]),
     .request          (request[1]),
     .used_bits        (used_co),
@@ -339,9 +331,7 @@ module dscd_slice (
     .bpc10            (cfg_bpc10),
     .ich_in           (ich_y),
     .push             (push[2]),
-    .push_two         (push_two[2]),
-    .word_first       (push_first[2]),
-    .word_second      (push_second[2]),
+    .push_word        (push_word[2]),
     .ready            (ready[2]),
     .request          (request[2]),
     .used_bits        (used_cg),

@@ -16,9 +16,7 @@ module dscd_ssm_demux (
   input  logic [2:0]       words_ready,
   output logic [2:0]       words_taken,
   output logic [2:0]       push,
-  output logic [2:0]       push_two,
-  output logic [2:0][47:0] push_first,
-  output logic [2:0][47:0] push_second,
+  output logic [2:0][47:0] push_word,
   output logic             busy
 );
 
@@ -72,43 +70,54 @@ module dscd_ssm_demux (
     end
   end
 
-  // Up to six words a cycle, so that three requests of one group and a
-  // slice start with owed words are routed at once. Requests are routed in
-  // the cycle they arrive, which lets a word requested after group g reach
-  // its FIFO before group g + 2.
-  assign waiting     = {1'b0, count} + {3'd0, new_count} + (next_slice ? 5'd6 : 5'd0);
-  assign words_taken = (waiting < 5'({2'd0, words_ready})) ? 3'(waiting) : words_ready;
+  // Up to six words a cycle and one to each substream, so that three
+  // requests of one group, or a slice start behind owed words, are routed
+  // at once. Requests are routed in the cycle they arrive, which lets a
+  // word requested after group g reach its FIFO before group g + 2. A
+  // substream's second word waits for the next cycle, when its VLD has
+  // used at most one.
+  logic [4:0] offered;
+  logic [2:0] distinct;
 
-  // Each substream takes at most two of the words taken
+  assign waiting = {1'b0, count} + {3'd0, new_count} + (next_slice ? 5'd6 : 5'd0);
+  assign offered = (waiting < 5'({2'd0, words_ready})) ? waiting : 5'({2'd0, words_ready});
+
+  always_comb begin
+    logic [2:0] seen;
+    logic       stop;
+    seen     = '0;
+    stop     = 1'b0;
+    distinct = 3'(TAKE);
+    for (int i = 0; i < TAKE; i++) begin
+      if (!stop && combined[i] != DISCARD) begin
+        if (seen[combined[i]]) begin
+          stop     = 1'b1;
+          distinct = 3'(i);
+        end
+        seen[combined[i]] = 1'b1;
+      end
+    end
+  end
+
+  assign words_taken = (5'({2'd0, distinct}) < offered) ? distinct : 3'(offered);
+
   for (genvar s = 0; s < 3; s++) begin : g_push
-    logic [2:0] first_index;
-    logic [2:0] second_index;
-    logic       found_first;
-    logic       found_second;
+    logic [2:0] index;
+    logic       found;
 
     always_comb begin
-      found_first  = 1'b0;
-      found_second = 1'b0;
-      first_index  = '0;
-      second_index = '0;
+      found = 1'b0;
+      index = '0;
       for (int i = 0; i < TAKE; i++) begin
-        if (i < int'(words_taken) && combined[i] == 2'(s)) begin
-          if (found_first && !found_second) begin
-            found_second = 1'b1;
-            second_index = 3'(i);
-          end
-          if (!found_first) begin
-            found_first = 1'b1;
-            first_index = 3'(i);
-          end
+        if (!found && i < int'(words_taken) && combined[i] == 2'(s)) begin
+          found = 1'b1;
+          index = 3'(i);
         end
       end
     end
 
-    assign push[s]        = found_first;
-    assign push_two[s]    = found_second;
-    assign push_first[s]  = words[first_index];
-    assign push_second[s] = words[second_index];
+    assign push[s]      = found;
+    assign push_word[s] = words[index];
   end
 
   // ----------------------------------------------------------------------

@@ -19,9 +19,7 @@ module dscd_vld #(
   input  logic        ich_in,
 
   input  logic        push,
-  input  logic        push_two,
-  input  logic [47:0] word_first,
-  input  logic [47:0] word_second,
+  input  logic [47:0] push_word,
 
   output logic        ready,
   output logic        request,
@@ -93,35 +91,31 @@ module dscd_vld #(
   assign base_slot = count - {2'd0, drop};
   assign fill_slot = restart ? 3'd0 : base_slot;
 
-  // Up to two words arrive a cycle, the second always the later one. Each
-  // slot takes the first word, the second word or its upper neighbour.
+  // One word arrives a cycle at most. Each slot takes it or its upper
+  // neighbour.
   for (genvar slot = 0; slot < WORDS; slot++) begin : g_word
-    logic        fill_first;
-    logic        fill_second;
+    logic        fill;
     logic        word_clk;
     logic [47:0] word_q;
     logic [47:0] upper;
 
-    assign fill_first  = push & (fill_slot == slot);
-    assign fill_second = push_two & (fill_slot + 3'd1 == slot);
+    assign fill = push & (fill_slot == slot);
 
     if (slot == WORDS - 1) begin : g_last
-      assign upper = word_second;
+      assign upper = push_word;
     end else begin : g_inner
       assign upper = fifo_word[slot + 1];
     end
 
     dscd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (drop | fill_first | fill_second | !rst_n),
+      .enable      (drop | fill | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk)
-      word_q <= ({48{fill_first}} & word_first)
-              | ({48{fill_second}} & word_second)
-              | ({48{!fill_first && !fill_second}} & upper);
+      word_q <= fill ? push_word : upper;
 
     assign fifo_word[slot] = word_q;
   end
@@ -376,15 +370,13 @@ module dscd_vld #(
   // Pointer, FIFO level and word requests
   // ----------------------------------------------------------------------
   logic [2:0] level;
-  logic [2:0] start_level;
   logic       at_word;
   logic       request_next;
   logic [1:0] pending_next;
 
   assign pop     = pop_sum;
   assign at_word = at_sum;
-  assign level       = base_slot + {2'd0, push} + {2'd0, push_two};
-  assign start_level = {2'd0, push} + {2'd0, push_two};
+  assign level = base_slot + {2'd0, push};
 
   // Fullness after the group is 48 x pending - pointer_sum, and a word is
   // requested when it falls below 96 bits. Every unit takes at least one
@@ -403,7 +395,7 @@ module dscd_vld #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      count          <= rst_n ? start_level : 3'd0;
+      count          <= {2'd0, rst_n & push};
       drop           <= 1'b0;
       pointer        <= '0;
       pending        <= 2'd2;
