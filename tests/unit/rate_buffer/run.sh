@@ -23,7 +23,9 @@ models=(sim/fakeregfile_128x64.v sim/ICGx2_ASAP7_75t_L.v)
 # Runs: name and bench options
 # ----------------------------------------------------------------------
 # Percentages: beat offered per cycle (+beat), PPS beats among the offers
-# (+pps), whole window taken (+take) and stall start per cycle (+stall).
+# (+pps), every offered word taken (+take) and stall start per cycle
+# (+stall). refill_s6 lets the queue fill during stalls and then takes six
+# words at once.
 # +early is the chance per thousand cycles that a frame ends before its
 # last beat.
 runs=(
@@ -32,6 +34,7 @@ runs=(
   "sparse_s3   +seed=3 +beat=20 +take=90 +stall=2"
   "early_s4    +seed=4 +early=10 +pps=10"
   "mixed_s5    +seed=5 +beat=75 +take=60 +stall=4"
+  "refill_s6   +seed=6 +beat=100 +take=95 +stall=10"
 )
 source "$root/tests/unit/select_runs.sh"
 select_runs "$@"

@@ -6,8 +6,8 @@
 
 module tb_rate_buffer;
 
-  localparam int QUEUE_WORDS  = 4;
-  localparam int WINDOW_WORDS = 3;
+  localparam int QUEUE_WORDS  = 8;
+  localparam int SHOWN_WORDS  = 6;
   localparam int BUFFER_WORDS = 128;
   localparam int CREDITS      = 64;
   localparam int MUX_BITS     = 48;
@@ -58,10 +58,9 @@ module tb_rate_buffer;
   logic         pps_valid;
   logic         pps_first;
   logic [127:0] pps_data;
-  logic [47:0]  word_first;
-  logic [47:0]  word_second;
-  logic [1:0]   words_ready;
-  logic [1:0]   words_taken  = 2'd0;
+  logic [5:0][47:0] words;
+  logic [2:0]   words_ready;
+  logic [2:0]   words_taken  = 3'd0;
   logic         stream_empty;
 
   dscd_rate_buffer dut (
@@ -82,8 +81,7 @@ module tb_rate_buffer;
     .pps_valid     (pps_valid),
     .pps_first     (pps_first),
     .pps_data      (pps_data),
-    .word_first    (word_first),
-    .word_second   (word_second),
+    .words         (words),
     .words_ready   (words_ready),
     .words_taken   (words_taken),
     .stream_empty  (stream_empty)
@@ -165,6 +163,14 @@ module tb_rate_buffer;
   int flushes_holding;
   int frames;
 
+  // Spread of the words taken, head words popped and beats first read in
+  // one cycle, and of the excess counts that follow several first reads
+  int take_spread[SHOWN_WORDS + 1];
+  int pop_spread[SHOWN_WORDS];
+  int touch_spread[4];
+  int frame_touch_peak;
+  int excess_flush_peak[4];
+
   // ----------------------------------------------------------------------
   // Stream helpers
   // ----------------------------------------------------------------------
@@ -178,22 +184,25 @@ module tb_rate_buffer;
     return word;
   endfunction
 
-  // Complete mux words in the window, which is the first three loaded
-  // words not yet consumed
-  function automatic int window_words();
-    int head;
-    int queued;
-    int end_bit;
-    head    = taken_bits / WORD_BITS;
-    queued  = loaded - head;
-    end_bit = WORD_BITS * (head + ((queued < WINDOW_WORDS) ? queued : WINDOW_WORDS));
-    if (end_bit - taken_bits < 2 * MUX_BITS)
-      return (end_bit - taken_bits) / MUX_BITS;
-    return 2;
+  // Whole mux words held in the queue past the offset, at most the six
+  // that the window shows
+  function automatic int ready_words();
+    int held_bits;
+    held_bits = WORD_BITS * loaded - taken_bits;
+    if (held_bits >= MUX_BITS * SHOWN_WORDS)
+      return SHOWN_WORDS;
+    return held_bits / MUX_BITS;
   endfunction
 
   function automatic int ceil_div(input int value, input int divisor);
     return (value + divisor - 1) / divisor;
+  endfunction
+
+  function automatic string spread_text(input int counts[]);
+    string text;
+    foreach (counts[n])
+      text = {text, (n == 0) ? "" : "/", $sformatf("%0d", counts[n])};
+    return text;
   endfunction
 
   // ----------------------------------------------------------------------
@@ -271,6 +280,7 @@ module tb_rate_buffer;
     bit   unread;
     int   ready_model;
     int   pops;
+    int   touches;
     int   queued;
     int   offered;
     int   take;
@@ -288,19 +298,17 @@ module tb_rate_buffer;
     if (checking && pps_taken_1 && (pps_data !== pps_data_1 || pps_first !== pps_first_1))
       fail("pps_data", "pps_data or pps_first differs from the PPS beat taken");
 
-    // Window and offered words
-    ready_model = window_words();
+    // Offered words
+    ready_model = ready_words();
     queued      = loaded - taken_bits / WORD_BITS;
-    if (checking && words_ready !== 2'(ready_model))
-      fail("words_ready", $sformatf("words_ready %0d, window holds %0d whole mux words (%0d words queued, offset %0d)",
+    if (checking && words_ready !== 3'(ready_model))
+      fail("words_ready", $sformatf("words_ready %0d, queue holds %0d whole mux words (%0d words queued, offset %0d)",
                      words_ready, ready_model, queued, taken_bits % WORD_BITS));
     offered = (int'(words_ready) < ready_model) ? int'(words_ready) : ready_model;
-    if (offered >= 1 && word_first !== stream_word(taken_bits))
-      fail("word_first", $sformatf("word_first %h, expected stream word %0d = %h", word_first,
-                     taken_bits / MUX_BITS, stream_word(taken_bits)));
-    if (offered == 2 && word_second !== stream_word(taken_bits + MUX_BITS))
-      fail("word_second", $sformatf("word_second %h, expected stream word %0d = %h", word_second,
-                     taken_bits / MUX_BITS + 1, stream_word(taken_bits + MUX_BITS)));
+    for (int k = 0; k < offered; k++)
+      if (words[k] !== stream_word(taken_bits + MUX_BITS * k))
+        fail($sformatf("words_%0d", k), $sformatf("words[%0d] %h, expected stream word %0d = %h", k, words[k],
+                       taken_bits / MUX_BITS + k, stream_word(taken_bits + MUX_BITS * k)));
 
     expect_empty = !data_taken_1 && !(data_taken_2 && !flush_1)
                 && (written.size() == reads) && !in_flight && ready_model == 0;
@@ -381,7 +389,7 @@ module tb_rate_buffer;
       stall_left--;
     end else if (($urandom % 100) < stall_percent) begin
       stall_left = 1 + $urandom % 40;
-    end else if (words_ready != 2'd0 && !flush) begin
+    end else if (words_ready != 3'd0 && !flush) begin
       if (($urandom % 100) < take_percent)
         take = int'(words_ready);
       else
@@ -389,7 +397,7 @@ module tb_rate_buffer;
     end
     if (!traffic && !flush)
       take = int'(words_ready);
-    words_taken = 2'(take);
+    words_taken = 3'(take);
 
     // Register file pins
     #1;
@@ -426,8 +434,9 @@ module tb_rate_buffer;
       if (rf_raddr !== 7'(reads))
         fail("read_address", $sformatf("read address %0d, expected %0d", rf_raddr, reads % BUFFER_WORDS));
     end
-    if (checking && rf_ren !== 1'b1 && unread && queued + int'(in_flight) < QUEUE_WORDS && !flush)
-      fail("read_missing", "no register file read while a word is held and the prefetch queue has room");
+    if (checking && rf_ren !== 1'b1 && unread && room && !flush)
+      fail("read_missing", $sformatf("no register file read while a word is held and the prefetch queue has room (%0d queued, %0d in flight, %0d leaving)",
+                     queued, in_flight, pops));
 
     // Scoreboard: writes
     if (expect_write)
@@ -456,7 +465,16 @@ module tb_rate_buffer;
     end
     read_1 = rf_ren === 1'b1;
 
-    // Scoreboard: words taken
+    // Scoreboard: words taken. A beat is first read when the words taken
+    // pass its first bit.
+    touches = ceil_div(taken_bits + MUX_BITS * take, BEAT_BITS) - ceil_div(taken_bits, BEAT_BITS);
+    if (!flush) begin
+      take_spread[take]++;
+      pop_spread[pops]++;
+      touch_spread[touches]++;
+      if (touches > frame_touch_peak)
+        frame_touch_peak = touches;
+    end
     taken_bits      += MUX_BITS * take;
     words_delivered += take;
 
@@ -497,7 +515,9 @@ module tb_rate_buffer;
           due[EXCESS].push_back(cycle);
           excess_expected++;
         end
+        excess_flush_peak[frame_touch_peak]++;
       end
+      frame_touch_peak = 0;
       written.delete();
       reads      = 0;
       loaded     = 0;
@@ -573,10 +593,25 @@ module tb_rate_buffer;
       fail("coverage", $sformatf("case not reached: idle %0d, stalled %0d, split %0d, flushes holding %0d, kept %0d, pps %0d, excess %0d, words %0d",
                      idle_cycles, stalled_cycles, split_reads, flushes_holding, kept_total, pps_beats,
                      excess_expected, words_delivered));
+    foreach (take_spread[n])
+      if (take_spread[n] == 0)
+        fail("coverage_take", $sformatf("no cycle takes %0d words", n));
+    foreach (pop_spread[n])
+      if (pop_spread[n] == 0)
+        fail("coverage_pop", $sformatf("no cycle pops %0d queue words", n));
+    foreach (touch_spread[n])
+      if (touch_spread[n] == 0)
+        fail("coverage_touch", $sformatf("no cycle reads the first bit of %0d beats", n));
+    if (excess_flush_peak[2] == 0 || excess_flush_peak[3] == 0)
+      fail("coverage_excess", $sformatf("excess counted at %0d frame ends after two first reads in a cycle and %0d after three",
+                     excess_flush_peak[2], excess_flush_peak[3]));
 
     $display("seed %0d cycles %0d frames %0d beats %0d kept %0d pps %0d words %0d reads %0d discarded %0d idle %0d stalled %0d credits %0d excess %0d errors %0d",
              seed, cycle, frames, data_beats, kept_total, pps_beats, words_delivered, reads_total,
              reads_discarded, idle_cycles, stalled_cycles, returned[CREDIT], returned[EXCESS], errors);
+    $display("spread takes %s pops %s first reads %s excess frame ends by peak first reads %s",
+             spread_text(take_spread), spread_text(pop_spread), spread_text(touch_spread),
+             spread_text(excess_flush_peak));
     if (errors != 0) begin
       string names;
       foreach (failures[check])
