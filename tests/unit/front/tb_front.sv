@@ -56,10 +56,9 @@ module tb_front;
   logic [127:0]     pps_data;
   logic             pps_done;
   logic             pps_supported;
-  logic [47:0]      word_first;
-  logic [47:0]      word_second;
-  logic [1:0]       words_ready;
-  logic [1:0]       words_taken;
+  logic [5:0][47:0] words;
+  logic [2:0]       words_ready;
+  logic [2:0]       words_taken;
   logic             stream_empty;
 
   logic             cfg_bpc10;
@@ -94,7 +93,8 @@ module tb_front;
   logic [2:0]  request;
   logic [2:0]  push;
   logic [2:0]  push_two;
-  logic [2:0]  push_from_second;
+  logic [2:0][47:0] push_first;
+  logic [2:0][47:0] push_second;
   logic        demux_busy;
   logic [5:0]  used_bits [3];
   logic        ich_y;
@@ -144,8 +144,7 @@ module tb_front;
     .pps_valid     (pps_valid),
     .pps_first     (pps_first),
     .pps_data      (pps_data),
-    .word_first    (word_first),
-    .word_second   (word_second),
+    .words         (words),
     .words_ready   (words_ready),
     .words_taken   (words_taken),
     .stream_empty  (stream_empty)
@@ -236,11 +235,13 @@ module tb_front;
     .slice_last       (slice_last),
     .frame_last       (frame_last),
     .request          (request),
+    .words            (words),
     .words_ready      (words_ready),
     .words_taken      (words_taken),
     .push             (push),
     .push_two         (push_two),
-    .push_from_second (push_from_second),
+    .push_first       (push_first),
+    .push_second      (push_second),
     .busy             (demux_busy)
   );
 
@@ -265,9 +266,8 @@ module tb_front;
     .ich_in           (1'b0),
     .push             (push[0]),
     .push_two         (push_two[0]),
-    .push_from_second (push_from_second[0]),
-    .word_first       (word_first),
-    .word_second      (word_second),
+    .word_first       (push_first[0]),
+    .word_second      (push_second[0]),
     .ready            (ready[0]),
     .request          (request[0]),
     .used_bits        (used_bits[0]),
@@ -295,9 +295,8 @@ module tb_front;
     .ich_in           (ich_y),
     .push             (push[1]),
     .push_two         (push_two[1]),
-    .push_from_second (push_from_second[1]),
-    .word_first       (word_first),
-    .word_second      (word_second),
+    .word_first       (push_first[1]),
+    .word_second      (push_second[1]),
     .ready            (ready[1]),
     .request          (request[1]),
     .used_bits        (used_bits[1]),
@@ -325,9 +324,8 @@ module tb_front;
     .ich_in           (ich_y),
     .push             (push[2]),
     .push_two         (push_two[2]),
-    .push_from_second (push_from_second[2]),
-    .word_first       (word_first),
-    .word_second      (word_second),
+    .word_first       (push_first[2]),
+    .word_second      (push_second[2]),
     .ready            (ready[2]),
     .request          (request[2]),
     .used_bits        (used_bits[2]),
@@ -567,19 +565,39 @@ module tb_front;
   // ----------------------------------------------------------------------
   // Internal bounds
   // ----------------------------------------------------------------------
-  int bound_errors;
+  int   bound_errors;
+  int   demux_left;
+  logic restart;
+  int   fifo_top  [3];
+  int   fifo_used [3];
+
+  // A restart writes a balance FIFO from its first slot, so its level
+  // counts only the words pushed in that cycle.
+  assign restart = start | (decode & slice_last);
+
+  always_comb begin
+    fifo_top[0]  = restart ? int'(push[0]) + int'(push_two[0]) : int'(u_vld_y.level);
+    fifo_top[1]  = restart ? int'(push[1]) + int'(push_two[1]) : int'(u_vld_co.level);
+    fifo_top[2]  = restart ? int'(push[2]) + int'(push_two[2]) : int'(u_vld_cg.level);
+    fifo_used[0] = fifo_top[0] - int'(!restart && u_vld_y.pop);
+    fifo_used[1] = fifo_top[1] - int'(!restart && u_vld_co.pop);
+    fifo_used[2] = fifo_top[2] - int'(!restart && u_vld_cg.pop);
+  end
+
+  // At a slice end the demultiplexer can hold two owed words per
+  // substream and the next slice's six start words, twelve in all.
   always @(posedge clk) begin
     if (rst_n) begin
-      if (u_demux.count_next > 4'd9 || u_demux.count > 4'd9) begin
+      demux_left = int'(u_demux.waiting) - int'(words_taken);
+      if (demux_left > 12 || int'(u_demux.count) > 12) begin
         bound_errors++;
-        $display("BOUND demux queue holds %0d words", u_demux.count_next);
+        $display("BOUND demux queue holds %0d words, %0d after this cycle", u_demux.count, demux_left);
       end
-      if ((u_vld_y.level - {2'd0, u_vld_y.pop}) > 3'd3 || (u_vld_co.level - {2'd0, u_vld_co.pop}) > 3'd3
-          || (u_vld_cg.level - {2'd0, u_vld_cg.pop}) > 3'd3) begin
+      if (fifo_used[0] > 3 || fifo_used[1] > 3 || fifo_used[2] > 3) begin
         bound_errors++;
         $display("BOUND balance FIFO above three words in use");
       end
-      if (u_vld_y.level > 3'd4 || u_vld_co.level > 3'd4 || u_vld_cg.level > 3'd4) begin
+      if (fifo_top[0] > 4 || fifo_top[1] > 4 || fifo_top[2] > 4) begin
         bound_errors++;
         $display("BOUND balance FIFO word written past its fourth slot");
       end
