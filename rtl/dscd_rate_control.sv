@@ -106,7 +106,7 @@ module dscd_rate_control (
 
   assign restart  = start | (decode & slice_last);
   assign update   = update_pending & !update_skip & !stale;
-  assign rc_ready = !(update_pending & !update_skip & stale);
+  assign rc_ready = !(update_pending & !update_skip & stale) & (priming == 2'd0);
   assign bits     = {2'd0, used_y} + {2'd0, used_co} + {2'd0, used_cg};
 
   always_ff @(posedge clk) begin
@@ -128,7 +128,8 @@ module dscd_rate_control (
   end
 
   // Two cycles after a frame start find the candidates of both saturated
-  // model bases, which are frame constants. No group decodes that early.
+  // model bases, which are frame constants. No group decodes that early,
+  // although the start words can reach the VLDs in the first of them.
   always_ff @(posedge clk) begin
     if (!rst_n)
       priming <= '0;
