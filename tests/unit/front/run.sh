@@ -15,17 +15,14 @@ mkdir -p "$build"
 # cycles that each frame may lose between its first and last decode (- unchecked).
 # The bench adds one cycle for each line but the last of a frame with one or two
 # groups per line, the empty record of the specification's line memory section.
-# Every frame loses one cycle after its first decode, where rate control holds
-# the first update until its priming after the frame start ends, so
-# ich_text_c0, odd_groups_c0, diverse_c1 and rc_low_c0 fail their limit of 0.
 runs=(
-  "narrow_c0        narrow        0 100 100 0 1  1"
+  "narrow_c0        narrow        0 100 100 0 1  0"
   "narrow_c1_slow   narrow        1  60  50 2 2  -"
   "ich_text_c0      ich_text      0 100 100 0 3  0"
   "ich_text_c1_slow ich_text      1  70  80 1 4  -"
   "odd_groups_c0    odd_groups    0 100 100 0 5  0"
   "odd_groups_c1    odd_groups    1  75 100 0 6  -"
-  "ten_bit_c0       ten_bit       0 100 100 0 7  1"
+  "ten_bit_c0       ten_bit       0 100 100 0 7  0"
   "ten_bit_c1_slow  ten_bit       1  50  70 3 8  -"
   "unsupported_c0   unsupported   0  90 100 0 9  -"
   "pps_change_c1    pps_change    1  85  90 0 10 -"
@@ -34,8 +31,8 @@ runs=(
   "rc_low_c0        rc_low        0 100 100 0 13 0"
   "rc_high_c1       rc_high       1  80  90 0 14 -"
   "rc_thresh_c0     rc_thresh     0  90 100 0 15 -"
-  "flat_qp_c0       flat_qp       0 100 100 0 16 1"
-  "tiny_c0          tiny          0 100 100 0 21 8"
+  "flat_qp_c0       flat_qp       0 100 100 0 16 0"
+  "tiny_c0          tiny          0 100 100 0 21 7"
   "tiny_c1          tiny          1  70  60 1 17 -"
   "rejected_c0      rejected      0  90 100 0 18 -"
   "short_frame_c0   short_frame   0  90 100 0 19 -"

@@ -92,9 +92,7 @@ module tb_front;
   logic [2:0]  ready;
   logic [2:0]  request;
   logic [2:0]  push;
-  logic [2:0]  push_two;
-  logic [2:0][47:0] push_first;
-  logic [2:0][47:0] push_second;
+  logic [2:0][47:0] push_word;
   logic        demux_busy;
   logic [5:0]  used_bits [3];
   logic        ich_y;
@@ -239,9 +237,7 @@ module tb_front;
     .words_ready      (words_ready),
     .words_taken      (words_taken),
     .push             (push),
-    .push_two         (push_two),
-    .push_first       (push_first),
-    .push_second      (push_second),
+    .push_word        (push_word),
     .busy             (demux_busy)
   );
 
@@ -265,9 +261,7 @@ module tb_front;
     .bpc10            (cfg_bpc10),
     .ich_in           (1'b0),
     .push             (push[0]),
-    .push_two         (push_two[0]),
-    .word_first       (push_first[0]),
-    .word_second      (push_second[0]),
+    .push_word        (push_word[0]),
     .ready            (ready[0]),
     .request          (request[0]),
     .used_bits        (used_bits[0]),
@@ -294,9 +288,7 @@ module tb_front;
     .bpc10            (cfg_bpc10),
     .ich_in           (ich_y),
     .push             (push[1]),
-    .push_two         (push_two[1]),
-    .word_first       (push_first[1]),
-    .word_second      (push_second[1]),
+    .push_word        (push_word[1]),
     .ready            (ready[1]),
     .request          (request[1]),
     .used_bits        (used_bits[1]),
@@ -323,9 +315,7 @@ module tb_front;
     .bpc10            (cfg_bpc10),
     .ich_in           (ich_y),
     .push             (push[2]),
-    .push_two         (push_two[2]),
-    .word_first       (push_first[2]),
-    .word_second      (push_second[2]),
+    .push_word        (push_word[2]),
     .ready            (ready[2]),
     .request          (request[2]),
     .used_bits        (used_bits[2]),
@@ -576,9 +566,9 @@ module tb_front;
   assign restart = start | (decode & slice_last);
 
   always_comb begin
-    fifo_top[0]  = restart ? int'(push[0]) + int'(push_two[0]) : int'(u_vld_y.level);
-    fifo_top[1]  = restart ? int'(push[1]) + int'(push_two[1]) : int'(u_vld_co.level);
-    fifo_top[2]  = restart ? int'(push[2]) + int'(push_two[2]) : int'(u_vld_cg.level);
+    fifo_top[0]  = restart ? int'(push[0]) : int'(u_vld_y.level);
+    fifo_top[1]  = restart ? int'(push[1]) : int'(u_vld_co.level);
+    fifo_top[2]  = restart ? int'(push[2]) : int'(u_vld_cg.level);
     fifo_used[0] = fifo_top[0] - int'(!restart && u_vld_y.pop);
     fifo_used[1] = fifo_top[1] - int'(!restart && u_vld_co.pop);
     fifo_used[2] = fifo_top[2] - int'(!restart && u_vld_cg.pop);
