@@ -466,9 +466,16 @@ def build_cases():
             picture[y][x + 12:x + 24] = [(512, 512, 512)] * 12
     cases.append(Case("ten_bit", [Frame(pps, picture)]))
 
+    # Then columns of several slices, whose every line must take one cycle
+    # a group, the first line of each later slice included
     rnd = random.Random(1003)
     pps = rc_defaults(8, 128, 1280, 6, 6)
-    cases.append(Case("odd_groups", [Frame(pps, mixed(rnd, 2560, 6, 8))]))
+    two_slices = rc_defaults(8, 128, 3840, 2, 4)
+    line_slices = rc_defaults(8, 128, 213, 1, 6)
+    cases.append(Case("odd_groups", [Frame(pps, mixed(rnd, 2560, 6, 8)),
+                                     Frame(two_slices, smooth(random.Random(1019), 7680, 4, 8,
+                                                              noise=2.0, edges=12)),
+                                     Frame(line_slices, mixed(random.Random(1020), 426, 6, 8))]))
 
     # Slices of five groups, then of one and two groups, whose lines are
     # shorter than the read-ahead of the line memory

@@ -37,6 +37,15 @@ module dscd_tb;
   // ("Datolite-DSCD interface", section 4)
   localparam int EARLY_END_EDGES = 12;
 
+  // Data beats of an engine's rate buffer ("Datolite-DSCD interface",
+  // section 2.2)
+  localparam int BUFFER_BEATS = 64;
+
+  // Core cycles between the last buffered beat of a steady frame and the
+  // rise of its pixel ready, ample for the eight FIFO entries at one beat
+  // per two cycles
+  localparam int STEADY_SETTLE = 64;
+
   // Frame meta fields
   localparam int M_BEATS0       = 0;
   localparam int M_GROUPS0      = 2;
@@ -197,6 +206,8 @@ module dscd_tb;
   int    ready_mode [ENGINES]           = '{READY_HIGH, READY_HIGH};
   int    expected_errors [4]            = '{0, 0, 0, 0};
   int    expected_frames_done           = 0;
+  int    expected_busy_rises            = 0;
+  int    steady_from                    = MAX_FRAMES;
   bit    prefix_ok [ENGINES][MAX_FRAMES];
   bit    failed                         = 1'b0;
 
@@ -760,11 +771,49 @@ module dscd_tb;
   // ====================================================================
   // Pixel ready drivers
   // ====================================================================
-  int ready_run [ENGINES] = '{0, 0};
+  int     ready_run [ENGINES]     = '{0, 0};
+  int     steady_open [ENGINES]   = '{-1, -1};
+  longint steady_rise [ENGINES]   = '{-1, -1};
+
+  function automatic int beats_sent(input int engine, input int frame);
+    if (link_frame > frame || link_done)
+      return meta[frame][M_BEATS0 + engine];
+    if (link_frame == frame)
+      return column_sent[engine];
+    return 0;
+  endfunction
+
+  function automatic bit steady_frame(input int frame);
+    return frame >= steady_from && frame < frame_count && meta[frame][M_SUPPORTED] != 0;
+  endfunction
+
+  // A steady frame's groups are held back until the engine has its whole
+  // column, or a full rate buffer of it, and are then taken in every cycle
+  task automatic steady_hold(input int engine);
+    int frame;
+    int target;
+
+    frame = check_frame[engine];
+    if (!steady_frame(frame) || steady_open[engine] == frame)
+      return;
+    target = meta[frame][M_BEATS0 + engine];
+    if (target > BUFFER_BEATS)
+      target = BUFFER_BEATS;
+    if (steady_rise[engine] < 0 && beats_sent(engine, frame) >= target)
+      steady_rise[engine] = core_cycle + STEADY_SETTLE;
+    if (steady_rise[engine] >= 0 && core_cycle >= steady_rise[engine]) begin
+      $display("engine %0d frame %0d: px%0d_ready rises with %0d of %0d beats sent",
+               engine, frame, engine, beats_sent(engine, frame), meta[frame][M_BEATS0 + engine]);
+      steady_open[engine] = frame;
+      steady_rise[engine] = -1;
+    end
+    else
+      px_ready[engine] = 1'b0;
+  endtask
 
   always @(posedge core_clk) begin
     #(DRIVE_SKEW);
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < ENGINES; e++) begin
       case (ready_mode[e])
         READY_RANDOM: begin
           if (ready_run[e] == 0) begin
@@ -778,6 +827,8 @@ module dscd_tb;
         default:
           px_ready[e] = 1'b1;
       endcase
+      steady_hold(e);
+    end
   end
 
   // ====================================================================
@@ -814,6 +865,10 @@ module dscd_tb;
   longint  wait_cycles [ENGINES]   = '{0, 0};
   longint  ready_low_cycle [ENGINES] = '{-1, -1};
   int      early_ends_timed        = 0;
+  longint  line_start [ENGINES]    = '{-1, -1};
+  longint  steady_last [ENGINES]   = '{-1, -1};
+  string   steady_gap [ENGINES]    = '{"", ""};
+  int      steady_lines [ENGINES]  = '{0, 0};
 
   // Times the pulse of an engine that ends its frame early, where the
   // interface gives the count: pxN_ready high since the engine's last group
@@ -836,6 +891,14 @@ module dscd_tb;
                        e, core_cycle - last_cycle[e], frame, EARLY_END_EDGES));
       early_ends_timed++;
     end
+  endtask
+
+  task automatic time_steady_line(input int engine, input int frame, input int line, input longint cycles);
+    steady_lines[engine]++;
+    if (cycles != longint'(groups_per_line(frame)))
+      fail($sformatf("engine %0d frame %0d line %0d took %0d cycles for %0d groups with px%0d_ready high%s",
+                     engine, frame, line, cycles, groups_per_line(frame), engine, steady_gap[engine]));
+    steady_gap[engine] = "";
   endtask
 
   // Skips frames whose PPS is unsupported, as they give no groups
@@ -911,7 +974,7 @@ module dscd_tb;
     last_cycle[engine] = core_cycle;
     groups_seen[engine]++;
 
-    if (engine == 0 && word[94]) begin
+    if (engine == 0 && frame == 0 && word[94]) begin
       if (last_eol_cycle >= 0) begin
         line_cycles_sum += core_cycle - last_eol_cycle;
         line_intervals++;
@@ -937,6 +1000,23 @@ module dscd_tb;
         end
       end
       eol_cycle[engine] = core_cycle;
+    end
+
+    // Steady frames, G cycles for every line from its first group's
+    // transfer to the transfer after its last
+    if (steady_frame(frame)) begin
+      if (index > 0 && core_cycle != steady_last[engine] + 1 && steady_gap[engine] == "")
+        steady_gap[engine] = $sformatf(", %0d idle cycles before group %0d of line %0d",
+                                       core_cycle - steady_last[engine] - 1,
+                                       index % groups_per_line(frame), index / groups_per_line(frame));
+      if (index % groups_per_line(frame) == 0) begin
+        if (index > 0)
+          time_steady_line(engine, frame, index / groups_per_line(frame) - 1, core_cycle - line_start[engine]);
+        line_start[engine] = core_cycle;
+      end
+      if (index + 1 == frame_groups(engine, frame))
+        time_steady_line(engine, frame, index / groups_per_line(frame), core_cycle + 1 - line_start[engine]);
+      steady_last[engine] = core_cycle;
     end
 
     check_group[engine]++;
@@ -1334,9 +1414,12 @@ module dscd_tb;
         case_name     = "ten_bit";
         ready_mode[1] = READY_RANDOM;
       end
-      // Odd group count, clocks per line (R7, R2)
-      "odd_groups":
-        case_name = "odd_groups";
+      // Odd group count, clocks per line (R7, R2), then columns of several
+      // slices whose every line takes G cycles
+      "odd_groups": begin
+        case_name   = "odd_groups";
+        steady_from = 1;
+      end
       // Narrow slice of five groups, cycles per line (R7)
       "narrow":
         case_name = "narrow";
@@ -1402,7 +1485,10 @@ module dscd_tb;
     load_case();
     for (int e = 0; e < ENGINES; e++)
       skip_empty_frames(e);
-    expected_frames_done = (test_name == "core_reset") ? frame_count - 1 : frame_count;
+    expected_frames_done = frame_count;
+    expected_busy_rises  = frame_count;
+    if (test_name == "core_reset")
+      expected_frames_done = frame_count - 1;
 
     // Watchdog from the case size, about ten times a passing run
     watchdog_limit = 20000;
@@ -1830,8 +1916,22 @@ module dscd_tb;
         fail($sformatf("sts_error[%0d] pulsed %0d times, %0d expected", b, error_count[b], expected_errors[b]));
     if (frames_done != expected_frames_done)
       fail($sformatf("sts_frame_done pulsed %0d times, %0d expected", frames_done, expected_frames_done));
-    if (busy_rises != frame_count)
-      fail($sformatf("sts_busy rose %0d times for %0d frames", busy_rises, frame_count));
+    if (busy_rises != expected_busy_rises)
+      fail($sformatf("sts_busy rose %0d times, %0d expected for %0d frames", busy_rises, expected_busy_rises, frame_count));
+
+    // Every line of the steady frames timed
+    for (int e = 0; e < ENGINES; e++) begin
+      int lines;
+
+      lines = 0;
+      for (int frame = 0; frame < frame_count; frame++)
+        if (steady_frame(frame))
+          lines += frame_groups(e, frame) / groups_per_line(frame);
+      if (steady_lines[e] != lines)
+        fail($sformatf("engine %0d timed %0d of the %0d lines of its steady frames", e, steady_lines[e], lines));
+      if (lines > 0)
+        $display("engine %0d: %0d lines of steady frames, each at one group a cycle", e, lines);
+    end
 
     // Figures of the run
     case (test_name)
