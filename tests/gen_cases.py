@@ -18,13 +18,17 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import Pps, encode_frame, group_word, output_groups, rc_defaults  # noqa: E402
-from model.bitstream import BEAT_BITS, WORD_BITS, bits_to_beats  # noqa: E402
+from model.bitstream import (BEAT_BITS, REQUEST_LEVEL, START_WORDS, SUBSTREAMS, WORD_BITS,  # noqa: E402
+                             bits_to_beats)
 from model.dscd_model import COLUMNS, ColumnStream, column_rows, decode_beats  # noqa: E402
 from model.encoder import ColumnEncoder  # noqa: E402
 from model.ratecontrol import FULLNESS_LIMIT  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUT = os.path.join(HERE, "cases")
+
+# Data beats that an engine's rate buffer holds
+RATE_BUFFER_BEATS = 64
 
 
 # ----------------------------------------------------------------------
@@ -252,6 +256,76 @@ def starving_picture(pps, first_seed):
 
 
 # ----------------------------------------------------------------------
+# Three requests after one group
+# ----------------------------------------------------------------------
+BURST_GROUPS = 4
+BURST_PERIOD = 20
+
+
+def three_request_groups(pps, code):
+    """Groups of a column after which all three words are needed at once.
+
+    The request rule is followed on the unit lengths of each slice. Group g
+    is listed when every substream requests a word after it, two more
+    groups follow on the same line, and every substream holds less than
+    one mux word after group g + 1 without the word that it requested. A
+    decoder that keeps a whole word ahead of its bit position, as a unit
+    can take 45 bits, then needs all three words for group g + 2. Groups
+    are counted from 0 in the column.
+    """
+    per_line = pps.groups_per_line
+    per_slice = per_line * pps.slice_height
+    requested = {}
+    for _, group in code.words:
+        if group >= 0:
+            requested[group] = requested.get(group, 0) + 1
+
+    listed = []
+    for base in range(0, len(code.records), per_slice):
+        lengths = [record.bits for record in code.records[base:base + per_slice]]
+        fullness = [START_WORDS * WORD_BITS] * SUBSTREAMS
+        for group, units in enumerate(lengths[:-1]):
+            fullness = [held - used for held, used in zip(fullness, units)]
+            requests = [held < REQUEST_LEVEL for held in fullness]
+            if sum(requests) != requested.get(base + group, 0):
+                raise SystemExit(f"group {base + group}: requests differ from the word order")
+            if all(requests) and 1 <= group % per_line <= per_line - 3:
+                left = [held - used for held, used in zip(fullness, lengths[group + 1])]
+                if max(left) < WORD_BITS:
+                    listed.append(base + group)
+            fullness = [held + WORD_BITS * asked for held, asked in zip(fullness, requests)]
+    return listed
+
+
+def three_request_picture(pps, first_seed):
+    """Gray picture with short bursts of noise in every line.
+
+    The PPS holds QP low, so the first groups of a burst take long units in
+    every component and drain all three substreams together. Seeds are
+    tried in order until each column holds a group listed by
+    three_request_groups and fits in the rate buffer, so that an engine can
+    hold its whole column before its pixel port starts.
+    """
+    width = pps.slice_width
+    top = (1 << pps.bits_per_component) - 1
+    gray_pixel = (1 << (pps.bits_per_component - 1),) * 3
+    for seed in range(first_seed, first_seed + 200):
+        rnd = random.Random(seed)
+        picture = [[gray_pixel] * (COLUMNS * width) for _ in range(pps.pic_height)]
+        for row in picture:
+            for column in range(COLUMNS):
+                for start in range(rnd.randrange(BURST_PERIOD), pps.groups_per_line - BURST_GROUPS,
+                                   BURST_PERIOD):
+                    for x in range(3 * start, 3 * (start + BURST_GROUPS)):
+                        row[column * width + x] = tuple(rnd.randint(0, top) for _ in range(3))
+        columns = encode_frame(pps, picture)
+        if all(three_request_groups(pps, column.code) and len(column.beats) <= RATE_BUFFER_BEATS
+               for column in columns):
+            return picture
+    raise SystemExit("no seed gives three needed requests after a group in both columns")
+
+
+# ----------------------------------------------------------------------
 # Long prefixes
 # ----------------------------------------------------------------------
 class LongPrefixEncoder(ColumnEncoder):
@@ -358,6 +432,7 @@ class Frame:
     picture: list
     short: bool = False
     long_prefix: tuple = None
+    three_requests: bool = False
 
 
 @dataclass
@@ -515,10 +590,17 @@ def build_cases():
                                       Frame(pps, mixed(rnd, 480, 4, 8)),
                                       loop_floor_frame(random.Random(1013))]))
 
+    # Then a frame with three word requests after one group, inside a line,
+    # all needed two groups later. Every range allows QP 0 to 4.
     rnd = random.Random(1009)
     pps = rc_defaults(8, 128, 1536, 8, 8)
+    requests = rc_defaults(10, 145, 321, 2, 2)
+    requests.range_min_qp = [0] * len(requests.range_min_qp)
+    requests.range_max_qp = [4] * len(requests.range_max_qp)
     cases.append(Case("diverse", [Frame(pps, join_columns(flat(rnd, 1536, 8, 8),
-                                                          noise(rnd, 1536, 8, 8)))]))
+                                                          noise(rnd, 1536, 8, 8))),
+                                  Frame(requests, three_request_picture(requests, 1021),
+                                        three_requests=True)]))
 
     # Frames for a link paced at the stream rate, with odd group counts and
     # chunks of 1,280, 750 and 501 bytes. Each frame ends in a flat line,
@@ -644,7 +726,24 @@ def write_trace(folder, columns):
                     [f"{stream} {group}" for stream, group in column.code.words])
 
 
-def summary_row(case, number, frame, columns, beats, starved, joins):
+def check_three_requests(folder, frame, columns):
+    """Groups of each column listed by three_request_groups.
+
+    Fails when a column lists none or does not fit in the rate buffer.
+    """
+    found = []
+    for index, column in enumerate(columns):
+        groups = three_request_groups(frame.pps, column.code)
+        if not groups:
+            raise SystemExit(f"{folder}: column {index} has no group with three word requests")
+        if len(column.beats) > RATE_BUFFER_BEATS:
+            raise SystemExit(f"{folder}: column {index} takes {len(column.beats)} beats, "
+                             f"more than the rate buffer holds")
+        found.append(groups)
+    return found
+
+
+def summary_row(case, number, frame, columns, beats, starved, joins, requests):
     pps = frame.pps
     row = [f"{case.name}/f{number}", str(pps.bits_per_component), f"{pps.bits_per_pixel / 16:g}",
            str(pps.slice_width), f"{pps.pic_height}/{pps.slice_height}",
@@ -670,6 +769,9 @@ def summary_row(case, number, frame, columns, beats, starved, joins):
             notes.append(f"{high} updates at the ceiling")
     if frame.long_prefix is not None:
         notes.append(f"{sum(sum(column.code.lengthened) for column in columns)} long prefixes")
+    if requests:
+        notes.append("three requests after groups " +
+                     " / ".join(" ".join(str(group) for group in groups) for groups in requests))
     row.append(", ".join(notes))
     return row
 
@@ -708,7 +810,13 @@ the note gives the first group of column 0 (counted from 0 in the frame)
 that reads a bit of the dropped beat. Otherwise it counts the rate-control
 updates of both columns at which the buffer fullness is held at its lower
 limit (floor) or its upper limit (ceiling), and the units sent with a
-prefix longer than the syntax allows.
+prefix longer than the syntax allows. A frame built for three word
+requests after one group lists, per column, the groups g (counted from 0
+in the column) after which all three substreams request a word, two more
+groups follow on the same line, and every substream holds less than one
+48-bit word after group g + 1 without its new word. The generator fails
+when a column of such a frame has no such group or takes more than the 64
+beats of the rate buffer.
 
 """
 
@@ -741,11 +849,12 @@ def main():
         for number, frame in enumerate(case.frames):
             columns, expected = code_frame(frame)
             joins = sum(check_packing(frame.pps, column) for column in columns)
-            beats, starved = write_frame(os.path.join(case_folder, f"f{number}"),
-                                         frame, columns, expected)
+            folder = os.path.join(case_folder, f"f{number}")
+            requests = check_three_requests(folder, frame, columns) if frame.three_requests else []
+            beats, starved = write_frame(folder, frame, columns, expected)
             if options.trace:
                 write_trace(os.path.join(options.trace, case.name, f"f{number}"), columns)
-            rows.append(summary_row(case, number, frame, columns, beats, starved, joins))
+            rows.append(summary_row(case, number, frame, columns, beats, starved, joins, requests))
             print("  ".join(rows[-1]), flush=True)
 
     if not options.only:

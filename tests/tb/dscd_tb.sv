@@ -1448,9 +1448,13 @@ module dscd_tb;
         expected_errors[0] = 1;
         expected_errors[2] = 2;
       end
-      // Flat and busy columns, px0 held off mid-frame (R11)
-      "diverse":
-        case_name = "diverse";
+      // Flat and busy columns, px0 held off mid-frame (R11), then a
+      // buffered frame with three word requests after one group, whose
+      // lines take G cycles (R2)
+      "diverse": begin
+        case_name   = "diverse";
+        steady_from = 1;
+      end
       // Link at the stream rate with gaps, each frame's first beat right
       // behind the last beats of the frame before, back-pressure on px1
       // (R1, R7, R9)
