@@ -46,6 +46,15 @@ module dscd_tb;
   // per two cycles
   localparam int STEADY_SETTLE = 64;
 
+  // Short core resets in the middle of a frame, from the two link cycles
+  // of "Datolite-DSCD interface", section 6, to 4 ns. Their pin edges keep
+  // CLEAR_NS from every rising edge of both clocks, so that no pin edge
+  // races a clock edge in a simulation without delays.
+  localparam int  SWEEP_PULSES = 20;
+  localparam real SWEEP_LOW_MIN = 3.2;
+  localparam real SWEEP_LOW_MAX = 4.0;
+  localparam real CLEAR_NS      = 0.02;
+
   // Frame meta fields
   localparam int M_BEATS0       = 0;
   localparam int M_GROUPS0      = 2;
@@ -865,6 +874,10 @@ module dscd_tb;
   longint  wait_cycles [ENGINES]   = '{0, 0};
   longint  ready_low_cycle [ENGINES] = '{-1, -1};
   int      early_ends_timed        = 0;
+  int      rewind_frame            = -1;
+  int      sweep_pulse             = -1;
+  longint  sweep_rise_cycle        = 0;
+  string   sweep_note              = "";
   longint  line_start [ENGINES]    = '{-1, -1};
   longint  steady_last [ENGINES]   = '{-1, -1};
   string   steady_gap [ENGINES]    = '{"", ""};
@@ -1006,7 +1019,7 @@ module dscd_tb;
     // transfer to the transfer after its last
     if (steady_frame(frame)) begin
       if (index > 0 && core_cycle != steady_last[engine] + 1 && steady_gap[engine] == "")
-        steady_gap[engine] = $sformatf(", %0d idle cycles before group %0d of line %0d",
+        steady_gap[engine] = $sformatf(", idle cycles %0d before group %0d of line %0d",
                                        core_cycle - steady_last[engine] - 1,
                                        index % groups_per_line(frame), index / groups_per_line(frame));
       if (index % groups_per_line(frame) == 0) begin
@@ -1030,9 +1043,18 @@ module dscd_tb;
     end
   endtask
 
-  // Ends the frames that a reset cut short, once no engine may offer a group
+  // Ends the frames that a reset cut short, once no engine may offer a group,
+  // or goes back to the start of the frame that the link sends again
   task automatic engines_in_reset();
-    if (initial_reset_done)
+    if (rewind_frame >= 0)
+      for (int e = 0; e < ENGINES; e++) begin
+        $display("engine %0d frame %0d cut after %0d of %0d groups at core cycle %0d, to be sent again",
+                 e, check_frame[e], check_group[e], frame_groups(e, check_frame[e]), core_cycle);
+        check_frame[e] = rewind_frame;
+        check_group[e] = 0;
+        eol_cycle[e]   = -1;
+      end
+    else if (initial_reset_done)
       end_frames_early();
     hold_pending = '{1'b0, 1'b0};
     drop_wait    = '{-1, -1};
@@ -1070,6 +1092,9 @@ module dscd_tb;
         if (sts_error[b]) begin
           error_count[b]++;
           $display("sts_error[%0d] pulse at core cycle %0d", b, core_cycle);
+          if (b == 1 && sweep_pulse >= 0)
+            fail($sformatf("sts_error[1] pulsed at core cycle %0d, %0d core cycles after core_rst_n rose from short reset %0d (%s)",
+                           core_cycle, core_cycle - sweep_rise_cycle, sweep_pulse, sweep_note));
           if (error_count[b] > expected_errors[b])
             fail($sformatf("sts_error[%0d] pulsed %0d times, %0d expected", b, error_count[b], expected_errors[b]));
         end
@@ -1466,9 +1491,10 @@ module dscd_tb;
         ready_mode[1] = READY_RANDOM;
       end
       // Core reset while engine 1 waits on a link gap, the rest of the
-      // frame sent after it (R8, R10). Beside it, the standalone slice's
-      // beat port in and after resets of one, two and more cycles, then a
-      // frame.
+      // frame sent after it (R8, R10), then short core resets in the
+      // middle of frame 1, each followed by the whole frame. Beside it, the
+      // standalone slice's beat port in and after resets of one, two and
+      // more cycles, then a frame.
       "core_reset": begin
         case_name       = "reset_traffic";
         prefix_ok[0][0] = 1'b1;
@@ -1491,8 +1517,10 @@ module dscd_tb;
       skip_empty_frames(e);
     expected_frames_done = frame_count;
     expected_busy_rises  = frame_count;
-    if (test_name == "core_reset")
-      expected_frames_done = frame_count - 1;
+    if (test_name == "core_reset") begin
+      expected_frames_done = frame_count - 1 + SWEEP_PULSES;
+      expected_busy_rises  = frame_count + 2 * SWEEP_PULSES;
+    end
 
     // Watchdog from the case size, about ten times a passing run
     watchdog_limit = 20000;
@@ -1500,6 +1528,9 @@ module dscd_tb;
       for (int e = 0; e < ENGINES; e++)
         watchdog_limit += longint'(3 * meta[frame][M_GROUPS0 + e] +
                                    4 * meta[frame][M_BEATS0 + e] * (link_mode == LINK_PACED ? pace_cycles(frame) : 2));
+    if (test_name == "core_reset")
+      for (int e = 0; e < ENGINES; e++)
+        watchdog_limit += longint'(2 * SWEEP_PULSES * (3 * meta[1][M_GROUPS0 + e] + 8 * meta[1][M_BEATS0 + e]));
     $display("test %s, case %s, %0d frames, core period %0.3f ns, watchdog %0d cycles",
              test_name, case_name, frame_count, core_period, watchdog_limit);
 
@@ -1707,6 +1738,106 @@ module dscd_tb;
     $display("%0d beats of frame 0 sent after the core reset, a data beat on the pins in %0d link cycles of the reset window",
              stale_beats, window_offers);
     wait_frames_checked();
+    run_core_sweep();
+  endtask
+
+  // --------------------------------------------------------------------
+  // Short core resets in core_reset
+  // --------------------------------------------------------------------
+  function automatic real cycle_phase(input realtime instant, input realtime rise, input real period);
+    real turns;
+
+    turns = (instant - rise) / period;
+    return turns - $floor(turns);
+  endfunction
+
+  function automatic bit edge_clear(input realtime instant);
+    real core_phase;
+    real link_phase;
+
+    core_phase = cycle_phase(instant, core_rise_time, core_period);
+    link_phase = cycle_phase(instant, link_rise_time, LINK_PERIOD);
+    return core_phase * core_period >= CLEAR_NS && (1.0 - core_phase) * core_period >= CLEAR_NS &&
+           link_phase * LINK_PERIOD >= CLEAR_NS && (1.0 - link_phase) * LINK_PERIOD >= CLEAR_NS;
+  endfunction
+
+  // Frame 1 is sent again for every pulse, and a pulse of core_rst_n
+  // alone cuts it when both engines are giving groups. The pulses sweep
+  // the low time, the delay after a link edge and the phase of the fall
+  // against core_clk. The link then sends frame 1 in full, which must
+  // decode with no sts_error[1] pulse.
+  task automatic run_core_sweep();
+    int      cut;
+    real     low;
+    real     offset;
+    real     core_phase;
+    realtime fall_time;
+
+    for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+      while (sts_busy)
+        @(posedge core_clk);
+      core_wait(8);
+      for (int e = 0; e < ENGINES; e++) begin
+        check_frame[e]  = 1;
+        check_group[e]  = 0;
+        prefix_ok[e][1] = 1'b1;
+      end
+      restart_frame   = 1;
+      restart_request = 1'b1;
+
+      // From an eighth to a half of the frame
+      cut = frame_groups(0, 1) / 8 + (pulse % 4) * frame_groups(0, 1) / 8;
+      for (int cycles = 0; check_group[0] < cut || check_group[1] < cut; cycles++) begin
+        if (cycles == 20000 || check_frame[0] != 1 || check_frame[1] != 1)
+          fail($sformatf("frame 1 did not reach group %0d on both engines before short reset %0d", cut, pulse));
+        @(posedge core_clk);
+      end
+
+      low    = SWEEP_LOW_MIN + (SWEEP_LOW_MAX - SWEEP_LOW_MIN) * real'(pulse % 5) / 4.0;
+      offset = 0.03 + 1.5 * real'((pulse * 7) % SWEEP_PULSES) / real'(SWEEP_PULSES);
+      for (int edges = 0; ; edges++) begin
+        if (edges == 2000)
+          fail($sformatf("no instant for short reset %0d in 2000 link cycles", pulse));
+        @(posedge link_clk);
+        #(PIN_PROBE);
+        if (check_frame[0] != 1 || check_frame[1] != 1)
+          fail($sformatf("frame 1 ended before short reset %0d found its instant", pulse));
+        fall_time  = $realtime - PIN_PROBE + offset;
+        core_phase = cycle_phase(fall_time, core_rise_time, core_period);
+        if (px_valid == 2'b11 && px_ready == 2'b11 && in_ready != 2'b00 &&
+            core_phase >= real'(pulse) / real'(SWEEP_PULSES) && core_phase < real'(pulse + 1) / real'(SWEEP_PULSES) &&
+            edge_clear(fall_time) && edge_clear(fall_time + low))
+          break;
+      end
+
+      #(offset - PIN_PROBE);
+      sweep_note = $sformatf("low %0.3f ns, fell %0.3f ns after a link_clk edge and %0.3f ns after a core_clk edge, rose %0.3f ns after a link_clk edge and %0.3f ns after a core_clk edge",
+                             low, offset, core_phase * core_period,
+                             cycle_phase(fall_time + low, link_rise_time, LINK_PERIOD) * LINK_PERIOD,
+                             cycle_phase(fall_time + low, core_rise_time, core_period) * core_period);
+      rewind_frame    = 1;
+      restart_pending = 1'b1;
+      restart_frame   = 1;
+      sweep_pulse     = pulse;
+      core_rst_n      = 1'b0;
+      $display("short reset %0d at %0.3f ns, groups %0d and %0d of frame 1 checked, %s",
+               pulse, $realtime, check_group[0], check_group[1], sweep_note);
+      #(low);
+      core_rst_n       = 1'b1;
+      sweep_rise_cycle = core_cycle;
+
+      for (int cycles = 0; ready_window || valid_window; cycles++) begin
+        if (cycles == 200)
+          fail($sformatf("the reset window of short reset %0d did not end within 200 link cycles", pulse));
+        @(posedge link_clk);
+        #(PIN_PROBE);
+      end
+      rewind_frame = -1;
+      for (int e = 0; e < ENGINES; e++)
+        prefix_ok[e][1] = 1'b0;
+      wait_frames_checked();
+    end
+    $display("%0d short core resets, each followed by frame 1 in full", SWEEP_PULSES);
   endtask
 
   task automatic run_link_reset();
