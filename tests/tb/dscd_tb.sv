@@ -37,6 +37,24 @@ module dscd_tb;
   // ("Datolite-DSCD interface", section 4)
   localparam int EARLY_END_EDGES = 12;
 
+  // Data beats of an engine's rate buffer ("Datolite-DSCD interface",
+  // section 2.2)
+  localparam int BUFFER_BEATS = 64;
+
+  // Core cycles between the last buffered beat of a steady frame and the
+  // rise of its pixel ready, ample for the eight FIFO entries at one beat
+  // per two cycles
+  localparam int STEADY_SETTLE = 64;
+
+  // Short core resets in the middle of a frame, from the two link cycles
+  // of "Datolite-DSCD interface", section 6, to 4 ns. Their pin edges keep
+  // CLEAR_NS from every rising edge of both clocks, so that no pin edge
+  // races a clock edge in a simulation without delays.
+  localparam int  SWEEP_PULSES = 20;
+  localparam real SWEEP_LOW_MIN = 3.2;
+  localparam real SWEEP_LOW_MAX = 4.0;
+  localparam real CLEAR_NS      = 0.02;
+
   // Frame meta fields
   localparam int M_BEATS0       = 0;
   localparam int M_GROUPS0      = 2;
@@ -197,6 +215,8 @@ module dscd_tb;
   int    ready_mode [ENGINES]           = '{READY_HIGH, READY_HIGH};
   int    expected_errors [4]            = '{0, 0, 0, 0};
   int    expected_frames_done           = 0;
+  int    expected_busy_rises            = 0;
+  int    steady_from                    = MAX_FRAMES;
   bit    prefix_ok [ENGINES][MAX_FRAMES];
   bit    failed                         = 1'b0;
 
@@ -760,11 +780,49 @@ module dscd_tb;
   // ====================================================================
   // Pixel ready drivers
   // ====================================================================
-  int ready_run [ENGINES] = '{0, 0};
+  int     ready_run [ENGINES]     = '{0, 0};
+  int     steady_open [ENGINES]   = '{-1, -1};
+  longint steady_rise [ENGINES]   = '{-1, -1};
+
+  function automatic int beats_sent(input int engine, input int frame);
+    if (link_frame > frame || link_done)
+      return meta[frame][M_BEATS0 + engine];
+    if (link_frame == frame)
+      return column_sent[engine];
+    return 0;
+  endfunction
+
+  function automatic bit steady_frame(input int frame);
+    return frame >= steady_from && frame < frame_count && meta[frame][M_SUPPORTED] != 0;
+  endfunction
+
+  // A steady frame's groups are held back until the engine has its whole
+  // column, or a full rate buffer of it, and are then taken in every cycle
+  task automatic steady_hold(input int engine);
+    int frame;
+    int target;
+
+    frame = check_frame[engine];
+    if (!steady_frame(frame) || steady_open[engine] == frame)
+      return;
+    target = meta[frame][M_BEATS0 + engine];
+    if (target > BUFFER_BEATS)
+      target = BUFFER_BEATS;
+    if (steady_rise[engine] < 0 && beats_sent(engine, frame) >= target)
+      steady_rise[engine] = core_cycle + STEADY_SETTLE;
+    if (steady_rise[engine] >= 0 && core_cycle >= steady_rise[engine]) begin
+      $display("engine %0d frame %0d: px%0d_ready rises with %0d of %0d beats sent",
+               engine, frame, engine, beats_sent(engine, frame), meta[frame][M_BEATS0 + engine]);
+      steady_open[engine] = frame;
+      steady_rise[engine] = -1;
+    end
+    else
+      px_ready[engine] = 1'b0;
+  endtask
 
   always @(posedge core_clk) begin
     #(DRIVE_SKEW);
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < ENGINES; e++) begin
       case (ready_mode[e])
         READY_RANDOM: begin
           if (ready_run[e] == 0) begin
@@ -778,6 +836,8 @@ module dscd_tb;
         default:
           px_ready[e] = 1'b1;
       endcase
+      steady_hold(e);
+    end
   end
 
   // ====================================================================
@@ -814,6 +874,14 @@ module dscd_tb;
   longint  wait_cycles [ENGINES]   = '{0, 0};
   longint  ready_low_cycle [ENGINES] = '{-1, -1};
   int      early_ends_timed        = 0;
+  int      rewind_frame            = -1;
+  int      sweep_pulse             = -1;
+  longint  sweep_rise_cycle        = 0;
+  string   sweep_note              = "";
+  longint  line_start [ENGINES]    = '{-1, -1};
+  longint  steady_last [ENGINES]   = '{-1, -1};
+  string   steady_gap [ENGINES]    = '{"", ""};
+  int      steady_lines [ENGINES]  = '{0, 0};
 
   // Times the pulse of an engine that ends its frame early, where the
   // interface gives the count: pxN_ready high since the engine's last group
@@ -836,6 +904,14 @@ module dscd_tb;
                        e, core_cycle - last_cycle[e], frame, EARLY_END_EDGES));
       early_ends_timed++;
     end
+  endtask
+
+  task automatic time_steady_line(input int engine, input int frame, input int line, input longint cycles);
+    steady_lines[engine]++;
+    if (cycles != longint'(groups_per_line(frame)))
+      fail($sformatf("engine %0d frame %0d line %0d took %0d cycles for %0d groups with px%0d_ready high%s",
+                     engine, frame, line, cycles, groups_per_line(frame), engine, steady_gap[engine]));
+    steady_gap[engine] = "";
   endtask
 
   // Skips frames whose PPS is unsupported, as they give no groups
@@ -911,7 +987,7 @@ module dscd_tb;
     last_cycle[engine] = core_cycle;
     groups_seen[engine]++;
 
-    if (engine == 0 && word[94]) begin
+    if (engine == 0 && frame == 0 && word[94]) begin
       if (last_eol_cycle >= 0) begin
         line_cycles_sum += core_cycle - last_eol_cycle;
         line_intervals++;
@@ -939,6 +1015,23 @@ module dscd_tb;
       eol_cycle[engine] = core_cycle;
     end
 
+    // Steady frames, G cycles for every line from its first group's
+    // transfer to the transfer after its last
+    if (steady_frame(frame)) begin
+      if (index > 0 && core_cycle != steady_last[engine] + 1 && steady_gap[engine] == "")
+        steady_gap[engine] = $sformatf(", idle cycles %0d before group %0d of line %0d",
+                                       core_cycle - steady_last[engine] - 1,
+                                       index % groups_per_line(frame), index / groups_per_line(frame));
+      if (index % groups_per_line(frame) == 0) begin
+        if (index > 0)
+          time_steady_line(engine, frame, index / groups_per_line(frame) - 1, core_cycle - line_start[engine]);
+        line_start[engine] = core_cycle;
+      end
+      if (index + 1 == frame_groups(engine, frame))
+        time_steady_line(engine, frame, index / groups_per_line(frame), core_cycle + 1 - line_start[engine]);
+      steady_last[engine] = core_cycle;
+    end
+
     check_group[engine]++;
     if (check_group[engine] == frame_groups(engine, frame)) begin
       check_frame[engine]++;
@@ -950,9 +1043,18 @@ module dscd_tb;
     end
   endtask
 
-  // Ends the frames that a reset cut short, once no engine may offer a group
+  // Ends the frames that a reset cut short, once no engine may offer a group,
+  // or goes back to the start of the frame that the link sends again
   task automatic engines_in_reset();
-    if (initial_reset_done)
+    if (rewind_frame >= 0)
+      for (int e = 0; e < ENGINES; e++) begin
+        $display("engine %0d frame %0d cut after %0d of %0d groups at core cycle %0d, to be sent again",
+                 e, check_frame[e], check_group[e], frame_groups(e, check_frame[e]), core_cycle);
+        check_frame[e] = rewind_frame;
+        check_group[e] = 0;
+        eol_cycle[e]   = -1;
+      end
+    else if (initial_reset_done)
       end_frames_early();
     hold_pending = '{1'b0, 1'b0};
     drop_wait    = '{-1, -1};
@@ -990,6 +1092,9 @@ module dscd_tb;
         if (sts_error[b]) begin
           error_count[b]++;
           $display("sts_error[%0d] pulse at core cycle %0d", b, core_cycle);
+          if (b == 1 && sweep_pulse >= 0)
+            fail($sformatf("sts_error[1] pulsed at core cycle %0d, %0d core cycles after core_rst_n rose from short reset %0d (%s)",
+                           core_cycle, core_cycle - sweep_rise_cycle, sweep_pulse, sweep_note));
           if (error_count[b] > expected_errors[b])
             fail($sformatf("sts_error[%0d] pulsed %0d times, %0d expected", b, error_count[b], expected_errors[b]));
         end
@@ -1334,9 +1439,12 @@ module dscd_tb;
         case_name     = "ten_bit";
         ready_mode[1] = READY_RANDOM;
       end
-      // Odd group count, clocks per line (R7, R2)
-      "odd_groups":
-        case_name = "odd_groups";
+      // Odd group count, clocks per line (R7, R2), then columns of several
+      // slices whose every line takes G cycles
+      "odd_groups": begin
+        case_name   = "odd_groups";
+        steady_from = 1;
+      end
       // Narrow slice of five groups, cycles per line (R7)
       "narrow":
         case_name = "narrow";
@@ -1365,9 +1473,13 @@ module dscd_tb;
         expected_errors[0] = 1;
         expected_errors[2] = 2;
       end
-      // Flat and busy columns, px0 held off mid-frame (R11)
-      "diverse":
-        case_name = "diverse";
+      // Flat and busy columns, px0 held off mid-frame (R11), then a
+      // buffered frame with three word requests after one group, whose
+      // lines take G cycles (R2)
+      "diverse": begin
+        case_name   = "diverse";
+        steady_from = 1;
+      end
       // Link at the stream rate with gaps, each frame's first beat right
       // behind the last beats of the frame before, back-pressure on px1
       // (R1, R7, R9)
@@ -1379,9 +1491,10 @@ module dscd_tb;
         ready_mode[1] = READY_RANDOM;
       end
       // Core reset while engine 1 waits on a link gap, the rest of the
-      // frame sent after it (R8, R10). Beside it, the standalone slice's
-      // beat port in and after resets of one, two and more cycles, then a
-      // frame.
+      // frame sent after it (R8, R10), then short core resets in the
+      // middle of frame 1, each followed by the whole frame. Beside it, the
+      // standalone slice's beat port in and after resets of one, two and
+      // more cycles, then a frame.
       "core_reset": begin
         case_name       = "reset_traffic";
         prefix_ok[0][0] = 1'b1;
@@ -1402,7 +1515,12 @@ module dscd_tb;
     load_case();
     for (int e = 0; e < ENGINES; e++)
       skip_empty_frames(e);
-    expected_frames_done = (test_name == "core_reset") ? frame_count - 1 : frame_count;
+    expected_frames_done = frame_count;
+    expected_busy_rises  = frame_count;
+    if (test_name == "core_reset") begin
+      expected_frames_done = frame_count - 1 + SWEEP_PULSES;
+      expected_busy_rises  = frame_count + 2 * SWEEP_PULSES;
+    end
 
     // Watchdog from the case size, about ten times a passing run
     watchdog_limit = 20000;
@@ -1410,6 +1528,9 @@ module dscd_tb;
       for (int e = 0; e < ENGINES; e++)
         watchdog_limit += longint'(3 * meta[frame][M_GROUPS0 + e] +
                                    4 * meta[frame][M_BEATS0 + e] * (link_mode == LINK_PACED ? pace_cycles(frame) : 2));
+    if (test_name == "core_reset")
+      for (int e = 0; e < ENGINES; e++)
+        watchdog_limit += longint'(2 * SWEEP_PULSES * (3 * meta[1][M_GROUPS0 + e] + 8 * meta[1][M_BEATS0 + e]));
     $display("test %s, case %s, %0d frames, core period %0.3f ns, watchdog %0d cycles",
              test_name, case_name, frame_count, core_period, watchdog_limit);
 
@@ -1617,6 +1738,106 @@ module dscd_tb;
     $display("%0d beats of frame 0 sent after the core reset, a data beat on the pins in %0d link cycles of the reset window",
              stale_beats, window_offers);
     wait_frames_checked();
+    run_core_sweep();
+  endtask
+
+  // --------------------------------------------------------------------
+  // Short core resets in core_reset
+  // --------------------------------------------------------------------
+  function automatic real cycle_phase(input realtime instant, input realtime rise, input real period);
+    real turns;
+
+    turns = (instant - rise) / period;
+    return turns - $floor(turns);
+  endfunction
+
+  function automatic bit edge_clear(input realtime instant);
+    real core_phase;
+    real link_phase;
+
+    core_phase = cycle_phase(instant, core_rise_time, core_period);
+    link_phase = cycle_phase(instant, link_rise_time, LINK_PERIOD);
+    return core_phase * core_period >= CLEAR_NS && (1.0 - core_phase) * core_period >= CLEAR_NS &&
+           link_phase * LINK_PERIOD >= CLEAR_NS && (1.0 - link_phase) * LINK_PERIOD >= CLEAR_NS;
+  endfunction
+
+  // Frame 1 is sent again for every pulse, and a pulse of core_rst_n
+  // alone cuts it when both engines are giving groups. The pulses sweep
+  // the low time, the delay after a link edge and the phase of the fall
+  // against core_clk. The link then sends frame 1 in full, which must
+  // decode with no sts_error[1] pulse.
+  task automatic run_core_sweep();
+    int      cut;
+    real     low;
+    real     offset;
+    real     core_phase;
+    realtime fall_time;
+
+    for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+      while (sts_busy)
+        @(posedge core_clk);
+      core_wait(8);
+      for (int e = 0; e < ENGINES; e++) begin
+        check_frame[e]  = 1;
+        check_group[e]  = 0;
+        prefix_ok[e][1] = 1'b1;
+      end
+      restart_frame   = 1;
+      restart_request = 1'b1;
+
+      // From an eighth to a half of the frame
+      cut = frame_groups(0, 1) / 8 + (pulse % 4) * frame_groups(0, 1) / 8;
+      for (int cycles = 0; check_group[0] < cut || check_group[1] < cut; cycles++) begin
+        if (cycles == 20000 || check_frame[0] != 1 || check_frame[1] != 1)
+          fail($sformatf("frame 1 did not reach group %0d on both engines before short reset %0d", cut, pulse));
+        @(posedge core_clk);
+      end
+
+      low    = SWEEP_LOW_MIN + (SWEEP_LOW_MAX - SWEEP_LOW_MIN) * real'(pulse % 5) / 4.0;
+      offset = 0.03 + 1.5 * real'((pulse * 7) % SWEEP_PULSES) / real'(SWEEP_PULSES);
+      for (int edges = 0; ; edges++) begin
+        if (edges == 2000)
+          fail($sformatf("no instant for short reset %0d in 2000 link cycles", pulse));
+        @(posedge link_clk);
+        #(PIN_PROBE);
+        if (check_frame[0] != 1 || check_frame[1] != 1)
+          fail($sformatf("frame 1 ended before short reset %0d found its instant", pulse));
+        fall_time  = $realtime - PIN_PROBE + offset;
+        core_phase = cycle_phase(fall_time, core_rise_time, core_period);
+        if (px_valid == 2'b11 && px_ready == 2'b11 && in_ready != 2'b00 &&
+            core_phase >= real'(pulse) / real'(SWEEP_PULSES) && core_phase < real'(pulse + 1) / real'(SWEEP_PULSES) &&
+            edge_clear(fall_time) && edge_clear(fall_time + low))
+          break;
+      end
+
+      #(offset - PIN_PROBE);
+      sweep_note = $sformatf("low %0.3f ns, fell %0.3f ns after a link_clk edge and %0.3f ns after a core_clk edge, rose %0.3f ns after a link_clk edge and %0.3f ns after a core_clk edge",
+                             low, offset, core_phase * core_period,
+                             cycle_phase(fall_time + low, link_rise_time, LINK_PERIOD) * LINK_PERIOD,
+                             cycle_phase(fall_time + low, core_rise_time, core_period) * core_period);
+      rewind_frame    = 1;
+      restart_pending = 1'b1;
+      restart_frame   = 1;
+      sweep_pulse     = pulse;
+      core_rst_n      = 1'b0;
+      $display("short reset %0d at %0.3f ns, groups %0d and %0d of frame 1 checked, %s",
+               pulse, $realtime, check_group[0], check_group[1], sweep_note);
+      #(low);
+      core_rst_n       = 1'b1;
+      sweep_rise_cycle = core_cycle;
+
+      for (int cycles = 0; ready_window || valid_window; cycles++) begin
+        if (cycles == 200)
+          fail($sformatf("the reset window of short reset %0d did not end within 200 link cycles", pulse));
+        @(posedge link_clk);
+        #(PIN_PROBE);
+      end
+      rewind_frame = -1;
+      for (int e = 0; e < ENGINES; e++)
+        prefix_ok[e][1] = 1'b0;
+      wait_frames_checked();
+    end
+    $display("%0d short core resets, each followed by frame 1 in full", SWEEP_PULSES);
   endtask
 
   task automatic run_link_reset();
@@ -1830,8 +2051,22 @@ module dscd_tb;
         fail($sformatf("sts_error[%0d] pulsed %0d times, %0d expected", b, error_count[b], expected_errors[b]));
     if (frames_done != expected_frames_done)
       fail($sformatf("sts_frame_done pulsed %0d times, %0d expected", frames_done, expected_frames_done));
-    if (busy_rises != frame_count)
-      fail($sformatf("sts_busy rose %0d times for %0d frames", busy_rises, frame_count));
+    if (busy_rises != expected_busy_rises)
+      fail($sformatf("sts_busy rose %0d times, %0d expected for %0d frames", busy_rises, expected_busy_rises, frame_count));
+
+    // Every line of the steady frames timed
+    for (int e = 0; e < ENGINES; e++) begin
+      int lines;
+
+      lines = 0;
+      for (int frame = 0; frame < frame_count; frame++)
+        if (steady_frame(frame))
+          lines += frame_groups(e, frame) / groups_per_line(frame);
+      if (steady_lines[e] != lines)
+        fail($sformatf("engine %0d timed %0d of the %0d lines of its steady frames", e, steady_lines[e], lines));
+      if (lines > 0)
+        $display("engine %0d: %0d lines of steady frames, each at one group a cycle", e, lines);
+    end
 
     // Figures of the run
     case (test_name)
