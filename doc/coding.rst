@@ -42,36 +42,37 @@ Multi-byte fields are big-endian.
 The fields are placed as in the standard's PPS. The following table lists
 those that the decoder reads. Bit 7 is the most significant bit of a byte.
 
-=========================  ==========  ======  ==========================================
-Field                      Bytes       Bits    Use
-=========================  ==========  ======  ==========================================
-dsc_version_major          0           7:4     must be 1
-dsc_version_minor          0           3:0     must be 1 or 2
-bits_per_component         3           7:4     8 or 10
-block_pred_enable          4           5       must be 0
-convert_rgb                4           4       must be 1
-simple_422                 4           3       must be 0
-vbr_enable                 4           2       must be 0
-bits_per_pixel             4..5        9:0     target bits per pixel, in 1/16 bit
-pic_height                 6..7        15:0    lines in the picture
-pic_width                  8..9        15:0    must equal 2 x slice_width
-slice_height               10..11      15:0    lines per slice, divides pic_height
-slice_width                12..13      15:0    pixels per slice line, 3 to 3840
-first_line_bpg_offset      27          4:0     extra target bits per group on a slice's first line
-initial_offset             32..33      15:0    starting offset of the buffer model, in bits
-flatness_min_qp            36          4:0     QP of a very flat supergroup
-flatness_max_qp            37          4:0     QP above which flatness is ignored (section 6.4)
-rc_model_size              38..39      15:0    size of the buffer model, in bits
-rc_quant_incr_limit0       41          4:0     QP step limit, section 6.3
-rc_quant_incr_limit1       42          4:0     QP step limit, section 6.3
-rc_tgt_offset_hi           43          7:4     upper band around the target
-rc_tgt_offset_lo           43          3:0     lower band around the target
-rc_buf_thresh[0..13]       44..57      7:0     range thresholds, in units of 64 bits
-rc_range_parameters[0..14] 58..87      15:0    min_qp [15:11], max_qp [10:6], bpg_offset [5:0] (signed)
-native_422, native_420     88          1:0     must be 0
-=========================  ==========  ======  ==========================================
+===========================  ==========  ======  ==========================================
+Field                        Bytes       Bits    Use
+===========================  ==========  ======  ==========================================
+dsc_version_major            0           7:4     must be 1
+dsc_version_minor            0           3:0     must be 1 or 2
+bits_per_component           3           7:4     8 or 10
+block_pred_enable            4           5       must be 0
+convert_rgb                  4           4       must be 1
+simple_422                   4           3       must be 0
+vbr_enable                   4           2       must be 0
+bits_per_pixel               4..5        9:0     target bits per pixel, in 1/16 bit
+pic_height                   6..7        15:0    lines in the picture
+pic_width                    8..9        15:0    must equal 2 x slice_width
+slice_height                 10..11      15:0    lines per slice, divides pic_height
+slice_width                  12..13      15:0    pixels per slice line, 3 to 3840
+first_line_bpg_offset        27          4:0     extra target bits per group on a slice's first line
+initial_offset               32..33      15:0    starting offset of the buffer model, in bits
+flatness_min_qp              36          4:0     QP of a very flat supergroup
+flatness_max_qp              37          4:0     QP above which flatness is ignored (section 6.4)
+rc_model_size                38..39      15:0    size of the buffer model, in bits
+rc_quant_incr_limit0         41          4:0     QP step limit, section 6.3
+rc_quant_incr_limit1         42          4:0     QP step limit, section 6.3
+rc_tgt_offset_hi             43          7:4     upper band around the target
+rc_tgt_offset_lo             43          3:0     lower band around the target
+rc_buf_thresh[0..13]         44..57      7:0     range thresholds, in units of 64 bits
+rc_range_parameters[0..14]   58..87      15:0    min_qp [15:11], max_qp [10:6], bpg_offset [5:0] (signed)
+native_422, native_420       88          1:0     must be 0
+===========================  ==========  ======  ==========================================
 
-All other bytes are ignored. The standard also defines initial_xmit_delay,
+All other bytes, and the bits of listed bytes outside their fields,
+are ignored. The standard also defines initial_xmit_delay,
 initial_dec_delay, chunk_size and the scale and slice offsets. The decoder
 does not need them, because its input and output are flow-controlled, and
 its buffer model does not scale offsets (section 9).
@@ -83,7 +84,10 @@ A PPS is supported when every "must" of the table holds, when
 slice_width is between 3 and 3840, slice_height is at least 1 and divides
 pic_height, every min_qp is at most its max_qp, and every max_qp is at most
 QPmax (15 at 8 bits, 19 at 10 bits). A frame with an unsupported PPS is
-dropped as stated in the interface specification.
+dropped as stated in the interface specification. A pic_height of 0
+passes the check and gives a frame without groups. flatness_min_qp is
+not checked, and a value above QPmax leaves the pixels of flat
+supergroups undefined.
 
 3. Samples and groups
 =====================
@@ -205,7 +209,8 @@ A unit starts with a prefix of ``n`` one bits and one zero bit.
   group's pixels 0, 1 and 2. A size of 0 has no residual bits, and all three
   residuals are 0.
 * In the Y unit, ``n = M - P + 1`` is the ICH escape (section 5.6).
-* Any other ``n`` is a bitstream error (section 8).
+* Any other ``n`` is a bitstream error, decoded as "Datolite-DSCD
+  interface", section 5, states.
 
 When ``s = M`` the component uses midpoint prediction in this group
 (section 7.3). Otherwise it uses MMAP (section 7.2).

@@ -104,7 +104,8 @@ buffer, for 16 consecutive ``core_clk`` cycles, ends its frame early
 cut short, however closely the next frame's first beat follows it.
 
 An engine ends a frame when the last group of the frame's last line has
-transferred at its pixel port. At the end of a frame the engine discards
+transferred at its pixel port and the engine has read every word of its
+column, including the words that no group uses. At the end of a frame the engine discards
 what is left in its rate buffer and returns the credits.
 
 3. Pixel output
@@ -136,24 +137,26 @@ Output                Behaviour
 ====================  ==============================================================
 ``sts_busy``          high from the cycle after a frame's first beat leaves the FIFO
                       until every engine has ended that frame
-``sts_frame_done``    high for one cycle when ``sts_busy`` falls
+``sts_frame_done``    high for one cycle, the first in which ``sts_busy`` is low
 ``sts_pps_valid``     high once every engine has found the PPS supported, no earlier
                       than 8 cycles after its last beat transfers into the engines
                       and before the frame's first group is offered, until the next
                       frame's first beat leaves the FIFO, and low after a core reset
-``sts_error[1]``      for a frame that an engine ends early (section 2.3), high at
-                      the twelfth ``core_clk`` edge after the edge on which the
-                      engine's last group of the frame transfers. The count holds
+``sts_error[1]``      for a frame that an engine ends early (section 2.3), rises at
+                      the eleventh ``core_clk`` edge after the edge on which the
+                      engine's last group of the frame transfers, so that the
+                      twelfth edge samples it high. The count holds
                       while ``pxN_ready`` stays high after that group and while the
                       next frame's first beat already waits at the head of the
                       input FIFO.
 ====================  ==============================================================
 
-``frm_enable`` is sampled on ``core_clk``. While it is low, no frame's first
-beat leaves the FIFO, and a frame already started goes on. ``frm_vsync`` is
-sampled on ``core_clk``. A rise of ``frm_vsync`` (0 in one cycle, 1 in the
-next) while ``sts_busy`` is high pulses ``sts_error[3]`` and changes nothing
-else.
+``frm_enable`` is sampled on ``core_clk``. It takes effect one cycle later, so
+a frame's first beat leaves the FIFO at an edge only if ``frm_enable`` was
+high at the edge before. A frame already started goes on. ``frm_vsync`` is
+sampled on ``core_clk``. A rise of ``frm_vsync`` (low at one ``core_clk`` edge and high at the
+next) while ``sts_busy`` is high at that second edge pulses ``sts_error[3]``
+from the following edge, and changes nothing else.
 
 5. Errors
 =========
@@ -166,29 +169,39 @@ Bit      Event and outcome
 =======  ======================================================================
 0        The PPS of a frame is unsupported. Every engine ends the frame at
          once, and drops the data beats that arrive before the next frame's
-         first beat without a further pulse, returning their credits.
+         first beat without a further pulse, returning their credits. A beat
+         with ``in_slice`` of ``SLICES`` or more still pulses ``sts_error[2]``.
 1        A frame ended early: an engine was starved while the next frame's
          first beat waited (section 2.3), or a link reset alone ended it
          (section 6). The engine drops its rate buffer, its pipeline and its
-         output queue, and produces no more groups of that frame.
+         output queue, and produces no more groups of that frame. The groups
+         that come out before an early end are the first groups of the
+         frame. How many come out is free, but none of them needs a word
+         that did not arrive.
 2        A data beat arrived for an engine with no frame in progress or
-         with ``in_slice`` of ``SLICES`` or more, or a whole beat was left
-         unread in an engine's rate buffer at the end of its frame. The beat
+         with ``in_slice`` of ``SLICES`` or more, or a beat of which the
+         substream demultiplexer had taken no bit was left in an engine's
+         rate buffer at the end of its frame. The beat
          is dropped.
 3        ``frm_vsync`` rose while ``sts_busy`` was high.
 =======  ======================================================================
 
-A unit whose prefix is longer than the syntax allows is decoded with the
-largest allowed prefix value and its actual length, and is not flagged.
+A unit whose prefix is longer than the syntax allows, with at most 14
+ones, is decoded with the largest allowed prefix value and its actual
+length, and is not flagged. After a prefix of 15 or more ones the engine's
+later groups of that frame are undefined, and the next frame decodes
+normally.
 
 6. Resets
 =========
 
 Each reset pin is synchronized into each clock domain on assertion as
 well as on release, so no register takes a reset pin's edge directly.
-Both clocks must run while a pin is low, and a pin must stay low for at
-least two ``link_clk`` cycles (3,200 ps). A shorter pulse may be missed,
-and any pulse that is taken resets the block as in the table below. At
+Both clocks must run while a pin is low, and either clock may stop and
+restart between its edges while both pins are high. A pin must stay low
+for at least two ``link_clk`` cycles (3,200 ps). A shorter pulse is not
+allowed. It can reach one clock domain's synchronizer and not the
+other's, and then reset only part of the block. At
 power-up the pins must stay low for at least eight ``link_clk`` cycles,
 because the reset handshake itself starts from an unknown state. Until
 that reset reaches it, ``in_ready`` holds its power-up value, so the link
@@ -215,13 +228,21 @@ Event                  Outcome
                        frame in progress ends with no error pulse.
 ``link_rst_n`` alone   As ``core_rst_n`` alone, but frame control and status do not reset. A
                        frame in progress ends as in ``sts_error[1]``, and one pulse is given.
+                       The pulse is free when the pin falls within 12 cycles after
+                       ``sts_busy`` rises, or when the frame loses no group to the reset.
 Both                   As ``core_rst_n`` alone.
 =====================  ========================================================================
 
+A reset that resets the status gives no ``sts_frame_done``. A link reset
+alone ends the frame with ``sts_frame_done`` as well as its ``sts_error[1]``
+pulse. When ``link_rst_n`` falls three or more ``link_clk`` edges before
+``core_rst_n``, the frame in progress may first end as for ``link_rst_n``
+alone.
+
 ``in_ready`` and ``pxN_valid`` change only on a rising edge of their own
 clock. After a reset, ``in_ready`` rises only when both domains have left
-reset, at the earliest five ``link_clk`` edges and three ``core_clk`` edges
-after the later pin rises, and the first beat that transfers is taken
+reset, at the earliest at the seventh ``link_clk`` edge after the later pin
+rises, and the first beat that transfers is taken
 normally. ``pxN_valid`` stays low until a frame produces groups.
 
 The link layer need not be reset with the block. Data beats that it
