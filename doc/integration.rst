@@ -67,7 +67,11 @@ use rc_model_size 8,192 and 1,280 groups per line.
 Each engine delivers one group per ``core_clk`` cycle while its
 ``pxN_ready`` is high, so a 3,840-pixel slice line takes 1,280 cycles
 (1.506 us). A line of G groups takes G cycles for every slice of 22 pixels
-or more, at odd group counts too.
+or more, at odd group counts and at slice starts too, while no stretch of
+its groups asks for more than 64 bits of mux words per cycle beyond the
+464 bits that the engine has read ahead (specification, section 7.1). The
+groups after a steep QP drop at high bits per pixel are an example of such
+a stretch.
 
 At 7680 x 4320 and 144 Hz the frame period is 6.944 ms, which holds 4,611
 such line times. The decoder therefore keeps pace with the display for a

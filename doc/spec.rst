@@ -127,8 +127,8 @@ however short.
 The release passes the same way. ``link_live`` rises on the link edge
 after ``u_fifo_rst_sync_link`` releases, the link side and then the core
 side leave reset, and ``in_ready`` waits for ``core_live`` passed back to
-``link_clk``. It therefore rises at the earliest six ``link_clk`` edges
-and three ``core_clk`` edges after the later pin is released. Frame
+``link_clk`` ("Datolite-DSCD interface", section 6, gives its earliest
+rise). Frame
 control and status leave reset two ``core_clk`` edges after ``core_rst_n``
 rises.
 
@@ -555,14 +555,34 @@ The rate buffer is one ``fakeregfile_128x64`` with 128 words of 64 bits
 (8,192 bits) and separate read and write ports on ``core_clk``. A data beat
 is written in two halves, upper half first, from the input register. PPS
 beats go to the PPS registers and are not written. The read side reads one
-word a cycle into a prefetch queue of four words while the queue, counting
-a read in flight, has room. The register file is read only in a cycle
-that loads a word into the queue, so its read enable is low in every other
-cycle and an idle or stalled engine makes no reads. The first three words of the queue form a
-192-bit window, from which the demultiplexer takes up to two 48-bit mux
-words a cycle. A beat's credit is returned when its lower half is read. At
-the end of a frame the pointers restart and the credits of every beat still
-held are returned.
+word a cycle into a prefetch queue of eight words while the queue, counting
+a read in flight, has room. The register file is read only in a cycle that
+loads a word into the queue, so its read enable is low in every other cycle
+and an idle or stalled engine makes no reads. The first six words of the
+queue form a 384-bit window, which offers every whole 48-bit mux word after
+the bits already taken, up to six. A beat's credit is returned when its
+lower half is read. At the end of a frame the pointers restart and the
+credits of every beat still held are returned.
+
+The substream demultiplexer routes the offered words in request order
+("Datolite-DSCD bitstream and decoding", section 4.2), up to six a cycle
+and one to each substream. The words that a VLD requests after group g are
+registered and routed in the cycle in which they arrive, which is the cycle
+in which group g + 1 decodes, so they are in the balance FIFOs before group
+g + 2 even when all three units of group g request. In the cycle in which a
+slice's last group decodes, the words still owed to the slice are read and
+dropped, and the next slice's first three start words are routed behind
+them. A VLD takes a word pushed in its restart cycle as the new slice's
+first, so the next slice's first group decodes in the following cycle,
+while its second start words are routed.
+
+A line takes G cycles while the words arrive in time. The queue holds up to
+512 bits, of which up to 48 bits of the head word can already be taken, and
+it refills by 64 bits a cycle. A stretch of groups therefore runs at one
+group a cycle while it asks for no more than 64 bits of mux words per cycle
+beyond the 464 bits that the engine has read ahead. A slice start asks for
+up to nine words in two cycles (at most three owed words and the six start
+words), and every substream requests a word after the slice's first group.
 
 7.2 Line memory
 ---------------
@@ -584,7 +604,10 @@ as many reads, one access more than its G cycles, which would cost one
 stall per line (finding R7). Lines of five groups or more therefore keep
 the lone last group in a 96-bit register that the window reads at the line
 edge, and the read-ahead stops one word earlier. The top-level testbench
-asserts G cycles per line in its ``odd_groups`` and ``workload`` runs.
+asserts G cycles per line in its ``odd_groups`` and ``workload`` runs, and
+for every line of the steady frames of its ``odd_groups`` run (slices of
+one and two lines, several to a column) and ``diverse`` run (a group after
+which all three substreams request a word).
 
 A word of the line above is read at least two cycles before it is needed,
 into a buffer of two words. It can be read once it has been written and
@@ -689,6 +712,11 @@ plus 32 um of cells east of it. The outline is a multiple of the site and
 of the M4 and M5 pitch, with a margin of 0.432 um by 0.54 um that keeps
 the outer rails inside the die.
 
+The outline was frozen with the RTL at 287.712 x 94.230 um (section 9.2),
+because the top's die area is a sign-off limit. The floorplan stage still
+reports the height that the rule would give, but keeps the frozen outline,
+so an RTL change that adds cells raises the starting utilization.
+
 The top's floorplan stage sizes the strip for 40% of the top's rows and
 then widens the die to the next step of 3.84 um (one M7 period), because
 the east column must hold a VDD and a VSS strap on M7. The column keeps
@@ -712,7 +740,7 @@ section 9.1.
 ======================================  ==============================  ========
 Figure                                  Value                           Kind
 ======================================  ==============================  ========
-slice cells, run s03's synthesis       66,779 (buffers, ties aside)    measured
+slice cells, run s03's synthesis        66,779 (buffers, ties aside)    measured
 slice cell area after the scan swap     9,311.3 um2                     measured
 placeable area needed at 49%            19,002.6 um2                    derived
 slice outline                           287.712 x 94.230 um             derived
@@ -737,6 +765,23 @@ bands instead (section 9.1), which brings the top's rows from 30.1% to
 45.3%, within 5 points of the block's 48.6%. The cell count of the
 slice's synthesis stays under the limit of 1.5 times the 46,000 cells of
 the slice's sign-off limits (69,000).
+
+The rate buffer's six-word window and the demultiplexer's six-word
+routing (section 7.1) came after the outline was frozen. The following
+table gives their effect, from the synthesis and floorplan stages of run
+w10 (RTL of commit 51af9a8).
+
+======================================  ==============================  ========
+Figure                                  Value                           Kind
+======================================  ==============================  ========
+slice cells after synthesis             78,607                          measured
+slice cell area after the scan swap     9,866.5 um2                     measured
+height that section 9.1 would give      96.120 um (293.760 um wide)     derived
+slice starting utilization              51.7% of 19,086.2 um2           measured
+======================================  ==============================  ========
+
+The slice's starting utilization is 2.9 points above the 48.8% at which
+the outline was frozen.
 
 9.3 Revision B
 --------------
