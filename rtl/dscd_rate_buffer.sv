@@ -243,6 +243,7 @@ module dscd_rate_buffer (
   // ----------------------------------------------------------------------
   logic [6:0] held;
   logic [6:0] untouched;
+  logic [1:0] touches_last;
   logic [7:0] credits_owed;
   logic [7:0] excess_owed;
   logic [6:0] held_sum;
@@ -255,7 +256,10 @@ module dscd_rate_buffer (
   // that the read decision stays out of the credit sums.
   assign credit_read   = read_pending & !read_upper;
   assign held_sum      = held + {6'd0, write_upper} - {6'd0, credit_read};
-  assign untouched_sum = untouched + {6'd0, write_upper} - {5'd0, touches};
+  // Touches count a cycle late, which keeps the words taken off the excess
+  // sums. No word is taken in the cycle of a frame end's flush, since the
+  // demultiplexer is then idle, so the count is exact there.
+  assign untouched_sum = untouched + {6'd0, write_upper} - {5'd0, touches_last};
   assign credits_sum   = credits_owed + {7'd0, credit_read} + {7'd0, drop_beat}
                        + (flush ? {1'b0, held_sum} : 8'd0);
   assign excess_sum    = excess_owed + {7'd0, drop_beat & beat_excess}
@@ -265,6 +269,7 @@ module dscd_rate_buffer (
     if (!rst_n) begin
       held          <= '0;
       untouched     <= '0;
+      touches_last  <= '0;
       credits_owed  <= '0;
       excess_owed   <= '0;
       credit_return <= 1'b0;
@@ -272,6 +277,7 @@ module dscd_rate_buffer (
     end else begin
       held          <= flush ? 7'd0 : held_sum;
       untouched     <= flush ? 7'd0 : untouched_sum;
+      touches_last  <= flush ? 2'd0 : touches;
       credits_owed  <= credits_sum - {7'd0, credits_sum != 8'd0};
       excess_owed   <= excess_sum - {7'd0, excess_sum != 8'd0};
       credit_return <= credits_sum != 8'd0;

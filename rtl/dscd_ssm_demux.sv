@@ -36,17 +36,8 @@ module dscd_ssm_demux (
   // ----------------------------------------------------------------------
   logic [1:0] new_entry [3];
   logic [1:0] new_count;
-  logic [1:0] combined [SPAN];
-  logic [4:0] waiting;
-  logic       boundary;
-  logic       next_slice;
+  logic [4:0] owed;
 
-  assign boundary   = decode & slice_last;
-  assign next_slice = boundary & !frame_last;
-
-  // At a slice end every word still owed to the old slice is read and
-  // dropped, and the next slice's start words follow in the same cycle, so
-  // that its first group can decode in the next one.
   always_comb begin
     new_count = '0;
     for (int s = 0; s < 3; s++)
@@ -57,67 +48,88 @@ module dscd_ssm_demux (
         new_count            = new_count + 2'd1;
       end
     end
-
-    for (int i = 0; i < SPAN; i++) begin
-      if (i < int'(count))
-        combined[i] = boundary ? DISCARD : queue[i];
-      else if (i - int'(count) < int'(new_count))
-        combined[i] = boundary ? DISCARD : new_entry[i - int'(count)];
-      else if (next_slice && i - int'(count) - int'(new_count) < 6)
-        combined[i] = 2'((i - int'(count) - int'(new_count)) % 3);
-      else
-        combined[i] = DISCARD;
-    end
   end
 
+  assign owed = {1'b0, count} + {3'd0, new_count};
+
+  // ----------------------------------------------------------------------
+  // Routing, with and without a slice end
+  // ----------------------------------------------------------------------
   // Up to six words a cycle and one to each substream, so that three
   // requests of one group, or a slice start behind owed words, are routed
   // at once. Requests are routed in the cycle they arrive, which lets a
   // word requested after group g reach its FIFO before group g + 2. A
   // substream's second word waits for the next cycle, when its VLD has
   // used at most one.
-  logic [4:0] offered;
-  logic [2:0] distinct;
+  //
+  // At a slice end every word still owed to the old slice is read and
+  // dropped, and the next slice's start words follow in the same cycle.
+  // Both outcomes are formed from registers, and the late decode only
+  // picks one.
+  logic [1:0] combined [2][SPAN];
+  logic [4:0] case_waiting [2];
+  logic [2:0] taken    [2];
+  logic [2:0] found    [2];
+  logic [2:0] index    [2][3];
 
-  assign waiting = {1'b0, count} + {3'd0, new_count} + (next_slice ? 5'd6 : 5'd0);
-  assign offered = (waiting < 5'({2'd0, words_ready})) ? waiting : 5'({2'd0, words_ready});
+  for (genvar ends = 0; ends < 2; ends++) begin : g_case
+    always_comb begin
+      logic [4:0] offered;
+      logic [2:0] distinct;
+      logic [2:0] seen;
+      logic       stop;
 
-  always_comb begin
-    logic [2:0] seen;
-    logic       stop;
-    seen     = '0;
-    stop     = 1'b0;
-    distinct = 3'(TAKE);
-    for (int i = 0; i < TAKE; i++) begin
-      if (!stop && combined[i] != DISCARD) begin
-        if (seen[combined[i]]) begin
-          stop     = 1'b1;
-          distinct = 3'(i);
+      for (int i = 0; i < SPAN; i++) begin
+        if (i < int'(count))
+          combined[ends][i] = ends ? DISCARD : queue[i];
+        else if (i - int'(count) < int'(new_count))
+          combined[ends][i] = ends ? DISCARD : new_entry[i - int'(count)];
+        else if (ends && !frame_last && i - int'(owed) < 6)
+          combined[ends][i] = 2'((i - int'(owed)) % 3);
+        else
+          combined[ends][i] = DISCARD;
+      end
+
+      case_waiting[ends] = owed + ((ends && !frame_last) ? 5'd6 : 5'd0);
+      offered       = (case_waiting[ends] < 5'({2'd0, words_ready})) ? case_waiting[ends] : 5'({2'd0, words_ready});
+
+      seen     = '0;
+      stop     = 1'b0;
+      distinct = 3'(TAKE);
+      for (int i = 0; i < TAKE; i++) begin
+        if (!stop && combined[ends][i] != DISCARD) begin
+          if (seen[combined[ends][i]]) begin
+            stop     = 1'b1;
+            distinct = 3'(i);
+          end
+          seen[combined[ends][i]] = 1'b1;
         end
-        seen[combined[i]] = 1'b1;
+      end
+      taken[ends] = (5'({2'd0, distinct}) < offered) ? distinct : 3'(offered);
+
+      for (int s = 0; s < 3; s++) begin
+        found[ends][s] = 1'b0;
+        index[ends][s] = '0;
+        for (int i = 0; i < TAKE; i++) begin
+          if (!found[ends][s] && i < int'(taken[ends]) && combined[ends][i] == 2'(s)) begin
+            found[ends][s] = 1'b1;
+            index[ends][s] = 3'(i);
+          end
+        end
       end
     end
   end
 
-  assign words_taken = (5'({2'd0, distinct}) < offered) ? distinct : 3'(offered);
+  logic       boundary;
+  logic [4:0] waiting;
+
+  assign boundary    = decode & slice_last;
+  assign waiting     = boundary ? case_waiting[1] : case_waiting[0];
+  assign words_taken = boundary ? taken[1] : taken[0];
 
   for (genvar s = 0; s < 3; s++) begin : g_push
-    logic [2:0] index;
-    logic       found;
-
-    always_comb begin
-      found = 1'b0;
-      index = '0;
-      for (int i = 0; i < TAKE; i++) begin
-        if (!found && i < int'(words_taken) && combined[i] == 2'(s)) begin
-          found = 1'b1;
-          index = 3'(i);
-        end
-      end
-    end
-
-    assign push[s]      = found;
-    assign push_word[s] = words[index];
+    assign push[s]      = boundary ? found[1][s] : found[0][s];
+    assign push_word[s] = words[boundary ? index[1][s] : index[0][s]];
   end
 
   // ----------------------------------------------------------------------
@@ -127,8 +139,11 @@ module dscd_ssm_demux (
   logic [3:0] count_next;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      queue_next[i] = (i + int'(words_taken) < SPAN) ? combined[i + int'(words_taken)] : DISCARD;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_next[i] = DISCARD;
+      if (i + int'(words_taken) < SPAN)
+        queue_next[i] = boundary ? combined[1][i + int'(words_taken)] : combined[0][i + int'(words_taken)];
+    end
     count_next = 4'(waiting - {2'd0, words_taken});
     if (start) begin
       for (int j = 0; j < DEPTH; j++)
