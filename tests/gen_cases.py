@@ -524,7 +524,9 @@ def build_cases():
     cases = []
 
     rnd = random.Random(1001)
-    pps = rc_defaults(8, 128, 3840, 16, 16)
+    # Four slices of four lines in each column, so that the measured rate
+    # covers slice starts
+    pps = rc_defaults(8, 128, 3840, 4, 16)
     cases.append(Case("workload", [Frame(pps, smooth(rnd, 7680, 16, 8, noise=2.0, edges=12))]))
 
     # Slices start at QP 0 with three extreme pixels followed by a flat
