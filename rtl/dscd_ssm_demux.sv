@@ -120,16 +120,32 @@ module dscd_ssm_demux (
     end
   end
 
+  // The kept nets stop synthesis from folding the late select back into
+  // the routing logic.
+  (* keep *) logic [2:0] taken_plain;
+  (* keep *) logic [2:0] taken_end;
+  (* keep *) logic [2:0] found_plain;
+  (* keep *) logic [2:0] found_end;
+  (* keep *) logic [8:0] index_plain;
+  (* keep *) logic [8:0] index_end;
+
+  assign taken_plain = taken[0];
+  assign taken_end   = taken[1];
+  assign found_plain = found[0];
+  assign found_end   = found[1];
+  assign index_plain = {index[0][2], index[0][1], index[0][0]};
+  assign index_end   = {index[1][2], index[1][1], index[1][0]};
+
   logic       boundary;
   logic [4:0] waiting;
 
   assign boundary    = decode & slice_last;
   assign waiting     = boundary ? case_waiting[1] : case_waiting[0];
-  assign words_taken = boundary ? taken[1] : taken[0];
+  assign words_taken = boundary ? taken_end : taken_plain;
 
   for (genvar s = 0; s < 3; s++) begin : g_push
-    assign push[s]      = boundary ? found[1][s] : found[0][s];
-    assign push_word[s] = words[boundary ? index[1][s] : index[0][s]];
+    assign push[s]      = boundary ? found_end[s] : found_plain[s];
+    assign push_word[s] = words[boundary ? index_end[3 * s +: 3] : index_plain[3 * s +: 3]];
   end
 
   // ----------------------------------------------------------------------
@@ -164,6 +180,8 @@ module dscd_ssm_demux (
     end
   end
 
-  assign busy = waiting != 5'd0;
+  // Busy is read only in cycles without a decode, so it leaves the start
+  // words of a slice end out and stays off the decode path.
+  assign busy = owed != 5'd0;
 
 endmodule
