@@ -13,40 +13,38 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-Every level of both revisions has SIGNOFF PASS from one build folder.
-Run w07 rebuilt revision A from a clean clone of commit 853ea5f, run w08
-went on in the same folder with revision B's slice and top (B's top
-floorplan changed in commit 4a5694f), and run w09 pulled the folder to
-commit b655fee, whose only change to the flow is the slice ECO's clock
-twins (`flow/eco.tcl`): make then ran each slice's ECO stage and every
-stage after it again. Revision B's ECO gave a database byte for byte
-equal to run w08's, so B's slice kept its final database, GDS and
-views; revision A's slice and both tops are new. `signoff` gave SIGNOFF
-PASS for `dscd_slice`, `dscd_top`, `dscd_slice_b` and `dscd_top_b` in
-run w09, with an empty pending list. `signoff run --release` passed on
-every level of both revisions on run w08's databases (run w08) and was
-not run again on run w09's. The project's checks (utilization, Vt
-share, free M7 tracks, pin edges, clock report, scan flush of both
-levels, four-state run on the final netlists) pass on both revisions'
-final databases of run w09, and so do the flat timing of both revisions
-and the pin comparison of the two revisions' abstracts.
-Release 1.0 has not been made: `make signoff` has not run from a clean
-checkout to its end, and on this build machine its measured stage and
-sign-off times, arranged as its schedule runs them, add up to about
-eight hours, over the six allowed (see Status). Unless a row names
-another run, the figures come from run w09 (commit b655fee; later
-commits change the `make signoff` schedule, the ECO recipe's clean-up
-and the top route's stale report only), from its `signoff` reports and
-`make` checks. The runs are recorded in `runs/`.
+No level of the present RTL is signed off. After run w09 the slice
+engine's RTL was repaired (commits 4badb47 to 3e2c363): the first line
+of every slice now takes G cycles, also when the slice is not the first
+of its column; a group after one whose three units each request a mux
+word no longer waits a cycle; and a legal `core_rst_n` pulse in the
+middle of a frame no longer pulses `sts_error[1]`. Run w10 took the
+repaired slice of revision A through synthesis, placement, the clock
+tree and global route; its detailed route, ECO, the tops, revision B
+and every sign-off run of the repaired RTL have not been made. The
+repair grew the slice's scan-inserted cell area from about 9,310 to
+9,849 um2, and the outline stays frozen, since the top's die area is a
+sign-off limit, so the slice's starting utilization rose from 48.8% to
+51.6% (record of run w10).
+
+The rows below that name run w09 describe the layout of the RTL before
+the repair (commit b655fee), on which every level of both revisions had
+SIGNOFF PASS from one build folder (runs w07 to w09), with the
+project's checks, the flat timing of both revisions and the pin
+comparison passing, and `signoff run --release` passing on run w08's
+databases. They are kept as the last signed-off figures and do not
+hold for the present RTL. The bench rows (pixel rate, clocks per line,
+decoded pixels, coverage, mutants) come from the present RTL. Release
+1.0 has not been made (see Status). The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s, both revisions | `signoff` bench `test=workload` and goals |
-| Clocks per line | G per line of G groups | 1,280 for 1,280, 427 for 427 | bench `workload`, `odd_groups` |
-| Decoded pixels | equal to the reference model | all twelve bench runs pass on RTL, and from four start states on the synthesized and final netlists of both levels of both revisions | `signoff` bench and gatesim |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s on the present RTL (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
+| Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 464 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass on the present RTL; the gate-level runs from four start states on the synthesized and final netlists of both levels of both revisions passed in run w09, on the RTL before the repair | `signoff` bench and gatesim |
 | Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6%, the same in both revisions | `signoff` coverage |
 | Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20; the same in both revisions | `signoff` mutants |
-| Cells, slice / top | at most 1.5 times the plan | 66,930 (67,000 planned) / 3,375 (8,000 planned), both revisions | `signoff` size |
+| Cells, slice / top | at most 1.5 times the plan | slice 78,396 (67,000 planned) from the present RTL's synthesis (run w10); top 3,375 (8,000 planned, run w09) | `signoff` size |
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +9.6 ps (SS), hold +2.7 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack |
 | Core and link clock, top | 1176 and 1600 ps | A: setup +133.8 ps (SS, in_sof into u_credit), hold +1.7 ps (FF, both modes); B: setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
 | Flat timing, both levels | as above | revision A: setup +9.6 ps (slow func), hold +14.3 ps (slow) and +1.7 ps (fast, both modes); revision B: setup +15.5 ps (slow func), hold +15.7 ps (slow) and +4.3 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
@@ -69,26 +67,28 @@ and the top route's stale report only), from its `signoff` reports and
 Closed: the specification, bitstream definition and interface, with the
 second review's six cases answered (doc/design_review.rst section 3); the
 Python reference model and its generated cases; the RTL of every unit at
-full size; the self-checking testbench, whose runs pass on RTL and on
-both levels' final netlists; coverage in CI; the constraints of both
-levels in both modes; the flow of both levels from synthesis to GDS, with
-scan insertion, power grids, a slice clock tree built from the placement
-of its registers and clock gates, global and detailed routing, an ECO
-stage, fill and the hand-off views; the project's own checks, each with
-its bad-input runs; both revisions signed off at every level from one
-build folder (runs w07 to w09), with `signoff run --release` passing on
-every level of both revisions on run w08's databases; the ECO's clock
-twins made before its route, so that revision A's ECO no longer needs a
-twin's round (run w09, 1,184 s less); the pin comparison of the two
-revisions; and the
-hand-off views of both revisions: `make views` on that build folder
-(run w08, commit fa1ddff; later commits change documents and run
-records only) found every stage up to date, rewrote only the
-scan-inserted netlist, whose stamp had been missing, with the same
-content, and exited 0.
+full size, with the repair of the slice start, of three word requests
+after one group and of a core reset in mid-frame, each with a bench
+check that fails on the RTL before the repair; the self-checking
+testbench, whose runs pass on the present RTL; coverage in CI; the
+constraints of both levels in both modes; the flow of both levels from
+synthesis to GDS, with scan insertion, power grids, a slice clock tree
+built from the placement of its registers and clock gates, global and
+detailed routing, an ECO stage, fill and the hand-off views; the
+project's own checks, each with its bad-input runs. On the RTL before
+the repair, both revisions were signed off at every level from one build
+folder (runs w07 to w09, commit b655fee), with `signoff run --release`
+passing on every level of both revisions on run w08's databases, the
+pin comparison of the two revisions passing, and `make views` building
+the hand-off views of both revisions (run w08).
 
 Open:
 
+- The repaired RTL has no layout beyond revision A's slice at global
+  route (run w10), and no sign-off run at any level. Its slice
+  starting utilization is 51.6% in the frozen outline, above the 49% at
+  which the outline was sized; the project's utilization check, which
+  holds the block to 49% within one point, has not run on it.
 - Release 1.0 has not been made. It is one `make signoff` from a clean
   checkout, within six hours on the build machine, and that run has not
   been made to its end. On the build machine of runs w07 to w09 (about
