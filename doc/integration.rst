@@ -100,7 +100,10 @@ standard cells and an east column that holds the pixel port buffers. The
 figures of the following table come from the final databases of one
 build folder: revision A's slice and both tops of run w09 (commit
 b655fee), and revision B's slice of run w08, which run w09 kept, since
-its ECO gave the same database.
+its ECO gave the same database. They describe the RTL before the repair
+of commits 4badb47 to 3e2c363, whose layout has not been made. The
+outline is kept, and the repaired slice's cells take more of it
+(record of run w10).
 
 ======================  ========================  ========================
 Figure                  Revision A (w09)          Revision B (w09)

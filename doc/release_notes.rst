@@ -15,9 +15,14 @@ Revision A is the full block, 302.400 x 188.730 um. Revision B cedes a
 strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
-Every level of both revisions has SIGNOFF PASS from one build folder,
-and ``signoff run --release`` passed on every level of both revisions
-on run w08's databases. Release 1.0 has not been made. Release 1.0 is
+No level of the present RTL is signed off. The slice engine's RTL was
+repaired after run w09 (commits 4badb47 to 3e2c363, record of run w10),
+and only revision A's slice has been built from it, to global route. On
+the RTL before the repair (commit b655fee), every level of both
+revisions had SIGNOFF PASS from one build folder, and ``signoff run
+--release`` passed on every level of both revisions on run w08's
+databases. The verdicts below are those of that RTL. Release 1.0 has
+not been made. Release 1.0 is
 one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at
 every level of both revisions, with the flat timing, the project's
 checks and the pin comparison passing, within six hours on the build
@@ -37,7 +42,8 @@ about eight hours.
 2. Sign-off verdicts
 ====================
 
-The verdicts on record are given in the following table.
+The verdicts on record, all on the RTL before the repair, are given in
+the following table.
 
 ==========  ========  ================  ================================================
 Level       Revision  Verdict           Run and commit
