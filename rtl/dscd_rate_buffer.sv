@@ -149,6 +149,19 @@ module dscd_rate_buffer (
   logic [7:0]   offset;
   logic [1:0]   touches;
 
+  // Head words left behind, by phase and words taken, as a table so that
+  // the late count passes no adder
+  typedef logic [31:0][2:0] pop_table_t;
+
+  function automatic pop_table_t pop_table();
+    pop_table_t table_out;
+    for (int entry = 0; entry < 32; entry++)
+      table_out[entry] = 3'((16 * (entry / 8) + 48 * (entry % 8)) / 64);
+    return table_out;
+  endfunction
+
+  localparam pop_table_t POPS = pop_table();
+
   // Mux words start 48 bits apart, so the offset in the head word cycles
   // 0, 48, 32, 16, and each word taken steps the phase back by one.
   assign offset = {2'd0, phase, 4'd0};
@@ -174,7 +187,7 @@ module dscd_rate_buffer (
   always_comb begin
     logic [8:0] consumed;
     consumed = {1'b0, offset} + 9'(48 * int'(words_taken));
-    pops     = 3'(consumed >> 6);
+    pops     = POPS[{phase, words_taken}];
     touches  = '0;
     if (words_taken != 3'd0 && phase == 2'd0 && prefetch_upper[0])
       touches = touches + 2'd1;

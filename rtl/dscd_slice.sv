@@ -233,6 +233,13 @@ module dscd_slice (
   logic [2:0] push;
   logic [2:0][47:0] push_word;
 
+  logic [2:0] taken_plain;
+  logic [2:0] taken_end;
+
+  // The late decode picks the demultiplexer's count here, after its
+  // routing logic
+  assign words_taken = (decode & slice_last) ? taken_end : taken_plain;
+
   dscd_ssm_demux u_demux (
     .clk              (core_clk),
     .rst_n            (reset_n),
@@ -243,7 +250,8 @@ module dscd_slice (
     .request          (request),
     .words            (words),
     .words_ready      (words_ready),
-    .words_taken      (words_taken),
+    .taken_plain      (taken_plain),
+    .taken_end        (taken_end),
     .push             (push),
     .push_word        (push_word),
     .busy             (demux_busy)

@@ -14,7 +14,8 @@ module dscd_ssm_demux (
 
   input  logic [5:0][47:0] words,
   input  logic [2:0]       words_ready,
-  output logic [2:0]       words_taken,
+  output logic [2:0]       taken_plain,
+  output logic [2:0]       taken_end,
   output logic [2:0]       push,
   output logic [2:0][47:0] push_word,
   output logic             busy
@@ -120,14 +121,14 @@ module dscd_ssm_demux (
     end
   end
 
-  // The kept nets stop synthesis from folding the late select back into
-  // the routing logic.
-  (* keep *) logic [2:0] taken_plain;
-  (* keep *) logic [2:0] taken_end;
-  (* keep *) logic [2:0] found_plain;
-  (* keep *) logic [2:0] found_end;
-  (* keep *) logic [8:0] index_plain;
-  (* keep *) logic [8:0] index_end;
+  // The words taken leave in both versions, and the slice selects one
+  // outside this module, so that synthesis cannot fold the late decode
+  // back into the routing logic.
+  logic [2:0] found_plain;
+  logic [2:0] found_end;
+  logic [8:0] index_plain;
+  logic [8:0] index_end;
+  logic [2:0] words_taken;
 
   assign taken_plain = taken[0];
   assign taken_end   = taken[1];

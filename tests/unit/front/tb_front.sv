@@ -59,6 +59,8 @@ module tb_front;
   logic [5:0][47:0] words;
   logic [2:0]       words_ready;
   logic [2:0]       words_taken;
+  logic [2:0]       taken_plain;
+  logic [2:0]       taken_end;
   logic             stream_empty;
 
   logic             cfg_bpc10;
@@ -235,7 +237,8 @@ module tb_front;
     .request          (request),
     .words            (words),
     .words_ready      (words_ready),
-    .words_taken      (words_taken),
+    .taken_plain      (taken_plain),
+    .taken_end        (taken_end),
     .push             (push),
     .push_word        (push_word),
     .busy             (demux_busy)
@@ -564,6 +567,9 @@ module tb_front;
   // A restart writes a balance FIFO from its first slot, so its level
   // counts only the words pushed in that cycle.
   assign restart = start | (decode & slice_last);
+
+  // The slice picks the demultiplexer's count by the slice end
+  assign words_taken = (decode & slice_last) ? taken_end : taken_plain;
 
   always_comb begin
     fifo_top[0]  = restart ? int'(push[0]) : int'(u_vld_y.level);
