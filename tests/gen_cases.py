@@ -30,6 +30,9 @@ DEFAULT_OUT = os.path.join(HERE, "cases")
 # Data beats that an engine's rate buffer holds
 RATE_BUFFER_BEATS = 64
 
+# Bits a cycle that an engine takes in, one beat every two cycles
+INPUT_BITS_PER_CYCLE = BEAT_BITS // 2
+
 
 # ----------------------------------------------------------------------
 # Picture content
@@ -433,6 +436,7 @@ class Frame:
     short: bool = False
     long_prefix: tuple = None
     three_requests: bool = False
+    input_bound: bool = False
 
 
 @dataclass
@@ -520,6 +524,20 @@ def ceiling_frame(rnd):
     return Frame(pps, splice(noise(rnd, 2400, 6, 8), busy, 900))
 
 
+def input_bound_frame(rnd):
+    """8 bpc frame whose column 0 needs more bits than its engine takes in.
+
+    At 24 bpp the noise of column 0 costs more than 64 bits a group, while
+    an engine takes in one beat every two cycles. Engine 0 therefore waits
+    on every mux word, and each of its one-line slices ends while the
+    window holds fewer whole words than the old slice owes and the next
+    one starts with. The last line is flat, as in the other paced frames.
+    """
+    pps = rc_defaults(8, 384, 159, 1, 16)
+    busy = join_columns(noise(rnd, 159, 15, 8), mixed(rnd, 159, 15, 8))
+    return Frame(pps, stack(busy, flat(rnd, 318, 1, 8)), input_bound=True)
+
+
 def build_cases():
     cases = []
 
@@ -605,9 +623,10 @@ def build_cases():
                                         three_requests=True)]))
 
     # Frames for a link paced at the stream rate, with odd group counts and
-    # chunks of 1,280, 750 and 501 bytes. Each frame ends in a flat line,
-    # whose groups an engine decodes from the bits it already holds, long
-    # after its last beat has left the rate buffer.
+    # chunks of 1,280, 750, 501 and 477 bytes. Each frame ends in a flat
+    # line, whose groups an engine decodes from the bits it already holds,
+    # long after its last beat has left the rate buffer. The last frame has
+    # one-line slices that engine 0 reaches starved.
     rnd = random.Random(1018)
     cases.append(Case("paced", [Frame(rc_defaults(8, 128, 1280, 4, 4),
                                       stack(mixed(rnd, 2560, 3, 8), flat(rnd, 2560, 1, 8))),
@@ -615,7 +634,8 @@ def build_cases():
                                       stack(mixed(rnd, 1200, 5, 10), flat(rnd, 1200, 1, 10))),
                                 Frame(rc_defaults(8, 192, 334, 4, 8),
                                       stack(smooth(rnd, 668, 7, 8, noise=3.0, edges=6),
-                                            flat(rnd, 668, 1, 8)))]))
+                                            flat(rnd, 668, 1, 8))),
+                                input_bound_frame(rnd)]))
 
     rnd = random.Random(1010)
     pps = rc_defaults(8, 192, 480, 4, 8)
@@ -745,7 +765,25 @@ def check_three_requests(folder, frame, columns):
     return found
 
 
-def summary_row(case, number, frame, columns, beats, starved, joins, requests):
+def check_input_bound(folder, frame, columns):
+    """Least mean group size in bits over the slices of column 0 but the last.
+
+    Fails when one of them does not need more bits a group than an engine
+    takes in a cycle.
+    """
+    records = columns[0].code.records
+    per_slice = frame.pps.groups_per_line * frame.pps.slice_height
+    means = []
+    for base in range(0, len(records) - per_slice, per_slice):
+        part = records[base:base + per_slice]
+        means.append(sum(sum(record.bits) for record in part) / len(part))
+    if not means or min(means) <= INPUT_BITS_PER_CYCLE:
+        raise SystemExit(f"{folder}: a slice of column 0 needs no more than "
+                         f"{INPUT_BITS_PER_CYCLE} bits a group")
+    return min(means)
+
+
+def summary_row(case, number, frame, columns, beats, starved, joins, requests, least):
     pps = frame.pps
     row = [f"{case.name}/f{number}", str(pps.bits_per_component), f"{pps.bits_per_pixel / 16:g}",
            str(pps.slice_width), f"{pps.pic_height}/{pps.slice_height}",
@@ -774,6 +812,8 @@ def summary_row(case, number, frame, columns, beats, starved, joins, requests):
     if requests:
         notes.append("three requests after groups " +
                      " / ".join(" ".join(str(group) for group in groups) for groups in requests))
+    if least is not None:
+        notes.append(f"column 0 slices at {least:.2f} bits a group or more")
     row.append(", ".join(notes))
     return row
 
@@ -818,7 +858,10 @@ in the column) after which all three substreams request a word, two more
 groups follow on the same line, and every substream holds less than one
 48-bit word after group g + 1 without its new word. The generator fails
 when a column of such a frame has no such group or takes more than the 64
-beats of the rate buffer.
+beats of the rate buffer. A frame built to outrun engine 0's input gives
+the least mean group size over the slices of column 0 but the last, and
+the generator fails when it is not above the 64 bits a cycle that an
+engine takes in.
 
 """
 
@@ -853,10 +896,11 @@ def main():
             joins = sum(check_packing(frame.pps, column) for column in columns)
             folder = os.path.join(case_folder, f"f{number}")
             requests = check_three_requests(folder, frame, columns) if frame.three_requests else []
+            least = check_input_bound(folder, frame, columns) if frame.input_bound else None
             beats, starved = write_frame(folder, frame, columns, expected)
             if options.trace:
                 write_trace(os.path.join(options.trace, case.name, f"f{number}"), columns)
-            rows.append(summary_row(case, number, frame, columns, beats, starved, joins, requests))
+            rows.append(summary_row(case, number, frame, columns, beats, starved, joins, requests, least))
             print("  ".join(rows[-1]), flush=True)
 
     if not options.only:
