@@ -180,7 +180,7 @@ run.
        between the FIFO head and its rate buffer, for 16 consecutive
        cycles. The count was two cycles long and now ends the engine in
        exactly the sixteenth cycle.
-     - ``paced`` (three frames back to back on a paced link, each next
+     - ``paced`` (four frames back to back on a paced link, each next
        first beat offered right behind the last data beat), ``short_frame``
    * - S2
      - Credits counted rate-buffer room only. A run of beats for one
