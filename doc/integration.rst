@@ -101,7 +101,7 @@ figures of the following table come from the final databases of one
 build folder: revision A's slice and both tops of run w09 (commit
 b655fee), and revision B's slice of run w08, which run w09 kept, since
 its ECO gave the same database. They describe the RTL before the repair
-of commits 4badb47 to 3e2c363, whose layout has not been made. The
+of commits 4badb47 to 0e3860d, whose layout has not been made. The
 outline is kept, and the repaired slice's cells take more of it
 (record of run w10).
 

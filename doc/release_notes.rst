@@ -16,7 +16,7 @@ strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
 No level of the present RTL is signed off. The slice engine's RTL was
-repaired after run w09 (commits 4badb47 to 3e2c363, record of run w10),
+repaired after run w09 (commits 4badb47 to 0e3860d, record of run w10),
 and only revision A's slice has been built from it, to global route. On
 the RTL before the repair (commit b655fee), every level of both
 revisions had SIGNOFF PASS from one build folder, and ``signoff run

@@ -769,18 +769,18 @@ the slice's sign-off limits (69,000).
 The rate buffer's six-word window and the demultiplexer's six-word
 routing (section 7.1) came after the outline was frozen. The following
 table gives their effect, from the synthesis and floorplan stages of run
-w10 (RTL of commit 51af9a8).
+w10 (RTL of commit 0e3860d).
 
 ======================================  ==============================  ========
 Figure                                  Value                           Kind
 ======================================  ==============================  ========
-slice cells after synthesis             78,607                          measured
-slice cell area after the scan swap     9,866.5 um2                     measured
-height that section 9.1 would give      96.120 um (293.760 um wide)     derived
-slice starting utilization              51.7% of 19,086.2 um2           measured
+slice cells after synthesis             78,868                          measured
+slice cell area after the scan swap     9,924.2 um2                     measured
+height that section 9.1 would give      96.390 um (294.624 um wide)     derived
+slice starting utilization              52.0% of 19,086.2 um2           measured
 ======================================  ==============================  ========
 
-The slice's starting utilization is 2.9 points above the 48.8% at which
+The slice's starting utilization is 3.2 points above the 48.8% at which
 the outline was frozen.
 
 9.3 Revision B

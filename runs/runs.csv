@@ -103,3 +103,11 @@ w09,2026-12-23,dscd_slice_b,signoff,15.6,0.0,6.0,,0,,b655fee
 w09,2026-12-23,dscd_top_b,signoff,131.0,0.0,4.3,,0,54214.3,b655fee
 w09,2026-12-23,flat,signoff,9.6,0.0,1.7,,,,b655fee
 w09,2026-12-23,flat_b,signoff,15.5,0.0,4.3,,,,b655fee
+w10,2026-12-23,dscd_slice,place,-219.1,-63166.6,9.2,,,,51af9a8
+w10,2026-12-23,dscd_slice,place,-46.6,-3443.8,7.8,,,,6066481
+w10,2026-12-23,dscd_slice,place,6.9,0.0,9.4,,,10113.2,3e2c363
+w10,2026-12-23,dscd_slice,cts,-9.4,-10.5,4.6,,,10490.7,3e2c363
+w10,2026-12-23,dscd_slice,grt,9.2,0.0,10.0,0,,10527.2,3e2c363
+w10,2026-12-24,dscd_slice,place,8.1,0.0,7.9,,,10051.8,0e3860d
+w10,2026-12-24,dscd_slice,cts,9.4,0.0,9.9,,,10419.7,0e3860d
+w10,2026-12-24,dscd_slice,grt,23.0,0.0,9.0,0,,10449.3,0e3860d

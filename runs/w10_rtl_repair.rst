@@ -44,29 +44,33 @@ since its own reset.
 The slice grew by the window, the wider prefetch queue and the six-way
 word selection. The outline is frozen (specification, section 9.1), so
 the starting utilization rises. The following table gives the figures
-of each synthesis of this run.
+of the syntheses of this run, with the RTL before the repair (commit
+f3f83f2) synthesized in this run for its module areas. The cell counts
+are ``signoff run --only size`` figures, except the first, which is run
+w09's.
 
-===================================  ============  ============  ============
-Figure                               f3f83f2       79f3df7       3e2c363
-===================================  ============  ============  ============
-cells after synthesis (``size``)     66,930        78,396        79,221
-rate buffer, um2                     318.3         738.0         see below
-demultiplexer, um2                   54.4          216.0         see below
-scan-inserted cell area, um2         about 9,310   9,866.5       9,934.7
-slice starting utilization           48.8%         51.7%         52.1%
-===================================  ============  ============  ============
+============================  ===========  ==========  ==========  ==========  ==========
+Figure                        f3f83f2      4badb47     6066481     3e2c363     0e3860d
+============================  ===========  ==========  ==========  ==========  ==========
+cells after synthesis         66,930       not run     78,396      79,221      78,868
+rate buffer, um2              318.3        734.9       738.0       738.0       see text
+demultiplexer, um2            54.4         384.0       277.1       277.9       see text
+scan-inserted cell area, um2  about 9,310  10,027.5    9,849.3     9,934.7     9,924.2
+slice starting utilization    48.8%        52.5%       51.6%       52.1%       52.0%
+============================  ===========  ==========  ==========  ==========  ==========
 
-The first column's cell count is run w09's sign-off figure, and its
-module areas come from a synthesis of commit f3f83f2 in this run. The
-first version of the repair (commit 4badb47), with two words to each
-substream a cycle, gave 10,027.5 um2 (52.5%).
+Commit 4badb47 gave each substream two words a cycle. Commit 79f3df7
+gave it one, which is all that a group can use, and took the
+demultiplexer from 384.0 to 216.0 um2. The two routing outcomes of
+commit 6066481 (section 3) added 61 um2 back.
 
 3. Placement timing
 ===================
 
-The first placement of the repaired RTL read a setup WNS of -219.1 ps.
-Every one of the 20 worst paths started at ``u_rate_control/update_skip``
-and passed the decode enable into the demultiplexer::
+The first complete placement of the repaired RTL (commit 51af9a8) read
+a setup WNS of -219.1 ps. Every one of the 20 worst paths started at
+``u_rate_control/update_skip`` and passed the decode enable into the
+demultiplexer::
 
    u_slice_ctrl/_1077_/Y (INVx3_ASAP7_75t_SL)          255.1
    u_demux/_2261_/Y (INVx2_ASAP7_75t_SL)               699.8
@@ -81,16 +85,54 @@ registers and lets decode select, and takes the touched count into the
 excess sums a cycle late. The second placement read -46.6 ps: synthesis
 had merged the select back into the routing, and the count still left
 the demultiplexer 386 ps after decode, now on paths to the read pointer
-and the prefetch registers. Commit 3e2c363 keeps the two cases' results
-as nets, so that decode drives only the last multiplexer, and takes the
-demultiplexer's busy output, read only in cycles without a decode, off
-the decode path.
+and the prefetch registers. Commit 3e2c363 marks the two cases' results
+as kept nets, and takes the demultiplexer's busy output, read only in
+cycles without a decode, off the decode path, which removed the
+frame-end flush from the credit sums' paths.
 
-===========================  ==========  ==========  ==========
-Placement                    WNS (ps)    TNS (ps)    hold (ps)
-===========================  ==========  ==========  ==========
-run w03, RTL before repair   +7.3        0.0         +7.5
-6066481 less its demux fix   -219.1      -63,166.6   +9.2
-6066481                      -46.6       -3,443.8    +7.8
-3e2c363                      PENDING
-===========================  ==========  ==========  ==========
+The following table gives the stage results of revision A's slice. The
+first row is run w03's, on the RTL before the repair.
+
+=========================  =========  ==========  ==========  =========  ==========
+Stage, commit              WNS (ps)   TNS (ps)    hold (ps)   overflow   area (um2)
+=========================  =========  ==========  ==========  =========  ==========
+place, w03 (e4af7d2)       +7.3       0.0         +7.5                   9,424.8
+place, 51af9a8             -219.1     -63,166.6   +9.2
+place, 6066481             -46.6      -3,443.8    +7.8
+place, 3e2c363             +6.9       0.0         +9.4                   10,113.2
+cts, w03 (e4af7d2)         +13.2      0.0         +9.5                   9,789.9
+cts, 3e2c363               -9.4       -10.5       +4.6                   10,490.7
+grt, w03 (e4af7d2)         +26.9      0.0         +6.7        0          9,833.1
+grt, 3e2c363               +9.2       0.0         +10.0       0          10,527.2
+place, 0e3860d             +8.1       0.0         +7.9                   10,051.8
+cts, 0e3860d               +9.4       0.0         +9.9                   10,419.7
+grt, 0e3860d               +23.0      0.0         +9.0        0          10,449.3
+=========================  =========  ==========  ==========  =========  ==========
+
+At commit 3e2c363 the clock tree stage's worst paths still ran from
+decode through the demultiplexer into the rate buffer's read pointer and
+the prefetch queue's clock gates. Before its repair the gates' enables
+read -208.5 ps with a slew of 313 ps, on a net that the tree had split
+over the gates' parts. The synthesized netlist showed that the kept nets
+had not stopped the merge: decode entered the demultiplexer's logic nine
+cells before its output::
+
+   u_slice_ctrl/_1094_/Y (INVx6_ASAP7_75t_SL)          593.4
+   u_demux/_2995_/Y (INVx5_ASAP7_75t_SL)               917.5
+   u_rate_buffer/read_pointer[7]$_SDFFE_PP0P_/D       1428.5
+                                                        -9.4   slack (VIOLATED)
+
+Commit 0e3860d therefore brings both counts out of the demultiplexer and
+selects one in the slice, across a module boundary that synthesis keeps,
+and forms the rate buffer's pop count from a table of phase and count.
+Global route of commit 3e2c363 repaired to +9.2 ps with no overflow, 17.7
+ps less than the RTL before the repair.
+
+Commit 0e3860d ran in a second build folder at six threads a stage. Its
+placement's worst paths start at the VLDs' registered requests and end
+in the prefetch queue (13 of the 20 worst) or in the VLDs' own loops,
+and no path of the 20 passes the decode enable. Its global route read
++23.0 ps of setup at SS and +9.0 ps of hold in its own report, with no overflow,
+3.9 ps of setup less than run w03 on the RTL before the repair. The
+module areas of this synthesis were not read.
+

@@ -14,18 +14,18 @@ buffer and nine 256x64 line-memory macros.
 ## Targets and measured results
 
 No level of the present RTL is signed off. After run w09 the slice
-engine's RTL was repaired (commits 4badb47 to 3e2c363): the first line
+engine's RTL was repaired (commits 4badb47 to 0e3860d): the first line
 of every slice now takes G cycles, also when the slice is not the first
 of its column; a group after one whose three units each request a mux
 word no longer waits a cycle; and a legal `core_rst_n` pulse in the
 middle of a frame no longer pulses `sts_error[1]`. Run w10 took the
 repaired slice of revision A through synthesis, placement, the clock
-tree and global route; its detailed route, ECO, the tops, revision B
-and every sign-off run of the repaired RTL have not been made. The
-repair grew the slice's scan-inserted cell area from about 9,310 to
-9,849 um2, and the outline stays frozen, since the top's die area is a
-sign-off limit, so the slice's starting utilization rose from 48.8% to
-51.6% (record of run w10).
+tree and global route, and started its detailed route; its ECO, the
+tops, revision B and every sign-off run of the repaired RTL have not
+been made. The repair grew the slice's scan-inserted cell area from
+about 9,310 to 9,924 um2, and the outline stays frozen, since the top's
+die area is a sign-off limit, so the slice's starting utilization rose
+from 48.8% to 52.0% (record of run w10).
 
 The rows below that name run w09 describe the layout of the RTL before
 the repair (commit b655fee), on which every level of both revisions had
@@ -44,7 +44,7 @@ decoded pixels, coverage, mutants) come from the present RTL. Release
 | Decoded pixels | equal to the reference model | all twelve bench runs pass on the present RTL; the gate-level runs from four start states on the synthesized and final netlists of both levels of both revisions passed in run w09, on the RTL before the repair | `signoff` bench and gatesim |
 | Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6%, the same in both revisions | `signoff` coverage |
 | Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20; the same in both revisions | `signoff` mutants |
-| Cells, slice / top | at most 1.5 times the plan | slice 78,396 (67,000 planned) from the present RTL's synthesis (run w10); top 3,375 (8,000 planned, run w09) | `signoff` size |
+| Cells, slice / top | at most 1.5 times the plan | slice 78,868 (67,000 planned) from the present RTL's synthesis (run w10); top 3,375 (8,000 planned, run w09) | `signoff` size |
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +9.6 ps (SS), hold +2.7 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack |
 | Core and link clock, top | 1176 and 1600 ps | A: setup +133.8 ps (SS, in_sof into u_credit), hold +1.7 ps (FF, both modes); B: setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
 | Flat timing, both levels | as above | revision A: setup +9.6 ps (slow func), hold +14.3 ps (slow) and +1.7 ps (fast, both modes); revision B: setup +15.5 ps (slow func), hold +15.7 ps (slow) and +4.3 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
@@ -85,10 +85,17 @@ the hand-off views of both revisions (run w08).
 Open:
 
 - The repaired RTL has no layout beyond revision A's slice at global
-  route (run w10), and no sign-off run at any level. Its slice
-  starting utilization is 51.6% in the frozen outline, above the 49% at
-  which the outline was sized; the project's utilization check, which
-  holds the block to 49% within one point, has not run on it.
+  route (run w10) and no sign-off run at any level. Revision A's slice
+  of commit 0e3860d reached global route with setup +23.0 ps at SS,
+  hold +9.0 ps and no overflow (run w03 read +26.9 ps before the
+  repair); its detailed route was started in run w10 and its end is
+  given in the record of run w10.
+- The slice's starting utilization is 52.0% of its frozen outline, above
+  the 49% at which the outline was sized, because the repair added
+  cells after the outline was frozen and the top's die area is a
+  sign-off limit. It stands in `signoff/pending` under
+  `check-utilization`; the project's check has not run on the repaired
+  RTL.
 - Release 1.0 has not been made. It is one `make signoff` from a clean
   checkout, within six hours on the build machine, and that run has not
   been made to its end. On the build machine of runs w07 to w09 (about
@@ -132,9 +139,10 @@ Open:
   interface catches them. Some of that reasoning rests on small scripts
   that were not committed. Survivor 93 of run g04 is now caught by the
   standalone slice of the `core_reset` run (run m04).
-- Commits after b655fee (the `make signoff` schedule, the ECO recipe's
-  removal of an earlier run's round files, the top route stage's removal
-  of an earlier run's swap report) have not run in a build.
+- The `make signoff` schedule of commit 9a95fb8, the ECO recipe's
+  removal of an earlier run's round files and the top route stage's
+  removal of an earlier run's swap report have not run in a build. Run
+  w10 ran revision A's slice stages up to global route by make.
 
 ## Building and testing
 
