@@ -136,3 +136,13 @@ and no path of the 20 passes the decode enable. Its global route read
 3.9 ps of setup less than run w03 on the RTL before the repair. The
 module areas of this synthesis were not read.
 
+The global-route database of commit 0e3860d, drawn by ``flow/image.tcl``
+and reduced to 1,000 pixels wide, is ``runs/w10_slice_grt.png``.
+
+4. Detailed route
+=================
+
+A route of commit 3e2c363's global-route database was started by hand
+(``flow/route.tcl`` at nine threads, beside the second build folder)
+and stopped in its early passes once commit 0e3860d had reached global
+route, so that the router served the later RTL. It left no result.

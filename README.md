@@ -42,8 +42,8 @@ decoded pixels, coverage, mutants) come from the present RTL. Release
 | Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s on the present RTL (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
 | Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 464 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
 | Decoded pixels | equal to the reference model | all twelve bench runs pass on the present RTL; the gate-level runs from four start states on the synthesized and final netlists of both levels of both revisions passed in run w09, on the RTL before the repair | `signoff` bench and gatesim |
-| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.7%, branches 97.9 / 97.6%, the same in both revisions | `signoff` coverage |
-| Mutants, slice / top | 85% of all, 70% of control | slice: 30 of 30, control 19 of 20; top: 27 of 30 (one more proved equivalent), control 20 of 20; the same in both revisions | `signoff` mutants |
+| Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.8%, branches 98.4 / 98.0% on the present RTL | `signoff` coverage |
+| Mutants, slice / top | 85% of all, 70% of control | on the present RTL: slice 30 of 30, control 19 of 20; top 28 of 30 (one more proved equivalent, one set aside), control 20 of 20 | `signoff` mutants |
 | Cells, slice / top | at most 1.5 times the plan | slice 78,868 (67,000 planned) from the present RTL's synthesis (run w10); top 3,375 (8,000 planned, run w09) | `signoff` size |
 | Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +9.6 ps (SS), hold +2.7 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack |
 | Core and link clock, top | 1176 and 1600 ps | A: setup +133.8 ps (SS, in_sof into u_credit), hold +1.7 ps (FF, both modes); B: setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
@@ -96,6 +96,13 @@ Open:
   sign-off limit. It stands in `signoff/pending` under
   `check-utilization`; the project's check has not run on the repaired
   RTL.
+- The condition under which a line takes G cycles, no stretch of groups
+  asking for more than 64 bits of mux words per cycle beyond the 464
+  bits read ahead (specification, section 7.1), is derived from the
+  prefetch queue's size and refill rate. No bench run sweeps it, and
+  the `diverse` run's frame with three requests after one group uses a
+  PPS whose ranges allow only QP 0 to 4, since no picture of the
+  default ranges gave that event in the search that built the case.
 - Release 1.0 has not been made. It is one `make signoff` from a clean
   checkout, within six hours on the build machine, and that run has not
   been made to its end. On the build machine of runs w07 to w09 (about
@@ -128,17 +135,17 @@ Open:
   of the difference was not analysed. Revision A's tree brings two SRAMs
   112.7 ps after the mean, behind one balance buffer, which was not
   analysed further either.
-- Four mutants survive, within the check's limits: the slice's control
-  survivor 94 and the top's survivors 2, 5 and 19 (CI dry run of commit
-  47cf476, and run m05). Run m05 found no bench check within the
-  documents that catches them, and added a unit testbench of the rate
-  buffer that catches survivor 19's change at the register file's pins. Run m03 worked each through the RTL and simulated it in all
-  twelve bench runs. Three change no port in any state the top can
-  reach, and one changes `px0_data` only while `px0_valid` is low, where
-  the interface leaves the data undefined, so no test within the
-  interface catches them. Some of that reasoning rests on small scripts
-  that were not committed. Survivor 93 of run g04 is now caught by the
-  standalone slice of the `core_reset` run (run m04).
+- Three mutants survive on the present RTL, within the check's limits:
+  the slice's control survivor 94 and the top's survivors 1 and 4 (CI
+  groups run on commit f44aeaa's RTL in run w10). The top's two are the
+  mutants that the draw of runs m02 and m03 numbered 2 and 5: run m03
+  worked each through the RTL and simulated it in all twelve bench
+  runs, and found that neither changes a port in any state the top can
+  reach. Some of that reasoning
+  rests on small scripts that were not committed. Survivor 94 was
+  worked through in the same way (run m05). The repair's new survivor,
+  a demultiplexer word pushed past the words taken at a starved slice
+  end, is caught by the fourth frame of the `paced` case.
 - The `make signoff` schedule of commit 9a95fb8, the ECO recipe's
   removal of an earlier run's round files and the top route stage's
   removal of an earlier run's swap report have not run in a build. Run
