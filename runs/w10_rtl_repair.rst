@@ -146,3 +146,18 @@ A route of commit 3e2c363's global-route database was started by hand
 (``flow/route.tcl`` at nine threads, beside the second build folder)
 and stopped in its early passes once commit 0e3860d had reached global
 route, so that the router served the later RTL. It left no result.
+
+Commit 0e3860d's slice was then routed by make in the second build
+folder (``make eco-slice``, route and ECO at 12 threads). The route
+stage took 2,050 s and left no router violation. Its ECO stage read
+the extracted route at +23.0 ps of setup (SS) and +1.9 ps of hold
+before its swaps, and::
+
+   1 clock drivers get a twin before the route: clkbuf_leaf_72_core_clk_regs
+   297 nets touched by the repair (0 of them left without wires by it), 139 cells new, moved or resized
+   step detailed route            1567 s
+   149 router violations left: marker round 1 follows in a session of its own
+
+The first session took 1,990 s. Its 149 markers lie across the slice (x
+3.0 to 258.3 um, y 17.7 to 80.1 um), not in the west-edge corner of
+runs w07 and w09, and were not analysed further.

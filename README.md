@@ -20,9 +20,9 @@ of its column; a group after one whose three units each request a mux
 word no longer waits a cycle; and a legal `core_rst_n` pulse in the
 middle of a frame no longer pulses `sts_error[1]`. Run w10 took the
 repaired slice of revision A through synthesis, placement, the clock
-tree and global route, and started its detailed route; its ECO, the
-tops, revision B and every sign-off run of the repaired RTL have not
-been made. The repair grew the slice's scan-inserted cell area from
+tree, global and detailed route and into its ECO stage; its final
+stage, the tops, revision B and every sign-off run of the repaired RTL
+have not been made. The repair grew the slice's scan-inserted cell area from
 about 9,310 to 9,924 um2, and the outline stays frozen, since the top's
 die area is a sign-off limit, so the slice's starting utilization rose
 from 48.8% to 52.0% (record of run w10).
@@ -60,7 +60,7 @@ decoded pixels, coverage, mutants) come from the present RTL. Release
 | Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, top 45.7%; B: block 49.3%, slices 49.4%, top 45.7% | `make check-utilization` |
 | Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals |
 | Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions` |
-| CI time | about 20 minutes | 18.6 minutes from a clean clone of commit d9d793b at four threads a job, with an empty HOME | `.ci/run` |
+| CI time | about 20 minutes | 18.4 minutes from a clean clone of commit ef487e1 at three threads a job, beside a detailed route at 12 threads, with an empty HOME (run w10) | `.ci/run` |
 
 ## Status
 
@@ -84,12 +84,16 @@ the hand-off views of both revisions (run w08).
 
 Open:
 
-- The repaired RTL has no layout beyond revision A's slice at global
-  route (run w10) and no sign-off run at any level. Revision A's slice
+- The repaired RTL has no layout beyond revision A's slice in its ECO
+  stage (run w10) and no sign-off run at any level. Revision A's slice
   of commit 0e3860d reached global route with setup +23.0 ps at SS,
   hold +9.0 ps and no overflow (run w03 read +26.9 ps before the
-  repair); its detailed route was started in run w10 and its end is
-  given in the record of run w10.
+  repair), and its detailed route ended with no router violation in
+  2,050 s. The ECO's first session (1,990 s) left 149 router markers
+  spread across the slice; its marker round is given in the record of
+  run w10. The slice's final stage, views, the top, revision B, the
+  four sign-off runs, the project's checks, the flat timing and the pin
+  comparison of the repaired RTL have not been run.
 - The slice's starting utilization is 52.0% of its frozen outline, above
   the 49% at which the outline was sized, because the repair added
   cells after the outline was frozen and the top's die area is a
