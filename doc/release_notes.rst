@@ -17,7 +17,7 @@ every west, south and east pin where revision A has it.
 
 No level of the present RTL is signed off. The slice engine's RTL was
 repaired after run w09 (commits 4badb47 to 0e3860d, record of run w10),
-and only revision A's slice has been built from it, into its ECO stage. On
+and only revision A's slice has been built from it, through its ECO stage. On
 the RTL before the repair (commit b655fee), every level of both
 revisions had SIGNOFF PASS from one build folder, and ``signoff run
 --release`` passed on every level of both revisions on run w08's

@@ -111,3 +111,4 @@ w10,2026-12-23,dscd_slice,grt,9.2,0.0,10.0,0,,10527.2,3e2c363
 w10,2026-12-24,dscd_slice,place,8.1,0.0,7.9,,,10051.8,0e3860d
 w10,2026-12-24,dscd_slice,cts,9.4,0.0,9.9,,,10419.7,0e3860d
 w10,2026-12-24,dscd_slice,grt,23.0,0.0,9.0,0,,10449.3,0e3860d
+w10,2026-12-24,dscd_slice,eco,14.4,0.0,1.0,,0,10459.0,0e3860d

@@ -161,3 +161,24 @@ before its swaps, and::
 The first session took 1,990 s. Its 149 markers lie across the slice (x
 3.0 to 258.3 um, y 17.7 to 80.1 um), not in the west-edge corner of
 runs w07 and w09, and were not analysed further.
+
+The marker round took 2,919.6 s (its detailed route 2,646 s, 4,931
+nets routed again) and ended with no router violation, so the ECO stage
+took 4,909 s in all (run w09 on the RTL before the repair: 5,692 s on a
+slower machine). Its own report read::
+
+   router violations 0
+   setup WNS 14.4 ps, TNS 0.0 ps, hold WNS 1.0 ps
+   core_clk   slow   registers    6070    289.1    318.4    342.2     53.0
+   core_clk   slow   srams          10    209.3    289.8    331.0    121.7
+
+These are the ECO stage's figures, not sign-off's.
+
+5. Not run
+==========
+
+The slice's final stage, GDS and views, revision A's top, revision B,
+every sign-off run, the project's checks, the flat timing and the pin
+comparison of the repaired RTL were not run in this session, since they
+could not end within it. The gate-level simulation of the repaired
+netlists was not run.

@@ -20,8 +20,7 @@ of its column; a group after one whose three units each request a mux
 word no longer waits a cycle; and a legal `core_rst_n` pulse in the
 middle of a frame no longer pulses `sts_error[1]`. Run w10 took the
 repaired slice of revision A through synthesis, placement, the clock
-tree, global and detailed route and into its ECO stage; its final
-stage, the tops, revision B and every sign-off run of the repaired RTL
+tree, global and detailed route and its ECO stage; its final stage, the tops, revision B and every sign-off run of the repaired RTL
 have not been made. The repair grew the slice's scan-inserted cell area from
 about 9,310 to 9,924 um2, and the outline stays frozen, since the top's
 die area is a sign-off limit, so the slice's starting utilization rose
@@ -89,9 +88,9 @@ Open:
   of commit 0e3860d reached global route with setup +23.0 ps at SS,
   hold +9.0 ps and no overflow (run w03 read +26.9 ps before the
   repair), and its detailed route ended with no router violation in
-  2,050 s. The ECO's first session (1,990 s) left 149 router markers
-  spread across the slice; its marker round is given in the record of
-  run w10. The slice's final stage, views, the top, revision B, the
+  2,050 s. Its ECO stage took 4,909 s, one marker round included, and
+  ended with no router violation, setup +14.4 ps and hold +1.0 ps by
+  its own report. The slice's final stage, views, the top, revision B, the
   four sign-off runs, the project's checks, the flat timing and the pin
   comparison of the repaired RTL have not been run.
 - The slice's starting utilization is 52.0% of its frozen outline, above
