@@ -83,8 +83,8 @@ the hand-off views of both revisions (run w08).
 
 Open:
 
-- The repaired RTL has no layout beyond revision A's slice in its ECO
-  stage (run w10) and no sign-off run at any level. Revision A's slice
+- The repaired RTL has no layout beyond revision A's slice through its
+  ECO stage (run w10) and no sign-off run at any level. Revision A's slice
   of commit 0e3860d reached global route with setup +23.0 ps at SS,
   hold +9.0 ps and no overflow (run w03 read +26.9 ps before the
   repair), and its detailed route ended with no router violation in
@@ -149,10 +149,10 @@ Open:
   worked through in the same way (run m05). The repair's new survivor,
   a demultiplexer word pushed past the words taken at a starved slice
   end, is caught by the fourth frame of the `paced` case.
-- The `make signoff` schedule of commit 9a95fb8, the ECO recipe's
-  removal of an earlier run's round files and the top route stage's
-  removal of an earlier run's swap report have not run in a build. Run
-  w10 ran revision A's slice stages up to global route by make.
+- The `make signoff` schedule of commit 9a95fb8 and the top route
+  stage's removal of an earlier run's swap report have not run in a
+  build. Run w10 ran revision A's slice stages up to its ECO by make,
+  the ECO recipe's removal of an earlier run's round files included.
 
 ## Building and testing
 
