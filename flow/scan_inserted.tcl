@@ -27,6 +27,80 @@ odb::dbDatabase_destroy $scan_db
 # names as one string and escapes the brackets of a name a second time.
 load_stage place
 
+# A gate that the placement stage's repair cloned is merged back into
+# its original first: the original is the scan-stage cell of the same
+# function (its master less the drive and flavor) whose every input pin
+# is on the same net as the clone's, and the clone's loads go back to
+# the original's output net.
+proc cell_function {master} {
+  return [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master {}]
+}
+proc clone_original {clone scan_masters} {
+  set inputs {}
+  set output NULL
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {![dict size $inputs] || $output eq "NULL"} {
+    return {}
+  }
+  set function [cell_function [[$clone getMaster] getName]]
+  set first [lindex [dict values $inputs] 0]
+  set found {}
+  foreach iterm [$first getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {$inst eq $clone || ![dict exists $scan_masters $name]} continue
+    if {[cell_function [[$inst getMaster] getName]] ne $function} continue
+    set same 1
+    dict for {pin net} $inputs {
+      set other [$inst findITerm $pin]
+      if {$other eq "NULL" || [$other getNet] ne $net} {
+        set same 0
+        break
+      }
+    }
+    if {$same && [lsearch -exact $found $inst] < 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set merged 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $scan_masters $name] || ![string match clone* $name]} continue
+  set originals [clone_original $inst $scan_masters]
+  if {[llength $originals] != 1} {
+    error "clone $name ([[$inst getMaster] getName]): [llength $originals] scan-stage cells match it"
+  }
+  set original [lindex $originals 0]
+  set to_net {}
+  foreach iterm [$original getITerms] {
+    if {[$iterm isOutputSignal]} { set to_net [$iterm getNet] }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set from_net [$iterm getNet] }
+  }
+  if {$to_net in {{} NULL} || [llength [$from_net getBTerms]]} {
+    error "clone $name: its output net or its original's cannot be merged"
+  }
+  foreach iterm [$from_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $to_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $from_net
+  puts "merged clone $name back into [$original getName]"
+  incr merged
+}
+
 set added {}
 set foreign {}
 foreach inst [[block] getInsts] {
@@ -77,7 +151,7 @@ foreach inst [[block] getInsts] {
     incr flops
   }
 }
-puts "removed $removed placement buffers, restored $restored cell sizes, scan flops $flops"
+puts "merged $merged cloned gates, removed $removed placement buffers, restored $restored cell sizes, scan flops $flops"
 puts "scan-stage cells not in the placed database: $gone"
 
 # ----------------------------------------------------------------------
