@@ -112,3 +112,10 @@ w10,2026-12-24,dscd_slice,place,8.1,0.0,7.9,,,10051.8,0e3860d
 w10,2026-12-24,dscd_slice,cts,9.4,0.0,9.9,,,10419.7,0e3860d
 w10,2026-12-24,dscd_slice,grt,23.0,0.0,9.0,0,,10449.3,0e3860d
 w10,2026-12-24,dscd_slice,eco,14.4,0.0,1.0,,0,10459.0,0e3860d
+w11,2026-12-24,dscd_top,final,37.0,0.0,4.0,0,0,,87ef57c
+w11,2026-12-24,dscd_slice,signoff,14.4,0.0,2.4,,0,,87ef57c
+w11,2026-12-24,dscd_top,signoff,138.7,0.0,4.0,,0,57072.0,87ef57c
+w11,2026-12-24,flat,signoff,14.4,0.0,2.4,,,,87ef57c
+w11,2026-12-24,dscd_slice_b,place,6.6,0.0,7.6,,,10087.7,87ef57c
+w11,2026-12-24,dscd_slice_b,cts,11.5,0.0,9.9,,,10436.6,87ef57c
+w11,2026-12-24,dscd_slice_b,grt,22.7,0.0,9.8,0,,10477.5,87ef57c

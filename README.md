@@ -13,50 +13,45 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-No level of the present RTL is signed off. After run w09 the slice
-engine's RTL was repaired (commits 4badb47 to 0e3860d): the first line
-of every slice now takes G cycles, also when the slice is not the first
-of its column; a group after one whose three units each request a mux
-word no longer waits a cycle; and a legal `core_rst_n` pulse in the
-middle of a frame no longer pulses `sts_error[1]`. Run w10 took the
-repaired slice of revision A through synthesis, placement, the clock
-tree, global and detailed route and its ECO stage; its final stage, the tops, revision B and every sign-off run of the repaired RTL
-have not been made. The repair grew the slice's scan-inserted cell area from
-about 9,310 to 9,924 um2, and the outline stays frozen, since the top's
-die area is a sign-off limit, so the slice's starting utilization rose
-from 48.8% to 52.0% (record of run w10).
-
-The rows below that name run w09 describe the layout of the RTL before
-the repair (commit b655fee), on which every level of both revisions had
-SIGNOFF PASS from one build folder (runs w07 to w09), with the
-project's checks, the flat timing of both revisions and the pin
-comparison passing, and `signoff run --release` passing on run w08's
-databases. They are kept as the last signed-off figures and do not
-hold for the present RTL. The bench rows (pixel rate, clocks per line,
-decoded pixels, coverage, mutants) come from the present RTL. Release
-1.0 has not been made (see Status). The runs are recorded in `runs/`.
+Revision A is signed off at both levels on the present RTL: run w11
+built its slice (from run w10's ECO database of commit 0e3860d), its top
+and their views in one build folder at commit 87ef57c, and
+`signoff` gave SIGNOFF PASS for `dscd_slice` and `dscd_top`; the flat
+timing of revision A passed on the sign-off runs' parasitics. The
+project's utilization check fails (block 51.7% against 49% within one
+point; see Status). Revision B of the present RTL is being built from
+revision A's new scan-inserted netlist and has no sign-off run yet: the
+rows' revision B figures, which name run w09, are those of the RTL
+before the repair (commit b655fee) and do not hold for the present RTL.
+After run w09 the slice engine's RTL was repaired (commits 4badb47 to
+0e3860d): the first line of every slice now takes G cycles, also when
+the slice is not the first of its column; a group after one whose three
+units each request a mux word no longer waits a cycle; and a legal
+`core_rst_n` pulse in the middle of a frame no longer pulses
+`sts_error[1]`. Release 1.0 has not been made (see Status). The runs
+are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s on the present RTL (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
 | Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 464 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
-| Decoded pixels | equal to the reference model | all twelve bench runs pass on the present RTL; the gate-level runs from four start states on the synthesized and final netlists of both levels of both revisions passed in run w09, on the RTL before the repair | `signoff` bench and gatesim |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass on the present RTL; the gate-level runs from four start states on the synthesized and final netlists passed at both levels of revision A in run w11 (revision B: run w09, RTL before the repair) | `signoff` bench and gatesim |
 | Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.8%, branches 98.4 / 98.0% on the present RTL | `signoff` coverage |
 | Mutants, slice / top | 85% of all, 70% of control | on the present RTL: slice 30 of 30, control 19 of 20; top 28 of 30 (one more proved equivalent, one set aside), control 20 of 20 | `signoff` mutants |
 | Cells, slice / top | at most 1.5 times the plan | slice 78,868 (67,000 planned) from the present RTL's synthesis (run w10); top 3,375 (8,000 planned, run w09) | `signoff` size |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +9.6 ps (SS), hold +2.7 ps (FF); B: +15.6 / +6.0 ps | `signoff` slack |
-| Core and link clock, top | 1176 and 1600 ps | A: setup +133.8 ps (SS, in_sof into u_credit), hold +1.7 ps (FF, both modes); B: setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
-| Flat timing, both levels | as above | revision A: setup +9.6 ps (slow func), hold +14.3 ps (slow) and +1.7 ps (fast, both modes); revision B: setup +15.5 ps (slow func), hold +15.7 ps (slow) and +4.3 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
-| Scan shift | 100 MHz | shift mode setup: slice +5.50 ns (A), +5.46 ns (B), top +5.43 ns (both) at SS; every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
-| Port skew at port registers | 5% of the period | slice A 34.2 ps, B 45.0 ps at SS (58.8 allowed); top A 18.8 / 30.0 ps, B 27.1 / 21.8 ps (core / link clock) | `signoff` clocks |
-| Clock slew | 60 ps at TT | slice A 49.6 ps, B 56.5 ps; top A 26.4 ps, B 43.4 ps | `signoff` clocks |
-| Register arrival spread, slice | about 50 ps at SS | A: 64.4 ps at SS, 41.1 ps at FF; B: 78.8 ps at SS, 71.1 ps at FF (extracted final databases) | `make clock-report` |
-| Router markers, slice / top | none | 0 / 0 on the final databases of both revisions | `signoff` routing |
-| DRC, LVS | clean | slice and top (merged GDS) of both revisions: DRC 0 markers in the 258 rules run, LVS no open, short or missing label | `signoff` drc, lvs |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.532% (both revisions); top A 1.005%, B 0.949% (VDD, over u_slice1) | `signoff` ir |
-| SLVT share of cells | at most 28% | A 24.4%, B 24.7% | `make check-vt` |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,027, B 3,022 of 4,725, no stripe taken | `make check-m7` |
-| Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, top 45.7%; B: block 49.3%, slices 49.4%, top 45.7% | `make check-utilization` |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A (run w11): setup +14.4 ps (SS), hold +2.4 ps (FF); B (run w09): +15.6 / +6.0 ps | `signoff` slack |
+| Core and link clock, top | 1176 and 1600 ps | A (run w11): setup +138.7 ps (SS), hold +4.0 ps (FF); B (run w09): setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
+| Flat timing, both levels | as above | revision A (run w11): setup +14.4 ps (slow func), hold +21.6 ps (slow) and +2.4 ps (fast, both modes); revision B (run w09): setup +15.5 ps (slow func), hold +15.7 ps (slow) and +4.3 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
+| Scan shift | 100 MHz | shift mode setup at SS: slice +5.48 ns (A, run w11), +5.46 ns (B, run w09), top +5.43 ns (both); every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
+| Port skew at port registers | 5% of the period | slice A 18.1 ps (run w11), B 45.0 ps (run w09) at SS (58.8 allowed); top A 13.8 / 25.0 ps (run w11), B 27.1 / 21.8 ps (run w09) (core / link clock) | `signoff` clocks |
+| Clock slew | 60 ps at TT | slice A 53.6 ps, B 56.5 ps; top A 31.4 ps, B 43.4 ps (A run w11, B run w09) | `signoff` clocks |
+| Register arrival spread, slice | about 50 ps at SS | A (run w11): 57.7 ps at SS, 39.4 ps at FF; B (run w09): 78.8 ps at SS, 71.1 ps at FF (extracted final databases) | `make clock-report` |
+| Router markers, slice / top | none | 0 / 0 on the final databases of revision A (run w11) and of revision B (run w09) | `signoff` routing |
+| DRC, LVS | clean | slice and top (merged GDS): DRC 0 markers, LVS no open, short or missing label; revision A run w11, revision B run w09 | `signoff` drc, lvs |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.533% (A, run w11), 0.532% (B, run w09); top A 1.005% (run w11), B 0.949% (run w09) | `signoff` ir |
+| SLVT share of cells | at most 28% | A 24.6% (run w11), B 24.7% (run w09) | `make check-vt` |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,026 (run w11), B 3,022 (run w09) of 4,725, no stripe taken | `make check-m7` |
+| Starting utilization | 49%, each region within 5 points | missed on the present RTL, A (run w11): block 51.7%, slices 52.0%, top 45.8% (6.0 points below the block); before the repair (run w09) A 48.6%, B 49.3% | `make check-utilization` |
 | Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals |
 | Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions` |
 | CI time | about 20 minutes | 18.4 minutes from a clean clone of commit ef487e1 at three threads a job, beside a detailed route at 12 threads, with an empty HOME (run w10) | `.ci/run` |
@@ -83,22 +78,20 @@ the hand-off views of both revisions (run w08).
 
 Open:
 
-- The repaired RTL has no layout beyond revision A's slice through its
-  ECO stage (run w10) and no sign-off run at any level. Revision A's slice
-  of commit 0e3860d reached global route with setup +23.0 ps at SS,
-  hold +9.0 ps and no overflow (run w03 read +26.9 ps before the
-  repair), and its detailed route ended with no router violation in
-  2,050 s. Its ECO stage took 4,909 s, one marker round included, and
-  ended with no router violation, setup +14.4 ps and hold +1.0 ps by
-  its own report. The slice's final stage, views, the top, revision B, the
-  four sign-off runs, the project's checks, the flat timing and the pin
-  comparison of the repaired RTL have not been run.
-- The slice's starting utilization is 52.0% of its frozen outline, above
-  the 49% at which the outline was sized, because the repair added
-  cells after the outline was frozen and the top's die area is a
-  sign-off limit. It stands in `signoff/pending` under
-  `check-utilization`; the project's check has not run on the repaired
-  RTL.
+- Revision B of the present RTL: run w11 builds its slice from revision
+  A's new scan-inserted netlist (global route: setup +22.7 ps, hold
+  +9.8 ps, no overflow; detailed route 2,517 s with 0 router
+  violations); its ECO, final stage, views, top, sign-off runs, checks
+  and flat timing, and the pin comparison of the two revisions, are
+  not yet done.
+- Starting utilization: the project's check fails on revision A of the
+  present RTL (run w11): block 51.7% against 49% within one point,
+  slices 52.0%, and the top's rows 6.0 points below the block. The
+  repair added about 620 um2 of cells to each slice after the outline
+  was frozen, and the top's die area is a sign-off limit (57,100 um2;
+  57,072 used), so the outline cannot grow. The block reaches 50% with
+  about 690 um2 less slice cell area in all; no area reduction has
+  been tried. The miss stands in `signoff/pending`.
 - The condition under which a line takes G cycles, no stretch of groups
   asking for more than 64 bits of mux words per cycle beyond the 464
   bits read ahead (specification, section 7.1), is derived from the
