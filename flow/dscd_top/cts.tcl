@@ -53,19 +53,51 @@ foreach row [[block] getRows] {
   }
 }
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+# With clock_cells_to_sinks set, a cell that lies off the strip's rows
+# goes to the row nearest the mean height of the cells that it drives
+# rather than the row nearest itself: in revision B's strip a leaf
+# buffer over the row-less band at 138.5 to 170.1 um went to the row
+# below the band while its 22 registers stood above it, and their clock
+# pins reached 66.3 ps at TT against the limit of 60 (run w11).
+proc driven_cells_mean_y {inst} {
+  set total 0
+  set count 0
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      if {[$load getInst] eq $inst || ![$load isInputSignal]} continue
+      set total [expr {$total + [lindex [[$load getInst] getLocation] 1]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
 set moved 0
+set moved_to_sinks 0
 foreach inst [[block] getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set new_x [expr {min($x, $strip_east - [[$inst getMaster] getWidth])}]
   set new_y ""
+  set target $y
   foreach row_y $strip_rows {
     if {$y >= $row_y && $y < $row_y + $row_height} {
       set new_y $y
       break
     }
-    if {$new_y eq "" || abs($row_y - $y) < abs($new_y - $y)} {
-      set new_y $row_y
+  }
+  if {$new_y eq "" && $clock_cells_to_sinks} {
+    set mean_y [driven_cells_mean_y $inst]
+    if {$mean_y ne ""} {
+      set target $mean_y
+      incr moved_to_sinks
+    }
+  }
+  if {$new_y eq ""} {
+    foreach row_y $strip_rows {
+      if {$new_y eq "" || abs($row_y - $target) < abs($new_y - $target)} {
+        set new_y $row_y
+      }
     }
   }
   if {$new_x != $x || $new_y != $y} {
@@ -73,7 +105,7 @@ foreach inst [[block] getInsts] {
     incr moved
   }
 }
-puts "$moved tree cells moved onto the strip's rows"
+puts "$moved tree cells moved onto the strip's rows, $moved_to_sinks of them to the rows nearest the cells they drive"
 set_propagated_clock [all_clocks]
 report_step "clock trees"
 

@@ -98,6 +98,9 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 30
+# Tree cells off the strip's rows go to the row nearest the cells they
+# drive (1) or nearest themselves (0); see cts.tcl
+set clock_cells_to_sinks   0
 set setup_margin           10
 set hold_margin            5
 

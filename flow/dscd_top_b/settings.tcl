@@ -40,6 +40,14 @@ set column_margin 1.30
 set place_density     0.60
 
 # ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# The strip's row-less band at 138.5 to 170.1 um holds tree cells that
+# the builder placed over it; each goes to the row nearest the cells
+# that it drives (see the top's cts.tcl).
+set clock_cells_to_sinks 1
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 # The strip is 1.296 um narrower than A's. At A's derating of 0.15 the
