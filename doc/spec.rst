@@ -781,7 +781,12 @@ slice starting utilization              52.0% of 19,086.2 um2           measured
 ======================================  ==============================  ========
 
 The slice's starting utilization is 3.2 points above the 48.8% at which
-the outline was frozen.
+the outline was frozen. The project's utilization check on the final
+databases of run w11 reads 51.7% for the block and 45.8% for the top's
+rows, so the block misses 49% within one point and the top's rows lie
+6.0 points below the block, one more than the 5 allowed. The block would
+reach 50% with about 690 um2 less slice cell area in all. Both misses
+stand in the sign-off pending list.
 
 9.3 Revision B
 --------------
@@ -800,8 +805,9 @@ channels and halo), each slice's placeable area falls from 19,086 to
 Revision B starts from revision A's scan-inserted netlist, which stays
 frozen except for buffering, sizing, Vt swaps and reordering within
 chains. That netlist is revision A's placed database with the buffers of
-its placement stage removed and the scan stage's cell sizes restored, so
-it holds A's 5,801 scan flops in A's eight chains. It lacks the 6,846
+its placement stage removed, any gate that the placement stage cloned
+merged back into its original, and the scan stage's cell sizes restored,
+so it holds A's 6,070 scan flops in A's eight chains. It lacks the 7,466
 synthesis buffers that A's timing-driven global placement had already
 removed, and the tie cell that the chains replaced. Sized by itself, it
 would give a smaller outline, so revision B takes revision A's outline
@@ -809,36 +815,32 @@ and cedes the strip from it.
 
 By the rule of section 9.1, the starting utilization of revision B is
 the cell area of its scan-inserted netlist over the placeable core. The
-figures in the following table come from the floorplan stage and the
-floorplan check of run s16. The regions are measured, as for revision A,
-on the placed database, where placement has added its buffers.
+figures in the following table come from the project's utilization
+check (``make REVISION=B check-utilization``) on the databases of run
+w11.
 
 ======================================  ==============================  ========
 Figure                                  Value                           Kind
 ======================================  ==============================  ========
-cell area of the scan-inserted netlist  8,744.4 um2                     measured
-revision A's scan cell area, run s14    9,302.0 um2                     measured
-placeable area of the outline           17,692.2 um2                    measured
-starting utilization                    49.4% (52.6% with A's area)     derived
-placed slice, whole                     53.1%                           measured
-placed slice, logic band                52.4%                           measured
-placed slice, east of the macro row     53.7%                           measured
+cell area of the scan-inserted netlist  9,310.6 um2                     measured
+revision A's scan cell area, run w10    9,924.2 um2                     measured
+placeable area of each slice            17,688.6 um2                    measured
+slice starting utilization              52.6%                           measured
+block starting utilization              52.3%                           measured
+top rows' starting utilization          45.7% (west strip 55.8%)        measured
 ======================================  ==============================  ========
 
-The regions lie within 5 points of the whole slice, as revision A's do.
-The figure of 49.4% is below the 52.6% derived for revision B before run
-s16 because the frozen netlist no longer counts the synthesis buffers,
-which placement removes in both revisions.
-
-For the block, the project's utilization check (``make REVISION=B
-check-utilization``) on run w08's databases reads 49.3% for the block,
-49.4% for each slice and 45.7% for the top's rows (west strip 55.8%,
-east column without counted cells), within 5 points of each other as in
-revision A (48.6%, 48.7% and 45.7%, run w07). The east column is wider
-than revision A's for the pixel nets' vertical tracks, and the strip's
-row-less bands take its extra rows, so that strip and column hold
-revision A's 1,704.9 um2 of rows; before that change (commit 4a5694f)
-the top's rows read 43.7%, 5.5 points below the block.
+Revision B's netlist is smaller than revision A's scan-stage netlist
+because it no longer counts the synthesis buffers, which placement
+removes in both revisions. The top's rows lie 6.6 points below the
+block, more than the 5 points allowed, which the check reports as a
+miss; before the RTL repair (run w08's databases) the check read 49.3%
+for the block, 49.4% for each slice and 45.7% for the top's rows. The
+east column is wider than revision A's for the pixel nets' vertical
+tracks, and the strip's row-less bands take its extra rows, so that
+strip and column hold revision A's 1,704.9 um2 of rows; before that
+change (commit 4a5694f) the top's rows read 43.7%, 5.5 points below the
+block.
 
 The top keeps its pixel pins where revision A has them, while revision
 B's north slice (MX) stands lower by twice the height that each slice

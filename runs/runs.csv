@@ -119,3 +119,5 @@ w11,2026-12-24,flat,signoff,14.4,0.0,2.4,,,,87ef57c
 w11,2026-12-24,dscd_slice_b,place,6.6,0.0,7.6,,,10087.7,87ef57c
 w11,2026-12-24,dscd_slice_b,cts,11.5,0.0,9.9,,,10436.6,87ef57c
 w11,2026-12-24,dscd_slice_b,grt,22.7,0.0,9.8,0,,10477.5,87ef57c
+w11,2026-12-24,dscd_slice_b,route,,,,,0,,87ef57c
+w11,2026-12-24,dscd_slice_b,eco,24.2,0.0,4.4,,0,10485.5,87ef57c

@@ -106,4 +106,59 @@ final databases (03:55 to 04:07):
   PASS`` twice; eight slice chains of 758 or 759 flops).
 - ``check-xprop-final``: ``XPROP PASS``.
 
-.. B-PARTS
+4. Revision B's slice
+=====================
+
+Revision B's slice was built in ``build/dscd_slice_b`` from the new
+scan-inserted netlist and A's floorplan (``make DSCD_REVISION=B -o
+.../scan_inserted.v -o .../floorplan.odb``), at low priority beside
+revision A's sign-off, then its route and ECO one after the other:
+
+===================  =========  ========  =======  =================  ============
+Stage                Time       Setup SS  Hold     Overflow, markers  Cell area
+===================  =========  ========  =======  =================  ============
+place                244.4 s    +6.6 ps   +7.6 ps                     10,087.7 um2
+cts                  470.3 s    +11.5 ps  +9.9 ps                     10,436.6 um2
+grt                  656.9 s    +22.7 ps  +9.8 ps  overflow 0         10,477.5 um2
+route                2,516.7 s                     0 markers
+eco, first session   2,290.1 s  +19.7 ps  +5.8 ps  4 markers
+eco, marker round 1  1,472.8 s                     1 marker
+eco, marker round 2  899.0 s    +24.2 ps  +4.4 ps  0 markers          10,485.5 um2
+===================  =========  ========  =======  =================  ============
+
+The ECO's first session added 75 hold buffers and 7 repair buffers,
+sized one clock driver up, touched 215 nets and routed 3,036 nets over
+new or changed cells; its route left four markers at one spot (net19043
+against the keepout of an untouched net on M2). Marker round 1 routed
+that net with 597 nets around it and ended at one marker elsewhere
+(``delaynet_0_`` against the keepout of ``u_vld_cg/_00401_``, M2 spacing)
+after 30 iterations, the last 20 of them at one marker; marker round 2
+routed that net and 408 others to 0 markers. The stage's own report at
+its end: setup +24.2 ps and hold +4.4 ps, no clock pin over 60 ps at TT,
+registers spread over 83.5 ps at SS and 60.5 ps at FF. The final stage
+took 20.1 s; the four view sessions 136 s at most, side by side.
+
+The final database, drawn by ``flow/image.tcl`` and reduced to 1,000
+pixels wide, is ``runs/w11_slice_b_final.png``; revision A's is
+``runs/w11_slice_final.png``.
+
+.. B-SIGNOFF
+
+8. The flow mode's fast-corner setup reading
+============================================
+
+Run w10 left unexplained the setup WNS of about -1 ns in revision A's
+``grt.flow.FF.timing.txt`` (-1,062.1 ps). Its worst path was read in
+``grt.flow.FF.paths.rpt``: it starts at the input ``scan_en`` (input
+delay 470.4 ps after a clock arrival of 226.3 ps) and runs through an
+input buffer and a chain of 32 ``BUFx16f`` slew and wire buffers, each
+driving the next with a fanout of 7 to 50, to the ``SE`` pin of
+``u_ich/entry_px[0][176]`` at 2,358.7 ps, against a required time of
+1,296.6 ps at the core clock's period. The flow's SDC leaves
+``scan_en`` free and times it against ``core_clk``, so that shift paths
+get hold repair; sign-off holds it at 0 in the functional mode and times
+it at the shift clock's 10 ns in the shift mode, where revision A's
+slice reads setup +5.48 ns at SS. The reading is therefore that of a
+path which no sign-off mode times at 1,176 ps. The buffer chain itself
+(a daisy chain rather than a tree) comes from the placement stage's
+slew repair of the 6,070-pin net, and was not changed.
