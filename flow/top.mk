@@ -76,7 +76,8 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_LATER) $(DSCD_ROOT)/flow/dscd_top
 	$(call flow_stage,dscd_top,cts,flow/dscd_top/cts.tcl)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(TOP_LATER) $(DSCD_ROOT)/flow/dscd_top/route.tcl \
-                      $(DSCD_ROOT)/flow/eco_swap.tcl $(DSCD_ROOT)/flow/hold_swap.tcl
+                      $(DSCD_ROOT)/flow/eco_swap.tcl $(DSCD_ROOT)/flow/hold_swap.tcl \
+                      $(DSCD_ROOT)/flow/dscd_top/hold_cells.tcl
 	$(call flow_stage,dscd_top,route,flow/dscd_top/route.tcl)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/route.odb $(TOP_LATER) $(DSCD_ROOT)/flow/dscd_top/final.tcl

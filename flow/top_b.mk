@@ -83,7 +83,8 @@ $(TOP_B_DIR)/cts.odb: $(TOP_B_DIR)/place.odb $(TOP_B_LATER) $(DSCD_ROOT)/flow/ds
 	$(call flow_stage,dscd_top_b,cts,flow/dscd_top/cts.tcl)
 
 $(TOP_B_DIR)/route.odb: $(TOP_B_DIR)/cts.odb $(TOP_B_LATER) $(DSCD_ROOT)/flow/dscd_top/route.tcl \
-                      $(DSCD_ROOT)/flow/eco_swap.tcl $(DSCD_ROOT)/flow/hold_swap.tcl
+                      $(DSCD_ROOT)/flow/eco_swap.tcl $(DSCD_ROOT)/flow/hold_swap.tcl \
+                      $(DSCD_ROOT)/flow/dscd_top/hold_cells.tcl
 	$(call flow_stage,dscd_top_b,route,flow/dscd_top/route.tcl)
 
 $(TOP_B_DIR)/6_final.odb: $(TOP_B_DIR)/route.odb $(TOP_B_LATER) $(DSCD_ROOT)/flow/dscd_top/final.tcl

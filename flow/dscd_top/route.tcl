@@ -106,6 +106,21 @@ if {[worst_slack -min] < $route_hold_swap_margin} {
 }
 report_step "hold swaps ($hold_swaps)"
 
+# A hold miss that no swap can meet gets a delay cell in a session of
+# its own (flow/dscd_top/hold_cells.tcl), which writes the stage's
+# database and parasitics again: in this session the cell's insertion
+# stopped with EST-0104 (inconsistent parasitics state) after the route
+# and the extraction's parasitics.
+set hold_cells 0
+if {[worst_slack -min] < 0} {
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/dscd_top/hold_cells.tcl \
+    > $build_dir/$stage.hold_cells.log 2>@1
+  set stream [open $build_dir/$stage.hold_cells.txt]
+  set hold_cells [string trim [read $stream]]
+  close $stream
+}
+report_step "hold cells ($hold_cells)"
+
 set stream [open $build_dir/$stage.route.txt w]
-puts $stream "global route usage $usage%, overflow $overflow, detailed route violations $violations, hold swaps $hold_swaps"
+puts $stream "global route usage $usage%, overflow $overflow, detailed route violations $violations, hold swaps $hold_swaps, hold cells $hold_cells"
 close $stream
