@@ -29,6 +29,7 @@ foreach corner {slow fast} {
 
 set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
 set hold_cells 0
+set hold_pins {}
 global_route -start_incremental
 foreach end $ends {
   set pin [$end pin]
@@ -43,13 +44,34 @@ foreach end $ends {
     odb::dbWire_destroy [$net getWire]
   }
   incr hold_cells
+  # insert_buffer takes the place in microns; the endpoint's cell gives it
+  lassign [[$db_pin getInst] getLocation] x y
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   insert_buffer -buffer_cell [lindex $hold_buffers 0] -load_pins [list $name] \
-    -location [[$db_pin getInst] getLocation] \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
     -buffer_name hold_eco_$hold_cells -net_name hold_eco_net_$hold_cells
   puts "hold cell hold_eco_$hold_cells in front of $name"
+  lappend hold_pins $db_pin
 }
 detailed_placement
 check_legal
+# Each new cell must stand near its endpoint once legalized: a cell
+# carried far away costs the path more than it gains. In a first trial
+# (run w11) the place was given in database units, the cell went to the
+# die's corner, and setup on the path fell to -320 ps.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach db_pin $hold_pins {
+  foreach term [[$db_pin getNet] getITerms] {
+    if {![$term isOutputSignal]} continue
+    lassign [[$term getInst] getLocation] bx by
+    lassign [[$db_pin getInst] getLocation] lx ly
+    set distance [expr {(abs($bx - $lx) + abs($by - $ly)) / double($unit)}]
+    puts [format "%s %.1f um from %s" [[$term getInst] getName] $distance [[$db_pin getInst] getName]]
+    if {$distance > 10.0} {
+      error "hold cell [[$term getInst] getName] stands $distance um from its endpoint"
+    }
+  }
+}
 global_connect
 global_route -end_incremental
 
