@@ -97,16 +97,13 @@ stop.
 Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
-figures of the following table come from the final databases of one
-build folder: revision A's slice and both tops of run w09 (commit
-b655fee), and revision B's slice of run w08, which run w09 kept, since
-its ECO gave the same database. They describe the RTL before the repair
-of commits 4badb47 to 0e3860d, whose layout has not been made. The
-outline is kept, and the repaired slice's cells take more of it
-(record of run w10).
+figures of the following table come from the final databases of both
+revisions of run w11 (one build folder, commit 87ef57c, RTL of commit
+0e3860d); run w09's databases of the RTL before the repair had the same
+outline and slice places.
 
 ======================  ========================  ========================
-Figure                  Revision A (w09)          Revision B (w09)
+Figure                  Revision A (w11)          Revision B (w11)
 ======================  ========================  ========================
 Die                     302.400 x 188.730 um      302.400 x 179.280 um
 Die area                57,072 um2                54,214 um2
@@ -126,8 +123,8 @@ slices therefore stand one strip step (0.432 um) further west than A's,
 which gives the column 97 vertical tracks. The strip's row-less bands
 take the column's extra rows, so that strip and column hold revision
 A's 1,704.9 um2 of rows for the same cells (45.7% starting utilization
-in both revisions). Revision B's top was routed with no marker in runs
-w08 and w09.
+in both revisions). Revision B's top was routed with no marker in run
+w11.
 
 4.2 Signal pins
 ---------------
@@ -180,7 +177,7 @@ revisions have the same 79 stripes over their full height.
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the stripe's last track. Revision A's abstract of run w09
+0.096 um from the stripe's last track. Revision A's abstract of run w11
 has 78 VDD and 79 VSS straps over the die's full height, and revision
 B's 79 of each over its height. The SoC connects them from its M8 grid.
 
@@ -195,13 +192,13 @@ VSS in revision A's abstract of run t13) and the slice over its M6 straps (18 of
 w07 (revision A, commit 853ea5f) the slice dropped 0.53% (3.72 mV, at
 the rate buffer's register file) and the top 1.005% (7.03 mV of VDD, over
 u_slice1), with each slice drawing the 64.5 mW that its own run
-measured; run w09 read the same figures on its rebuilt databases. These figures
+measured; run w11 read 0.533% and 1.005% on the repaired RTL's
+databases. These figures
 leave out any drop along the M7 straps between the SoC's M8 straps, and
 the SRAMs' share rests on the 1.5 mW and 1.2 mW per macro of the
 requirements, so they are estimates until the SoC's M8 pitch is known.
-In run w08 revision B's slice dropped 0.532% (3.72 mV) and its top
-0.949% (6.64 mV of VDD, over u_slice1), with the same assumptions, in
-runs w08 and w09.
+In run w11 revision B's slice dropped 0.533% and its top 0.951%, with
+the same assumptions.
 
 6. Timing views
 ===============
@@ -219,16 +216,16 @@ figures are given in the following table.
 ======================================  ===========  ===========  ===========
 Arc (ps)                                Slow         Typical      Fast
 ======================================  ===========  ===========  ===========
-Slice A, ``core_clk`` (w09)             297.7        229.7        190.9
-Top A, ``core_clk`` min / max (w09)     361.4/402.4  271.6/80.8   220.7/69.3
-Top A, ``link_clk`` min / max (w09)     155.2/205.1  117.7/158.0  96.5/131.1
-Slice B, ``core_clk`` (w08, w09)        297.2        228.5        189.3
-Top B, ``core_clk`` min / max (w09)     335.6/399.2  252.1/77.7   204.8/67.2
-Top B, ``link_clk`` min / max (w09)     158.2/199.0  119.5/152.5  97.3/125.9
+Slice A, ``core_clk`` (w11)             295.7        227.6        188.8
+Top A, ``core_clk`` min / max (w11)     360.2/394.6  270.9/73.5   220.1/62.7
+Top A, ``link_clk`` min / max (w11)     158.5/202.2  119.8/155.0  97.7/127.9
+Slice B, ``core_clk`` (w11)             302.1        233.7        194.6
+Top B, ``core_clk`` min / max (w11)     357.0/393.3  267.5/70.6   216.9/60.0
+Top B, ``link_clk`` min / max (w11)     150.2/198.5  113.0/152.0  91.8/125.4
 ======================================  ===========  ===========  ===========
 
 The figures are the arcs as ``write_timing_model`` wrote them
-(``runs/w08/view_figures.py``, run on run w09's build folder). At the typical and fast corners the
+(``runs/w08/view_figures.py``, run on run w11's build folder). At the typical and fast corners the
 top's ``core_clk`` minimum comes out above its maximum. Revision B's
 views rest on the final databases of both its levels. The kit's SRAM models have one
 typical view that serves every corner, so every slice figure that
@@ -277,9 +274,7 @@ section 6 states.
 ``make views`` writes the views of both revisions, revision A's under
 ``build/dscd_top/views`` and revision B's under
 ``build/dscd_top_b/views``. Each holds the files of the following table.
-Both revisions' views were built in one build folder: revision B's
-slice views in run w08, and revision A's slice views and both tops'
-views in run w09.
+Both revisions' views were built in one build folder in run w11.
 
 ==========================  ==============================================
 File                        Contents

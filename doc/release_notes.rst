@@ -15,58 +15,46 @@ Revision A is the full block, 302.400 x 188.730 um. Revision B cedes a
 strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
-No level of the present RTL is signed off. The slice engine's RTL was
-repaired after run w09 (commits 4badb47 to 0e3860d, record of run w10),
-and only revision A's slice has been built from it, through its ECO stage. On
-the RTL before the repair (commit b655fee), every level of both
-revisions had SIGNOFF PASS from one build folder, and ``signoff run
---release`` passed on every level of both revisions on run w08's
-databases. The verdicts below are those of that RTL. Release 1.0 has
-not been made. Release 1.0 is
-one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at
-every level of both revisions, with the flat timing, the project's
-checks and the pin comparison passing, within six hours on the build
-machine. No such run has ended: run w02 was stopped after the slices'
-routes, and run w07 after revision A's placement, when the stage times
-of its build machine (about half as fast as run w06's) put the whole
-run over six hours. Revision A was then rebuilt by its own make targets
-in run w07 (commit 853ea5f), run w08 finished revision B in the same
-build folder (its top after a floorplan fix, commit 4a5694f), and run
-w09 ran both slices' ECO stages and every stage after them again with
-the ECO's clock twins made before its route (commit b655fee). Revision
-B's ECO gave the same database as in run w08, so its slice kept run
-w08's final database and views. On that machine the measured times,
-arranged as ``make signoff`` of commit 9a95fb8 runs them, add up to
-about eight hours.
+Every level of both revisions is signed off on the present RTL. Run
+w11 built both revisions in one build folder at commit 87ef57c (RTL of
+commit 0e3860d; revision B's top with the flow of commit 1616f41),
+starting from revision A's slice of run w10, and ``signoff`` gave
+SIGNOFF PASS at all four levels. The flat timing of both revisions, the
+pin comparison and the project's checks pass, except the utilization
+check, which fails on both revisions (section 4). ``signoff run
+--release`` has not run on these databases. Release 1.0 has not been
+made. Release 1.0 is one ``make signoff`` from a clean checkout that
+gives SIGNOFF PASS at every level of both revisions, with the flat
+timing, the project's checks and the pin comparison passing, within six
+hours on the build machine. No such run has ended. On the build machine
+of runs w10 and w11 the measured times add up to about 5.8 hours with
+revision A's sign-off runs beside revision B's route and ECO, as run w11
+ran them; ``flow/signoff_all.sh`` holds them until B's ECO has ended,
+which adds an amount not measured. The utilization check fails.
 
 2. Sign-off verdicts
 ====================
 
-The verdicts on record, all on the RTL before the repair, are given in
-the following table.
+The verdicts on record are given in the following table.
 
 ==========  ========  ================  ================================================
 Level       Revision  Verdict           Run and commit
 ==========  ========  ================  ================================================
-dscd_slice  A         SIGNOFF PASS      w09 (b655fee); ``--release`` PASS in w08 on w07's
-                                        database, not run on w09's
-dscd_top    A         SIGNOFF PASS      w09 (b655fee); ``--release`` PASS in w08 on w07's
-                                        database, not run on w09's
-dscd_slice  B         SIGNOFF PASS      w09 (b655fee), same database as w08;
-                                        ``--release`` PASS in w08
-dscd_top    B         SIGNOFF PASS      w09 (b655fee); ``--release`` PASS in w08 on w08's
-                                        database, not run on w09's
+dscd_slice  A         SIGNOFF PASS      w11 (87ef57c); ``--release`` not run
+dscd_top    A         SIGNOFF PASS      w11 (87ef57c); ``--release`` not run
+dscd_slice  B         SIGNOFF PASS      w11 (87ef57c); ``--release`` not run
+dscd_top    B         SIGNOFF PASS      w11 (1616f41); ``--release`` not run
 ==========  ========  ================  ================================================
 
-Revision A's slice reads setup +9.6 ps at SS, hold +2.7 ps at FF, clock
-slew 49.6 ps at TT, port skew 34.2 ps and IR drop 0.532%; revision B's
-slice setup +15.6 ps, hold +6.0 ps, clock slew 56.5 ps, port skew
-45.0 ps and IR drop 0.532%. Revision A's top reads setup +133.8 ps at
-SS, hold +1.7 ps at FF and IR drop 1.005%; revision B's top setup
-+131.0 ps, hold +4.3 ps and IR drop 0.949%. The flat timing passes for
-revision A and revision B. The project's checks and the pin comparison
-pass on both revisions' final databases (all run w09). The pending list
-(``signoff/pending``) is empty.
+Revision A's slice reads setup +14.4 ps at SS, hold +2.4 ps at FF, clock
+slew 53.6 ps at TT, port skew 18.1 ps and IR drop 0.533%; revision B's
+slice setup +24.2 ps, hold +4.4 ps, clock slew 55.4 ps, port skew
+30.0 ps and IR drop 0.533%. Revision A's top reads setup +138.7 ps at
+SS, hold +4.0 ps at FF and IR drop 1.005%; revision B's top setup +74.4 ps, hold +3.6 ps, clock slew 34.7 ps and IR drop 0.951%.
+The flat timing passes for revision A and revision B. The project's
+checks pass on both revisions' final databases except the utilization
+check, and the pin comparison passes (all run w11). The pending list
+(``signoff/pending``) has one row, ``check-utilization``.
 
 3. Hand-off views
 =================
@@ -75,10 +63,9 @@ pass on both revisions' final databases (all run w09). The pending list
 listed in the following table. Revision A's stand in
 ``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
 Each Liberty view is written in an OpenROAD session with its corner
-alone loaded. Run w08 built revision B's slice views, and run w09
-revision A's slice views and both tops' views, in the same build
-folder. ``make views`` on that folder found every view up to date in run
-w08; it was not run again after run w09.
+alone loaded. Run w11 built every view of both revisions in one build
+folder, by the make targets of each level; ``make views`` as one
+command was not run on it.
 
 ==============================  ==========================================
 File                            Contents
@@ -109,25 +96,24 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-``make signoff`` of both revisions within six  w07, w08, w09
-hours on the build machine (about eight
-hours at the measured times, with the
-router's stages 4.8 hours one after the
-other); release 1.0 waits for it
-a sign-off run beside a slice ECO brings the   w09
-free memory near zero; the schedule now
-keeps them apart
-revision A's ECO needs a marker round for      w07, w09
-markers in one corner at the west edge
-(1,621 s in w09)
-setup lost from global route to the routed     w02, w03, w08
-slice (56 ps on revision B in w02, 18 ps on
-the new grid in w03 and w08)
-register spread of the slice at SS by the      w08, w09
-project's clock report: 64.4 ps (A), 78.8 ps
+starting utilization: block 51.7% (A) and      w10, w11
+52.3% (B) against 49% within one point, top
+rows 6.0 and 6.6 points below the block; the
+repair's cells came after the outline was
+frozen, and the die area is a sign-off limit
+``make signoff`` of both revisions within six  w10, w11
+hours on the build machine (about 5.8 hours
+at the measured times, not as one run);
+release 1.0 waits for it
+``signoff run --release`` not run on run       w11
+w11's databases
+both slices' ECO stages need marker rounds (A  w10, w11
+one of 2,920 s, B two of 1,473 and 899 s)
+register spread of the slice at SS by the      w11
+project's clock report: 57.7 ps (A), 89.0 ps
 (B), about 50 ps asked
 two SRAMs 112.7 ps late behind one balance     w02
 buffer (revision A)
-four surviving mutants, found not catchable    m03, m04, m05
-within the interface
+three surviving mutants on the present RTL,    m03, m05
+found not catchable within the interface
 =============================================  ==========================

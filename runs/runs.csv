@@ -121,3 +121,12 @@ w11,2026-12-24,dscd_slice_b,cts,11.5,0.0,9.9,,,10436.6,87ef57c
 w11,2026-12-24,dscd_slice_b,grt,22.7,0.0,9.8,0,,10477.5,87ef57c
 w11,2026-12-24,dscd_slice_b,route,,,,,0,,87ef57c
 w11,2026-12-24,dscd_slice_b,eco,24.2,0.0,4.4,,0,10485.5,87ef57c
+w11,2026-12-24,dscd_slice_b,final,24.2,0.0,22.0,,0,10485.5,87ef57c
+w11,2026-12-24,dscd_slice_b,signoff,24.2,0.0,4.4,,0,,87ef57c
+w11,2026-12-24,dscd_top_b,final,61.6,0.0,5.7,0,0,,87ef57c
+w11,2026-12-24,dscd_top_b,final,79.9,0.0,-0.5,0,0,,2f5f1ba
+w11,2026-12-24,dscd_top_b,signoff,,,-0.5,,,54214.3,2f5f1ba
+w11,2026-12-24,dscd_top_b,final,-320.3,-320.3,3.6,0,0,,c4fd9b8
+w11,2026-12-24,dscd_top_b,final,79.9,0.0,3.6,0,0,,1616f41
+w11,2026-12-24,dscd_top_b,signoff,74.4,0.0,3.6,,0,54214.3,1616f41
+w11,2026-12-24,flat_b,signoff,24.2,0.0,4.4,,,,1616f41

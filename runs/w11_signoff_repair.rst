@@ -142,7 +142,154 @@ The final database, drawn by ``flow/image.tcl`` and reduced to 1,000
 pixels wide, is ``runs/w11_slice_b_final.png``; revision A's is
 ``runs/w11_slice_final.png``.
 
-.. B-SIGNOFF
+5. Revision B's top
+===================
+
+``make views-top-b`` built revision B's top from revision A's top and
+B's slice views (route 590.1 s, 0 router violations, no hold swap; final
+stage setup +61.6 ps and hold +5.7 ps in the flow's own timing). Its
+first sign-off run (``-j 6``, 06:20) failed one check::
+
+    FAIL  clocks       14 of 16 items passed, 62 s
+            fail slew/func/TT: 66.299 ps (at most 60), u_frame_ctrl/vsync_last$_SDFF_PN0_/CLK; 22 of 1625 pins over
+
+The 22 pins are every register of the leaf net
+``clknet_3_7__leaf_core_clk_regs``, whose ``BUFx12`` driver stood at
+y = 137.97 um while its registers stand at y 170 to 178 um (mean 173.7
+um). The strip of revision B has no rows from 138.5 to 170.1 um; the
+tree builder had put the buffer over that band, and the cts stage's move
+of tree cells onto the strip's rows took it to the row nearest itself,
+below the band. Commit 2f5f1ba (``clock_cells_to_sinks``, revision B
+only) moves such a cell to the row nearest the mean height of the cells
+it drives instead; 10 of the 34 moved cells went so. Revision A keeps
+the old rule, which the new code reproduces with the setting off. The
+run was stopped during its DRC deck.
+
+Revision B's top was rebuilt from its cts stage (placement kept with
+make ``-o``): the flow's clock-slew measurement (``flow/clock_slew.tcl``
+on the final database) read 0 of 1,720 clock pins over 50 ps at TT,
+worst 34.7 ps. The route stage's extracted hold read -9.9 ps, two swaps
+left -0.5 ps, and a second sign-off run failed on that path::
+
+    FAIL  slack        28 of 30 items passed, 29 s
+            fail hold/func/FF: -0.000478 ns (at least 0), u_frame_ctrl/starved_sample[1]$_SDFF_PN0_/QN to u_dispatch/g_slot[0].slot_last$_DFF_P_/SI; 1 of 3511 endpoints miss, by 0.000478 ns in all
+
+The path is a scan connection from one flop's QN to the next one's SI:
+it holds no cell that a slower flavor could slow down, since the launch
+flop is already of the R flavor. Commit c4fd9b8 adds to the top's route
+stage a delay cell (``HB1xp67``) in front of each endpoint that still
+misses hold after the swaps, where its setup slack exceeds
+``route_hold_swap_setup``, and routes the touched nets again, in an
+OpenROAD session of its own (``flow/dscd_top/hold_cells.tcl``): inside
+the route stage's session the insertion stopped with ``[ERROR EST-0104]
+inconsistent parasitics state`` once the extraction's parasitics had
+been read, while a fresh session on the routed database with the same
+parasitics inserted the cell and ended its incremental global route.
+The second sign-off run was stopped as well.
+
+The route stage with the new step put the cell in, routed to 0
+markers, and the final stage read hold +3.6 ps but setup -320.3 ps on
+that same path: the step had given ``insert_buffer`` the endpoint's
+place in database units, which it reads as microns, so the cell stood
+at the die's north-east corner (301.644, 178.470 um), and the QN net and
+the cell's output net carried 45.7 and 43.4 fF. A third sign-off run,
+stopped after its slack check, read -309.8 ps at SS there. Commit
+1616f41 gives the place in microns and stops the stage when a new cell
+stands more than 10 um from its endpoint after legalization; that stop
+has not yet been seen to fire.
+
+The route stage with commit 1616f41 put ``HB1xp67`` 0.2 um from the
+endpoint, routed to 0 markers (route stage 529.4 s, the hold-cell
+session included) and left setup +79.9 ps and hold +3.6 ps in the final
+stage's timing; the flow's clock-slew measurement read 34.7 ps at most.
+The fourth sign-off run (``-j 8``, 07:17 to 07:38, 1,236 s of it in the
+DRC deck) passed.
+
+6. Sign-off of both revisions
+=============================
+
+The four passing runs, printed by ``runs/w09/figures.py``:
+
+===================  ============  ============  ============  ============
+Figure               dscd_slice    dscd_top      dscd_slice_b  dscd_top_b
+===================  ============  ============  ============  ============
+Verdict              PASS (27)     PASS (29)     PASS (29)     PASS (31)
+Setup, SS            +14.4 ps      +138.7 ps     +24.2 ps      +74.4 ps
+Hold, FF             +2.4 ps       +4.0 ps       +4.4 ps       +3.6 ps
+Shift setup, SS      +5.48 ns      +5.43 ns      +5.49 ns      +5.37 ns
+Port skew, SS        18.1 ps       13.8 / 25.0   30.0 ps       12.6 / 27.2
+Clock slew, TT       53.6 ps       31.4 ps       55.4 ps       34.7 ps
+IR drop              0.533%        1.005%        0.533%        0.951%
+Die area             27,111.1 um2  57,072.0 um2  25,712.8 um2  54,214.3 um2
+Wall time            36 min        35 min        47 min        21 min
+===================  ============  ============  ============  ============
+
+Port skew at the top is core_clk / link_clk. DRC and router markers were
+0 and LVS clean at every level; bench (5.102 Gpixel/s in the workload
+run), coverage, mutants (slice 100% and 95% of control, top 93.3% and
+100%), gate-level simulation and equivalence passed at every level.
+Revision B's frozen check read 0 changes of logic and ports at both
+levels. The slices' runs took five jobs, A's top five and B's top eight.
+
+7. Revision B's checks, flat timing and pin comparison
+======================================================
+
+``make -k REVISION=B check-phys check-scan check-xprop-final`` on the
+final databases of section 5:
+
+- ``check-utilization`` FAILED: block 52.3% (19,401.0 of 37,083.0 um2),
+  slices 52.6%, west strip 55.8%, top's rows 45.7%, 6.6 points below the
+  block. Revision B has no block target, so only the spread fails.
+- ``check-vt`` passed (SLVT 24.6%), ``check-m7`` passed (3,026 of 4,725
+  tracks free, 0 of 79 stripes taken), ``check-pins`` passed, every
+  chain flushed, ``XPROP PASS``.
+- ``clock-report``: the slice's registers arrive over 89.0 ps at SS
+  (309.0 to 397.9 ps) and 65.0 ps at FF; its port registers over 48.9
+  and 38.3 ps.
+
+``make -k check-pin-revisions check-pin-revisions-faults`` passed: 377
+ports in each abstract, 9 north pins moved south by 9.450 um, and each
+of the three bad inputs caught. ``make -k -j4 REVISION=B flat-timing
+FLAT_SPEF=signoff`` passed in 122 s: slow func setup +24.2 ps, hold
++22.0 ps at slow and +4.4 ps at fast in both modes.
+
+9. Time of make signoff
+=======================
+
+``make signoff`` was not run. Its parts ran by their make targets, in
+the order of ``flow/signoff_all.sh`` except that revision A's sign-off
+runs and checks ran beside revision B's route and ECO instead of after
+them. The memory watch of this run (``runs/w11/memwatch.sh``, sampling
+every 10 s) read 5.97 GB available at the least (03:59, B's route with
+A's top sign-off and checks beside it); run w09 had read 1.2 GB with a
+top route beside them as well. The measured times, arranged as the
+schedule runs them:
+
+==========================================  ============  =============
+Part, one after the other                   Seconds       Measured in
+==========================================  ============  =============
+A synthesis to global route                 2,473         w10
+A route                                     2,050         w10
+A ECO, first session and marker round       4,910         w10
+B route                                     2,517         w11
+B ECO, first session and two marker rounds  4,662         w11
+B final stage and views                     about 160     w11
+B slice sign-off run (B's top beside it)    2,815         w11
+B top sign-off run                          1,260         w11
+B flat timing                               122           w11
+Sum                                         about 20,970  (5.8 hours)
+==========================================  ============  =============
+
+The sum leaves out the top rebuilds and stopped sign-off runs of
+section 5, which ``make signoff`` at commit 1616f41 would not repeat,
+and it counts revision A's sign-off runs and checks as this run placed
+them, beside B's route and ECO. The committed schedule
+(``flow/signoff_all.sh``) still holds them until B's ECO has ended and
+then runs them beside B's, which lengthens its tail by an amount that
+was not measured. The sum lies within six hours by about 600 s, so
+``make signoff`` in one run is not shown to fit; the marker rounds of
+both ECO stages (5,291 s in all) are the largest part that a change
+could save.
 
 8. The flow mode's fast-corner setup reading
 ============================================

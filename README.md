@@ -11,50 +11,55 @@ buffer and nine 256x64 line-memory macros.
 
 ![Final top of revision B, run w08: the west strip's cells with its two row-less bands, the slices as blocks](runs/w08_top_b_final.png)
 
+![Final slice engine of revision A, run w11 (present RTL): the macro row along the south edge, cells north and east of it](runs/w11_slice_final.png)
+
 ## Targets and measured results
 
-Revision A is signed off at both levels on the present RTL: run w11
-built its slice (from run w10's ECO database of commit 0e3860d), its top
-and their views in one build folder at commit 87ef57c, and
-`signoff` gave SIGNOFF PASS for `dscd_slice` and `dscd_top`; the flat
-timing of revision A passed on the sign-off runs' parasitics. The
-project's utilization check fails (block 51.7% against 49% within one
-point; see Status). Revision B of the present RTL is being built from
-revision A's new scan-inserted netlist and has no sign-off run yet: the
-rows' revision B figures, which name run w09, are those of the RTL
-before the repair (commit b655fee) and do not hold for the present RTL.
+Every level of both revisions is signed off on the present RTL: run
+w11 built revision A's slice (from run w10's ECO database), revision A's
+top, and revision B's slice and top from revision A's new scan-inserted
+netlist, in one build folder at commit 87ef57c (RTL of commit 0e3860d),
+and `signoff` gave SIGNOFF PASS for `dscd_slice`, `dscd_top`,
+`dscd_slice_b` and `dscd_top_b`. The flat timing of both revisions, the
+pin comparison and the project's checks pass, except the utilization
+check, which fails on both revisions (block 51.7% in A and 52.3% in B
+against 49% within one point; see Status). All figures below come from
+run w11 unless a row names another run. Release 1.0 has not been made
+(see Status). The runs are recorded in `runs/`.
+
 After run w09 the slice engine's RTL was repaired (commits 4badb47 to
 0e3860d): the first line of every slice now takes G cycles, also when
 the slice is not the first of its column; a group after one whose three
 units each request a mux word no longer waits a cycle; and a legal
 `core_rst_n` pulse in the middle of a frame no longer pulses
-`sts_error[1]`. Release 1.0 has not been made (see Status). The runs
-are recorded in `runs/`.
+`sts_error[1]`. The new layout ran the flow's own stages, its ECO stage
+included; no ECO patch or metal-change script of the earlier layout
+exists outside the flow, so none had to be set aside.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s on the present RTL (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
 | Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 464 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
-| Decoded pixels | equal to the reference model | all twelve bench runs pass on the present RTL; the gate-level runs from four start states on the synthesized and final netlists passed at both levels of revision A in run w11 (revision B: run w09, RTL before the repair) | `signoff` bench and gatesim |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass; the gate-level runs from four start states on the synthesized and final netlists pass at both levels of both revisions | `signoff` bench and gatesim |
 | Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.8%, branches 98.4 / 98.0% on the present RTL | `signoff` coverage |
 | Mutants, slice / top | 85% of all, 70% of control | on the present RTL: slice 30 of 30, control 19 of 20; top 28 of 30 (one more proved equivalent, one set aside), control 20 of 20 | `signoff` mutants |
-| Cells, slice / top | at most 1.5 times the plan | slice 78,868 (67,000 planned) from the present RTL's synthesis (run w10); top 3,375 (8,000 planned, run w09) | `signoff` size |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A (run w11): setup +14.4 ps (SS), hold +2.4 ps (FF); B (run w09): +15.6 / +6.0 ps | `signoff` slack |
-| Core and link clock, top | 1176 and 1600 ps | A (run w11): setup +138.7 ps (SS), hold +4.0 ps (FF); B (run w09): setup +131.0 ps (SS, output scan_out[12]), hold +4.3 ps (FF, both modes) | `signoff` slack |
-| Flat timing, both levels | as above | revision A (run w11): setup +14.4 ps (slow func), hold +21.6 ps (slow) and +2.4 ps (fast, both modes); revision B (run w09): setup +15.5 ps (slow func), hold +15.7 ps (slow) and +4.3 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
-| Scan shift | 100 MHz | shift mode setup at SS: slice +5.48 ns (A, run w11), +5.46 ns (B, run w09), top +5.43 ns (both); every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
-| Port skew at port registers | 5% of the period | slice A 18.1 ps (run w11), B 45.0 ps (run w09) at SS (58.8 allowed); top A 13.8 / 25.0 ps (run w11), B 27.1 / 21.8 ps (run w09) (core / link clock) | `signoff` clocks |
-| Clock slew | 60 ps at TT | slice A 53.6 ps, B 56.5 ps; top A 31.4 ps, B 43.4 ps (A run w11, B run w09) | `signoff` clocks |
-| Register arrival spread, slice | about 50 ps at SS | A (run w11): 57.7 ps at SS, 39.4 ps at FF; B (run w09): 78.8 ps at SS, 71.1 ps at FF (extracted final databases) | `make clock-report` |
-| Router markers, slice / top | none | 0 / 0 on the final databases of revision A (run w11) and of revision B (run w09) | `signoff` routing |
-| DRC, LVS | clean | slice and top (merged GDS): DRC 0 markers, LVS no open, short or missing label; revision A run w11, revision B run w09 | `signoff` drc, lvs |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.533% (A, run w11), 0.532% (B, run w09); top A 1.005% (run w11), B 0.949% (run w09) | `signoff` ir |
-| SLVT share of cells | at most 28% | A 24.6% (run w11), B 24.7% (run w09) | `make check-vt` |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,026 (run w11), B 3,022 (run w09) of 4,725, no stripe taken | `make check-m7` |
-| Starting utilization | 49%, each region within 5 points | missed on the present RTL, A (run w11): block 51.7%, slices 52.0%, top 45.8% (6.0 points below the block); before the repair (run w09) A 48.6%, B 49.3% | `make check-utilization` |
+| Cells, slice / top | at most 1.5 times the plan | slice 78,868 (67,000 planned); top 3,378 (8,000 planned) | `signoff` size |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +14.4 ps (SS), hold +2.4 ps (FF); B: +24.2 / +4.4 ps | `signoff` slack |
+| Core and link clock, top | 1176 and 1600 ps | A: setup +138.7 ps (SS), hold +4.0 ps (FF); B: setup +74.4 ps (SS), hold +3.6 ps (FF) | `signoff` slack |
+| Flat timing, both levels | as above | revision A: setup +14.4 ps (slow func), hold +21.6 ps (slow) and +2.4 ps (fast, both modes); revision B: setup +24.2 ps (slow func), hold +22.0 ps (slow) and +4.4 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
+| Scan shift | 100 MHz | shift mode setup at SS: slice +5.48 ns (A), +5.49 ns (B), top +5.43 ns (A), +5.37 ns (B); every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
+| Port skew at port registers | 5% of the period | slice A 18.1 ps, B 30.0 ps at SS (58.8 allowed); top A 13.8 / 25.0 ps, B 12.6 / 27.2 ps (core / link clock) | `signoff` clocks |
+| Clock slew | 60 ps at TT | slice A 53.6 ps, B 55.4 ps; top A 31.4 ps, B +74.4LEW ps | `signoff` clocks |
+| Register arrival spread, slice | about 50 ps at SS | A: 57.7 ps at SS, 39.4 ps at FF; B: 89.0 ps at SS, 65.0 ps at FF (extracted final databases) | `make clock-report` |
+| Router markers, slice / top | none | 0 / 0 on the final databases of both revisions | `signoff` routing |
+| DRC, LVS | clean | slice and top (merged GDS) of both revisions: DRC 0 markers, LVS no open, short or missing label | `signoff` drc, lvs |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.533% (both revisions); top A 1.005%, B 0.951% | `signoff` ir |
+| SLVT share of cells | at most 28% | A 24.6%, B 24.6% | `make check-vt` |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,026, B 3,026 of 4,725, no stripe taken | `make check-m7` |
+| Starting utilization | 49%, each region within 5 points | missed: A block 51.7%, slices 52.0%, top 45.8% (6.0 points below the block); B block 52.3%, slices 52.6%, top 45.7% (6.6 points below); before the repair (run w09) A 48.6%, B 49.3% | `make check-utilization` |
 | Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals |
 | Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions` |
-| CI time | about 20 minutes | 18.4 minutes from a clean clone of commit ef487e1 at three threads a job, beside a detailed route at 12 threads, with an empty HOME (run w10) | `.ci/run` |
+| CI time | about 20 minutes | 22.6 minutes from a clean clone of commit 17f8939 at three threads a job, beside revision B's slice sign-off run, with an empty HOME (run w11) | `.ci/run` |
 
 ## Status
 
@@ -69,29 +74,37 @@ constraints of both levels in both modes; the flow of both levels from
 synthesis to GDS, with scan insertion, power grids, a slice clock tree
 built from the placement of its registers and clock gates, global and
 detailed routing, an ECO stage, fill and the hand-off views; the
-project's own checks, each with its bad-input runs. On the RTL before
-the repair, both revisions were signed off at every level from one build
-folder (runs w07 to w09, commit b655fee), with `signoff run --release`
-passing on every level of both revisions on run w08's databases, the
-pin comparison of the two revisions passing, and `make views` building
-the hand-off views of both revisions (run w08).
+project's own checks, each with its bad-input runs. On the present RTL,
+every level of both revisions is signed off from one build folder (run
+w11, commit 87ef57c), with the flat timing of both revisions, the pin
+comparison and every project check but utilization passing.
 
 Open:
 
-- Revision B of the present RTL: run w11 builds its slice from revision
-  A's new scan-inserted netlist (global route: setup +22.7 ps, hold
-  +9.8 ps, no overflow; detailed route 2,517 s with 0 router
-  violations); its ECO, final stage, views, top, sign-off runs, checks
-  and flat timing, and the pin comparison of the two revisions, are
-  not yet done.
-- Starting utilization: the project's check fails on revision A of the
-  present RTL (run w11): block 51.7% against 49% within one point,
-  slices 52.0%, and the top's rows 6.0 points below the block. The
-  repair added about 620 um2 of cells to each slice after the outline
-  was frozen, and the top's die area is a sign-off limit (57,100 um2;
-  57,072 used), so the outline cannot grow. The block reaches 50% with
-  about 690 um2 less slice cell area in all; no area reduction has
-  been tried. The miss stands in `signoff/pending`.
+- Starting utilization: the project's check fails on both revisions of
+  the present RTL (run w11): revision A's block reads 51.7% against 49%
+  within one point, its slices 52.0% and its top's rows 45.8%, 6.0
+  points below the block; revision B's block 52.3%, slices 52.6% and
+  top's rows 45.7%, 6.6 points below. The repair added about 620 um2 of
+  cells to each slice after the outline was frozen, and the top's die
+  area is a sign-off limit (57,100 um2; 57,072 used), so the outline
+  cannot grow. The block reaches 50% with about 690 um2 less slice cell
+  area in all; no area reduction has been tried. The miss stands in
+  `signoff/pending`.
+- Release 1.0 has not been made. It is one `make signoff` from a clean
+  checkout, within six hours on the build machine, and that run has not
+  been made to its end. On the build machine of runs w10 and w11 (15
+  cores, 47 GB) the measured times add up to about 5.8 hours: revision
+  A from synthesis to the end of its ECO 2.6 hours (run w10, the ECO's
+  marker round 49 minutes of it), revision B's route and ECO 2.0 hours
+  (two marker rounds), and B's final stage, views, sign-off runs and
+  flat timing 1.2 hours (run w11). That sum counts revision A's
+  sign-off runs beside B's route and ECO, as run w11 ran them, while
+  `flow/signoff_all.sh` holds them until B's ECO has ended, which
+  lengthens its tail by an amount not measured. The sign-offs above
+  come from one build folder driven by its make targets over two
+  sessions, not from one `make signoff`, and `signoff run --release`
+  has not run on run w11's databases.
 - The condition under which a line takes G cycles, no stretch of groups
   asking for more than 64 bits of mux words per cycle beyond the 464
   bits read ahead (specification, section 7.1), is derived from the
@@ -99,53 +112,50 @@ Open:
   the `diverse` run's frame with three requests after one group uses a
   PPS whose ranges allow only QP 0 to 4, since no picture of the
   default ranges gave that event in the search that built the case.
-- Release 1.0 has not been made. It is one `make signoff` from a clean
-  checkout, within six hours on the build machine, and that run has not
-  been made to its end. On the build machine of runs w07 to w09 (about
-  half as fast as run w06's) the measured times, arranged as the
-  schedule of commit 9a95fb8 runs them, add up to about eight hours: the
-  slices' route and ECO stages hold the router for 4.8 hours one after
-  the other (revision A 2.6 hours, B 2.1 hours), since each takes 26 to
-  32 GB of the 47 GB, and the four sign-off runs, revision B's top, the
-  checks and the flat timing after B's ECO took 1.9 hours in run w09.
-  Run w09 also showed that a sign-off run beside a slice ECO brings the
-  free memory near zero (record of run w09). The sign-offs above come
-  from one build folder driven by its make targets over three sessions,
-  not from one `make signoff`. `signoff run --release` has not run on
-  run w09's databases of revision A's slice and both tops.
-- The slice's registers spread over 64.4 ps (A) and 78.8 ps (B) at SS by
+- The slice's registers spread over 57.7 ps (A) and 89.0 ps (B) at SS by
   the project's clock report, against the about 50 ps asked; sign-off's
   port skew and clock slew pass in both revisions.
-- Revision A's ECO needs a marker round (1,621 s in run w09) for its
-  first route's markers, which lie in one corner of 6 x 14 um at the
-  west edge, where `u_pps_regs` packs 1,122 cells and 93 port pins (runs
-  w07 and w09). A fence that frees that corner in the first session was
-  not tried.
+- Both slices' ECO stages needed marker rounds after their first
+  route: revision A one (2,920 s, run w10, markers spread across the
+  slice), revision B two (1,473 s and 899 s, run w11), the first of
+  which spent 20 of its 30 iterations at one marker against the keepout
+  of an untouched net. The round's fence leaves such a net fixed unless
+  its shapes reach into the marker's box; this was not changed.
 - In run w09 revision A's top route stage read a setup WNS of -952.0 ps
-  in its own session after its three hold swaps, while its 20 worst
-  paths of each group were met; its final stage and sign-off read
-  +27.9 ps and +133.8 ps. The cause was not analysed.
-- In run w02 revision B's slice lost 56 ps of setup between global route
-  and the extracted route, on paths into the SRAMs' `ce_in`. On the new
-  grid of run w03 the same placement and tree lost 18 ps, and the cause
-  of the difference was not analysed. Revision A's tree brings two SRAMs
-  112.7 ps after the mean, behind one balance buffer, which was not
-  analysed further either.
+  in its own session, while its worst paths were met; the cause was not
+  analysed. In run w11 the route stage's readings of both tops were
+  positive (A +37.0 ps, B +61.6 ps after extraction).
+- Two stops added to the flow in run w11 have not been seen to fire on
+  a bad input: the scan-inserted netlist's stop when a cloned gate has
+  no single original, and the top's hold-cell stop when legalization
+  leaves a new cell over 10 um from its endpoint (record of run w11).
+- The flow's own timing of revision A's slice in the flow mode at the
+  fast corner reads a setup WNS of about -1 ns: a chain of 32 slew
+  buffers on `scan_en`, timed at the core clock's period, which no
+  sign-off mode does (record of run w11, section 8). The chain was not
+  changed.
+- Revision A's tree brought two SRAMs 112.7 ps after the mean, behind
+  one balance buffer (run w02), and revision B's slice lost 56 ps of
+  setup between global route and the extracted route in run w02 (18 ps
+  on the grid of run w03). Neither was analysed further. In run w11
+  revision B's slice read +22.7 ps at global route and +24.2 ps after
+  its ECO, and the ECO's report gives its SRAMs a spread of 94.4 ps at
+  SS.
 - Three mutants survive on the present RTL, within the check's limits:
-  the slice's control survivor 94 and the top's survivors 1 and 4 (CI
-  groups run on commit f44aeaa's RTL in run w10). The top's two are the
-  mutants that the draw of runs m02 and m03 numbered 2 and 5: run m03
-  worked each through the RTL and simulated it in all twelve bench
-  runs, and found that neither changes a port in any state the top can
-  reach. Some of that reasoning
-  rests on small scripts that were not committed. Survivor 94 was
-  worked through in the same way (run m05). The repair's new survivor,
-  a demultiplexer word pushed past the words taken at a starved slice
-  end, is caught by the fourth frame of the `paced` case.
-- The `make signoff` schedule of commit 9a95fb8 and the top route
-  stage's removal of an earlier run's swap report have not run in a
-  build. Run w10 ran revision A's slice stages up to its ECO by make,
-  the ECO recipe's removal of an earlier run's round files included.
+  the slice's control survivor 94 and the top's survivors 1 and 4. The
+  top's two are the mutants that the draw of runs m02 and m03 numbered 2
+  and 5: run m03 worked each through the RTL and simulated it in all
+  twelve bench runs, and found that neither changes a port in any state
+  the top can reach. Some of that reasoning rests on small scripts that
+  were not committed. Survivor 94 was worked through in the same way
+  (run m05). The repair's new survivor, a demultiplexer word pushed past
+  the words taken at a starved slice end, is caught by the fourth frame
+  of the `paced` case.
+- The `make signoff` schedule of commit 9a95fb8 has not run in one
+  build; run w11 ran its parts by their make targets in its order, with
+  revision A's sign-off runs beside revision B's route and ECO (5.97 GB
+  of memory left at the least, against 1.2 GB in run w09 with a top
+  route beside them too).
 
 ## Building and testing
 
@@ -178,12 +188,14 @@ side by side. Each slice's sign-off run ends before its top's, whose
 levels check reads it. The
 route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
 `ECO_THREADS`), the other slice stages at eight and the top at four.
-On the build machine of runs w07 to w09 a slice route took 64 minutes
-(A) and 76 minutes (B); revision A's ECO stage took 68 minutes for its
-first route and 27 for its marker round (run w09), and revision B's 46
-minutes with no further round (run w08). The schedule of commit 9a95fb8
-has not run to its end; the measured stage and sign-off times add up to
-about seven and a half hours on this machine (record of run w09).
+On the build machine of runs w10 and w11 a slice route took 34 minutes
+(A) and 42 minutes (B, beside revision A's sign-off runs); revision A's
+ECO stage took 33 minutes for its first route and 49 for its marker
+round (run w10), and revision B's 38 minutes and two marker rounds of
+25 and 15 minutes (run w11). The schedule has not run to its end; the
+measured stage and sign-off times add up to about 5.8 hours on this
+machine with revision A's sign-off beside B's route and ECO (records of
+runs w10 and w11).
 `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
