@@ -18,8 +18,9 @@ buffer and nine 256x64 line-memory macros.
 Every level of both revisions is signed off on the present RTL: run
 w11 built revision A's slice (from run w10's ECO database), revision A's
 top, and revision B's slice and top from revision A's new scan-inserted
-netlist, in one build folder at commit 87ef57c (RTL of commit 0e3860d),
-and `signoff` gave SIGNOFF PASS for `dscd_slice`, `dscd_top`,
+netlist, in one build folder at commit 87ef57c (RTL of commit 0e3860d;
+revision B's top with the flow of commit 1616f41, whose other changes
+leave revision A's top as built), and `signoff` gave SIGNOFF PASS for `dscd_slice`, `dscd_top`,
 `dscd_slice_b` and `dscd_top_b`. The flat timing of both revisions, the
 pin comparison and the project's checks pass, except the utilization
 check, which fails on both revisions (block 51.7% in A and 52.3% in B
