@@ -23,8 +23,9 @@ revision B's top with the flow of commit 1616f41, whose other changes
 leave revision A's top as built), and `signoff` gave SIGNOFF PASS for `dscd_slice`, `dscd_top`,
 `dscd_slice_b` and `dscd_top_b`. The flat timing of both revisions, the
 pin comparison and the project's checks pass, except the utilization
-check, which fails on both revisions (block 51.7% in A and 52.3% in B
-against 49% within one point; see Status). All figures below come from
+check, which fails on both revisions (revision A's block at 51.7%
+against 49% within one point, and the top's rows 6.0 points below the
+block in A and 6.6 in B, where 5 are allowed; see Status). All figures below come from
 run w11 unless a row names another run. Release 1.0 has not been made
 (see Status). The runs are recorded in `runs/`.
 
@@ -85,8 +86,8 @@ Open:
 - Starting utilization: the project's check fails on both revisions of
   the present RTL (run w11): revision A's block reads 51.7% against 49%
   within one point, its slices 52.0% and its top's rows 45.8%, 6.0
-  points below the block; revision B's block 52.3%, slices 52.6% and
-  top's rows 45.7%, 6.6 points below. The repair added about 620 um2 of
+  points below the block; revision B's block 52.3% (the check sets B no
+  block target), slices 52.6% and top's rows 45.7%, 6.6 points below. The repair added about 620 um2 of
   cells to each slice after the outline was frozen, and the top's die
   area is a sign-off limit (57,100 um2; 57,072 used), so the outline
   cannot grow. The block reaches 50% with about 690 um2 less slice cell
