@@ -66,9 +66,25 @@ module dscd_frame_ctrl
   logic              busy_last;
   logic              fifo_live;
   logic              fifo_reset_seen;
+  logic              ctrl_rst_n;
 
+  // A core reset reaches the FIFO side and the engines through the link
+  // clock, and a short one can end at rst_n before it starts there. Frame
+  // control therefore stays in reset after rst_n rises until it has seen
+  // fifo_rst_n low, so that it acts on the FIFO side and the engines only
+  // once they have taken the same reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fifo_reset_seen <= 1'b0;
+    end else begin
+      fifo_reset_seen <= fifo_reset_seen || !fifo_rst_n;
+    end
+  end
+
+  assign ctrl_rst_n = rst_n && (fifo_reset_seen || !fifo_rst_n);
+
+  always_ff @(posedge clk) begin
+    if (!ctrl_rst_n) begin
       vsync_sample       <= 1'b0;
       vsync_last         <= 1'b0;
       enable_sample      <= 1'b0;
@@ -80,7 +96,6 @@ module dscd_frame_ctrl
       dropped_sample     <= 1'b0;
       busy_last          <= 1'b0;
       fifo_live          <= 1'b0;
-      fifo_reset_seen    <= 1'b0;
     end else begin
       vsync_sample       <= frm_vsync;
       vsync_last         <= vsync_sample;
@@ -92,8 +107,7 @@ module dscd_frame_ctrl
       excess_sample      <= err_excess;
       dropped_sample     <= beat_dropped;
       busy_last          <= sts_busy;
-      fifo_live          <= fifo_rst_n && fifo_reset_seen;
-      fifo_reset_seen    <= fifo_reset_seen || !fifo_rst_n;
+      fifo_live          <= fifo_rst_n;
     end
   end
 
@@ -109,7 +123,7 @@ module dscd_frame_ctrl
     // Hold the start window open while the first beat waits in the
     // dispatcher's output register.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!ctrl_rst_n) begin
         start_wait <= 3'd0;
       end else if (first_sent || (beat_valid[e] && beat_first[e])) begin
         start_wait <= START_CYCLES;
@@ -130,7 +144,7 @@ module dscd_frame_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n) begin
       pending <= '0;
     end else begin
       pending <= pending_next;
@@ -152,7 +166,7 @@ module dscd_frame_ctrl
     assign abort[e]  = quiet_now && (quiet == QUIET_CYCLES) && first_waiting;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!ctrl_rst_n) begin
         quiet <= 4'd0;
       end else if (!quiet_now || abort[e]) begin
         quiet <= 4'd0;
@@ -167,10 +181,7 @@ module dscd_frame_ctrl
   // ----------------------------------------------------------------------
   logic link_reset;
 
-  // The FIFO side reset without the core reset is a link reset alone. A
-  // core reset reaches the FIFO side through the link clock and can end
-  // after frame control's reset has, so the FIFO side counts as live only
-  // once its own part of that reset has been seen.
+  // The FIFO side reset without the core reset is a link reset alone
   assign link_reset = fifo_live && !fifo_rst_n;
 
   always_ff @(posedge clk) begin
@@ -184,7 +195,7 @@ module dscd_frame_ctrl
   logic [2:0] check_wait;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n) begin
       pps_checked   <= 1'b0;
       check_wait    <= 3'd0;
       sts_pps_valid <= 1'b0;
@@ -206,7 +217,7 @@ module dscd_frame_ctrl
   // Status
   // ----------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n) begin
       sts_busy       <= 1'b0;
       sts_frame_done <= 1'b0;
       sts_error      <= 4'd0;

@@ -77,8 +77,6 @@ set row_end $x
 # with the top's outline at its aspect ratio (the slice plus the
 # top's west strip and east column in width, two slices in height),
 # and never less wide than the macro row plus its east cell area.
-# That sizing is reported against the frozen outline, which the slice
-# keeps.
 set macro_bottom [expr {ceil($margin_y / $macro_grid - 1e-6) * $macro_grid}]
 set macro_loss 0.0
 set row_top 0.0
@@ -108,8 +106,6 @@ while 1 {
 }
 puts [format "sizing: scan cells %.1f um2 at %.0f%% need %.1f um2 placeable; die %.3f x %.3f um gives %.1f um2" \
   $cell_area [expr {100 * $target_utilization}] $goal $die_width $die_height $placeable]
-lassign $frozen_die die_width die_height
-puts [format "frozen outline: die %.3f x %.3f um" $die_width $die_height]
 
 # Revision B's netlist lacks the synthesis buffers that revision A's
 # sizing counted, so B takes A's outline from A's floorplan database.

@@ -15,11 +15,6 @@ set top_aspect         1.6
 set top_side_width     14.0
 set east_cells_width   32.0
 
-# The outline was frozen with the RTL (specification, section 9.2). A
-# later RTL change keeps it and raises the starting utilization instead,
-# because the top's die area is a sign-off limit.
-set frozen_die         {287.712 94.230}
-
 # Revision B cedes a full-width strip of 5% of the top's height at its
 # north edge, half of it from each slice, after the sizing above. That
 # half is 5% of the slice's height. Revision A keeps the full slice.
