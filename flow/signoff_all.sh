@@ -8,9 +8,8 @@
 # route beside revision A. The detailed router takes 26 to 32 GB in the
 # route and ECO stages, so those run one slice at a time under a lock
 # (flow.mk), in a fixed order: A's route and ECO, then B's. A's final
-# stage, views and top then run beside B's route and ECO at low
-# priority, and A's sign-off runs and checks once B's ECO has ended,
-# beside B's, at five jobs each.
+# stage, views, top, sign-off runs and checks then run beside B's route
+# and ECO at low priority, at five sign-off jobs.
 # Each top's sign-off reads its slice's passing run, so a slice's run
 # comes first, and revision B's top starts from revision A's top.
 set -u
@@ -116,18 +115,16 @@ else
 fi
 
 # Then, beside B's route and ECO at low priority: A's final stage, its
-# views and top. The views take the slice's final database only if it
-# exists when make starts, so they follow in a make run of their own.
-# A's sign-off and checks wait for B's ECO to end: beside it, revision
-# A's slice sign-off took the machine to 1.2 GB of free memory and was
-# stopped, so that the router would not be (run w09). A top's sign-off
-# reads the slice's passing run.
+# views, top, sign-off runs and checks. The views take the slice's final
+# database only if it exists when make starts, so they follow in a make
+# run of their own. With A's top sign-off and checks beside B's route,
+# 5.97 GB stayed free at the least (run w11); the top's own route is
+# over before they start. A top's sign-off reads the slice's passing run.
 (
   low
   if [ -e "$log_dir/slice_a.routed" ] && build slice_a final-slice && build slice_a -j4 views-slice &&
      build top_a final-top views-top views-top-modes; then
     touch "$log_dir/top_a.built"
-    wait_for "$log_dir/slice_b.routed" "$log_dir/slice_b.failed"
     signoff_level dscd_slice A "$jobs" &
     checks_revision A dscd_top &
     wait_for "$log_dir/dscd_slice.verdict"
