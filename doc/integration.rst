@@ -64,14 +64,14 @@ use rc_model_size 8,192 and 1,280 groups per line.
 3. Pixel streams and line pace
 ==============================
 
-Each engine delivers one group per ``core_clk`` cycle while its
-``pxN_ready`` is high, so a 3,840-pixel slice line takes 1,280 cycles
-(1.506 us). A line of G groups takes G cycles for every slice of 22 pixels
-or more, at odd group counts and at slice starts too, while no stretch of
-its groups asks for more than 64 bits of mux words per cycle beyond the
-464 bits that the engine has read ahead (specification, section 7.1). The
-groups after a steep QP drop at high bits per pixel are an example of such
-a stretch.
+While its ``pxN_ready`` is high, an engine delivers a line of G groups in
+G cycles, apart from that cycle (interface, section 3), so a 3,840-pixel
+slice line takes 1,280 cycles (1.506 us). This holds for every slice of 22
+pixels or more, at odd group counts and at slice starts too, while no
+stretch of a line's groups asks for more than 64 bits of mux words per
+cycle beyond the 336 bits that the engine has read ahead (specification,
+section 7.1). The groups after a steep QP drop at high bits per pixel are
+an example of such a stretch.
 
 At 7680 x 4320 and 144 Hz the frame period is 6.944 ms, which holds 4,611
 such line times. The decoder therefore keeps pace with the display for a
@@ -82,11 +82,9 @@ late, which is 14.5 display lines. The scaler must start each frame's
 display at least that much later than the first decoded line and buffer
 the difference, about 111,000 pixels.
 
-A pixel stream that is held off by ``pxN_ready`` stops its engine once its
-pipeline and output queue are full. The other engine goes on while the
-link layer can deliver its beats. When the held-off engine's link queue is
-full and the link layer cannot pass the other slice's chunks, both streams
-stop.
+When an engine held off by ``pxN_ready`` has stopped (interface, section
+3) and its link queue is full, and the link layer cannot pass the other
+slice's chunks, both streams stop.
 
 4. Outline and pins
 ===================

@@ -123,9 +123,11 @@ end are all zero. ``pxN_sof`` is high with the first group of the frame, and
 after power-up until the first group. The groups of a frame come
 in line order and, within a line, from left to right.
 
-While ``pxN_ready`` is low the engine keeps decoding until its output queue
-and pipeline are full, then stops. The other engine is not affected while
-the link layer can keep delivering its beats.
+While ``pxN_ready`` is low the engine decodes until six groups wait in its
+pipeline and output queue, then stops. An empty slot that it loaded in its
+last cycle, while it waited for mux words, stays in the pipeline and
+delays the later groups by one cycle once ``pxN_ready`` is high. The other
+engine is not affected while the link layer can keep delivering its beats.
 
 4. Frame timing and status
 ==========================

@@ -577,12 +577,16 @@ first, so the next slice's first group decodes in the following cycle,
 while its second start words are routed.
 
 A line takes G cycles while the words arrive in time. The queue holds up to
-512 bits, of which up to 48 bits of the head word can already be taken, and
-it refills by 64 bits a cycle. A stretch of groups therefore runs at one
-group a cycle while it asks for no more than 64 bits of mux words per cycle
-beyond the 464 bits that the engine has read ahead. A slice start asks for
-up to nine words in two cycles (at most three owed words and the six start
-words), and every substream requests a word after the slice's first group.
+512 bits, of which up to 48 bits of the head word can already be taken, so
+at most 464 bits are ahead of the engine. It refills by 64 bits a cycle, but
+a slot freed by a take is filled two cycles later, when the read issued
+after the take lands. Two slots can therefore be empty with their reads in
+flight when a stretch starts, and the engine can count on 464 - 128 = 336
+bits. A stretch of groups runs at one group a cycle while it asks for no
+more than 64 bits of mux words per cycle beyond those 336 bits. A slice
+start asks for up to nine words in two cycles (at most three owed words and
+the six start words), and every substream requests a word after the
+slice's first group.
 
 7.2 Line memory
 ---------------

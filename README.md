@@ -41,7 +41,7 @@ exists outside the flow, so none had to be set aside.
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s on the present RTL (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
-| Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 464 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
+| Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 336 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
 | Decoded pixels | equal to the reference model | all twelve bench runs pass; the gate-level runs from four start states on the synthesized and final netlists pass at both levels of both revisions | `signoff` bench and gatesim |
 | Coverage, slice / top | 90% of lines and branches | lines 99.7 / 99.8%, branches 98.4 / 98.0% on the present RTL | `signoff` coverage |
 | Mutants, slice / top | 85% of all, 70% of control | on the present RTL: slice 30 of 30, control 19 of 20; top 28 of 30 (one more proved equivalent, one set aside), control 20 of 20 | `signoff` mutants |
@@ -107,10 +107,9 @@ Open:
   come from one build folder driven by its make targets over two
   sessions, not from one `make signoff`, and `signoff run --release`
   has not run on run w11's databases.
-- The condition under which a line takes G cycles, no stretch of groups
-  asking for more than 64 bits of mux words per cycle beyond the 464
-  bits read ahead (specification, section 7.1), is derived from the
-  prefetch queue's size and refill rate. No bench run sweeps it, and
+- The read-ahead condition of the clocks-per-line row is derived from
+  the prefetch queue's size, refill rate and read latency (specification,
+  section 7.1). No bench run sweeps it, and
   the `diverse` run's frame with three requests after one group uses a
   PPS whose ranges allow only QP 0 to 4, since no picture of the
   default ranges gave that event in the search that built the case.
