@@ -130,7 +130,10 @@ side leave reset, and ``in_ready`` waits for ``core_live`` passed back to
 ``link_clk`` ("Datolite-DSCD interface", section 6, gives its earliest
 rise). Frame
 control and status leave reset two ``core_clk`` edges after ``core_rst_n``
-rises.
+rises, but not before the output of ``u_fifo_rst_sync_core`` has been seen
+low. A short core reset can end at ``u_core_rst_sync`` before it reaches
+the FIFO side, and frame control must not start a frame from a FIFO head
+or act on engines that the same reset has yet to clear.
 
 ``in_ready`` and ``pxN_valid`` are flip-flop outputs with no gate after
 them. ``pxN_valid`` is the head register of the engine's output queue,
@@ -275,10 +278,9 @@ ended.
 
 A link reset alone is detected as a reset of the FIFO side without a core
 reset. It resets every engine and pulses ``sts_error[1]`` once if any
-engine had a frame in progress. When both pins fall together, frame
-control is in reset before the FIFO side's reset reaches it, because that
-passes the link synchronizer and ``link_live`` first, so no pulse is
-given.
+engine had a frame in progress. A core reset reaches frame control before
+the FIFO side, and frame control leaves it only after the FIFO side has
+entered it (section 2.3), so it gives no pulse.
 
 3.5 Status
 ----------

@@ -15,28 +15,18 @@ buffer and nine 256x64 line-memory macros.
 
 ## Targets and measured results
 
-Every level of both revisions is signed off on the present RTL: run
-w11 built revision A's slice (from run w10's ECO database), revision A's
-top, and revision B's slice and top from revision A's new scan-inserted
-netlist, in one build folder at commit 87ef57c (RTL of commit 0e3860d;
-revision B's top with the flow of commit 1616f41, whose other changes
-leave revision A's top as built), and `signoff` gave SIGNOFF PASS for `dscd_slice`, `dscd_top`,
-`dscd_slice_b` and `dscd_top_b`. The flat timing of both revisions, the
-pin comparison and the project's checks pass, except the utilization
-check, which fails on both revisions (revision A's block at 51.7%
-against 49% within one point, and the top's rows 6.0 points below the
-block in A and 6.6 in B, where 5 are allowed; see Status). All figures below come from
-run w11 unless a row names another run. Release 1.0 has not been made
-(see Status). The runs are recorded in `runs/`.
-
-After run w09 the slice engine's RTL was repaired (commits 4badb47 to
-0e3860d): the first line of every slice now takes G cycles, also when
-the slice is not the first of its column; a group after one whose three
-units each request a mux word no longer waits a cycle; and a legal
-`core_rst_n` pulse in the middle of a frame no longer pulses
-`sts_error[1]`. The new layout ran the flow's own stages, its ECO stage
-included; no ECO patch or metal-change script of the earlier layout
-exists outside the flow, so none had to be set aside.
+The layout figures below come from run w11, which signed off every
+level of both revisions (SIGNOFF PASS for `dscd_slice`, `dscd_top`,
+`dscd_slice_b` and `dscd_top_b`) on the RTL of commit 0e3860d, in the
+outline of 287.712 x 94.230 um per slice, at commit 87ef57c (revision
+B's top with the flow of commit 1616f41). They do not hold for the
+present RTL and flow (commit 5bfb492), whose frame control leaves a core
+reset only after the FIFO side has entered it and whose slice outline is
+sized from the cell area at 49% again. That layout has not been signed
+off (see Status). The bench, coverage and mutant rows come from the
+present RTL. The layout is built by the flow's own stages; no ECO patch
+or metal-change script exists outside them. The runs are recorded in
+`runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
@@ -51,7 +41,7 @@ exists outside the flow, so none had to be set aside.
 | Flat timing, both levels | as above | revision A: setup +14.4 ps (slow func), hold +21.6 ps (slow) and +2.4 ps (fast, both modes); revision B: setup +24.2 ps (slow func), hold +22.0 ps (slow) and +4.4 ps (fast, both modes) | `make flat-timing FLAT_SPEF=signoff` |
 | Scan shift | 100 MHz | shift mode setup at SS: slice +5.48 ns (A), +5.49 ns (B), top +5.43 ns (A), +5.37 ns (B); every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
 | Port skew at port registers | 5% of the period | slice A 18.1 ps, B 30.0 ps at SS (58.8 allowed); top A 13.8 / 25.0 ps, B 12.6 / 27.2 ps (core / link clock) | `signoff` clocks |
-| Clock slew | 60 ps at TT | slice A 53.6 ps, B 55.4 ps; top A 31.4 ps, B +74.4LEW ps | `signoff` clocks |
+| Clock slew | 60 ps at TT | slice A 53.6 ps, B 55.4 ps; top A 31.4 ps, B 34.7 ps | `signoff` clocks |
 | Register arrival spread, slice | about 50 ps at SS | A: 57.7 ps at SS, 39.4 ps at FF; B: 89.0 ps at SS, 65.0 ps at FF (extracted final databases) | `make clock-report` |
 | Router markers, slice / top | none | 0 / 0 on the final databases of both revisions | `signoff` routing |
 | DRC, LVS | clean | slice and top (merged GDS) of both revisions: DRC 0 markers, LVS no open, short or missing label | `signoff` drc, lvs |
@@ -181,11 +171,10 @@ each (`flow/signoff_all.sh`). The slices' route and ECO stages take a
 lock, because each holds 26 to 32 GB of the build machine's 47, and run
 in a fixed order: revision A's route and ECO, then revision B's, whose
 slice builds to global route beside A's once A's scan-inserted netlist
-exists. Revision A's final stage, views and top then run beside B's
-route and ECO at low priority, and A's sign-off runs and checks wait for
-B's ECO to end, since a sign-off run and the ECO's router do not fit in
-the memory together; the four sign-off runs take five jobs each, two
-side by side. Each slice's sign-off run ends before its top's, whose
+exists. Revision A's final stage, views, top, sign-off runs and checks
+then run beside B's route and ECO at low priority (5.97 GB of memory
+stayed free at the least with A's top sign-off and checks beside B's
+route in run w11), and the four sign-off runs take five jobs each. Each slice's sign-off run ends before its top's, whose
 levels check reads it. The
 route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
 `ECO_THREADS`), the other slice stages at eight and the top at four.
