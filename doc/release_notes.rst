@@ -15,7 +15,10 @@ Revision A is the full block, 302.400 x 188.730 um. Revision B cedes a
 strip of 9.450 um along the north edge, 302.400 x 179.280 um, and keeps
 every west, south and east pin where revision A has it.
 
-Every level of both revisions is signed off on the present RTL. Run
+The verdicts below are of the RTL of commit 0e3860d in that outline, not
+of the present RTL and flow (commit 5bfb492), whose frame control leaves
+a core reset only after the FIFO side has entered it and whose slice
+outline is sized from the cell area at 49% again. Run
 w11 built both revisions in one build folder at commit 87ef57c (RTL of
 commit 0e3860d; revision B's top with the flow of commit 1616f41),
 starting from revision A's slice of run w10, and ``signoff`` gave
