@@ -718,11 +718,6 @@ plus 32 um of cells east of it. The outline is a multiple of the site and
 of the M4 and M5 pitch, with a margin of 0.432 um by 0.54 um that keeps
 the outer rails inside the die.
 
-The outline was frozen with the RTL at 287.712 x 94.230 um (section 9.2),
-because the top's die area is a sign-off limit. The floorplan stage still
-reports the height that the rule would give, but keeps the frozen outline,
-so an RTL change that adds cells raises the starting utilization.
-
 The top's floorplan stage sizes the strip for 40% of the top's rows and
 then widens the die to the next step of 3.84 um (one M7 period), because
 the east column must hold a VDD and a VSS strap on M7. The column keeps

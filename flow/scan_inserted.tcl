@@ -31,7 +31,8 @@ load_stage place
 # its original first: the original is the scan-stage cell of the same
 # function (its master less the drive and flavor) whose every input pin
 # is on the same net as the clone's, and the clone's loads go back to
-# the original's output net.
+# the original's output net. A cloned buffer is a placement buffer like
+# any other and is removed with them below.
 proc cell_function {master} {
   return [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master {}]
 }
@@ -75,6 +76,7 @@ set merged 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $scan_masters $name] || ![string match clone* $name]} continue
+  if {[string match BUF* [[$inst getMaster] getName]]} continue
   set originals [clone_original $inst $scan_masters]
   if {[llength $originals] != 1} {
     error "clone $name ([[$inst getMaster] getName]): [llength $originals] scan-stage cells match it"
