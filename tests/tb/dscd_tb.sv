@@ -55,6 +55,19 @@ module dscd_tb;
   localparam real SWEEP_LOW_MAX = 4.0;
   localparam real CLEAR_NS      = 0.02;
 
+  // Core resets while the block is idle, each falling in the two link
+  // cycles before a frame's first beat transfers, so that the beat is taken
+  // at link edge 1 or 2 of the reset and lost with it. The pulses step the
+  // lead of the fall ahead of that edge, the phase of the fall against
+  // core_clk and the low time. Each is followed by the first frame of the
+  // narrow case in full.
+  localparam int    FIRST_LEADS   = 32;
+  localparam int    FIRST_PHASES  = 16;
+  localparam int    FIRST_PULSES  = FIRST_LEADS * FIRST_PHASES;
+  localparam real   FIRST_LOW_MIN = 3.2;
+  localparam real   FIRST_LOW_MAX = 3.5;
+  localparam string FIRST_CASE    = "narrow";
+
   // Frame meta fields
   localparam int M_BEATS0       = 0;
   localparam int M_GROUPS0      = 2;
@@ -223,7 +236,8 @@ module dscd_tb;
   // ====================================================================
   // Case data
   // ====================================================================
-  int           frame_count = 0;
+  int           frame_count   = 0;
+  int           loaded_frames = 0;
   int           meta [MAX_FRAMES][META_FIELDS];
   logic [127:0] pps_beat [MAX_FRAMES][PPS_BEATS];
   logic [127:0] column_beat [ENGINES][$];
@@ -320,20 +334,30 @@ module dscd_tb;
     return (128 * 16 + bits_per_group_16 - 1) / bits_per_group_16;
   endfunction
 
-  task automatic load_case();
+  // Appends the frames of a case, no more than limit of them when limit is
+  // above zero, behind the frames already loaded. The caller decides how
+  // many of the loaded frames are in play (frame_count).
+  task automatic load_case(input string name, input int limit);
     string root;
     string folder;
+    int    count;
+    int    frame;
 
-    root = {"tests/cases/", case_name};
+    root = {"tests/cases/", name};
     read_hex({root, "/meta.hex"}, 8);
     if (scratch.size() < 1)
       fail({root, "/meta.hex is empty"});
-    frame_count = int'(scratch[0]);
-    if (frame_count < 1 || frame_count > MAX_FRAMES)
-      fail($sformatf("%s holds %0d frames, the bench takes 1 to %0d", case_name, frame_count, MAX_FRAMES));
+    count = int'(scratch[0]);
+    if (count < 1 || count > MAX_FRAMES)
+      fail($sformatf("%s holds %0d frames, the bench takes 1 to %0d", name, count, MAX_FRAMES));
+    if (limit > 0 && count > limit)
+      count = limit;
+    if (loaded_frames + count > MAX_FRAMES)
+      fail($sformatf("%s brings the bench to %0d frames, it takes %0d", name, loaded_frames + count, MAX_FRAMES));
 
-    for (int frame = 0; frame < frame_count; frame++) begin
-      folder = $sformatf("%s/f%0d", root, frame);
+    for (int index = 0; index < count; index++) begin
+      frame  = loaded_frames + index;
+      folder = $sformatf("%s/f%0d", root, index);
 
       read_hex({folder, "/meta.hex"}, 8);
       if (scratch.size() != META_FIELDS)
@@ -366,6 +390,7 @@ module dscd_tb;
       if (meta[frame][M_SUPPORTED] != 0 && groups_per_line(frame) < 1)
         fail($sformatf("%s gives slice width %0d", folder, meta[frame][M_SLICE_WIDTH]));
     end
+    loaded_frames += count;
   endtask
 
   // The sign-off runs append +period_ns as the last plusarg
@@ -681,6 +706,8 @@ module dscd_tb;
 
     // PPS beats wait on the pins for every credit bit
     if (pps_sent < PPS_BEATS) begin
+      if (pps_sent == 0 && !ready_window)
+        status_quiet = 1'b0;
       in_valid   = 1'b1;
       offer_kind = OFFER_PPS;
       in_data    = pps_beat[link_frame][pps_sent];
@@ -878,6 +905,9 @@ module dscd_tb;
   int      sweep_pulse             = -1;
   longint  sweep_rise_cycle        = 0;
   string   sweep_note              = "";
+  string   sweep_name              = "";
+  bit      status_quiet            = 1'b0;
+  longint  quiet_fall_cycle        = 0;
   longint  line_start [ENGINES]    = '{-1, -1};
   longint  steady_last [ENGINES]   = '{-1, -1};
   string   steady_gap [ENGINES]    = '{"", ""};
@@ -1087,14 +1117,19 @@ module dscd_tb;
     // open within the window, so the status checks below that relate
     // outputs to each other wait for the window's end.
     if (initial_reset_done) begin
+      // A core reset that takes a frame's first beat with it starts no frame
+      if (status_quiet && (sts_busy || sts_frame_done))
+        fail($sformatf("sts_busy %b sts_frame_done %b at core edge %0d after core_rst_n fell in %s (%s), with no frame sent since",
+                       sts_busy, sts_frame_done, core_cycle - quiet_fall_cycle, sweep_name, sweep_note));
+
       // Error pulses
       for (int b = 0; b < 4; b++)
         if (sts_error[b]) begin
           error_count[b]++;
           $display("sts_error[%0d] pulse at core cycle %0d", b, core_cycle);
           if (b == 1 && sweep_pulse >= 0)
-            fail($sformatf("sts_error[1] pulsed at core cycle %0d, %0d core cycles after core_rst_n rose from short reset %0d (%s)",
-                           core_cycle, core_cycle - sweep_rise_cycle, sweep_pulse, sweep_note));
+            fail($sformatf("sts_error[1] pulsed at core cycle %0d, %0d core cycles after core_rst_n rose from %s (%s)",
+                           core_cycle, core_cycle - sweep_rise_cycle, sweep_name, sweep_note));
           if (error_count[b] > expected_errors[b])
             fail($sformatf("sts_error[%0d] pulsed %0d times, %0d expected", b, error_count[b], expected_errors[b]));
         end
@@ -1492,9 +1527,10 @@ module dscd_tb;
       end
       // Core reset while engine 1 waits on a link gap, the rest of the
       // frame sent after it (R8, R10), then short core resets in the
-      // middle of frame 1, each followed by the whole frame. Beside it, the
-      // standalone slice's beat port in and after resets of one, two and
-      // more cycles, then a frame.
+      // middle of frame 1, each followed by the whole frame, then short
+      // core resets that take an idle block's next first beat with them.
+      // Beside it, the standalone slice's beat port in and after resets of
+      // one, two and more cycles, then a frame.
       "core_reset": begin
         case_name       = "reset_traffic";
         prefix_ok[0][0] = 1'b1;
@@ -1512,14 +1548,19 @@ module dscd_tb;
         fail($sformatf("unknown test %s", test_name));
     endcase
 
-    load_case();
+    load_case(case_name, 0);
+    frame_count = loaded_frames;
     for (int e = 0; e < ENGINES; e++)
       skip_empty_frames(e);
     expected_frames_done = frame_count;
     expected_busy_rises  = frame_count;
+
+    // The frame that follows each first-beat reset comes into play after
+    // the short resets
     if (test_name == "core_reset") begin
-      expected_frames_done = frame_count - 1 + SWEEP_PULSES;
-      expected_busy_rises  = frame_count + 2 * SWEEP_PULSES;
+      load_case(FIRST_CASE, 1);
+      expected_frames_done = frame_count - 1 + SWEEP_PULSES + FIRST_PULSES;
+      expected_busy_rises  = frame_count + 2 * SWEEP_PULSES + FIRST_PULSES;
     end
 
     // Watchdog from the case size, about ten times a passing run
@@ -1530,7 +1571,9 @@ module dscd_tb;
                                    4 * meta[frame][M_BEATS0 + e] * (link_mode == LINK_PACED ? pace_cycles(frame) : 2));
     if (test_name == "core_reset")
       for (int e = 0; e < ENGINES; e++)
-        watchdog_limit += longint'(2 * SWEEP_PULSES * (3 * meta[1][M_GROUPS0 + e] + 8 * meta[1][M_BEATS0 + e]));
+        watchdog_limit += longint'(2 * SWEEP_PULSES * (3 * meta[1][M_GROUPS0 + e] + 8 * meta[1][M_BEATS0 + e]) +
+                                   FIRST_PULSES * (100 + 10 * meta[frame_count][M_GROUPS0 + e] +
+                                                   20 * meta[frame_count][M_BEATS0 + e]));
     $display("test %s, case %s, %0d frames, core period %0.3f ns, watchdog %0d cycles",
              test_name, case_name, frame_count, core_period, watchdog_limit);
 
@@ -1739,6 +1782,7 @@ module dscd_tb;
              stale_beats, window_offers);
     wait_frames_checked();
     run_core_sweep();
+    run_first_beat_sweep();
   endtask
 
   // --------------------------------------------------------------------
@@ -1819,6 +1863,7 @@ module dscd_tb;
       restart_pending = 1'b1;
       restart_frame   = 1;
       sweep_pulse     = pulse;
+      sweep_name      = $sformatf("short reset %0d", pulse);
       core_rst_n      = 1'b0;
       $display("short reset %0d at %0.3f ns, groups %0d and %0d of frame 1 checked, %s",
                pulse, $realtime, check_group[0], check_group[1], sweep_note);
@@ -1838,6 +1883,140 @@ module dscd_tb;
       wait_frames_checked();
     end
     $display("%0d short core resets, each followed by frame 1 in full", SWEEP_PULSES);
+  endtask
+
+  // --------------------------------------------------------------------
+  // First-beat resets in core_reset
+  // --------------------------------------------------------------------
+  // Nearest low time to the one asked for, within the sweep's range, whose
+  // rise keeps clear of both clocks' edges, or -1
+  function automatic real clear_low(input realtime fall_time, input real low);
+    real nudged;
+
+    for (int step = 0; step < 16; step++) begin
+      nudged = low + ((step % 2 == 0) ? 1.0 : -1.0) * real'((step + 1) / 2) * CLEAR_NS;
+      if (nudged >= FIRST_LOW_MIN && nudged <= FIRST_LOW_MAX && edge_clear(fall_time + nudged))
+        return nudged;
+    end
+    return -1.0;
+  endfunction
+
+  // The link starts the extra frame with the block idle, and core_rst_n
+  // falls within the two link cycles before the frame's first beat
+  // transfers. The beat is lost with the reset, so sts_busy and
+  // sts_frame_done must stay low until the link offers the frame's first
+  // beat again. The frame then goes out in full and must decode with its
+  // own busy rise and frame done pulse.
+  task automatic run_first_beat_sweep();
+    int      frame;
+    int      lead_step;
+    int      phase_step;
+    int      edge_number;
+    int      transfers;
+    int      rises;
+    int      frames_ended;
+    int      taken_at [2];
+    real     lead;
+    real     low;
+    real     phase_floor;
+    real     core_phase;
+    realtime transfer_time;
+    realtime fall_time;
+    real     rise_low;
+
+    frame       = frame_count;
+    frame_count = loaded_frames;
+    taken_at    = '{0, 0};
+    for (int pulse = 0; pulse < FIRST_PULSES; pulse++) begin
+      // Idle, with every credit back
+      for (int cycles = 0; sts_busy || in_ready != 2'b11 || ready_window || valid_window; cycles++) begin
+        if (cycles == 2000)
+          fail($sformatf("the block was not idle with every credit back 2000 core cycles before first-beat reset %0d", pulse));
+        @(posedge core_clk);
+      end
+      core_wait(4);
+      for (int e = 0; e < ENGINES; e++) begin
+        check_frame[e] = frame;
+        check_group[e] = 0;
+      end
+
+      lead_step   = pulse % FIRST_LEADS;
+      phase_step  = pulse / FIRST_LEADS;
+      lead        = CLEAR_NS + (2.0 * LINK_PERIOD - 2.0 * CLEAR_NS) * (real'(lead_step) + 0.5) / real'(FIRST_LEADS);
+      low         = FIRST_LOW_MIN + (FIRST_LOW_MAX - FIRST_LOW_MIN) * real'((pulse * 3) % 7) / 6.0;
+      phase_floor = real'(phase_step) / real'(FIRST_PHASES);
+
+      // The beat goes on the pins at the link edge after the one found
+      // here and transfers at the next, two link cycles on
+      for (int edges = 0; ; edges++) begin
+        if (edges == 2000)
+          fail($sformatf("no instant for first-beat reset %0d in 2000 link cycles", pulse));
+        @(posedge link_clk);
+        #(PIN_PROBE);
+        transfer_time = link_rise_time + 2.0 * LINK_PERIOD;
+        fall_time     = transfer_time - lead;
+        core_phase    = cycle_phase(fall_time, core_rise_time, core_period);
+        if (core_phase >= phase_floor && core_phase < phase_floor + 1.0 / real'(FIRST_PHASES) && edge_clear(fall_time)) begin
+          rise_low = clear_low(fall_time, low);
+          if (rise_low > 0.0)
+            break;
+        end
+      end
+      low = rise_low;
+
+      edge_number  = (lead < LINK_PERIOD) ? 1 : 2;
+      sweep_pulse  = pulse;
+      sweep_name   = $sformatf("first-beat reset %0d", pulse);
+      sweep_note   = $sformatf("fell at %0.3f ns, %0.3f ns before link edge %0d of the reset at which the first beat transfers and %0.3f ns after a core_clk edge, low %0.3f ns",
+                               fall_time, lead, edge_number, core_phase * core_period, low);
+      transfers    = sof_transfers;
+      rises        = busy_rises;
+      frames_ended = frames_done;
+      restart_frame   = frame;
+      restart_pending = 1'b1;
+
+      fork
+        begin
+          #(fall_time - $realtime);
+          core_rst_n       = 1'b0;
+          status_quiet     = 1'b1;
+          quiet_fall_cycle = core_cycle;
+          #(low);
+          core_rst_n       = 1'b1;
+          sweep_rise_cycle = core_cycle;
+        end
+        begin
+          @(posedge link_clk);
+          #(PIN_PROBE);
+          restart_request = 1'b1;
+          @(posedge link_clk);
+          #(PIN_PROBE);
+          if (!ready_window || sof_transfers != transfers + 1)
+            fail($sformatf("the first beat did not transfer at link edge %0d of %s (%s)", edge_number, sweep_name, sweep_note));
+        end
+      join
+      taken_at[edge_number - 1]++;
+
+      // The frame in full, once the link has offered its first beat again
+      for (int cycles = 0; ready_window || valid_window; cycles++) begin
+        if (cycles == 200)
+          fail($sformatf("the reset window of %s did not end within 200 link cycles", sweep_name));
+        @(posedge link_clk);
+        #(PIN_PROBE);
+      end
+      wait_frames_checked();
+      for (int cycles = 0; sts_busy; cycles++) begin
+        if (cycles == 2000)
+          fail($sformatf("sts_busy stayed high 2000 core cycles after the frame that followed %s", sweep_name));
+        @(posedge core_clk);
+      end
+      core_wait(2);
+      if (busy_rises != rises + 1 || frames_done != frames_ended + 1)
+        fail($sformatf("sts_busy rose %0d times and sts_frame_done pulsed %0d times from %s (%s) to the end of the frame sent after it, once each expected",
+                       busy_rises - rises, frames_done - frames_ended, sweep_name, sweep_note));
+    end
+    $display("%0d first-beat core resets, the beat taken at link edge 1 of the reset in %0d and at edge 2 in %0d, each followed by frame %0d in full",
+             FIRST_PULSES, taken_at[0], taken_at[1], frame);
   endtask
 
   task automatic run_link_reset();
