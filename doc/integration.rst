@@ -97,8 +97,9 @@ one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
 figures of the following table come from the final databases of both
 revisions of run w11 (one build folder, commit 87ef57c, RTL of commit
-0e3860d); run w09's databases of the RTL before the repair had the same
-outline and slice places.
+0e3860d). The present flow sizes each slice at 294.624 x 96.390 um from
+its cell area (run w12, floorplan stage), and no final database of that
+outline exists yet.
 
 ======================  ========================  ========================
 Figure                  Revision A (w11)          Revision B (w11)

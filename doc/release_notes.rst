@@ -99,6 +99,10 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
+layout and sign-off of the present RTL and     w12
+flow in the sized outline (294.624 x 96.390
+um a slice); run w12 stopped before revision
+A's ECO ended
 starting utilization: block 51.7% (A) and      w10, w11
 52.3% (B) against 49% within one point, top
 rows 6.0 and 6.6 points below the block; the

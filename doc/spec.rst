@@ -732,76 +732,44 @@ on every layer.
 9.2 Measured area and outline
 -----------------------------
 
-The figures in the following table come from the floorplan and scan
-stages of run s10 (slice, RTL of commit 4346cdc), run t03 (top) and,
-for the starting utilization, run t05.
-Measured figures are read from their logs, and derived figures follow by
-section 9.1.
+The figures in the following table come from the synthesis, floorplan
+and scan stages of run w12 (commit 8b5a1e3). Measured figures are read
+from their logs, and derived figures follow by section 9.1.
 
 ======================================  ==============================  ========
 Figure                                  Value                           Kind
 ======================================  ==============================  ========
-slice cells, run s03's synthesis        66,779 (buffers, ties aside)    measured
-slice cell area after the scan swap     9,311.3 um2                     measured
-placeable area needed at 49%            19,002.6 um2                    derived
-slice outline                           287.712 x 94.230 um             derived
-placeable area of that outline          19,086.2 um2 (48.8%)            measured
-top cell area after the scan swap       780.1 um2                       measured
-top strip and column                    12.960 um and 1.728 um          derived
-block outline                           302.400 x 188.730 um (1.60:1)   derived
-block die area                          57,072 um2                      derived
-block starting utilization              48.6%                           measured
-top rows' starting utilization          45.3%                           measured
-======================================  ==============================  ========
-
-The cell count is about three times the 22,000 cells that the plan
-counted for a slice (finding R5), and the outline grows with it, from the
-planned 225 x 140 um block to 1.8 times that area. The floorplan of the
-plan still holds at this size: the macro row keeps its length along the
-south edge of each slice, 109 um of cells lie east of it and a band of
-about 50 um north of it, and the top keeps its west strip and east
-column. A strip one step narrower (9.072 um) overflowed global route by
-647 (run t02), so the strip keeps its width and loses the rows of two
-bands instead (section 9.1), which brings the top's rows from 30.1% to
-45.3%, within 5 points of the block's 48.6%. The cell count of the
-slice's synthesis stays under the limit of 1.5 times the 46,000 cells of
-the slice's sign-off limits (69,000).
-
-The rate buffer's six-word window and the demultiplexer's six-word
-routing (section 7.1) came after the outline was frozen. The following
-table gives their effect, from the synthesis and floorplan stages of run
-w10 (RTL of commit 0e3860d).
-
-======================================  ==============================  ========
-Figure                                  Value                           Kind
-======================================  ==============================  ========
-slice cells after synthesis             78,868                          measured
+slice cells after synthesis             78,878                          measured
 slice cell area after the scan swap     9,924.2 um2                     measured
-height that section 9.1 would give      96.390 um (294.624 um wide)     derived
-slice starting utilization              52.0% of 19,086.2 um2           measured
+placeable area needed at 49%            20,253.4 um2                    derived
+slice outline                           294.624 x 96.390 um             derived
+placeable area of that outline          20,362.8 um2 (48.7%)            measured
 ======================================  ==============================  ========
 
-The slice's starting utilization is 3.2 points above the 48.8% at which
-the outline was frozen. The project's utilization check on the final
-databases of run w11 reads 51.7% for the block and 45.8% for the top's
-rows, so the block misses 49% within one point and the top's rows lie
-6.0 points below the block, one more than the 5 allowed. The block would
-reach 50% with about 690 um2 less slice cell area in all. Both misses
-stand in the sign-off pending list.
+The top's strip, column, outline and its rows' utilization follow from
+the slice's abstract in the top's floorplan stage, which run w12 did not
+reach. With the strip and column of section 9.1 the block is about
+309.3 x 193.1 um, within the top's die-area limit of 61,000 um2.
+
+The cell count is about three and a half times the 22,000 cells that the
+plan counted for a slice (finding R5), and the outline grows with it. The
+floorplan of the plan still holds at this size: the macro row keeps its
+length along the south edge of each slice, 115 um of cells lie east of
+it and a band of about 54 um north of it, and the top keeps its west
+strip and east column. A strip one step narrower (9.072 um) overflowed
+global route by 647 (run t02), so the strip keeps its width and loses the
+rows of two bands instead (section 9.1).
 
 9.3 Revision B
 --------------
 
 Revision B cedes a full-width strip of 5% of the block's height along the
 north edge. Each slice loses half the strip, rounded down to the row
-grid, and becomes 287.712 x 89.370 um. The block becomes 302.400 x
-179.280 um (about 1.69:1, 5.01% ceded), the tallest whole number of rows
-within 95% of revision A's height, on the same west, south and east
-edges. The
-north slice and the west strip's north end move south by the strip's
-height. With the macro row unchanged (7,634 um2 of each slice with its
-channels and halo), each slice's placeable area falls from 19,086 to
-17,692 um2.
+grid, and becomes 294.624 x 91.530 um (run w12). The block's height is
+the tallest whole number of rows within 95% of revision A's, on the same
+west, south and east edges. The north slice and the west strip's north
+end move south by the strip's height. With the macro row unchanged, each
+slice's placeable area falls from 20,362.8 to 18,936.9 um2 (run w12).
 
 Revision B starts from revision A's scan-inserted netlist, which stays
 frozen except for buffering, sizing, Vt swaps and reordering within
@@ -815,33 +783,14 @@ would give a smaller outline, so revision B takes revision A's outline
 and cedes the strip from it.
 
 By the rule of section 9.1, the starting utilization of revision B is
-the cell area of its scan-inserted netlist over the placeable core. The
-figures in the following table come from the project's utilization
-check (``make REVISION=B check-utilization``) on the databases of run
-w11.
-
-======================================  ==============================  ========
-Figure                                  Value                           Kind
-======================================  ==============================  ========
-cell area of the scan-inserted netlist  9,310.6 um2                     measured
-revision A's scan cell area, run w10    9,924.2 um2                     measured
-placeable area of each slice            17,688.6 um2                    measured
-slice starting utilization              52.6%                           measured
-block starting utilization              52.3%                           measured
-top rows' starting utilization          45.7% (west strip 55.8%)        measured
-======================================  ==============================  ========
-
-Revision B's netlist is smaller than revision A's scan-stage netlist
-because it no longer counts the synthesis buffers, which placement
-removes in both revisions. The top's rows lie 6.6 points below the
-block, more than the 5 points allowed, which the check reports as a
-miss; before the RTL repair (run w08's databases) the check read 49.3%
-for the block, 49.4% for each slice and 45.7% for the top's rows. The
-east column is wider than revision A's for the pixel nets' vertical
-tracks, and the strip's row-less bands take its extra rows, so that
-strip and column hold revision A's 1,704.9 um2 of rows; before that
-change (commit 4a5694f) the top's rows read 43.7%, 5.5 points below the
-block.
+the cell area of its scan-inserted netlist over the placeable core, 49.2%
+for each slice in the floorplan stage of run w12. Revision B's netlist
+is smaller than revision A's scan-stage netlist because it no longer
+counts the synthesis buffers, which placement removes in both
+revisions. The east column is wider than revision A's for the pixel
+nets' vertical tracks, and the strip's row-less bands take its extra
+rows, so that strip and column hold as many rows as revision A's for
+the same cells.
 
 The top keeps its pixel pins where revision A has them, while revision
 B's north slice (MX) stands lower by twice the height that each slice

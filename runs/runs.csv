@@ -130,3 +130,8 @@ w11,2026-12-24,dscd_top_b,final,-320.3,-320.3,3.6,0,0,,c4fd9b8
 w11,2026-12-24,dscd_top_b,final,79.9,0.0,3.6,0,0,,1616f41
 w11,2026-12-24,dscd_top_b,signoff,74.4,0.0,3.6,,0,54214.3,1616f41
 w11,2026-12-24,flat_b,signoff,24.2,0.0,4.4,,,,1616f41
+w12,2026-12-24,dscd_slice,place,14.6,0.0,8.0,,,10057.4,8b5a1e3
+w12,2026-12-24,dscd_slice,cts,11.6,0.0,9.7,,,10408.1,8b5a1e3
+w12,2026-12-24,dscd_slice,grt,27.0,0.0,5.8,0,,10438.0,8b5a1e3
+w12,2026-12-24,dscd_slice_b,place,8.9,0.0,7.3,,,10097.8,8b5a1e3
+w12,2026-12-24,dscd_slice_b,cts,11.7,0.0,9.0,,,10433.7,8b5a1e3

@@ -59,30 +59,43 @@ Closed: the specification, bitstream definition and interface, with the
 second review's six cases answered (doc/design_review.rst section 3); the
 Python reference model and its generated cases; the RTL of every unit at
 full size, with the repair of the slice start, of three word requests
-after one group and of a core reset in mid-frame, each with a bench
-check that fails on the RTL before the repair; the self-checking
-testbench, whose runs pass on the present RTL; coverage in CI; the
+after one group, of a core reset in mid-frame and of a short core reset
+as a frame's first beat transfers, each with a bench check that fails on
+the RTL before the repair; the self-checking testbench, whose runs pass
+on the present RTL; coverage in CI; the
 constraints of both levels in both modes; the flow of both levels from
 synthesis to GDS, with scan insertion, power grids, a slice clock tree
 built from the placement of its registers and clock gates, global and
 detailed routing, an ECO stage, fill and the hand-off views; the
-project's own checks, each with its bad-input runs. On the present RTL,
-every level of both revisions is signed off from one build folder (run
-w11, commit 87ef57c), with the flat timing of both revisions, the pin
-comparison and every project check but utilization passing.
+project's own checks, each with its bad-input runs. On the RTL of
+commit 0e3860d, every level of both revisions is signed off from one
+build folder (run w11, commit 87ef57c), with the flat timing of both
+revisions, the pin comparison and every project check but utilization
+passing.
 
 Open:
 
+- The present RTL and flow (frame control's reset order, commit
+  5bfb492; the slice outline sized at 49% again) have no signed-off
+  layout. Run w12, one `make signoff` from an empty build folder at
+  commit 8b5a1e3, sized each slice at 294.624 x 96.390 um, 48.7% of
+  its placeable core (top about 308.6 x 193 um, within the top's limit
+  of 61,000 um2), and was stopped before revision A's ECO had ended
+  (record of run w12). The die-area goal of revision B's top
+  (`signoff/dscd_top_b.toml`) is still 95% of the earlier outline's
+  height, and must follow revision A's new top before B's top is
+  signed off.
 - Starting utilization: the project's check fails on both revisions of
-  the present RTL (run w11): revision A's block reads 51.7% against 49%
-  within one point, its slices 52.0% and its top's rows 45.8%, 6.0
-  points below the block; revision B's block 52.3% (the check sets B no
-  block target), slices 52.6% and top's rows 45.7%, 6.6 points below. The repair added about 620 um2 of
-  cells to each slice after the outline was frozen, and the top's die
-  area is a sign-off limit (57,100 um2; 57,072 used), so the outline
-  cannot grow. The block reaches 50% with about 690 um2 less slice cell
-  area in all; no area reduction has been tried. The miss stands in
-  `signoff/pending`.
+  run w11's layout: revision A's block reads 51.7% against 49% within
+  one point, its slices 52.0% and its top's rows 45.8%, 6.0 points below
+  the block; revision B's block 52.3% (the check sets B no block
+  target), slices 52.6% and top's rows 45.7%, 6.6 points below. The
+  slice repair of commit 0e3860d added about 620 um2 of cells to each
+  slice in the outline of 287.712 x 94.230 um, and the top's die area
+  was then limited to 57,100 um2 (57,072 used). The present flow
+  sizes the outline from the cell area instead (run w12), and the
+  top's limit is now 61,000 um2, but no final database of that outline
+  exists to check. The miss stands in `signoff/pending`.
 - Release 1.0 has not been made. It is one `make signoff` from a clean
   checkout, within six hours on the build machine, and that run has not
   been made to its end. On the build machine of runs w10 and w11 (15
@@ -116,10 +129,11 @@ Open:
   in its own session, while its worst paths were met; the cause was not
   analysed. In run w11 the route stage's readings of both tops were
   positive (A +37.0 ps, B +61.6 ps after extraction).
-- Two stops added to the flow in run w11 have not been seen to fire on
-  a bad input: the scan-inserted netlist's stop when a cloned gate has
-  no single original, and the top's hold-cell stop when legalization
-  leaves a new cell over 10 um from its endpoint (record of run w11).
+- The top's hold-cell stop, when legalization leaves a new cell over
+  10 um from its endpoint (record of run w11), has not been seen to
+  fire. The scan-inserted netlist's stop for a cloned gate with no
+  single original fired in run w12, on a cloned buffer, which the stage
+  now removes with the other placement buffers.
 - The flow's own timing of revision A's slice in the flow mode at the
   fast corner reads a setup WNS of about -1 ns: a chain of 32 slew
   buffers on `scan_en`, timed at the core clock's period, which no
