@@ -104,9 +104,8 @@ Open:
   marker round 49 minutes of it), revision B's route and ECO 2.0 hours
   (two marker rounds), and B's final stage, views, sign-off runs and
   flat timing 1.2 hours (run w11). That sum counts revision A's
-  sign-off runs beside B's route and ECO, as run w11 ran them, while
-  `flow/signoff_all.sh` holds them until B's ECO has ended, which
-  lengthens its tail by an amount not measured. The sign-offs above
+  sign-off runs beside B's route and ECO, as run w11 ran them and as
+  `flow/signoff_all.sh` now schedules them (commit 12a19a3). The sign-offs above
   come from one build folder driven by its make targets over two
   sessions, not from one `make signoff`, and `signoff run --release`
   has not run on run w11's databases.
@@ -156,11 +155,11 @@ Open:
   (run m05). The repair's new survivor, a demultiplexer word pushed past
   the words taken at a starved slice end, is caught by the fourth frame
   of the `paced` case.
-- The `make signoff` schedule of commit 9a95fb8 has not run in one
-  build; run w11 ran its parts by their make targets in its order, with
-  revision A's sign-off runs beside revision B's route and ECO (5.97 GB
-  of memory left at the least, against 1.2 GB in run w09 with a top
-  route beside them too).
+- The `make signoff` schedule has not run to its end in one build. Run
+  w12 ran it from an empty folder until the stop; run w11 ran its parts
+  by their make targets, with revision A's sign-off runs beside revision
+  B's route and ECO (5.97 GB of memory left at the least, against 1.2 GB
+  in run w09 with a top route beside them too).
 
 ## Building and testing
 
