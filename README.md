@@ -51,7 +51,7 @@ or metal-change script exists outside them. The runs are recorded in
 | Starting utilization | 49%, each region within 5 points | missed: A block 51.7%, slices 52.0%, top 45.8% (6.0 points below the block); B block 52.3%, slices 52.6%, top 45.7% (6.6 points below); before the repair (run w09) A 48.6%, B 49.3% | `make check-utilization` |
 | Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 302.400 x 188.730 um (1.60:1), 57,072 um2 of the 57,100 allowed; B 302.400 x 179.280 um, 54,214 um2 | `signoff` goals |
 | Revision B | 5% of the height ceded, all else unchanged | built from revision A's scan-inserted netlists; `signoff`'s frozen check finds 0 changes of logic and ports at both levels; only the 9 north pins moved, in y by 9.450 um (pin comparison of the abstracts) | `signoff` frozen, `make check-pin-revisions` |
-| CI time | about 20 minutes | 15.5 minutes from a clean clone of commit 030f1b1 at four threads a job on an otherwise idle machine, with an empty HOME (run w11); 22.6 minutes for commit 17f8939 at three threads beside a sign-off run | `.ci/run` |
+| CI time | about 20 minutes | 17.0 minutes from a clean clone of commit 6d57165 at four threads a job beside run w12's placement and route, with an empty HOME; 15.5 minutes for commit 030f1b1 on an otherwise idle machine (run w11) | `.ci/run` |
 
 ## Status
 
