@@ -128,6 +128,13 @@ Open:
   in its own session, while its worst paths were met; the cause was not
   analysed. In run w11 the route stage's readings of both tops were
   positive (A +37.0 ps, B +61.6 ps after extraction).
+- The `core_reset` run's 512 short core resets as a first beat
+  transfers catch the RTL before commit 5bfb492 in 5 of the 512 pulses
+  (all where the pin falls 20 to 200 ps after a link edge and shortly
+  after a core edge). The bench keeps every pin edge at least 20 ps from
+  a clock edge in a zero-delay simulation, so a synchronizer taking a pin
+  edge one clock edge late is not exercised, and only the rated clock
+  periods are run.
 - The top's hold-cell stop, when legalization leaves a new cell over
   10 um from its endpoint (record of run w11), has not been seen to
   fire. The scan-inserted netlist's stop for a cloned gate with no
