@@ -135,3 +135,5 @@ w12,2026-12-24,dscd_slice,cts,11.6,0.0,9.7,,,10408.1,8b5a1e3
 w12,2026-12-24,dscd_slice,grt,27.0,0.0,5.8,0,,10438.0,8b5a1e3
 w12,2026-12-24,dscd_slice_b,place,8.9,0.0,7.3,,,10097.8,8b5a1e3
 w12,2026-12-24,dscd_slice_b,cts,11.7,0.0,9.0,,,10433.7,8b5a1e3
+w12,2026-12-24,dscd_slice_b,grt,11.4,0.0,8.3,0,,10472.4,8b5a1e3
+w12,2026-12-24,dscd_slice,route,,,,,0,,8b5a1e3

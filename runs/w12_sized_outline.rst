@@ -15,8 +15,8 @@ outline sized from the scan-inserted cell area at 49% instead of the
 outline of 287.712 x 94.230 um. It ran on the machine of runs w10 and
 w11 (15 cores, 47 GB) at the flow's thread counts. Figures come from
 the stages' logs, timing and area files and time files. The run was
-stopped with the session, during revision A's route, before any
-detailed route had ended.
+stopped with the session during revision A's ECO stage, after
+revision A's route.
 
 1. Outline
 ==========
@@ -66,17 +66,22 @@ A global route, w10        +23.0       +9.0        0          10,449.3
 A global route, w12        +27.0       +5.8        0          10,438.0    597
 B place, w12               +8.9        +7.3                   10,097.8    239
 B CTS, w12                 +11.7       +9.0                   10,433.7    430
+B global route, w12        +11.4       +8.3        0          10,472.4    1,409
 =========================  ==========  ==========  =========  ==========  ============
 
 Revision A's global route used 41.46% of the routing resources with no
 overflow. The picture of its global-route database
 (``runs/w12_slice_grt.png``) shows the cells spread evenly north and
-east of the macro row. Synthesis took 391 s.
+east of the macro row. Synthesis took 391 s. Revision B's global route
+ran beside A's route at low priority and used 45.51%.
+
+Revision A's detailed route ended with no violation in 2,440 s (2,050
+s in run w10), at a peak of 28.2 GB.
 
 4. Not run
 ==========
 
-Revision A's route and ECO, both revisions' final stages, views and
+Revision A's ECO, both revisions' final stages, views and
 tops, every sign-off run, the project's checks, the flat timing and the
 pin comparison did not run to their end, so the utilization check has
 no final database of this outline and ``make signoff``'s wall time is
