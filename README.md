@@ -11,7 +11,7 @@ buffer and nine 256x64 line-memory macros.
 
 ![Final top of revision B, run w08: the west strip's cells with its two row-less bands, the slices as blocks](runs/w08_top_b_final.png)
 
-![Final slice engine of revision A, run w11 (present RTL): the macro row along the south edge, cells north and east of it](runs/w11_slice_final.png)
+![Final slice engine of revision A, run w11 (RTL of commit 0e3860d): the macro row along the south edge, cells north and east of it](runs/w11_slice_final.png)
 
 ## Targets and measured results
 
@@ -20,7 +20,7 @@ level of both revisions (SIGNOFF PASS for `dscd_slice`, `dscd_top`,
 `dscd_slice_b` and `dscd_top_b`) on the RTL of commit 0e3860d, in the
 outline of 287.712 x 94.230 um per slice, at commit 87ef57c (revision
 B's top with the flow of commit 1616f41). They do not hold for the
-present RTL and flow (commit 5bfb492), whose frame control leaves a core
+present RTL (commit 5bfb492) and flow, whose frame control leaves a core
 reset only after the FIFO side has entered it and whose slice outline is
 sized from the cell area at 49% again. That layout has not been signed
 off (see Status). The bench, coverage and mutant rows come from the
