@@ -76,7 +76,11 @@ east of the macro row. Synthesis took 391 s. Revision B's global route
 ran beside A's route at low priority and used 45.51%.
 
 Revision A's detailed route ended with no violation in 2,440 s (2,050
-s in run w10), at a peak of 28.2 GB.
+s in run w10), at a peak of 28.2 GB. The ECO stage's extracted timing
+before its repair read setup -12.7 ps and hold +3.5 ps, with no slew or
+load miss and no route marker. Its repair and incremental route were at
+1,206 violations after their fourth pass when the run was stopped, 36
+minutes into the stage.
 
 4. Not run
 ==========
