@@ -445,6 +445,23 @@ puts [format "%d clock cells swapped for registers beyond %.1f ps of the mean ar
 
 set hold_swaps [swap_hold_paths $eco_hold_swap_rounds 0.0 $eco_hold_swap_setup]
 
+read_tree_constraints func
+# A setup miss of a few picoseconds on the route's own wires is met in
+# the same way, by the faster flavors that the timing of the routed
+# result below also gives, before any repair is decided: revision A's
+# routed slice read -12.7 ps at setup with no slew, load or marker miss,
+# and the repair and incremental route that followed stood at 1,206
+# router violations after four passes, 36 minutes into the stage, when
+# the run was stopped (run w12). Hold in the flow mode is read again
+# after these swaps.
+set setup_swaps 0
+if {[worst_slack -max] < 0} {
+  set setup_swaps [swap_setup_misses $eco_setup_swap_rounds]
+}
+sta::set_crpr_enabled 0
+unset_case_analysis [get_ports scan_en]
+read_tree_constraints flow
+sta::set_crpr_enabled 1
 set hold_flow [worst_slack -min]
 read_tree_constraints func
 set setup_func [worst_slack -max]
@@ -454,8 +471,8 @@ set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
 set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers
                      && !$clock_resizes && !$slew_near && ![llength $early_twins]}]
-puts [format "%d drivers swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
-  $swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
+puts [format "%d drivers and %d setup path cells swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
+  $swaps $setup_swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]
 report_step "swaps"
 
