@@ -446,14 +446,14 @@ puts [format "%d clock cells swapped for registers beyond %.1f ps of the mean ar
 set hold_swaps [swap_hold_paths $eco_hold_swap_rounds 0.0 $eco_hold_swap_setup]
 
 read_tree_constraints func
-# A setup miss of a few picoseconds on the route's own wires is met in
-# the same way, by the faster flavors that the timing of the routed
-# result below also gives, before any repair is decided: revision A's
-# routed slice read -12.7 ps at setup with no slew, load or marker miss,
-# and the repair and incremental route that followed stood at 1,206
-# router violations after four passes, 36 minutes into the stage, when
-# the run was stopped (run w12). Hold in the flow mode is read again
-# after these swaps.
+# A setup miss of a few picoseconds on the route's own wires, such as
+# the clock drivers sized up above can bring, is met in the same way, by
+# the faster flavors that the timing of the routed result below also
+# gives, before the repair is decided, so that such a miss alone does
+# not call for the repair and its incremental route. Revision A's slice
+# read -12.7 ps after its clock sizes (run w12), and 33 swaps met its 7
+# endpoints under 0 (run w13). Hold in the flow mode is read again after
+# these swaps.
 set setup_swaps 0
 if {[worst_slack -max] < 0} {
   set setup_swaps [swap_setup_misses $eco_setup_swap_rounds]
