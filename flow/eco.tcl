@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/routed.tcl
 source flow/clock_report.tcl
 source flow/eco_fence.tcl
 source flow/eco_swap.tcl
@@ -22,15 +23,9 @@ proc report_corner_slacks {file} {
   close $stream
 }
 
-# The extractor orders every wire anew and drops its patches, so the
-# routed slice of run s15 lost 150,000 of them, and some line ends moved,
-# when the ECO stage extracted in its own session. The extraction runs
-# on the written database in a session of its own, and this one reads
-# its SPEF.
+# Parasitics of a written database, read at both corners
 proc extract_and_read {odb spef} {
-  set ::env(DSCD_EXTRACT_ODB) $odb
-  set ::env(DSCD_EXTRACT_SPEF) $spef
-  exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $spef.log 2>@1
+  extract_db $odb $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -49,19 +44,6 @@ if {!$eco_round} {
 # Procedures that the repair, the marker rounds and the timing of the
 # routed result share
 # ----------------------------------------------------------------------
-# The next faster flavor of a cell, or an empty string
-proc faster_master {master} {
-  foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$slower $master]} {
-      set name "[string range $master 0 end-[string length $slower]]$faster"
-      if {[[ord::get_db] findMaster $name] ne "NULL"} {
-        return $name
-      }
-    }
-  }
-  return ""
-}
-
 # Pins over the slew limit, from a violator report written to file
 proc slew_violators {file} {
   report_check_types -violators -max_slew > $file
@@ -74,31 +56,10 @@ proc slew_violators {file} {
 # ----------------------------------------------------------------------
 # Clock slew at the typical corner
 # ----------------------------------------------------------------------
-# Sign-off limits the slew at every clock pin at TT, which this session
-# does not load, so a session of its own reads it. The driver of a pin
-# within the margin of the limit gets a faster flavor. In run s15 a
-# BUFx12 leaf that drives two SRAM clock pins gave 62.0 ps at a register
-# 23 um from it.
-proc clock_slew_drivers {odb spef bound report} {
-  set ::env(DSCD_CLOCK_SLEW_ODB) $odb
-  set ::env(DSCD_CLOCK_SLEW_SPEF) $spef
-  set ::env(DSCD_CLOCK_SLEW_BOUND) $bound
-  set ::env(DSCD_CLOCK_SLEW_REPORT) $report
-  exec openroad -no_init -no_splash -threads 1 -exit flow/clock_slew.tcl > $report.log 2>@1
-  set stream [open $report]
-  set lines [lrange [split [string trim [read $stream]] \n] 1 end]
-  close $stream
-  set drivers {}
-  foreach line $lines {
-    lassign $line pin slew driver
-    if {![dict exists $drivers $driver] || $slew > [dict get $drivers $driver]} {
-      dict set drivers $driver $slew
-    }
-  }
-  puts "[llength $lines] clock pins over $bound ps at TT, [dict size $drivers] drivers"
-  return $drivers
-}
-
+# Sign-off limits the slew at every clock pin at TT (see
+# clock_slew_drivers). The driver of a pin within the margin of the
+# limit gets a faster flavor. In run s15 a BUFx12 leaf that drives two
+# SRAM clock pins gave 62.0 ps at a register 23 um from it.
 # A flavor swap gains 6 to 8% (runs s18, s19). A buffer weaker than the
 # tree's BUFx12 that leaves a pin over the limit is sized up instead, by
 # the ratio of its slew to the bound with half again as margin: a BUFx2
