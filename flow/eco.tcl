@@ -5,7 +5,6 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-source flow/routed.tcl
 source flow/clock_report.tcl
 source flow/eco_fence.tcl
 source flow/eco_swap.tcl
@@ -23,9 +22,15 @@ proc report_corner_slacks {file} {
   close $stream
 }
 
-# Parasitics of a written database, read at both corners
+# The extractor orders every wire anew and drops its patches, so the
+# routed slice of run s15 lost 150,000 of them, and some line ends moved,
+# when the ECO stage extracted in its own session. The extraction runs
+# on the written database in a session of its own, and this one reads
+# its SPEF.
 proc extract_and_read {odb spef} {
-  extract_db $odb $spef
+  set ::env(DSCD_EXTRACT_ODB) $odb
+  set ::env(DSCD_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $spef.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -44,6 +49,19 @@ if {!$eco_round} {
 # Procedures that the repair, the marker rounds and the timing of the
 # routed result share
 # ----------------------------------------------------------------------
+# The next faster flavor of a cell, or an empty string
+proc faster_master {master} {
+  foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slower $master]} {
+      set name "[string range $master 0 end-[string length $slower]]$faster"
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
 # Pins over the slew limit, from a violator report written to file
 proc slew_violators {file} {
   report_check_types -violators -max_slew > $file
@@ -56,10 +74,31 @@ proc slew_violators {file} {
 # ----------------------------------------------------------------------
 # Clock slew at the typical corner
 # ----------------------------------------------------------------------
-# Sign-off limits the slew at every clock pin at TT (see
-# clock_slew_drivers). The driver of a pin within the margin of the
-# limit gets a faster flavor. In run s15 a BUFx12 leaf that drives two
-# SRAM clock pins gave 62.0 ps at a register 23 um from it.
+# Sign-off limits the slew at every clock pin at TT, which this session
+# does not load, so a session of its own reads it. The driver of a pin
+# within the margin of the limit gets a faster flavor. In run s15 a
+# BUFx12 leaf that drives two SRAM clock pins gave 62.0 ps at a register
+# 23 um from it.
+proc clock_slew_drivers {odb spef bound report} {
+  set ::env(DSCD_CLOCK_SLEW_ODB) $odb
+  set ::env(DSCD_CLOCK_SLEW_SPEF) $spef
+  set ::env(DSCD_CLOCK_SLEW_BOUND) $bound
+  set ::env(DSCD_CLOCK_SLEW_REPORT) $report
+  exec openroad -no_init -no_splash -threads 1 -exit flow/clock_slew.tcl > $report.log 2>@1
+  set stream [open $report]
+  set lines [lrange [split [string trim [read $stream]] \n] 1 end]
+  close $stream
+  set drivers {}
+  foreach line $lines {
+    lassign $line pin slew driver
+    if {![dict exists $drivers $driver] || $slew > [dict get $drivers $driver]} {
+      dict set drivers $driver $slew
+    }
+  }
+  puts "[llength $lines] clock pins over $bound ps at TT, [dict size $drivers] drivers"
+  return $drivers
+}
+
 # A flavor swap gains 6 to 8% (runs s18, s19). A buffer weaker than the
 # tree's BUFx12 that leaves a pin over the limit is sized up instead, by
 # the ratio of its slew to the bound with half again as margin: a BUFx2
@@ -751,6 +790,29 @@ if {$rerouted} {
   set final_spef $build_dir/$stage.before_repair.spef
 }
 set clock_slew_left [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]
+# A driver over the limit on the routed wires that has a faster flavor
+# gets it, which keeps every wire, and the pins are read again; a
+# driver still over the limit gets a twin below. In revision A's ECO of
+# run w13, clkbuf_leaf_69_core_clk_regs (BUFx12 L), under 57 ps on the
+# route's wires, gave 63.2 ps at an SRAM clock pin after the repair and
+# its marker round, and 60.5 ps as an SL.
+set clock_late_swaps 0
+dict for {name slew} $clock_slew_left {
+  set inst [get_cells $name]
+  set master [get_property $inst ref_name]
+  set faster [faster_master $master]
+  if {$faster ne ""} {
+    replace_cell $inst $faster
+    puts [format "%s %s -> %s for %.1f ps after the route" $name $master $faster $slew]
+    incr clock_late_swaps
+  }
+}
+if {$clock_late_swaps} {
+  write_stage
+  report_timing_summary $build_dir/$stage
+  report_corner_slacks $build_dir/$stage.corners.txt
+  set clock_slew_left [clock_slew_drivers $build_dir/$stage.odb $final_spef $clock_slew_limit $build_dir/$stage.clock_slew.rpt]
+}
 set clock_slews_left [dict size $clock_slew_left]
 # Drivers that no swap or size can make faster get twins in the next
 # session, whose route takes their nets (see Marker rounds)

@@ -197,7 +197,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.inputs
 # the repair touched and of the route stage's markers
 $(SLICE_DIR)/eco.inputs: $(SLICE_DIR)/route.odb $(SLICE_SDC) $(FLOW_COMMON) $(CLOCK_REPORT) \
                          $(DSCD_ROOT)/flow/eco.tcl $(DSCD_ROOT)/flow/eco_fence.tcl $(DSCD_ROOT)/flow/eco_swap.tcl $(DSCD_ROOT)/flow/hold_swap.tcl \
-                         $(DSCD_ROOT)/flow/routed.tcl $(DSCD_ROOT)/flow/extract.tcl \
+                         $(DSCD_ROOT)/flow/extract.tcl \
                          $(DSCD_ROOT)/flow/clock_slew.tcl FORCE
 	$(call content_stamp,$(SLICE_SET),Routing_layers Clock_tree Global_route Detailed_route ECO,)
 
@@ -223,11 +223,8 @@ $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.inputs
 	done
 	test -e $(SLICE_DIR)/eco.odb -a $(SLICE_DIR)/eco.odb -nt $(SLICE_DIR)/eco.inputs
 
-# The final stage also gives clock drivers over the typical-corner slew
-# bound their faster flavors (flow/final.tcl), with the ECO's limit
-$(SLICE_DIR)/final.inputs: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(SLICE_SDC) $(FLOW_COMMON) $(DSCD_ROOT)/flow/final.tcl \
-                           $(DSCD_ROOT)/flow/routed.tcl $(DSCD_ROOT)/flow/extract.tcl $(DSCD_ROOT)/flow/clock_slew.tcl FORCE
-	$(call content_stamp,$(SLICE_SET),ECO Fill,from=$(SLICE_FINAL_FROM))
+$(SLICE_DIR)/final.inputs: $(SLICE_DIR)/$(SLICE_FINAL_FROM).odb $(FLOW_COMMON) $(DSCD_ROOT)/flow/final.tcl FORCE
+	$(call content_stamp,$(SLICE_SET),Fill,from=$(SLICE_FINAL_FROM))
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/final.inputs
 	$(call slice_stage,final,flow/final.tcl,DSCD_FINAL_SOURCE=$(SLICE_FINAL_FROM))

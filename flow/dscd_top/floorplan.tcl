@@ -52,7 +52,8 @@ set die_height [format %.3f [expr {$row_height * ceil(($north_y + $slice_height)
 
 # The strip is the narrowest on its grid at which the rows of the strip
 # and the column together hold the top's cells, scan flops included, at
-# the starting utilization. The column holds only the pixel port
+# the starting utilization, and no narrower than min_strip_width, which
+# its vertical tracks need. The column holds only the pixel port
 # buffers, and its grid reaches the block's supply pins only through a
 # VDD and a VSS strap on M7 that both cross it, so it reaches east to
 # the first such pair. Of the strip widths up to one M7 period wider,
@@ -61,7 +62,8 @@ set die_height [format %.3f [expr {$row_height * ceil(($north_y + $slice_height)
 set strip_cells  [scan_cell_area]
 set row_span     [expr {$die_height - 2 * $margin_y}]
 set strip_rows   [expr {$strip_cells / $top_utilization / $row_span - ($east_column_width - $margin_x)}]
-set first_step   [expr {int(ceil(($margin_x + $strip_rows) / $strip_grid - 1e-9))}]
+set first_step   [expr {max(int(ceil(($margin_x + $strip_rows) / $strip_grid - 1e-9)),
+                            int(ceil($min_strip_width / $strip_grid - 1e-9)))}]
 set period_width [expr {$reserve_period * $m7_pitch}]
 set pair_west    [expr {$m7_offset + [lindex $strap_tracks 0] * $m7_pitch - $strap_width / 2}]
 set pair_east    [expr {$m7_offset + [lindex $strap_tracks 1] * $m7_pitch + $strap_width / 2}]

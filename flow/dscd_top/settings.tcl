@@ -25,6 +25,11 @@ set slice_lef      $slice_view_dir/dscd_slice.lef
 # wider and the strip takes the period.
 set top_utilization   0.40
 set strip_grid        0.432
+# The strip is never narrower than the 12.96 um that routed in the
+# earlier outline (runs w10 and w11). In the sized outline the step at
+# 40% gave 9.936 um and a die 3.84 um narrower, and global route ended
+# at an overflow of 708, 362 of it on M3 (run w13).
+set min_strip_width   12.96
 set east_column_width 1.296
 set margin_x          0.432
 set margin_y          0.54
