@@ -25,11 +25,14 @@ set slice_lef      $slice_view_dir/dscd_slice.lef
 # wider and the strip takes the period.
 set top_utilization   0.40
 set strip_grid        0.432
-# The strip is never narrower than the 12.96 um that routed in the
-# earlier outline (runs w10 and w11). In the sized outline the step at
-# 40% gave 9.936 um and a die 3.84 um narrower, and global route ended
-# at an overflow of 708, 362 of it on M3 (run w13).
-set min_strip_width   12.96
+# The strip is at least min_strip_width. The earlier outline routed with
+# 12.96 um (runs w10 and w11). In the sized outline the step at 40% gave
+# 9.936 um, and global route ended at an overflow of 708, 362 of it on
+# M3; with the strip at least 12.96 um the loop took 13.392 um (die
+# 309.744 um), whose grid left a 0.16 um VSS M7 strap inside the
+# reserved stripe at the column's west edge, and 13.824 um (die 310.176
+# um) passed the grid check (run w13).
+set min_strip_width   13.824
 set east_column_width 1.296
 set margin_x          0.432
 set margin_y          0.54
