@@ -31,11 +31,11 @@ fails = "frozen"
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
-# Revision B cedes at least 5% of A's height (188.730 um) at the north
-# edge: at most 302.400 x 179.294 um.
+# Revision B cedes at least 5% of A's height (193.050 um) at the north
+# edge: at most 310.176 x 183.398 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 54218.4
+max    = 56885.5
 
 [[mode]]
 name = "func"
