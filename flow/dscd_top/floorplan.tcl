@@ -235,6 +235,30 @@ if {[llength $unplaced]} {
 }
 place_pins -hor_layers M4 -ver_layers M5
 
+# Each pixel port then moves level with its slice's pin, so that its net
+# crosses the east column straight. In the sized outline place_pins put
+# the north group about 10 um north of u_slice1's pins, and the column's
+# global route overflowed by 1,152 (run w13).
+foreach {prefix slice} {px0_ u_slice0 px1_ u_slice1} {
+  set inst [[block] findInst $slice]
+  if {$inst eq "NULL"} {
+    error "no slice instance $slice"
+  }
+  foreach port [get_ports ${prefix}*] {
+    set name [get_full_name $port]
+    set iterm [$inst findITerm [string map [list $prefix px_] $name]]
+    if {$iterm eq "NULL"} {
+      error "$slice has no pin for $name"
+    }
+    set slice_box [$iterm getBBox]
+    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+    place_pin -pin_name $name -layer M4 -force_to_die_boundary \
+      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $unit}] \
+                      [expr {double([$slice_box yMin] + [$slice_box yMax]) / 2 / $unit}]] \
+      -pin_size [list [expr {double([$box dx]) / $unit}] [expr {double([$box dy]) / $unit}]]
+  }
+}
+
 # ----------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------

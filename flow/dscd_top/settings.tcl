@@ -27,11 +27,13 @@ set top_utilization   0.40
 set strip_grid        0.432
 # The strip is at least min_strip_width. The earlier outline routed with
 # 12.96 um (runs w10 and w11). In the sized outline the step at 40% gave
-# 9.936 um, and global route ended at an overflow of 708, 362 of it on
-# M3; with the strip at least 12.96 um the loop took 13.392 um (die
-# 309.744 um), whose grid left a 0.16 um VSS M7 strap inside the
-# reserved stripe at the column's west edge, and 13.824 um (die 310.176
-# um) passed the grid check (run w13).
+# 9.936 um, whose global route overflowed by 708 while the pixel ports
+# were not yet level with the slices' pins, so the strip's own share of
+# that overflow is not known. A floor of 12.96 um gave 13.392 um (die
+# 309.744 um), whose grid left a 0.16 um VSS M7 strap inside a reserved
+# stripe at the column's west edge; 13.824 um (die 310.176 um) passed
+# the grid check and, with the ports level, global route with no
+# overflow (run w13).
 set min_strip_width   13.824
 set east_column_width 1.296
 set margin_x          0.432
