@@ -95,42 +95,39 @@ slice's chunks, both streams stop.
 Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
-figures of the following table come from the final databases of both
-revisions of run w11 (one build folder, commit 87ef57c, RTL of commit
-0e3860d). The present flow sizes each slice at 294.624 x 96.390 um from
-its cell area (run w12, floorplan stage), and no final database of that
-outline exists yet.
+figures of revision A in the following table come from its final
+database of run w13 (one build folder rebuilt from empty on the present
+RTL). Revision B's top was not built in run w13; its column gives the
+outline that its floorplan rule sets from revision A's, and the slice
+of revision B's floorplan stage.
 
 ======================  ========================  ========================
-Figure                  Revision A (w11)          Revision B (w11)
+Figure                  Revision A (w13)          Revision B (rule)
 ======================  ========================  ========================
-Die                     302.400 x 188.730 um      302.400 x 179.280 um
-Die area                57,072 um2                54,214 um2
-Slice                   287.712 x 94.230 um       287.712 x 89.370 um
-Slices at x             12.960 um                 12.528 um
-Slices at y             0 and 94.242 um           0 and 89.406 um
-West strip              12.960 um                 12.528 um
-East column             1.728 um                  2.160 um
+Die                     310.176 x 193.050 um      310.176 x 183.330 um
+Die area                59,879 um2                56,865 um2
+Slice                   294.624 x 96.390 um       294.624 x 91.530 um
+Slices at x             13.824 um                 not built
+Slices at y             0 and 96.402 um           not built
+West strip              13.824 um                 not built
+East column             1.728 um                  not built
 ======================  ========================  ========================
 
 Revision B's die is the tallest multiple of the 0.27 um row within 95% of
-A's height, so it cedes 9.450 um (5.01%). Revision B's slice moves its
-east pins 4.848 um south of revision A's, while the top's pixel pins
-stay, so every pixel net of both slices turns north by that distance in
-the east column, and at most 65 of them cross any one line there. The
-slices therefore stand one strip step (0.432 um) further west than A's,
-which gives the column 97 vertical tracks. The strip's row-less bands
-take the column's extra rows, so that strip and column hold revision
-A's 1,704.9 um2 of rows for the same cells (45.7% starting utilization
-in both revisions). Revision B's top was routed with no marker in run
-w11.
+A's height, so it cedes 9.720 um (5.03%). Each pixel port of revision A
+stands level with its slice's pin, so the pixel nets cross the east
+column straight. Revision B's slice moves its east pins 4.848 um south of
+revision A's, while the top's pixel ports stay, so that every pixel net
+of both slices turns north by the same distance in the east column.
+Revision A's top was routed with no marker in run w13; revision B's top
+of the present RTL has not been routed.
 
 4.2 Signal pins
 ---------------
 
 Every signal pin is a 0.024 um wide shape at the die's edge, 0.084 um
 deep. The edges are given in the following table, from revision A's
-abstract of run t13.
+abstract of run w13 (its pin table, ``dscd_top.pins.txt``).
 Revision B has the same pins at the same places and layers, except that
 the north pins stand on B's north edge at the same x and in the same
 order.
@@ -138,15 +135,15 @@ order.
 =====  ==================================  =====  =====  ========================
 Edge   Ports                               Pins   Layer  Span
 =====  ==================================  =====  =====  ========================
-West   ``in_*``                            134    M4     y 89.676 to 102.444 um
-East   ``px0_*``, ``px1_*``                188    M4     y 48.204 to 141.612 um
-North  ``frm_*``, ``sts_*``                9      M5     x 12.108 to 12.876 um
+West   ``in_*``                            134    M4     y 93.804 to 106.572 um
+East   ``px0_*``, ``px1_*``                188    M4     y 48.204 to 144.588 um
+North  ``frm_*``, ``sts_*``                9      M5     x 12.972 to 13.740 um
 South  clocks, resets, ``scan_*``,         46     M5     x 5.196 to 9.516 um
        ``test_mode``
 =====  ==================================  =====  =====  ========================
 
-Revision A's north pins lie at y 188.730 um and revision B's at y
-179.280 um. In revision B they stand above the north slice, whose edge is
+Revision A's north pins lie at y 193.050 um, and revision B's, by its
+floorplan rule, at y 183.330 um. In revision B they stand above the north slice, whose edge is
 0.504 um below the die's, and their wires run west in that band. No
 west, east or south pin of revision A reaches the strip that revision B
 cedes.
@@ -169,16 +166,16 @@ frame-buffer buses. The reservation is in stripes of 20 tracks (1.28 um)
 every 60 tracks (3.84 um), aligned to the block's origin, because M7 has a
 64 nm pitch. The block's own M7 power straps lie between the stripes, and
 the hand-off LEF obstructs M7 only over the block's own M7 shapes. Both
-revisions have the same 79 stripes over their full height.
+revisions have the same 81 stripes over their full height (run w13).
 
 5.2 Supply pins
 ---------------
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the stripe's last track. Revision A's abstract of run w11
-has 78 VDD and 79 VSS straps over the die's full height, and revision
-B's 79 of each over its height. The SoC connects them from its M8 grid.
+0.096 um from the stripe's last track. Revision A's abstract of run w13
+has 81 VDD and 81 VSS straps over the die's full height; revision B's
+abstract of the present RTL was not built in run w13. The SoC connects them from its M8 grid.
 
 5.3 Power feed
 --------------
@@ -215,18 +212,15 @@ figures are given in the following table.
 ======================================  ===========  ===========  ===========
 Arc (ps)                                Slow         Typical      Fast
 ======================================  ===========  ===========  ===========
-Slice A, ``core_clk`` (w11)             295.7        227.6        188.8
-Top A, ``core_clk`` min / max (w11)     360.2/394.6  270.9/73.5   220.1/62.7
-Top A, ``link_clk`` min / max (w11)     158.5/202.2  119.8/155.0  97.7/127.9
-Slice B, ``core_clk`` (w11)             302.1        233.7        194.6
-Top B, ``core_clk`` min / max (w11)     357.0/393.3  267.5/70.6   216.9/60.0
-Top B, ``link_clk`` min / max (w11)     150.2/198.5  113.0/152.0  91.8/125.4
+Slice A, ``core_clk`` (w13)             293.7        226.4        188.2
+Top A, ``core_clk`` min / max (w13)     354.4/393.3  266.3/74.4   215.6/63.3
+Top A, ``link_clk`` min / max (w13)     161.1/211.7  122.1/163.8  99.8/136.4
 ======================================  ===========  ===========  ===========
 
 The figures are the arcs as ``write_timing_model`` wrote them
-(``runs/w08/view_figures.py``, run on run w11's build folder). At the typical and fast corners the
+(``runs/w08/view_figures.py``, run on run w13's build folder). At the typical and fast corners the
 top's ``core_clk`` minimum comes out above its maximum. Revision B's
-views rest on the final databases of both its levels. The kit's SRAM models have one
+views of the present RTL were not built in run w13. The kit's SRAM models have one
 typical view that serves every corner, so every slice figure that
 includes a memory access is an estimate at the slow and fast corners.
 

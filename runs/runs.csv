@@ -137,3 +137,13 @@ w12,2026-12-24,dscd_slice_b,place,8.9,0.0,7.3,,,10097.8,8b5a1e3
 w12,2026-12-24,dscd_slice_b,cts,11.7,0.0,9.0,,,10433.7,8b5a1e3
 w12,2026-12-24,dscd_slice_b,grt,11.4,0.0,8.3,0,,10472.4,8b5a1e3
 w12,2026-12-24,dscd_slice,route,,,,,0,,8b5a1e3
+w13,2026-12-24,dscd_slice,place,14.6,0.0,8.0,,,10057.4,d70b128
+w13,2026-12-24,dscd_slice,cts,11.6,0.0,9.7,,,10408.1,d70b128
+w13,2026-12-24,dscd_slice,grt,27.0,0.0,5.8,0,,10438.0,d70b128
+w13,2026-12-24,dscd_slice,route,,,,,0,10438.0,d70b128
+w13,2026-12-24,dscd_slice,eco,38.5,0.0,4.0,,0,10448.0,3b659ba
+w13,2026-12-24,dscd_slice_b,place,8.9,0.0,7.3,,,10097.8,d70b128
+w13,2026-12-24,dscd_slice_b,cts,11.7,0.0,9.0,,,10433.7,d70b128
+w13,2026-12-24,dscd_slice_b,grt,11.4,0.0,8.3,0,,10472.4,d70b128
+w13,2026-12-24,dscd_slice_b,route,,,,,0,,9ed8ee5
+w13,2026-12-24,dscd_top,final,82.0,0.0,2.8,0,0,,3952e24
