@@ -147,3 +147,4 @@ w13,2026-12-24,dscd_slice_b,cts,11.7,0.0,9.0,,,10433.7,d70b128
 w13,2026-12-24,dscd_slice_b,grt,11.4,0.0,8.3,0,,10472.4,d70b128
 w13,2026-12-24,dscd_slice_b,route,,,,,0,,9ed8ee5
 w13,2026-12-24,dscd_top,final,82.0,0.0,2.8,0,0,,3952e24
+w13,2026-12-24,dscd_slice,signoff,38.5,0.0,4.0,,0,,3952e24

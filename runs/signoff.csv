@@ -1,31 +1,31 @@
 name,figure,value
-dscd_slice,bench_burst_room_waits,328
+dscd_slice,bench_burst_room_waits,338
 dscd_slice,bench_bursts,2
 dscd_slice,bench_clocks_per_line,427
-dscd_slice,bench_credit_wait_max_ns,926.4
+dscd_slice,bench_credit_wait_max_ns,1016
 dscd_slice,bench_cycles,20480
 dscd_slice,bench_pixel_rate_gps,5.102
-dscd_slice,bench_px0_group_rate,0.9988
+dscd_slice,bench_px0_group_rate,1
 dscd_slice,bench_px0_narrow_line_extra,3
 dscd_slice,bench_px0_short_line_extra,6
-dscd_slice,bench_px0_wait_cycles,850
+dscd_slice,bench_px0_wait_cycles,2518
 dscd_slice,bench_px1_group_rate_px0_held,1
 dscd_slice,bench_px1_narrow_line_extra,3
 dscd_slice,bench_px1_short_line_extra,6
-dscd_slice,bench_px1_wait_cycles,6
-dscd_slice,bench_sof_after_last_beat_link_cycles,1
-dscd_slice,cell_area_um2,9842.35
-dscd_slice,core_area_um2,26719.9
-dscd_slice,die_area_um2,27111.1
+dscd_slice,bench_px1_wait_cycles,270
+dscd_slice,bench_sof_after_last_beat_link_cycles,3
+dscd_slice,cell_area_um2,10448
+dscd_slice,core_area_um2,27998.3
+dscd_slice,die_area_um2,28398.8
 dscd_slice,excepted_endpoints,0
 dscd_slice,exceptions,2
-dscd_slice,hold_slack_ns,0.002712
+dscd_slice,hold_slack_ns,0.004004
 dscd_slice,period_ns,1.176
-dscd_slice,power_mw,64.479
-dscd_slice,setup_slack_ns,0.009601
-dscd_slice,synth_cells,73791
-dscd_slice,timed_endpoints,25628
-dscd_slice,wire_length_um,650224
+dscd_slice,power_mw,64.3723
+dscd_slice,setup_slack_ns,0.038469
+dscd_slice,synth_cells,78868
+dscd_slice,timed_endpoints,26772
+dscd_slice,wire_length_um,687872
 dscd_slice_b,bench_burst_room_waits,328
 dscd_slice_b,bench_bursts,2
 dscd_slice_b,bench_clocks_per_line,427

@@ -155,7 +155,12 @@ ran with ``flow/eco.tcl`` of commit e478240, which differs from that of
 commit 3b659ba only in where three procedures are defined and in the
 last timing's clock swap, which a first session that leaves markers
 does not reach. Its route ended its 15 passes at 34 router violations
-in 1,688 s, and marker round 1 followed.
+in 1,688 s, and marker round 1 followed. Started again after the stop
+of section 6, marker round 1 routed the 14 nets at the markers and the
+nets over cells near them; its first pass read 8,105 violations, and
+its 30 passes ended at 8 in 5,619 s (22:37), so marker round 2
+followed, beside revision A's sign-off runs. Its first passes read 1,700 violations, and it had not ended when
+the session ended.
 
 6. Interruptions and the parts run by hand
 ==========================================
@@ -198,3 +203,36 @@ was not tried: the router and the repair are repeatable at a fixed
 thread count, and the stages above read the same figures as run w12
 where both ran, but the hand-completed end of round 1 and the restarted
 make runs are not a rebuild.
+
+8. Sign-off of revision A
+=========================
+
+Revision A's project checks (``check-phys``, ``check-scan``,
+``check-xprop-final``) passed on its final databases in 4.5 minutes
+(21:26 to 21:31). Their readings::
+
+    PASS utilization: block 48.6%
+    PASS vt: SLVT 24.4% of cells, limit 28%
+    PASS m7: 3094 of 4847 tracks free, 0 of 81 stripes taken
+    PASS pin edges: 0 problems
+    SCAN FLUSH PASS (slice, 8 chains of 758 and 759 flops; top)
+    XPROP RUN PASS (xprop_func_none_8)
+
+The clock report read the slice's 6,070 registers from 302.2 to
+373.9 ps at SS (71.7 ps) and from 189.9 to 241.6 ps at FF (51.7 ps).
+
+The slice's sign-off run (``-j 3``, 21:56 to 22:56, beside revision B's
+marker rounds at low priority) ended::
+
+    SIGNOFF PASS dscd_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +38.5 ps (SS), hold +4.0 ps (FF), shift setup +5.44 ns,
+port skew 26.4 ps, clock slew 55.8 ps at TT, IR drop 0.532%, 0 DRC
+markers on the 60 windows drawn, 0 router markers, 71,387 cells, lines
+99.7% and branches 98.4% covered, and mutants 30 of 30 (control 19 of
+20). The top's sign-off run (``-j 4``) started at 22:56 and had passed 25
+checks (among them slack, clocks, electrical, routing, lvs, ir, gatesim,
+rtl and coverage) with none failed when the session ended; its DRC,
+mutants, levels and goals checks had not ended, so it gave no verdict
+and wrote no figures, and revision A's flat timing, which reads its
+parasitics, did not run.
