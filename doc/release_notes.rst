@@ -18,7 +18,7 @@ every west, south and east pin where revision A has it.
 Run w13 rebuilt both revisions from an empty build folder on the
 present RTL and flow. ``signoff`` gave SIGNOFF PASS for revision A's
 slice; revision A's top sign-off run had passed 25 checks and failed
-none when the session ended, so it has no verdict. Revision A's
+none when the run was stopped, so it has no verdict. Revision A's
 project checks passed on its final databases; its flat timing did not
 run. Revision B's slice
 was still in its ECO stage's marker rounds when the run was stopped, so

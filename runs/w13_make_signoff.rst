@@ -160,7 +160,7 @@ of section 6, marker round 1 routed the 14 nets at the markers and the
 nets over cells near them; its first pass read 8,105 violations, and
 its 30 passes ended at 8 in 5,619 s (22:37), so marker round 2
 followed, beside revision A's sign-off runs. Its first passes read 1,700 violations, and it had not ended when
-the session ended.
+the run was stopped.
 
 6. Interruptions and the parts run by hand
 ==========================================
@@ -232,7 +232,7 @@ markers on the 60 windows drawn, 0 router markers, 71,387 cells, lines
 99.7% and branches 98.4% covered, and mutants 30 of 30 (control 19 of
 20). The top's sign-off run (``-j 4``) started at 22:56 and had passed 25
 checks (among them slack, clocks, electrical, routing, lvs, ir, gatesim,
-rtl and coverage) with none failed when the session ended; its DRC,
+rtl and coverage) with none failed when the run was stopped; its DRC,
 mutants, levels and goals checks had not ended, so it gave no verdict
 and wrote no figures, and revision A's flat timing, which reads its
 parasitics, did not run.

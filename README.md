@@ -19,8 +19,8 @@ d70b128 to 3952e24 (the record of run w13 says which stage ran at which
 commit, and which parts ran by hand after interruptions). `signoff`
 gave SIGNOFF PASS for revision A's slice (`dscd_slice`). Revision A's
 top sign-off run (`dscd_top`) had passed 25 of its checks, none failed,
-and was still running (DRC, mutants, levels and goals) when the session
-ended, so the top has no verdict.
+and was still running (DRC, mutants, levels and goals) when run w13
+was stopped, so the top has no verdict.
 Revision B's slice was still in its ECO stage's marker round when the
 run was stopped, so revision B has no final database of the present
 RTL and its rows give none. The layout is built by the flow's own
@@ -72,7 +72,7 @@ its bad-input runs. On the present RTL and flow, from one build folder rebuilt f
 Open:
 
 - Revision A's top: its sign-off run of run w13 had passed 25 checks
-  and failed none when the session ended (DRC, mutants, levels and
+  and failed none when the run was stopped (DRC, mutants, levels and
   goals unfinished), so it has no verdict, and revision A's flat timing,
   which reads that run's parasitics, did not run.
 - Revision B on the present RTL: run w13 built its slice through
@@ -80,7 +80,7 @@ Open:
   route ended at 34 violations; marker round 1 was started again after
   the kernel's out-of-memory stop and ended its 30 passes at 8
   violations (5,619 s); marker round 2 was at 1,700 violations in its
-  first passes when the session ended. Revision B's final stage, views,
+  first passes when the run was stopped. Revision B's final stage, views,
   top, sign-off runs, checks, flat timing and the pin comparison of the
   two revisions did not run, and the die-area goal of revision B's top
   (56,885.5 um2, from revision A's new top) has not been judged.
@@ -90,8 +90,8 @@ Open:
   slew over the limit after revision A's ECO, an overflow of revision
   A's top, and the out-of-memory stop of revision B's ECO), and its
   remaining parts ran by their make targets in the same build folder
-  (record of run w13, section 6). The session ended about seven hours
-  after the empty folder, with revision A's top sign-off unfinished and
+  (record of run w13, section 6). The run was stopped about seven hours
+  after it started from the empty folder, with revision A's top sign-off unfinished and
   revision B in its ECO stage.
   `signoff run --release` has not run on its databases.
 - Both slices' ECO stages need marker rounds after their first route:
