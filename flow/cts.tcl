@@ -322,11 +322,13 @@ proc clock_ancestors {term} {
 # ahead of those registers, at their centre, since a buffer ahead of its
 # input delays the gates below too: in run s15 three such buffers made the
 # rate buffer's prefetch gates 40 ps late. Returns the register pins and
-# the place, or nothing for a leaf that drives sinks alone.
+# the place and the count of SRAM clock pins among them, or nothing for
+# a leaf that drives sinks alone.
 proc leaf_own_sinks {inst} {
   set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
   set net [[$inst findITerm $output] getNet]
   set shared 0
+  set macros 0
   set pins {}
   set xs {}
   set ys {}
@@ -343,6 +345,7 @@ proc leaf_own_sinks {inst} {
     # line-memory SRAM, and a BUFx2 placed there drove the pin over that
     # wire (130 ps of slew at TT in run s19), so a macro counts at its pin.
     if {[[$load getMaster] isBlock]} {
+      incr macros
       set box [$term getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -355,7 +358,7 @@ proc leaf_own_sinks {inst} {
   if {!$shared || ![llength $pins]} {
     return {}
   }
-  return [list $pins [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  return [list $pins [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $macros]
 }
 
 set balance_buffers 0
@@ -375,13 +378,19 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     set term [$inst findITerm $input]
     if {$offset < -$clock_balance_step} {
-      lassign [leaf_own_sinks $inst] loads x y
+      lassign [leaf_own_sinks $inst] loads x y macros
       if {![llength $loads]} {
         set loads [list $leaf/$input]
+        set macros 0
         lassign [$inst getLocation] x y
       }
+      # A buffer ahead of SRAM clock pins is sized by their count
+      set cell $clock_balance_buffer
+      if {$macros} {
+        set cell [lindex $clock_balance_macro_buffers [expr {min($macros, [llength $clock_balance_macro_buffers]) - 1}]]
+      }
       # The timer takes the names without the database's escapes
-      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins [string map {\\ {}} $loads]] \
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {\\ {}} $loads]] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
         -buffer_name clock_balance -net_name clock_balance_net
       incr balance_buffers

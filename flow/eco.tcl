@@ -274,7 +274,17 @@ proc read_markers {file radius} {
   set stream [open $file]
   set markers [read $stream]
   close $stream
-  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $markers] {set name}]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    # A keepout of an earlier session stands for the untouched net whose
+    # shapes it copied, and that net is routed again too
+    if {[regexp {^eco_keepout_(\d+)$} $name -> id]} {
+      set net [odb::dbNet_getNet [ord::get_db_block] $id]
+      if {$net eq "NULL"} continue
+      set name [$net getName]
+    }
+    lappend names $name
+  }
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set boxes {}
   foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
@@ -433,6 +443,14 @@ set slew_bound [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}]
 set slew_near [slew_pins_over $slew_bound]
 puts [format "%d pins over %.1f ps" $slew_near $slew_bound]
 
+# Without a route no net grows, so only pins within the smaller margin
+# call for the repair. At the larger one, revision B's routed slice had
+# 81 pins and its route left 34 markers, which took two marker rounds of
+# 94 and more minutes (run w13).
+set slew_route_bound [expr {$data_slew_limit * (1 - $eco_slew_route_margin / 100.0)}]
+set slew_tight [slew_pins_over $slew_route_bound]
+puts [format "%d pins over %.1f ps" $slew_tight $slew_route_bound]
+
 # A hold miss of a few picoseconds is met in the same way: the cell of
 # the data path or its launching register with the most setup slack gets
 # a slower flavor, which keeps every wire. Revision B's routed slice missed hold by 2.8 ps at
@@ -470,7 +488,7 @@ set stream [open $build_dir/route.drc.rpt]
 set route_markers [regexp -all {violation type} [read $stream]]
 close $stream
 set swap_only [expr {!$slews_left && !$loads_left && $setup_func >= 0 && $hold_func >= 0 && $hold_flow >= 0 && !$route_markers
-                     && !$clock_resizes && !$slew_near && ![llength $early_twins]}]
+                     && !$clock_resizes && !$slew_tight && ![llength $early_twins]}]
 puts [format "%d drivers and %d setup path cells swapped to a faster flavor, %d cells to a slower one; %d slew and %d load misses left, setup %.1f ps, hold %.1f ps func and %.1f ps flow, %d route markers: %s" \
   $swaps $setup_swaps $hold_swaps $slews_left $loads_left $setup_func $hold_func $hold_flow $route_markers \
   [expr {$swap_only ? "no repair or route needed" : "repair and route follow"}]]

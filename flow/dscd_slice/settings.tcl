@@ -66,6 +66,13 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step   12.0
 set clock_balance_rounds 8
+
+# A balance buffer that drives SRAM clock pins directly is sized by
+# their count, one entry per pin. As BUFx2s, such buffers read 76.8 ps at
+# one pin and 155 ps at two at TT on the routed slices of run w13, over
+# the 60 ps limit, and the ECO sized them to these cells and rerouted.
+set clock_balance_macro_buffers {BUFx5_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+
 set hold_margin       10
 
 # ----------------------------------------------------------------------
@@ -74,8 +81,9 @@ set hold_margin       10
 # The extracted slice read 7 ps worse than global route (run s12), so
 # repair at global route aims above zero. Slews get a margin too, since
 # 14 pins that met the limit at global route broke it once extracted.
+# At a 20% margin revision B's routed slice read up to 325.9 ps (run w13).
 set route_setup_margin 20
-set route_slew_margin  20
+set route_slew_margin  30
 
 # Per-layer capacity cuts for global route, over the flat figure above.
 # With 0.25 on every layer, M2 carried 59.5% of its capacity against
@@ -146,6 +154,10 @@ set eco_setup_swap_rounds 3
 # BUFx8 still left 320.6 ps (run w04).
 set data_slew_limit 320.0
 set eco_slew_margin 20
+
+# Only pins within this margin (percent) of the limit call for the
+# repair and its route; the margin above serves once a route follows
+set eco_slew_route_margin 5
 
 # Sign-off holds registers on port paths within this share of the
 # period of the mean clock arrival at every corner; the ECO swaps clock
