@@ -35,6 +35,16 @@ proc route_globally {report} {
   return [list $usage $overflow]
 }
 
+# Slice edges
+set band [expr {round($slice_edge_band * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set layer [[ord::get_db_tech] findLayer M3]
+  odb::dbObstruction_create [block] $layer [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create [block] $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+}
+
 pin_access
 report_step "pin access"
 lassign [route_globally $build_dir/$stage.congestion.rpt] usage overflow

@@ -87,6 +87,13 @@ set tie_spacing       0.096
 set signal_layers     M2-M7
 set layer_adjustment  0.15
 
+# M3 is kept out of a band this wide (um) beside each slice's west and
+# east edges. A via from M2 to one of the two M3 tracks nearest a slice
+# left an M2 spacing marker 13 nm from the slice's obstruction through
+# all of the router's passes (run w14). A band on M2 and M3 of one M3
+# pitch moved the marker to the band's own edge.
+set slice_edge_band   0.072
+
 # ----------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------
