@@ -3,12 +3,13 @@
 # Delay cells at hold misses that the route stage's swaps left
 # ----------------------------------------------------------------------
 # Called by the top's route stage in a session of its own, on the routed
-# database with its extracted parasitics. A hold miss that no swap can
-# meet, where the path has no cell of a slower flavor to take (a scan
-# path from one flop's QN to the next one's SI, whose launch flop is of
-# the slowest flavor), gets a delay cell in front of its endpoint where
-# the endpoint's setup slack exceeds route_hold_swap_setup. The touched
-# nets are routed again, and the database and parasitics written anew.
+# database with its extracted parasitics. A path under the hold-cell
+# margin that no swap can lift, where the path has no cell of a slower
+# flavor to take (a scan path from one flop's QN to the next one's SI,
+# whose launch flop is of the slowest flavor), gets a delay cell in
+# front of its endpoint where the endpoint's setup slack exceeds
+# route_hold_swap_setup. The touched nets are routed again, and the
+# database and parasitics written anew.
 # In run w11 revision B's top left -0.5 ps at FF on such a path, and
 # sign-off read -0.48 ps.
 
@@ -27,7 +28,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$stage.spef
 }
 
-set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay min -slack_max $route_hold_cell_margin -group_path_count 1000 -endpoint_path_count 1]
 set hold_cells 0
 set hold_pins {}
 global_route -start_incremental

@@ -116,13 +116,13 @@ if {[worst_slack -min] < $route_hold_swap_margin} {
 }
 report_step "hold swaps ($hold_swaps)"
 
-# A hold miss that no swap can meet gets a delay cell in a session of
-# its own (flow/dscd_top/hold_cells.tcl), which writes the stage's
-# database and parasitics again: in this session the cell's insertion
-# stopped with EST-0104 (inconsistent parasitics state) after the route
-# and the extraction's parasitics.
+# A path that the swaps leave under route_hold_cell_margin gets a delay
+# cell in a session of its own (flow/dscd_top/hold_cells.tcl), which
+# writes the stage's database and parasitics again: in this session the
+# cell's insertion stopped with EST-0104 (inconsistent parasitics state)
+# after the route and the extraction's parasitics.
 set hold_cells 0
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < $route_hold_cell_margin} {
   exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/dscd_top/hold_cells.tcl \
     > $build_dir/$stage.hold_cells.log 2>@1
   set stream [open $build_dir/$stage.hold_cells.txt]

@@ -136,6 +136,11 @@ set route_hold_margin      8
 set route_hold_swap_margin 3.0
 set route_hold_swap_rounds 4
 set route_hold_swap_setup  40.0
+
+# A path still under this hold margin (ps) after the swaps gets a delay
+# cell. Revision A's top of run w14 read +0.3 ps at FF after its swaps
+# on scan_in[3] into the FIFO, and sign-off read -1.2 ps on that path.
+set route_hold_cell_margin 3.0
 set slew_margin            15
 set cap_margin             15
 
