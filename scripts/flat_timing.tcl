@@ -303,4 +303,8 @@ close $stream
 if {$check_text ne ""} {
   error "check_setup is not clean (see $check_report)"
 }
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  error [format "flat timing misses: setup WNS %.1f ps, hold WNS %.1f ps (see %s.setup.rpt and %s.hold.rpt)" \
+    [worst_slack -max] [worst_slack -min] $report_prefix $report_prefix]
+}
 puts "FLAT TIMING DONE"
