@@ -95,22 +95,20 @@ slice's chunks, both streams stop.
 Each revision holds two copies of the hardened slice engine, the south
 one as drawn and the north one mirrored about the x axis, a west strip of
 standard cells and an east column that holds the pixel port buffers. The
-figures of revision A in the following table come from its final
-database of run w13 (one build folder rebuilt from empty on the present
-RTL). Revision B's top was not built in run w13; its column gives the
-outline that its floorplan rule sets from revision A's, and the slice
-of revision B's floorplan stage.
+figures in the following table come from the final databases of both
+revisions of run w14 (one build folder rebuilt from empty on the
+present RTL).
 
 ======================  ========================  ========================
-Figure                  Revision A (w13)          Revision B (rule)
+Figure                  Revision A (w14)          Revision B (w14)
 ======================  ========================  ========================
 Die                     310.176 x 193.050 um      310.176 x 183.330 um
 Die area                59,879 um2                56,865 um2
 Slice                   294.624 x 96.390 um       294.624 x 91.530 um
-Slices at x             13.824 um                 not built
-Slices at y             0 and 96.402 um           not built
-West strip              13.824 um                 not built
-East column             1.728 um                  not built
+Slices at x             13.824 um                 13.824 um
+Slices at y             0 and 96.402 um           0 and 91.566 um
+West strip              13.824 um                 13.824 um
+East column             1.728 um                  1.728 um
 ======================  ========================  ========================
 
 Revision B's die is the tallest multiple of the 0.27 um row within 95% of
@@ -119,15 +117,14 @@ stands level with its slice's pin, so the pixel nets cross the east
 column straight. Revision B's slice moves its east pins 4.848 um south of
 revision A's, while the top's pixel ports stay, so that every pixel net
 of both slices turns north by the same distance in the east column.
-Revision A's top was routed with no marker in run w13; revision B's top
-of the present RTL has not been routed.
+Both tops were routed with no marker in run w14.
 
 4.2 Signal pins
 ---------------
 
 Every signal pin is a 0.024 um wide shape at the die's edge, 0.084 um
 deep. The edges are given in the following table, from revision A's
-abstract of run w13 (its pin table, ``dscd_top.pins.txt``).
+abstract of run w14 (its pin table, ``dscd_top.pins.txt``).
 Revision B has the same pins at the same places and layers, except that
 the north pins stand on B's north edge at the same x and in the same
 order.
@@ -142,8 +139,8 @@ South  clocks, resets, ``scan_*``,         46     M5     x 5.196 to 9.516 um
        ``test_mode``
 =====  ==================================  =====  =====  ========================
 
-Revision A's north pins lie at y 193.050 um, and revision B's, by its
-floorplan rule, at y 183.330 um. In revision B they stand above the north slice, whose edge is
+Revision A's north pins lie at y 193.050 um, and revision B's at
+y 183.330 um (run w14). In revision B they stand above the north slice, whose edge is
 0.504 um below the die's, and their wires run west in that band. No
 west, east or south pin of revision A reaches the strip that revision B
 cedes.
@@ -152,8 +149,8 @@ The hand-off of each revision holds its pin table (``dscd_top.pins.txt``),
 written from its abstract with the layer, edge and centre of every pin.
 ``make check-pin-revisions`` compares the two abstracts pin by pin and
 fails on any change other than a north pin moved in y. On the hand-off
-abstracts of runs t11 and t12 it found 368 pin shapes the same and the
-nine north pins moved south.
+abstracts of run w14 it found 368 pins the same and the nine north pins
+moved south by 9.720 um.
 
 5. Routing and power
 ====================
@@ -166,16 +163,16 @@ frame-buffer buses. The reservation is in stripes of 20 tracks (1.28 um)
 every 60 tracks (3.84 um), aligned to the block's origin, because M7 has a
 64 nm pitch. The block's own M7 power straps lie between the stripes, and
 the hand-off LEF obstructs M7 only over the block's own M7 shapes. Both
-revisions have the same 81 stripes over their full height (run w13).
+revisions have the same 81 stripes over their full height (run w14).
 
 5.2 Supply pins
 ---------------
 
 The block's supply pins are its M7 straps, 0.544 um wide and centred on
 tracks 25 (VDD) and 35 (VSS) of each 60-track period, so each strap keeps
-0.096 um from the stripe's last track. Revision A's abstract of run w13
-has 81 VDD and 81 VSS straps over the die's full height; revision B's
-abstract of the present RTL was not built in run w13. The SoC connects them from its M8 grid.
+0.096 um from the stripe's last track. The abstracts of both revisions of run w14
+have 81 VDD and 81 VSS straps over the die's full height. The SoC
+connects them from its M8 grid.
 
 5.3 Power feed
 --------------
@@ -212,17 +209,20 @@ figures are given in the following table.
 ======================================  ===========  ===========  ===========
 Arc (ps)                                Slow         Typical      Fast
 ======================================  ===========  ===========  ===========
-Slice A, ``core_clk`` (w13)             293.7        226.4        188.2
-Top A, ``core_clk`` min / max (w13)     354.4/393.3  266.3/74.4   215.6/63.3
-Top A, ``link_clk`` min / max (w13)     161.1/211.7  122.1/163.8  99.8/136.4
+Slice A, ``core_clk`` (w14)             285.2        218.9        181.4
+Top A, ``core_clk`` min / max (w14)     330.9/94.0   248.3/75.8   201.7/64.7
+Top A, ``link_clk`` min / max (w14)     156.5/206.5  118.6/159.0  97.1/131.5
+Slice B, ``core_clk`` (w14)             296.0        228.3        189.9
+Top B, ``core_clk`` min / max (w14)     335.5/397.5  252.4/79.5   205.2/68.1
+Top B, ``link_clk`` min / max (w14)     152.9/193.1  114.6/146.8  92.8/120.7
 ======================================  ===========  ===========  ===========
 
 The figures are the arcs as ``write_timing_model`` wrote them
-(``runs/w08/view_figures.py``, run on run w13's build folder). At the typical and fast corners the
-top's ``core_clk`` minimum comes out above its maximum. Revision B's
-views of the present RTL were not built in run w13. The kit's SRAM models have one
-typical view that serves every corner, so every slice figure that
-includes a memory access is an estimate at the slow and fast corners.
+(``runs/w08/view_figures.py``, run on run w14's build folder). In every
+view but revision B's slow one, the top's ``core_clk`` minimum comes out
+above its maximum. The kit's SRAM models have one typical view that
+serves every corner, so every slice figure that includes a memory
+access is an estimate at the slow and fast corners.
 
 6.2 Port budgets
 ----------------

@@ -15,22 +15,21 @@ Revision A is the full block, 310.176 x 193.050 um. Revision B cedes a
 strip of 9.720 um along the north edge, 310.176 x 183.330 um, and keeps
 every west, south and east pin where revision A has it.
 
-Run w13 rebuilt both revisions from an empty build folder on the
-present RTL and flow. ``signoff`` gave SIGNOFF PASS for revision A's
-slice; revision A's top sign-off run had passed 25 checks and failed
-none when the run was stopped, so it has no verdict. Revision A's
-project checks passed on its final databases; its flat timing did not
-run. Revision B's slice
-was still in its ECO stage's marker rounds when the run was stopped, so
-revision B has no final database, sign-off or checks of the present
-RTL, and the pin comparison of the two revisions did not run. The
-run's schedule was stopped three times and its remaining parts ran by
-their make targets in the same build folder, so it is not one ``make
-signoff`` from a clean checkout. ``signoff run --release`` has not run on its databases.
-Release 1.0 has not been made. Release 1.0 is one ``make signoff`` from
-a clean checkout that gives SIGNOFF PASS at every level of both
-revisions, with the flat timing, the project's checks and the pin
-comparison passing, within six hours on the build machine.
+Run w14 rebuilt both revisions from an empty build folder by ``make
+signoff`` on the present RTL and flow, in two runs of the command: the
+first stopped in revision A's top route, and the second, at commit
+1aa42c1, found the slices up to date by the content of their inputs and
+built the tops, the sign-off runs and the checks. ``signoff`` gave
+SIGNOFF PASS for revision A's slice. Revision A's top misses hold at FF
+by 1.2 ps on one scan input path, revision B's slice fails its RTL
+equivalence check, and revision B's top fails only its levels check,
+which needs a passing run of its slice. The project's checks of both
+revisions passed on their final databases, but for revision A's flat
+timing, which reads the top's hold miss. ``signoff run --release``
+has not run on them. Release 1.0 has not been made. Release 1.0 is one
+``make signoff`` from a clean checkout that gives SIGNOFF PASS at every
+level of both revisions, with the flat timing, the project's checks and
+the pin comparison passing, within six hours on the build machine.
 
 2. Sign-off verdicts
 ====================
@@ -40,16 +39,16 @@ The verdicts on record are given in the following table.
 ==========  ========  ================  ================================================
 Level       Revision  Verdict           Run and commit
 ==========  ========  ================  ================================================
-dscd_slice  A         SIGNOFF PASS      w13 (3952e24); ``--release`` not run
-dscd_top    A         no verdict        w13 (3952e24); run not ended
-dscd_slice  B         not run           run w13 stopped in its ECO stage
-dscd_top    B         not run           not built on the present RTL
+dscd_slice  A         SIGNOFF PASS      w14 (b4ca3e3, 1aa42c1); ``--release`` not run
+dscd_top    A         SIGNOFF FAIL      w14 (1aa42c1); hold at FF, -1.2 ps
+dscd_slice  B         SIGNOFF FAIL      w14 (b4ca3e3, 1aa42c1); rtl
+dscd_top    B         SIGNOFF FAIL      w14 (1aa42c1); levels
 ==========  ========  ================  ================================================
 
-Revision A's slice reads setup +38.5 ps at SS, hold +4.0 ps at FF,
-clock slew 55.8 ps at TT, port skew 26.4 ps and IR drop 0.532% (run
-w13). The pending list (``signoff/pending``) has one row,
-``check-utilization``, for revision B.
+Revision A's slice reads setup +21.6 ps at SS, hold +2.9 ps at FF,
+clock slew 54.9 ps at TT, port skew 15.5 ps and IR drop 0.532% (run
+w14). The pending list (``signoff/pending``) has a row for each failed
+check.
 
 3. Hand-off views
 =================
@@ -58,9 +57,8 @@ w13). The pending list (``signoff/pending``) has one row,
 listed in the following table. Revision A's stand in
 ``build/dscd_top/views`` and revision B's in ``build/dscd_top_b/views``.
 Each Liberty view is written in an OpenROAD session with its corner
-alone loaded. Run w13 built every view of both revisions in one build
-folder, by ``make signoff`` and then by the make targets of each level;
-``make views`` as one command was not run on it.
+alone loaded. Run w14 built every view of both revisions by ``make
+signoff``; ``make views`` as one command was not run on it.
 
 ==============================  ==========================================
 File                            Contents
@@ -91,20 +89,15 @@ in the following table, with the run that found each.
 =============================================  ==========================
 Item                                           Run
 =============================================  ==========================
-revision B's layout, sign-off and checks on    w13
-the present RTL, and the pin comparison
-``make signoff`` of both revisions as one run  w13
-from a clean checkout within six hours; run
-w13 was stopped three times and did not
-finish revision B; release 1.0 waits for it
-``signoff run --release`` not run on run       w13
-w13's databases
-both slices' ECO stages need marker rounds     w13
-(A: two, 1,449 s of route in the first; B:
-round 1 of 5,619 s left 8 violations)
-register spread of the slice at SS by the      w13
-project's clock report: 71.7 ps (A),
-about 50 ps asked
+revision A's top: hold at FF, -1.2 ps on one   w14
+scan input path; the route stage's delay cell
+margin of commit 11d1983 has not run
+revision B's slice: the RTL equivalence check  w14
+pairs too few registers, cause not found; its
+top's levels check follows
+``make signoff`` of both revisions as one run  w14
+from a clean checkout within six hours
+``signoff run --release`` not run              w14
 three surviving mutants on the present RTL,    m03, m05
 found not catchable within the interface
 =============================================  ==========================

@@ -733,7 +733,7 @@ on every layer.
 -----------------------------
 
 The figures in the following table come from the synthesis, floorplan
-and scan stages of run w12 (commit 8b5a1e3), and run w13 read the same. Measured figures are read
+and scan stages of run w14 (commit b4ca3e3). Measured figures are read
 from their logs, and derived figures follow by section 9.1.
 
 ======================================  ==============================  ========
@@ -743,14 +743,14 @@ slice cells after synthesis             78,878                          measured
 slice cell area after the scan swap     9,924.2 um2                     measured
 placeable area needed at 49%            20,253.4 um2                    derived
 slice outline                           294.624 x 96.390 um             derived
-placeable area of that outline          20,362.8 um2 (48.7%)            measured
+placeable area of that outline          20,364.6 um2 (48.7%)            measured
 ======================================  ==============================  ========
 
-The top's floorplan stage of run w13 took a west strip of 13.824 um
+The top's floorplan stage of run w14 took a west strip of 13.824 um
 and an east column of 1.728 um, for a block of 310.176 x 193.050 um
 (59,879.5 um2, 1.61:1), within the top's die-area limit of 61,000 um2.
 The project's utilization check read the block at 48.6%, each slice at
-48.7%, the west strip at 52.7% and the top's rows at 45.3% (run w13).
+48.7% and the west strip at 52.7% (run w14).
 
 The cell count is about three and a half times the 22,000 cells that the
 plan counted for a slice (finding R5), and the outline grows with it. The
@@ -759,21 +759,20 @@ length along the south edge of each slice, cells lie east of it and in
 a band north of it, and the top keeps its west strip and east column.
 The strip is at least 13.824 um wide, and it loses the rows of two bands
 instead (section 9.1). Each pixel port of the top stands level with its
-slice's pin, so the pixel nets cross the east column straight: with the
-north group about 10 um north of its slice's pins, global route
-overflowed by 1,152 there (run w13).
+slice's pin, so the pixel nets cross the east column straight.
 
 9.3 Revision B
 --------------
 
 Revision B cedes a full-width strip of 5% of the block's height along the
 north edge. Each slice loses half the strip, rounded down to the row
-grid, and becomes 294.624 x 91.530 um (runs w12 and w13). The block's height is
+grid, and becomes 294.624 x 91.530 um (run w14). The block's height is
 the tallest whole number of rows within 95% of revision A's, on the same
 west, south and east edges. The north slice and the west strip's north
 end move south by the strip's height. With the macro row unchanged, each
-slice's placeable area falls from 20,362.8 to 18,936.9 um2 (runs w12
-and w13).
+slice's placeable area falls from 20,364.6 to 18,936.9 um2 (run w14).
+The project's utilization check read revision B's block at 49.0%, each
+slice at 49.2% and the west strip at 52.4% (run w14).
 
 Revision B starts from revision A's scan-inserted netlist, which stays
 frozen except for buffering, sizing, Vt swaps and reordering within

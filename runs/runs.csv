@@ -148,3 +148,15 @@ w13,2026-12-24,dscd_slice_b,grt,11.4,0.0,8.3,0,,10472.4,d70b128
 w13,2026-12-24,dscd_slice_b,route,,,,,0,,9ed8ee5
 w13,2026-12-24,dscd_top,final,82.0,0.0,2.8,0,0,,3952e24
 w13,2026-12-24,dscd_slice,signoff,38.5,0.0,4.0,,0,,3952e24
+w14,2026-12-25,dscd_slice,place,14.6,0.0,8.0,,,10057.4,b4ca3e3
+w14,2026-12-25,dscd_slice,cts,11.7,0.0,9.8,,,10411.1,b4ca3e3
+w14,2026-12-25,dscd_slice,grt,27.2,0.0,10.0,0,,10443.5,b4ca3e3
+w14,2026-12-25,dscd_slice,route,,,,,0,10443.5,b4ca3e3
+w14,2026-12-25,dscd_slice,eco,21.6,0.0,2.9,,0,10443.5,b4ca3e3
+w14,2026-12-25,dscd_slice_b,place,8.9,0.0,7.3,,,10097.8,b4ca3e3
+w14,2026-12-25,dscd_slice_b,cts,11.5,0.0,9.4,,,10440.2,b4ca3e3
+w14,2026-12-25,dscd_slice_b,grt,19.0,0.0,8.2,0,,10482.4,b4ca3e3
+w14,2026-12-25,dscd_slice_b,route,,,,,0,10482.4,b4ca3e3
+w14,2026-12-25,dscd_slice_b,eco,15.7,0.0,4.4,,0,10482.4,b4ca3e3
+w14,2026-12-25,dscd_top,final,86.1,0.0,0.3,0,0,,1aa42c1
+w14,2026-12-25,dscd_top_b,final,93.0,0.0,3.6,0,0,,1aa42c1

@@ -236,3 +236,19 @@ rtl and coverage) with none failed when the run was stopped; its DRC,
 mutants, levels and goals checks had not ended, so it gave no verdict
 and wrote no figures, and revision A's flat timing, which reads its
 parasitics, did not run.
+
+9. Revision A's top after the stop
+==================================
+
+Revision A's top sign-off run was run again on run w13's build folder
+after the stop, by ``signoff run signoff/dscd_top.toml -j 4 --record``
+(23:52 to 00:30), and ended::
+
+    SIGNOFF PASS dscd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +100.6 ps (SS), hold +5.3 ps (FF), port skew 29.9 ps, clock
+slew 26.2 ps, IR drop 1.021%, 0 DRC markers and 28 of 30 mutants
+caught. ``make -k -j4 REVISION=A flat-timing FLAT_SPEF=signoff`` then
+passed: setup +38.5 ps at SS and hold +4.0 ps at FF, in both modes.
+Revision B of run w13 was not taken further; run w14 rebuilt both
+revisions.

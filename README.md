@@ -7,108 +7,116 @@ band, and delivers one three-pixel group per core clock from each of its
 two slice engines, 5.1 Gpixel/s in all. Each engine holds a 128x64 rate
 buffer and nine 256x64 line-memory macros.
 
-![Final top of revision A, run w13: the two slices as blocks, the west strip's cells beside them](runs/w13_top_final.png)
+![Final top of revision A, run w14: the two slices as blocks, the west strip's cells beside them](runs/w14_top_final.png)
 
-![Final slice engine of revision A, run w13: the macro row along the south edge, cells north and east of it](runs/w13_slice_final.png)
+![Final slice engine of revision A, run w14: the macro row along the south edge, cells north and east of it](runs/w14_slice_final.png)
 
 ## Targets and measured results
 
-The layout figures below come from run w13, one build folder rebuilt
-from empty on the present RTL and flow, whose stages ran at commits
-d70b128 to 3952e24 (the record of run w13 says which stage ran at which
-commit, and which parts ran by hand after interruptions). `signoff`
-gave SIGNOFF PASS for revision A's slice (`dscd_slice`). Revision A's
-top sign-off run (`dscd_top`) had passed 25 of its checks, none failed,
-and was still running (DRC, mutants, levels and goals) when run w13
-was stopped, so the top has no verdict.
-Revision B's slice was still in its ECO stage's marker round when the
-run was stopped, so revision B has no final database of the present
-RTL and its rows give none. The layout is built by the flow's own
-stages; no ECO patch or metal-change script exists outside them. The
-runs are recorded in `runs/`.
+The layout figures below come from run w14, one build folder rebuilt
+from empty by `make signoff` on the present RTL and flow. Its first run
+(commit b4ca3e3) built both slices to their final databases and stopped
+in revision A's top route; the second, at commit 1aa42c1, which changes
+only the top's route stage and settings, found every slice stage up to
+date by the content of its inputs and built the tops, the sign-off runs
+and the checks (record of run w14).
+`signoff` gave SIGNOFF PASS for revision A's slice (`dscd_slice`).
+Revision A's top (`dscd_top`) failed one check, hold at FF by 1.2 ps on
+one scan input path (Status). Revision B's slice (`dscd_slice_b`) failed
+its RTL equivalence check in two runs with the same result, and revision
+B's top (`dscd_top_b`) failed only its levels check, which needs a
+passing run of its slice. The project's checks of both revisions, the
+flat timing and the pin comparison passed, except revision A's flat
+timing, which reads the top's hold miss. The design is therefore not
+signed off. The layout is built by the
+flow's own stages; no ECO patch or metal-change script exists outside
+them. The runs are recorded in `runs/`.
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s on the present RTL (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
-| Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 336 bits read ahead | every line timed at G on the present RTL: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
-| Decoded pixels | equal to the reference model | all twelve bench runs pass; the gate-level runs from four start states on the synthesized and final netlists pass for revision A's slice, and passed in revision A's unfinished top run | `signoff` bench and gatesim |
-| Coverage, slice / top | 90% of lines and branches | slice lines 99.7%, branches 98.4% (run w13); top lines 99.8%, branches 98.0% (clean-clone CI run of commit 6d57165) | `signoff` coverage |
-| Mutants, slice / top | 85% of all, 70% of control | slice 30 of 30, control 19 of 20 (run w13); top 28 of 30 (one more proved equivalent, one set aside), control 20 of 20 (CI run of 6d57165) | `signoff` mutants |
-| Cells, slice / top | at most 1.5 times the plan | slice 71,387 (67,000 planned); top not read in run w13 (8,000 planned) | `signoff` size |
-| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +38.5 ps (SS), hold +4.0 ps (FF); B: no final database | `signoff` slack |
-| Core and link clock, top | 1176 and 1600 ps | A: sign-off slack check passed in the unfinished run (its figures were not written); the flow's extracted timing read setup +82.0 ps, hold +2.8 ps; B: no final database | `signoff` slack |
-| Flat timing, both levels | as above | not run in run w13: it waits for the top's sign-off parasitics | `make flat-timing FLAT_SPEF=signoff` |
-| Scan shift | 100 MHz | shift mode setup at SS: slice +5.44 ns (A), top not read; every chain flushes at both levels of revision A; B not built | `signoff` slack, `make check-scan` |
-| Port skew at port registers | 5% of the period | slice A 26.4 ps at SS (58.8 allowed); top A: clocks check passed in the unfinished run, figures not written; B not built | `signoff` clocks |
-| Clock slew | 60 ps at TT | slice A 55.8 ps; top A: passed, figure not written; B not built | `signoff` clocks |
-| Register arrival spread, slice | about 50 ps at SS | A: 71.7 ps at SS, 51.7 ps at FF (extracted final databases); B not built | `make clock-report` |
-| Router markers, slice / top | none | 0 / 0 (sign-off routing check) on revision A's final databases; B not built | `signoff` routing |
-| DRC, LVS | clean | revision A's slice: DRC 0 markers on the 60 windows drawn, LVS traced clean; top: LVS traced clean, DRC not ended; B not built | `signoff` drc, lvs |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice A 0.532%; top A: ir check passed, figure not written; B not built | `signoff` ir |
-| SLVT share of cells | at most 28% | A 24.4%; B not built | `make check-vt` |
-| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,094 of 4,847, no stripe taken; B not built | `make check-m7` |
-| Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, west strip 52.7%, top's rows 45.3%; B not built (its slices at 49.2% at the floorplan stage) | `make check-utilization` |
-| Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 310.176 x 193.050 um (1.61:1), 59,879 um2 of the 61,000 allowed; B, by its floorplan rule, 310.176 x 183.330 um (56,865 um2), not built | `signoff` goals |
-| Revision B | 5% of the height ceded, all else unchanged | not signed off on the present RTL: run w13 stopped during revision B's ECO stage (Status) | `signoff` frozen, `make check-pin-revisions` |
-| CI time | about 20 minutes | 17.0 minutes from a clean clone of commit 6d57165 at four threads a job beside run w12's placement and route, with an empty HOME; 15.5 minutes for commit 030f1b1 on an otherwise idle machine (run w11) | `.ci/run` |
+| Pixel rate, workload run | at least 5.1 Gpixel/s | 5.102 Gpixel/s (20,480 cycles), with four slices of four lines in each column | `signoff` bench `test=workload` and goals |
+| Clocks per line | G per line of G groups, while no stretch of groups asks for more than 64 bits of mux words per cycle beyond the 336 bits read ahead | every line timed at G: 1,280 for 1,280 (workload, four slices a column; `odd_groups`, two slices a column), 71 for 71 (six one-line slices a column), 107 for 107 (a group after which all three substreams request a word), 427 for 427 | bench `workload`, `odd_groups`, `diverse` |
+| Decoded pixels | equal to the reference model | all twelve bench runs pass; the gate-level runs from four start states on the synthesized and final netlists pass at every level (run w14) | `signoff` bench and gatesim |
+| Coverage, slice / top | 90% of lines and branches | slice lines 99.7%, branches 98.4%; top lines 99.8%, branches 98.0% (run w14) | `signoff` coverage |
+| Mutants, slice / top | 85% of all, 70% of control | slice 30 of 30, control 19 of 20; top 28 of 30 (one more proved equivalent, one set aside), control 20 of 20 (run w14) | `signoff` mutants |
+| Cells, slice / top | at most 1.5 times the plan | slice 71,387 (67,000 planned); top 3,375 (8,000 planned) | `signoff` size |
+| Core clock, slice, SS 0.63 V 100 C, 5% OCV | 1176 ps, slack at least 0 | A: setup +21.6 ps (SS), hold +2.9 ps (FF); B: setup +15.7 ps, hold +4.4 ps | `signoff` slack |
+| Core and link clock, top | 1176 and 1600 ps | A: setup +99.9 ps (SS), hold -1.2 ps (FF, one scan input path, Status); B: setup +92.3 ps (SS), hold +3.6 ps (FF) | `signoff` slack |
+| Flat timing, both levels | as above | A: setup +21.6 ps at SS, hold -1.2 ps at FF on the top's scan input path above, so the check fails; B: setup +15.7 ps at SS, hold +4.4 ps at FF, in both modes | `make flat-timing FLAT_SPEF=signoff` |
+| Scan shift | 100 MHz | shift mode setup at SS: slice +5.50 ns (A), +5.46 ns (B); top +5.42 ns (A), +5.39 ns (B); every chain flushes at both levels of both revisions | `signoff` slack, `make check-scan` |
+| Port skew at port registers | 5% of the period | slice A 15.5 ps, B 21.4 ps; top A 28.1 ps, B 25.5 ps (58.8 allowed at SS) | `signoff` clocks |
+| Clock slew | 60 ps at TT | slice A 54.9 ps, B 56.8 ps; top A 31.4 ps, B 33.8 ps | `signoff` clocks |
+| Register arrival spread, slice | about 50 ps at SS | A 52.6 ps at SS and 48.7 ps at FF; B 45.6 ps and 38.4 ps (extracted final databases) | `make clock-report` |
+| Router markers, slice / top | none | 0 at every level (sign-off routing check) | `signoff` routing |
+| DRC, LVS | clean | DRC 0 markers on the windows drawn and LVS traced clean at every level | `signoff` drc, lvs |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice A 0.532%, B 0.533%; top A 1.020%, B not measured with its slices (levels check failed) | `signoff` ir |
+| SLVT share of cells | at most 28% | A 24.5%, B 24.4% | `make check-vt` |
+| Free M7 tracks, hand-off LEF | one third, in the stated stripes | A 3,096 and B 3,110 of 4,847, no stripe taken | `make check-m7` |
+| Starting utilization | 49%, each region within 5 points | A: block 48.6%, slices 48.7%, west strip 52.7%; B: block 49.0%, slices 49.2%, west strip 52.4% | `make check-utilization` |
+| Outline | 1.6:1 at 49% starting utilization; B 5% lower | A 310.176 x 193.050 um (1.61:1), 59,879 um2 of the 61,000 allowed; B 310.176 x 183.330 um (56,865 um2, 5.03% lower) | `signoff` goals |
+| Revision B | 5% of the height ceded, all else unchanged | the pin comparison of the two revisions' hand-off abstracts passed: 377 pins each, 368 in the same place and layer and the nine north pins moved south by 9.720 um at the same x and in the same order (run w14); revision B is not signed off (Status) | `signoff` frozen, `make check-pin-revisions` |
+| CI time | about 20 minutes | 17.0 minutes from a clean clone of commit 1aa42c1 at four threads a job, with an empty HOME, at low priority beside run w14's sign-off runs; 17.4 minutes for commit b4ca3e3 beside run w14's synthesis | `.ci/run` |
 
 ## Status
 
 Closed: the specification, bitstream definition and interface, with the
 second review's six cases answered (doc/design_review.rst section 3); the
 Python reference model and its generated cases; the RTL of every unit at
-full size, with the repair of the slice start, of three word requests
+full size, with bench checks of the slice start, of three word requests
 after one group, of a core reset in mid-frame and of a short core reset
-as a frame's first beat transfers, each with a bench check that fails on
-the RTL before the repair; the self-checking testbench, whose runs pass
-on the present RTL; coverage in CI; the constraints of both levels in
-both modes; the flow of both levels from synthesis to GDS, with scan
-insertion, power grids, a slice clock tree built from the placement of
-its registers and clock gates, global and detailed routing, an ECO
-stage, fill and the hand-off views; the project's own checks, each with
-its bad-input runs. On the present RTL and flow, from one build folder rebuilt from empty
-(run w13): revision A's slice with SIGNOFF PASS, and revision A's project checks (utilization, Vt, M7, pins, clock report, scan flush, X-propagation) passing on its final databases; the top's sign-off run and the flat timing did not end.
+as a frame's first beat transfers; the self-checking testbench, whose
+runs pass; coverage in CI; the constraints of both levels in both modes;
+the flow of both levels from synthesis to GDS, with scan insertion,
+power grids, a slice clock tree built from the placement of its
+registers and clock gates, global and detailed routing, an ECO stage,
+fill and the hand-off views; the project's own checks, each with its
+bad-input runs. On the present RTL and flow, from one build folder rebuilt from empty
+(run w14): revision A's slice with SIGNOFF PASS; every other sign-off
+check of both revisions but the three below; the project's checks of
+both revisions (utilization, Vt, M7, pins, clock report, scan flush,
+X-propagation); revision B's flat timing; the pin comparison of the two revisions. The slices' ECO stages of run w14 met every limit by flavor swaps
+alone and routed nothing (7.4 and 6.2 minutes).
 
 Open:
 
-- Revision A's top: its sign-off run of run w13 had passed 25 checks
-  and failed none when the run was stopped (DRC, mutants, levels and
-  goals unfinished), so it has no verdict, and revision A's flat timing,
-  which reads that run's parasitics, did not run.
-- Revision B on the present RTL: run w13 built its slice through
-  global route and route (0 violations), and its ECO stage's first
-  route ended at 34 violations; marker round 1 was started again after
-  the kernel's out-of-memory stop and ended its 30 passes at 8
-  violations (5,619 s); marker round 2 was at 1,700 violations in its
-  first passes when the run was stopped. Revision B's final stage, views,
-  top, sign-off runs, checks, flat timing and the pin comparison of the
-  two revisions did not run, and the die-area goal of revision B's top
-  (56,885.5 um2, from revision A's new top) has not been judged.
+- Revision A's top misses hold at FF by 1.2 ps, in both modes, on one
+  endpoint: `scan_in[3]` to `u_fifo/g_entry[3].data[64]$_DFF_P_/SI`
+  (run w14). The flow's final timing read +0.3 ps there after one
+  hold swap, so the route stage gave it no delay cell. Commit 11d1983
+  gives a delay cell to any path left under 3.0 ps after the swaps; it
+  has not run, and the top's layout of run w14 predates it.
+- Revision B's slice fails sign-off's RTL equivalence check
+  (`dscd_slice_b:rtl`): 913 registers of the RTL and 908 of the final
+  netlist got no partner, among them the ICH's 864 `entry_px`
+  registers, which stand under the same names on both sides, and the
+  check then found 1,614 registers' next states and the rate buffer's
+  `ren_in` not proved equal. A second run of the whole configuration on
+  the same database gave the same result. Revision A's slice, built from
+  the same scan-inserted netlist by the same stages, passes the check
+  with all 6,102 registers matched, and revision B's `frozen` and
+  `equiv` checks pass. The cause has not been found. Revision B's top
+  then fails its levels check, which needs a passing run of the slice;
+  every other check of revision B's top passed.
 - Release 1.0 has not been made. It is one `make signoff` from a clean
-  checkout, within six hours on the build machine. Run w13 started as
-  one `make signoff`, but its schedule was stopped three times (a clock
-  slew over the limit after revision A's ECO, an overflow of revision
-  A's top, and the out-of-memory stop of revision B's ECO), and its
-  remaining parts ran by their make targets in the same build folder
-  (record of run w13, section 6). The run was stopped about seven hours
-  after it started from the empty folder, with revision A's top sign-off unfinished and
-  revision B in its ECO stage.
-  `signoff run --release` has not run on its databases.
-- Both slices' ECO stages need marker rounds after their first route:
-  in run w13 revision A's first route ended at 914 violations in one
-  corner of the slice (3,500 s), its round 1 routed 3,700 nets in
-  1,449 s and a round 2 twinned a clock driver (691 s); revision B's
-  first route ended at 34 violations (1,688 s), its round 1 at 8 after
-  30 passes (5,619 s), and its round 2 did not end. These rounds are most of the schedule's
-  length.
+  checkout that passes at every level, within six hours on the build
+  machine. Run w14 took 5 hours 40 minutes with the stop and the
+  second `make signoff` of section 4 of its record. `signoff run
+  --release` has not run.
+- The top's detailed route keeps M3 out of a band beside each slice
+  and ended at 0 markers, but one pass with a single marker took about
+  30 minutes in revision A's top (record of run w14, section 4).
+- The ECO stage's marker rounds did not run in run w14. Their route of
+  the untouched net behind a keepout marker was tried once apart from
+  the flow and stopped before it ended.
 - The read-ahead condition of the clocks-per-line row is derived from
   the prefetch queue's size, refill rate and read latency (specification,
   section 7.1). No bench run sweeps it, and
   the `diverse` run's frame with three requests after one group uses a
   PPS whose ranges allow only QP 0 to 4, since no picture of the
   default ranges gave that event in the search that built the case.
-- Revision A's slice registers spread over 71.7 ps at SS by the
-  project's clock report, against the about 50 ps asked; sign-off's port skew (26.4 ps) and clock slew (55.8 ps) pass.
+- Revision A's slice registers spread over 52.6 ps at SS by the
+  project's clock report, against the about 50 ps asked; sign-off's port
+  skew (15.5 ps) and clock slew (54.9 ps) pass.
 - The top's west strip has a floor of 13.824 um. A narrower strip was
   not tried with the pixel ports level with the slices' pins, so the
   floor may be wider than routing needs (record of run w13, section 4).
@@ -127,11 +135,6 @@ Open:
   buffers on `scan_en`, timed at the core clock's period, which no
   sign-off mode does (record of run w11, section 8). The chain was not
   changed.
-- Revision A's tree brought two SRAMs 112.7 ps after the mean, behind
-  one balance buffer (run w02), and the ECO stage of run w13 sized up
-  three balance buffers on the line memory's SRAM clocks (BUFx2 at up
-  to 155.0 ps at TT). The tree's balance buffers on SRAM clocks were
-  not analysed further.
 - Three mutants survive on the present RTL, within the check's limits:
   the slice's control survivor 94 and the top's survivors 1 and 4. The
   top's two are the mutants that the draw of runs m02 and m03 numbered 2
@@ -169,18 +172,15 @@ slice builds to global route beside A's once A's scan-inserted netlist
 exists. Revision A's final stage, views, top, sign-off runs and checks
 then run beside B's route and ECO at low priority (5.97 GB of memory
 stayed free at the least with A's top sign-off and checks beside B's
-route in run w11; in run w13, with a CI trial run beside them as well,
-the kernel stopped B's marker round at 0.91 GB free, and the schedule
-does not guard against other work on the machine), and the four
-sign-off runs take five jobs each. Each slice's sign-off run ends
-before its top's, whose levels check reads it. The route and the ECO
-stage run at 12 threads (`ROUTE_THREADS`, `ECO_THREADS`), the other
-slice stages at eight and the top at four. In run w13 a slice route
-took 35 minutes (A) and 39 minutes (B); revision A's ECO stage took 66
-minutes for its first session and 28 and 12 minutes for two marker
-rounds, and revision B's 28 minutes for its first route and 94 minutes
-for a marker round 1 that left 8 violations. The schedule has not run to its end as one run
-(record of run w13).
+route in run w11; the schedule does not guard against other work on the
+machine), and the four sign-off runs take five jobs each. Each slice's
+sign-off run ends before its top's, whose levels check reads it. The
+route and the ECO stage run at 12 threads (`ROUTE_THREADS`,
+`ECO_THREADS`), the other slice stages at eight and the top at four. In
+run w14 a slice route took 37 minutes (A) and 42 minutes (B), the ECO
+stages 7.4 and 6.2 minutes, revision A's top route stage 47 minutes and
+revision B's 7.4 minutes, and a sign-off run 36 to 46 minutes (record
+of run w14).
 `make views` builds the hand-off views of both revisions (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC of each mode, pin table).
 
